@@ -1,0 +1,497 @@
+Ammanford-LBM specification
+===========================
+
+Ammanford-LBM is one tile of a lattice-Boltzmann CFD accelerator. It advances a
+32 x 32 x Z column of a D3Q19 lattice by one timestep per sweep. It reads
+post-collision distributions of timestep t from one lattice of a ping-pong pair
+over AXI4, streams them by pulling each distribution from the neighbor cell it
+comes from, applies the incompressible two-rate (TRT) collision and writes the
+post-collision values of timestep t+1 to the other lattice. Sixteen tiles run
+side by side, one per HBM3E channel pair, and exchange the values that cross
+their boundaries over four credit-based halo links. All tiles share one 1.0 GHz
+core clock, so the links are synchronous.
+
+The tile retires one cell per core cycle in steady state (76 GB/s of record
+traffic). It is built as two levels. The quarter partition ``lbm_quarter`` is
+hardened once and placed four times. The top level ``lbm_tile`` holds the
+stream unit, the halo unit, the bank crossbar, the register ring, the sweep
+controller and the clock, reset and test logic.
+
+This document is the reference for the RTL, the reference model and the
+testbench. Port and register tables are in the interface document.
+
+Lattice and data format
+-----------------------
+
+Velocity table
+~~~~~~~~~~~~~~
+
+Distribution i has the velocity c_i in the table below. Odd and even indices
+form the opposite pairs (1, 2), (3, 4) up to (17, 18), and the opposite of i is
+written ī. The linear offset is lin_i = 256 cz + 16 cy + cx. It is the stream
+distance between a cell and the cell it pulls from, as explained under stream
+order.
+
+===  ============  ======  =====  ===  ============  ======  =====
+i    c_i           weight  lin_i  i    c_i           weight  lin_i
+===  ============  ======  =====  ===  ============  ======  =====
+0    (0, 0, 0)     1/3     0
+1    (1, 0, 0)     1/18    1      2    (-1, 0, 0)    1/18    -1
+3    (0, 1, 0)     1/18    16     4    (0, -1, 0)    1/18    -16
+5    (0, 0, 1)     1/18    256    6    (0, 0, -1)    1/18    -256
+7    (1, 1, 0)     1/36    17     8    (-1, -1, 0)   1/36    -17
+9    (1, -1, 0)    1/36    -15    10   (-1, 1, 0)    1/36    15
+11   (1, 0, 1)     1/36    257    12   (-1, 0, -1)   1/36    -257
+13   (1, 0, -1)    1/36    -255   14   (-1, 0, 1)    1/36    255
+15   (0, 1, 1)     1/36    272    16   (0, -1, -1)   1/36    -272
+17   (0, 1, -1)    1/36    -240   18   (0, -1, 1)    1/36    240
+===  ============  ======  =====  ===  ============  ======  =====
+
+Records
+~~~~~~~
+
+A cell record is 19 distributions of 16 bits, 38 bytes, with distribution i at
+bytes 2i and 2i+1, little-endian. A distribution is stored as its signed
+deviation from its weight, d_i = f_i - w_i, in units of 2^-16. Fluid values lie
+in -32767 to 32767. The code 0x8000 (the solid code) marks a solid cell, and a
+solid record holds the solid code in all 19 places. A record is solid exactly
+when d_0 is the solid code.
+
+Memory holds records in x, then y, then z order. The record of cell (x, y, z)
+of a lattice with base address B is at byte address
+B + 38 (1024 z + 32 y + x). One tile row of 32 records is 1216 bytes, exactly 19
+beats of 64 bytes, so every row starts on a beat boundary when B is 64-byte
+aligned. Beat 9 of a row (bytes 576 to 639) holds the end of record x = 15 and
+the start of record x = 16 and is called the seam beat. Its lower 32 bytes
+belong to the west half of the row and its upper 32 bytes to the east half.
+
+Solid caps
+~~~~~~~~~~
+
+Planes 0 and Z-1 of every column are solid in memory. The host lays them down
+with the geometry. The tile relies on them: cells of planes 0 and Z-1 are
+passed through and the values they would pull from beyond the column are never
+used. Z is at least 3.
+
+Collision
+---------
+
+The tile computes, for every cell x of the column, the new record from the old
+lattice. A solid cell gets the solid code in all 19 places. A fluid cell first
+pulls
+
+    p_i = d_i^old(x - c_i) for i = 1 to 18, and p_0 = d_0^old(x).
+
+Where the source x - c_i is solid (p_i is the solid code), halfway bounce-back
+replaces the pulled value by the cell's own opposite value, p_i = d_ī^old(x).
+A source outside the tile comes from the neighbor tile over the halo link of
+that side. A disabled link side reads as solid.
+
+The collision uses only integer operations. All products are exact, ``>>>`` is
+an arithmetic right shift (rounding toward minus infinity) and sat16 clamps to
+-32767 to 32767.
+
+=====================  ===================================================================
+Quantity               Definition
+=====================  ===================================================================
+rho                    sum of p_0 .. p_18 (21-bit signed)
+jx, jy, jz             sum of cx_i p_i, and likewise for y and z (20-bit signed)
+ux, uy, uz             sat16(jx), sat16(jy), sat16(jz)
+usq                    ux^2 + uy^2 + uz^2 (33-bit unsigned)
+cu (pair k)            cx ux + cy uy + cz uz, with c of the odd member i = 2k-1 (18-bit signed)
+cusq (pair k)          cu^2 (35-bit unsigned)
+ep, axis pairs 1-3     ((rho 3641) >>> 16) + (cusq >>> 18) - ((usq 5461) >>> 32)
+em, axis pairs 1-3     (cu 10923) >>> 16
+ep, diagonal pairs     ((rho 1820) >>> 16) + (cusq >>> 19) - ((usq 2731) >>> 32)
+em, diagonal pairs     (cu 5461) >>> 16
+e0, rest               ((rho 21845) >>> 16) - (usq >>> 17)
+=====================  ===================================================================
+
+The constants are 2^16/18, 2^32/12, 2^16/6, 2^16/36, 2^32/24, 2^16/12 and
+2^16/3, rounded to the nearest integer. For pair k with members i (odd) and ī,
+with rates wp = omega_plus and wm = omega_minus as unsigned Q2.14 numbers:
+
+    np = p_i + p_ī - 2 ep,     nm = p_i - p_ī - 2 em
+
+    d_i^new = sat16(p_i - ((wp np + wm nm + 2^14) >>> 15))
+
+    d_ī^new = sat16(p_ī - ((wp np - wm nm + 2^14) >>> 15))
+
+    d_0^new = sat16(p_0 - ((wp (2 p_0 - 2 e0) + 2^14) >>> 15))
+
+The symmetric and antisymmetric parts relax with 1/tau+ = wp/2^14 and
+1/tau- = wm/2^14. A stable setting has both rates in (0, 2). The result is
+never the solid code, so a fluid cell stays fluid.
+
+The bit-exact reference model (``model/lbm_model.py``) implements this section
+on a 34 x 34 x Z lattice: the tile's 32 x 32 column and a one-cell ring of
+neighbor-tile cells around it. It writes the bench's input and expected output
+files into ``tests/cases``.
+
+Stream order and quarters
+-------------------------
+
+Quarter k (``u_quarter0`` to ``u_quarter3``) holds x = 16 (k mod 2) to
+16 (k mod 2) + 15 and y = 16 (k div 2) to 16 (k div 2) + 15. Quarters 0 and 1
+are the south pair. A quarter names its cells by local coordinates (lx, ly)
+and its own linear index n = 256 z + 16 ly + lx.
+
+All four quarters run in lockstep on one timeline, the stream time G, counted
+in cells. Quarter k takes in the record with local index n at G = n + o_k, with
+the quarter offsets o = (0, 16, 256, 272). Substituting the local coordinates
+gives the same G = 256 z + 16 y + x for every cell of the tile in tile
+coordinates. The pull distance is therefore lin_i for every pair of cells in the
+tile, inside a quarter or across a seam. For example cell (16, 0, z) of quarter
+1 and cell (15, 0, z) of quarter 0 are taken in one cell apart. Each quarter
+takes in one cell every four core cycles, so the tile takes in one cell per
+cycle.
+
+The north pair works on rows 16 to 31 of plane z-1 while the south pair works on
+rows 0 to 15 of plane z. Quarter k's local index is below 0 for the first o_k
+cells of a sweep and reaches 256 Z o_k cells before the end. Cells outside
+0 to 256 Z - 1 are dummy cells. They are read as solid, need no memory traffic
+and write nothing.
+
+Frames
+~~~~~~
+
+Four cells adjacent in x form a quad. The quarter works in frames of 16 core
+cycles, one quad per frame. Frame F takes in quad F - o_k/4 of quarter k
+(the arrival quad) and computes quad F - 70 - o_k/4 (the compute quad). The
+compute latency is L = 280 cells, because the latest source, (x, y+1, z+1)
+with lin = -272, is taken in 272 cells after cell x, and two more quads of
+margin keep the line schedule simple. A sweep of Z planes runs 64 Z + 138
+frames.
+
+Plane buffer
+------------
+
+Delay lines
+~~~~~~~~~~~
+
+Each quarter keeps one delay line per direction in six fakeram_256x64 macros
+(1536 words). A 64-bit word holds one direction of one quad, element e in bits
+16e+15 to 16e. Line i is written with the arrival quad and read L + lin_i cells
+later for the compute quad. When lin_i is not a multiple of 4 (cx is not 0), the
+values for a compute quad straddle two line words. The quarter then reads one
+new word per frame and keeps the previous one, and the pair forms the aligned
+word, whose element e is the source of cell e of the compute quad.
+
+Line depths are in words. Line i needs 72 + ceil(lin_i / 4) words, with a
+minimum of 4. The five long lines (5, 11, 14, 15, 18) need 132 to 140 words
+each, and the whole set needs 1373 words. The remaining 163 words hold the edge
+copies described under bounce-back. A line lies in one macro.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Every macro has 16 single-port accesses per frame. In each frame the quarter
+makes these accesses, at fixed cycles that do not depend on the data:
+
+===============================  ========  ===================================
+Access                           Per frame Lines
+===============================  ========  ===================================
+Arrival write                    19        every line
+Pull read                        19        every line
+Own read                         8         3, 5, 7, 10, 11, 14, 15, 18
+Bounce-back write                8         3, 5, 7, 10, 11, 14, 15, 18
+Edge copy write and read         up to 10  edge copy store
+===============================  ========  ===================================
+
+The 64 accesses fit in the 96 with room to place every line's accesses in its
+own macro. The bounce-back writes are enabled only when the quad holds a solid
+cell.
+
+Crossbar
+~~~~~~~~
+
+Element e of quarter q's aligned word for direction i always holds the value of
+the cell of quarter q whose stream time is G_e - lin_i, where G_e is the stream
+time of cell e of the compute quad. For an element whose source lies in its own
+quarter, that is the value the cell needs. At a quarter edge the value belongs
+to the neighbor quarter on the far side. The crossbar therefore only swaps
+elements between quarters at the same position of the same frame.
+
+For the compute quad at local position (lx, ly) of quarter q and direction i,
+the source of element e is at local (lx + e - cx, ly - cy). Where it lies
+outside 0 to 15, the source quarter is the neighbor in that direction (a
+diagonal neighbor when both are outside). If that quarter is in the tile, the
+crossbar delivers its aligned element e. Otherwise the halo unit delivers the
+value from the link of the side that the source lies beyond. A source beyond
+the west or east edge comes from that link, corners included.
+
+Each quarter sends its aligned words on xb_out_data, two words per cycle in
+cycles 2 to 10 of the frame: pair k (directions 2k-1 and 2k) in cycle k+1. The
+crossbar returns the replacement words on xb_in_data in cycles 4 to 12, pair k
+in cycle k+3, with xb_in_valid[1] and [0] set where the word for direction 2k
+or 2k-1 holds at least one replaced element. The quarter takes only the
+elements that its own position marks as edge elements. The latency from the
+macro read to the lane is at most five cycles.
+
+Bounce-back
+~~~~~~~~~~~
+
+Bounce-back is handled in three ways, each exact:
+
+* Directions with lin_i <= 0 (2, 4, 6, 8, 9, 12, 13, 16, 17). Line ī still
+  holds the cell's own d_ī when the cell is computed. The quarter reads it (the
+  own read, or for line 1 the pull word itself) and substitutes it wherever p_i
+  is the solid code.
+* Direction 1. The own d_2 is in the held word of line 2, and the quarter
+  substitutes it where p_1 is the solid code.
+* Directions 3, 5, 7, 10, 11, 14, 15, 18 with a source inside the tile. When a
+  solid cell s is computed, its pull of ī returns d_ī of the cell x = s + c_i,
+  which is exactly the value x needs. The quarter writes it into line i at s
+  (merged with the own read of that word) one frame after the pull. Line i is
+  read for x at least two frames later, so x pulls the bounced value and needs
+  no substitution.
+* The same directions with a source beyond the tile edge. The neighbor's value
+  arrives unchanged, and where it is the solid code the quarter substitutes the
+  cell's own d_ī from its edge copy store. A quarter on the west edge keeps
+  d_8 and d_12 of its lx = 0 cells, on the east edge d_9 and d_13 of its
+  lx = 15 cells, on the south edge d_4, d_8, d_9 and d_16 of its ly = 0 cells,
+  and on the north edge d_17 of its ly = 15 cells, from arrival until the cell
+  is computed (at most 20 words on the x edge and 32 on the y edge).
+
+Dummy cells are treated as solid. Their bounce-back writes land only in words
+that solid cells read.
+
+Collide lane
+------------
+
+The lane takes the 19 pulled values of a cell, applies the substitutions, and
+computes the moments, the equilibria and the relaxation. It has N = 5
+relaxation units, each of which produces one new distribution per cycle, so a
+cell takes four cycles and a quad one frame. The lane's outputs are packed into
+512-bit write beats inside the quarter.
+
+Record pack and unpack
+~~~~~~~~~~~~~~~~~~~~~~
+
+A quarter's 16-cell row segment is 608 bytes, 9.5 beats. The west quarters
+(cfg_position[0] = 0) take beats 0 to 9 of a row and use the lower half of beat
+9. The east quarters take beats 9 to 18 and use the upper half of beat 9. On
+write, a west quarter ends each segment with a half beat whose data is in bytes
+0 to 31, and an east quarter begins each segment with a half beat whose data is
+in bytes 32 to 63. out_half marks the half beat, and the top sets the strobes of
+the other half low.
+
+Stream unit
+-----------
+
+The stream unit issues single-beat AXI reads (64 bytes) in slot order. A slot
+is 16 cells of stream time. In slot S quarter k reads its row segment with
+local row S - o_k/16 if that row is real (0 to 16 Z - 1). Within a slot, the
+reads go round-robin over the quarters by beat index: quarter 0 beat 0,
+quarter 1 beat 0, quarter 2 beat 0, quarter 3 beat 0, quarter 0 beat 1 and so
+on. A quarter with no real row in the slot is skipped. Every segment is 10
+beats, the seam beat being read once for each side.
+
+At most 128 reads are outstanding. The read data register runs on the ungated
+core clock and holds one beat. RREADY is high while that register is empty or
+is being emptied. A beat goes to the quarter it was read for, over the shared
+in_data bus with that quarter's in_valid and in_ready, and the halo unit takes
+the edge records it carries in the same cycle. The tile hides a read latency of
+up to 200 core cycles at full rate.
+
+Writes are single beats with AWADDR and WDATA offered together. The west
+quarters' beats are merged under quarter 0 and the east quarters' under quarter
+1, and the two sides alternate when both have a beat. Each accepted write gets
+its B response. At most 128 writes are outstanding. The order of reads and
+writes between the two lattices is free, because a sweep reads only the source
+lattice and writes only the destination lattice.
+
+A request that has started (ARVALID or AWVALID or WVALID high) keeps its valid
+and payload until the handshake, also when the tile stalls. A stall stops only
+new requests. A response with RRESP or BRESP other than OKAY ends the sweep with
+the error status after all outstanding transactions are complete.
+
+Halo links
+----------
+
+Each side (n, e, s, w) has a transmitter (tx) toward the neighbor and a receiver
+(rx) from it. A flit is 64 bits. Each link has two credit pools: the cell pool
+(bit 0 of the credit signals) and the quad pool (bit 1). A credit pulse returns
+one flit of its pool.
+
+=====  ==================  ==================
+Side   Cell pool (flits)   Quad pool (flits)
+=====  ==================  ==================
+n, s   72                  24
+e, w   40                  24
+=====  ==================  ==================
+
+Flits
+~~~~~
+
+The transmitter of a side sends the values of the tile's edge cells on that side
+for the five directions that point across it. The cell flit of an edge cell
+holds the four values with cz <= 0, and after every fourth edge cell a quad flit
+holds the value with cz = 1 of those four cells, element e for the e-th cell.
+
+=====  ========================  =========================  ===============
+Side   Edge cells                Cell flit elements 0 to 3  Quad flit
+=====  ========================  =========================  ===============
+w      x = 0, by y               12, 2, 8, 10               14
+e      x = 31, by y              13, 1, 9, 7                11
+s      y = 0, by x               16, 4, 8, 9                18
+n      y = 31, by x              17, 3, 10, 7               15
+=====  ========================  =========================  ===============
+
+Corner values travel through one tile. A relay flit is a cell flit of the
+virtual edge cell at position -1 (relay low) or 32 (relay high) along the edge.
+Relay low carries element 3 and relay high element 2, and their other elements
+are zero. The relayed value is the one that the tile received for that cell
+from the adjoining side: for the w side, relay low is cell (0, -1) and relay
+high cell (0, 32), taken from the s and n receivers.
+
+Order
+~~~~~
+
+For each plane p in 0 to Z-1, a side sends 32 cell flits, 8 quad flits and 2
+relay flits. Flits go out in the order of the stream time of their edge cell,
+with the west column's two cells of one stream time in quarter order, and each
+quad flit right after the cell flit of its fourth cell. Relay low of plane p
+goes right before the first cell flit of plane p, and relay high right after
+the last. Since the east and west columns interleave the rows of two planes,
+their streams interleave planes as well. A transmitter waits for the credit of
+the pool of its next flit, and for a relay value that has not yet arrived.
+
+Receiver
+~~~~~~~~
+
+The receiver keeps each pool in its own circular store and frees a flit when
+the last target that uses it has been computed. The halo unit serves every
+tile-edge source of the crossbar from these stores, one frame ahead. Sources in
+plane -1 or Z, and every source of a disabled side, read as solid. If a needed
+flit has not arrived, the next frame waits.
+
+Link state
+~~~~~~~~~~
+
+A side's link is up while its rx_ready output and tx_ready input are both high.
+Its receiver raises rx_ready only with empty stores. At every rise of link-up
+the transmitter's credits restart from zero and the receiver returns the full
+credit count of each pool, one pulse per cycle on each credit bit. While the
+link is down the transmitter sends nothing and the receiver ignores rx_valid.
+
+A sweep needs every enabled side to be up when it starts, and a side that goes
+down during a sweep ends it with the error status. When a sweep ends with the
+error status, the tile lowers rx_ready on all four sides for 32 cycles and
+empties its stores, so that every neighbor that is sweeping sees its link drop
+and ends its own sweep in error. A neighbor that is reset does the same by its
+reset.
+
+Tiles may run at different stream times. For a single tile with neighbors that
+send as soon as credits allow, the pool sizes above let the tile run at full
+rate. How far apart tiles in an array may drift before a link throttles both
+ends has not been derived for the full array.
+
+Register ring
+-------------
+
+The ring runs on ring_clk, asynchronous to the core clock. A ring packet is two
+words, a header and a data word, on consecutive cycles with ring_in_valid high.
+The header holds the write flag (bit 31), the hop count (bits 23 to 16) and the
+register index (bits 7 to 0). Every tile decrements the hop count and passes
+the packet on two ring cycles later. The tile that receives a hop count of 0
+executes the packet: a write stores the data word, and a read replaces the data
+word with the register's value. Packets for other tiles pass unchanged apart
+from the hop count. The registers are listed in the interface document.
+
+Sweep sequencing
+----------------
+
+The host writes the configuration, then sets CONTROL.start. The core
+synchronizes start through two flops and records a rising edge as a pending
+request. When the core is idle with a pending request, it captures the
+configuration from the ring registers (the host must not change them while
+start is set), clears the request and runs a sweep. STATUS.busy is high while a
+request is pending or a sweep runs.
+
+At the end of a sweep the core sets its done flag, unless a newer request is
+pending, and clears it when start falls or a new request is accepted. The host
+waits for STATUS.done, then clears start, and waits for STATUS.done to fall
+before the next start. STATUS.error reports whether the last sweep ended in
+error.
+
+A sweep ends when every quarter has written its last real quad and every write
+response has returned. The core then closes the root clock gates.
+
+Stall rules
+~~~~~~~~~~~
+
+The sweep controller starts a frame only when every quarter has the four
+records of its real arrival quad and room for a frame of write beats, and the
+halo unit has prefetched the frame's tile-edge values. Otherwise the tile waits
+between frames. The AXI channel registers, the read and write counters, the
+link endpoints and the sweep controller run on the ungated core clock.
+
+Clocks, modes and resets
+------------------------
+
+=========================  ==============  ========  ==========================================
+Clock (SDC name)           Port            Period    Use
+=========================  ==============  ========  ==========================================
+core_clk                   clk             1.0 ns    everything but the ring endpoint
+ring_clk                   ring_clk        10 ns     register ring, asynchronous to core_clk
+scan_clk0 to scan_clk3     scan_clk0 .. 3  5.0 ns    shift and capture, rising at 0, 1.25, 2.5
+                                                     and 3.75 ns
+=========================  ==============  ========  ==========================================
+
+Inside a quarter the clock on port clk is core_clk in the func mode and scan_clk
+in the test modes. The modes are func (test_mode = 0, scan_en = 0), shift
+(test_mode = 1, scan_en = 1) and capture (test_mode = 1, scan_en free). Phase k
+drives quarter k, and the top's core and ring flops use phase 0. scan_en[k]
+reaches only phase-k flops and clock gates.
+
+rst_n and ring_rst_n are asynchronous, active low, and each is synchronized in
+its own domain by two flops. All other flops have synchronous reset or none.
+
+=====================  =================  ===========================================================
+Reset                  Minimum length     Effect
+=====================  =================  ===========================================================
+rst_n alone            16 core cycles     Aborts a sweep. Clears the stream, halo, crossbar and
+                                          sweep state and the quarters' control state. Lowers every
+                                          VALID, RREADY, BREADY and rx_ready. The ring registers keep
+                                          their values. Must be asserted together with the AXI slave's
+                                          reset.
+ring_rst_n alone       4 ring cycles      Returns the ring registers to their defaults and clears
+                                          start. A running sweep keeps its captured configuration.
+=====================  =================  ===========================================================
+
+While the synchronized core reset is active, every root clock gate is forced
+open, so every flop sees the reset. The previous-level flop of start loads the
+synchronized level during a core reset, so neither reset alone starts a sweep.
+
+Clock gating and test
+---------------------
+
+Each quarter's clock passes a mux (core clock or scan_clk k, selected by
+test_mode) and a root clock gate at the top. The gate is enabled while a sweep
+runs and forced open by test_mode and by the core reset. The top's stream
+datapath, halo stores and crossbar have root gates as well. Synthesis adds
+fine-grained gates with scan_en as their test enable.
+
+Every flop is scanned. The top has 8 chains on phase 0 and each quarter 12
+chains on its own phase, none over 700 flops. Chain c of the tile's scan_in and
+scan_out is top chain c for c = 0 to 7 and chain j of quarter k for
+c = 8 + 12 k + j. Scan inputs and outputs are gated by test_mode at the tile
+boundary. A lockup latch is placed wherever shift data crosses phases.
+
+Floorplan and power
+-------------------
+
+The tile is 1.1 times as tall as wide. The quarters sit 2 x 2 in the north part,
+separated by 12 um channels, above a strip for the top's logic and the two halo
+macros. The quarter is placed R0 in the west column and MY in the east column,
+with its data pins on its south edge and its crossbar pins on the edge facing
+the vertical channel. AXI pins are on the south edge, each halo link on the edge
+facing its neighbor, ring and scan pins on the west edge. Quarters route
+signals up to M5 and carry their grid on M6. The top routes up to M7, and M8
+and M9 carry power from VDD and VSS bumps on a 50 um array.
+
+The sizes are derived from the first synthesis in the run records.
+
+Static IR drop is 3% at 1.25 times peak functional power. At peak it is 2.4%,
+shared as 1.8% for the top and 0.6% inside a quarter.
