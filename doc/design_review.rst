@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it. A
+run named here is a run of the top-level testbench (``+test=NAME``) unless it
+says otherwise. Where the covering run has not passed yet, the status column
+says so.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 18 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - R1
+     - A tile reset alone clears its halo buffers while the neighbor still
+       holds credits for them. The neighbor ends with no credits and the array
+       stalls.
+     - blocker
+     - Link-up is rx_ready and tx_ready both high. Credits restart from zero
+       at every rise, and the receiver returns its full pools once, with empty
+       stores.
+     - ``link``, ``core_reset``
+     - open
+   * - R2
+     - Root gates close while AXI handshakes are pending, and a reset during
+       idle reaches no quarter flop.
+     - blocker
+     - AXI channel registers and counters are on the ungated clock. A stall
+       stops only new requests. The synchronized core reset forces every root
+       gate open.
+     - ``halo_stall``, four-state reset simulation
+     - open
+   * - R3
+     - A core reset alone leaves reads outstanding, whose stale beats would be
+       taken as new data.
+     - serious
+     - rst_n must be asserted with the AXI slave's reset, as AXI4 requires one
+       reset for both ends. The interface document says so.
+     - ``core_reset``
+     - open
+   * - R4
+     - A start toggle relaunches a sweep after a ring reset or a core reset.
+     - serious
+     - Start is a level. The core acts on a rising edge, and its
+       previous-level flop follows the synchronized level during reset.
+     - ``ring``, ``resets``
+     - open
+   * - R5
+     - One scan enable cannot be timed against four phases 1.25 ns apart.
+     - serious
+     - scan_en[3:0], one per phase, each reaching only its own phase.
+     - capture-mode timing at both levels
+     - open
+   * - R6
+     - Pulls and bounce-back across the x seam between quarters arrive in the
+       wrong order.
+     - serious
+     - The quarter offsets (0, 16, 256, 272 cells) make every pull distance
+       equal to lin_i across the whole tile. Direction 1 takes its bounced
+       value from the held word of line 2.
+     - ``solids``, quarter unit test
+     - open
+   * - R7
+     - The halo store is nearly full in steady state and deadlocks when too
+       small.
+     - serious
+     - Two credit pools per link with fixed sizes (cell flits 72 or 40, quad
+       flits 24). The cz = 1 values travel in quad flits, which are held
+       longer. Edge copies for bounce-back moved into the quarters' spare line
+       words, so the halo macros hold only received flits (320 of 512 words).
+     - ``halo_skew``, ``halo_stall``
+     - open
+   * - R8
+     - Planes 0 and Z-1 pull from beyond the column.
+     - serious
+     - Solid caps in memory. Dummy cells outside the column read as solid.
+     - every case, ``disabled``
+     - open
+   * - R9
+     - Cell area was underestimated (8000 flops already fill the budget).
+     - serious
+     - Area is estimated as flops x 0.365 um2 plus other cells x 0.1 um2 and
+       re-derived from the first synthesis.
+     - first synthesis of both levels (run records)
+     - open
+   * - R10
+     - 1024 and more data nets run along a 25 um strip.
+     - serious
+     - Quarters wider than tall, a 50 um strip, write beats merged per side.
+     - global routing of the top with its congestion map
+     - open
+   * - R11
+     - Halo and ring port budgets of 350 ps and 4 ns do not compose between
+       two tiles.
+     - serious
+     - The locked limits set 0.5 ns and 5 ns, and the ports are registered
+       next to their pins.
+     - signoff sdc and slack checks of the tile
+     - open
+   * - R12
+     - The locked limits were looser than the requirements.
+     - serious
+     - Throughput goal 995, cell ceilings at twice the estimates, own IR
+       script at 1.5 mW per macro.
+     - ``workload`` figure, own IR script
+     - open
+   * - R13
+     - Write beats are 40 per slot, and the seam half beat's order was open.
+     - minor
+     - cfg_position gives each quarter its half-beat order.
+     - ``workload`` beat count, write checks
+     - open
+
+Cases of the second review
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 18 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Status
+   * - S1
+     - A stall lowers a pending AWVALID, WVALID or RREADY, so a request is
+       lost or the beat that would end the stall cannot be taken.
+     - serious
+     - Every asserted VALID holds with its payload until READY. RREADY stays
+       high while the ungated read register has room, and a stall stops only
+       new requests.
+     - ``axi_stalls``, ``halo_stall``, memory model protocol checks
+     - open
+   * - S2
+     - After a reset of one tile its transmitter never gets credits back,
+       because the neighbor returned them only once.
+     - serious
+     - Credits are returned at every rise of link-up, and link-up needs both
+       ready signals, so a reset of either end restarts the exchange.
+     - ``link`` (neighbor leaves reset later than the tile)
+     - open
+   * - S3
+     - A sweep aborted by a link drop leaves tiles further along stalled.
+     - serious
+     - A sweep that ends in error lowers rx_ready on all four sides for 32
+       cycles, so every sweeping neighbor ends its own sweep in error.
+     - ``link``
+     - open
+   * - S4
+     - A start written after a ring reset, while the old sweep runs, is lost,
+       and the old sweep's done is taken for it.
+     - serious
+     - A rising edge while busy is held as a pending request, accepted when
+       the sweep ends. Done is set only if no newer request is pending.
+     - ``ring``
+     - open
+
+Differences from the plan
+-------------------------
+
+The plan's alternating sweep direction for alternate tile rows is not
+implemented. Every tile sweeps y upward, and a link that has no data for the
+next frame makes the tile wait between frames. The skew that an array of tiles
+settles into, and whether the pool sizes hold it without throttling, have not
+been analyzed for a full array. The testbench covers one tile with neighbor
+models that lead, lag and stall.
