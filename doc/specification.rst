@@ -354,8 +354,9 @@ with the west column's two cells of one stream time in quarter order, and each
 quad flit right after the cell flit of its fourth cell. Relay low of plane p
 goes right before the first cell flit of plane p, and relay high right after
 the last. Since the east and west columns interleave the rows of two planes,
-their streams interleave planes as well. A transmitter waits for the credit of
-the pool of its next flit, and for a relay value that has not yet arrived.
+their streams interleave planes as well. A transmitter sends at most one flit every two cycles. It waits for the
+credit of the pool of its next flit, and for a relay value that has not yet
+arrived.
 
 Receiver
 ~~~~~~~~
