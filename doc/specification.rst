@@ -107,7 +107,7 @@ em, diagonal pairs     (cu 5461) >>> 16
 e0, rest               ((rho 21845) >>> 16) - (usq >>> 17)
 =====================  ===================================================================
 
-The constants are 2^16/18, 2^32/12, 2^16/6, 2^16/36, 2^32/24, 2^16/12 and
+The constants are 2^16/18, 2^16/12, 2^16/6, 2^16/36, 2^16/24, 2^16/12 and
 2^16/3, rounded to the nearest integer. For pair k with members i (odd) and ī,
 with rates wp = omega_plus and wm = omega_minus as unsigned Q2.14 numbers:
 
@@ -160,8 +160,8 @@ cycles, one quad per frame. Frame F takes in quad F - o_k/4 of quarter k
 (the arrival quad) and computes quad F - 70 - o_k/4 (the compute quad). The
 compute latency is L = 280 cells, because the latest source, (x, y+1, z+1)
 with lin = -272, is taken in 272 cells after cell x, and two more quads of
-margin keep the line schedule simple. A sweep of Z planes runs 64 Z + 138
-frames.
+margin keep the line schedule simple. The lane takes a quad's cells in the
+frame after its compute frame, so a sweep of Z planes runs 64 Z + 139 frames.
 
 Plane buffer
 ------------

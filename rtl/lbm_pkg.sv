@@ -15,7 +15,7 @@ package lbm_pkg;
   // Frame timing
   localparam int FRAME_CYCLES = 16;
   localparam int COMPUTE_LAG_FRAMES = 70;
-  localparam int EXTRA_FRAMES = 138;
+  localparam int EXTRA_FRAMES = 139;
 
   // Relaxation units per lane
   localparam int RELAX_UNITS = 5;

@@ -1,0 +1,246 @@
+// Equilibrium terms of a cell
+module lbm_lane_equilibrium
+  import lbm_pkg::*;
+(
+  input  logic                clk,
+  input  logic [3:0]          slot,
+  input  logic signed [20:0]  rho,
+  input  logic signed [15:0]  velocity [3],
+  output logic signed [13:0]  cu_term [PAIRS],
+  output logic [13:0]         cu_square_term [PAIRS],
+  output logic signed [16:0]  rho_axis,
+  output logic signed [15:0]  rho_diagonal,
+  output logic signed [18:0]  rho_rest,
+  output logic [11:0]         usq_axis,
+  output logic [11:0]         usq_diagonal,
+  output logic [14:0]         usq_rest
+);
+
+  // Rounded 2^16 / n, the others follow as 3641 = 2 * 1820 + 1,
+  // 10923 = 2 * 5461 + 1 and 5461 = 2 * 2731 - 1
+  localparam int RHO_DIAGONAL = 1820;
+  localparam int RHO_REST = 21845;
+  localparam int CU_DIAGONAL = 5461;
+  localparam int USQ_DIAGONAL = 2731;
+
+  localparam int SHARED = 3;
+  localparam int CU_BITS = 17;
+  localparam int SQUARE_BITS = 32;
+  localparam int CU_PRODUCT_BITS = 30;
+  localparam int RHO_PRODUCT_BITS = 32;
+  localparam int USQ_PRODUCT_BITS = 46;
+  localparam int REST_PRODUCT_BITS = 36;
+
+  function automatic int component(input int axis, input int x, input int y, input int z);
+    if (axis == 0) begin
+      return x;
+    end
+    if (axis == 1) begin
+      return y;
+    end
+    return z;
+  endfunction
+
+  // Project the velocity on every direction pair
+  logic signed [CU_BITS-1:0] cu [PAIRS];
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_cu
+    localparam int DIRECTION = 2 * pair + 1;
+    logic signed [CU_BITS-1:0] parts [3];
+
+    for (genvar axis = 0; axis < 3; axis++) begin : g_part
+      if (component(axis, CX[DIRECTION], CY[DIRECTION], CZ[DIRECTION]) > 0) begin : g_forward
+        assign parts[axis] = CU_BITS'(velocity[axis]);
+      end else if (component(axis, CX[DIRECTION], CY[DIRECTION], CZ[DIRECTION]) < 0) begin : g_backward
+        assign parts[axis] = -CU_BITS'(velocity[axis]);
+      end else begin : g_still
+        assign parts[axis] = '0;
+      end
+    end
+
+    assign cu[pair] = parts[0] + parts[1] + parts[2];
+  end
+
+  // Share three squarers over three slots, pair 3 s + m in slot s
+  logic signed [CU_BITS-1:0]   cu_q [SHARED];
+  logic [SQUARE_BITS-1:0]      square_sum_q [SHARED];
+  logic [SQUARE_BITS-1:1]      square_carry_q [SHARED];
+  logic [CU_PRODUCT_BITS-1:0]  cu_sum_q [SHARED];
+  logic [CU_PRODUCT_BITS-1:1]  cu_carry_q [SHARED];
+  logic [SQUARE_BITS-1:0]      square_rows [2*SHARED];
+  logic [13:0]                 square_shifted [SHARED];
+  logic signed [13:0]          cu_scaled [SHARED];
+
+  for (genvar unit = 0; unit < SHARED; unit++) begin : g_shared
+    logic signed [CU_BITS-1:0]  operand;
+    logic signed [CU_BITS-1:0]  cu_operand;
+    logic [CU_PRODUCT_BITS-1:0] cu_addend;
+    logic [SQUARE_BITS-1:0]     square_sum;
+    logic [SQUARE_BITS-1:1]     square_carry;
+    logic [CU_PRODUCT_BITS-1:0] cu_sum;
+    logic [CU_PRODUCT_BITS-1:1] cu_carry;
+    logic [SQUARE_BITS-1:0]     square;
+    logic [CU_PRODUCT_BITS-1:0] cu_product;
+
+    always_ff @(posedge clk) begin
+      cu_q[unit] <= slot[0] ? cu[SHARED+unit] : cu[2*SHARED+unit];
+    end
+
+    assign operand = slot[0] ? CU_BITS'(velocity[unit]) : cu_q[unit];
+
+    lbm_square_cs #(
+      .BITS (CU_BITS),
+      .WIDTH(SQUARE_BITS)
+    ) u_square (
+      .value(operand),
+      .sum  (square_sum),
+      .carry(square_carry)
+    );
+
+    // Scale an axis cu by 10923 as 2 cu * 5461 + cu
+    assign cu_operand = slot[0] ? operand <<< 1 : operand;
+    assign cu_addend = slot[0] ? CU_PRODUCT_BITS'(operand) : '0;
+
+    lbm_constant_multiply_cs #(
+      .CONSTANT    (CU_DIAGONAL),
+      .OPERAND_BITS(CU_BITS),
+      .WIDTH       (CU_PRODUCT_BITS)
+    ) u_cu_scale (
+      .operand(cu_operand),
+      .addend (cu_addend),
+      .sum    (cu_sum),
+      .carry  (cu_carry)
+    );
+
+    always_ff @(posedge clk) begin
+      square_sum_q[unit] <= square_sum;
+      square_carry_q[unit] <= square_carry;
+      cu_sum_q[unit] <= cu_sum;
+      cu_carry_q[unit] <= cu_carry;
+    end
+
+    // Resolve the square and the scaled cu
+    assign square = square_sum_q[unit] + {square_carry_q[unit], 1'b0};
+    assign square_shifted[unit] = 14'(square >> 18);
+    assign cu_product = cu_sum_q[unit] + {cu_carry_q[unit], 1'b0};
+    assign cu_scaled[unit] = 14'(signed'(cu_product) >>> 16);
+
+    assign square_rows[2*unit] = square_sum_q[unit];
+    assign square_rows[2*unit+1] = {square_carry_q[unit], 1'b0};
+  end
+
+  // Keep each pair's terms until its relaxation
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair_term
+    localparam int SLOT = pair / SHARED;
+    localparam int UNIT = pair % SHARED;
+
+    always_ff @(posedge clk) begin
+      if (slot[SLOT+1]) begin
+        cu_term[pair] <= cu_scaled[UNIT];
+        cu_square_term[pair] <= square_shifted[UNIT];
+      end
+    end
+  end
+
+  // Add the axis squares for usq, in carry-save form in cycle 4 and resolved in cycle 5
+  logic [SQUARE_BITS-1:0] usq_sum;
+  logic [SQUARE_BITS-1:1] usq_carry;
+  logic [SQUARE_BITS-1:0] usq_sum_q;
+  logic [SQUARE_BITS-1:1] usq_carry_q;
+  logic [SQUARE_BITS-1:0] usq_q;
+
+  lbm_csa_tree #(
+    .ROWS (2 * SHARED),
+    .WIDTH(SQUARE_BITS)
+  ) u_usq_tree (
+    .rows (square_rows),
+    .sum  (usq_sum),
+    .carry(usq_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    usq_sum_q <= usq_sum;
+    usq_carry_q <= usq_carry;
+    if (slot[2]) begin
+      usq_q <= usq_sum_q + {usq_carry_q, 1'b0};
+    end
+  end
+
+  // Scale usq by 2731, and by 5461 as 2 * 2731 - 1
+  logic [USQ_PRODUCT_BITS-1:0] usq_scaled_sum;
+  logic [USQ_PRODUCT_BITS-1:1] usq_scaled_carry;
+  logic [USQ_PRODUCT_BITS-1:0] usq_scaled_sum_q;
+  logic [USQ_PRODUCT_BITS-1:1] usq_scaled_carry_q;
+
+  lbm_constant_multiply_cs #(
+    .CONSTANT    (USQ_DIAGONAL),
+    .OPERAND_BITS(SQUARE_BITS),
+    .SIGNED      (1'b0),
+    .WIDTH       (USQ_PRODUCT_BITS)
+  ) u_usq_scale (
+    .operand(usq_q),
+    .addend ('0),
+    .sum    (usq_scaled_sum),
+    .carry  (usq_scaled_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    usq_scaled_sum_q <= usq_scaled_sum;
+    usq_scaled_carry_q <= usq_scaled_carry;
+    usq_diagonal <= 12'((usq_scaled_sum_q + {usq_scaled_carry_q, 1'b0}) >> 32);
+    usq_axis <= 12'(((usq_scaled_sum_q << 1) + {usq_scaled_carry_q, 2'b00} - USQ_PRODUCT_BITS'(usq_q)) >> 32);
+    usq_rest <= 15'(usq_q >> 17);
+  end
+
+  // Scale rho by 1820 and 21845, then form the axis, diagonal and rest terms
+  logic [RHO_PRODUCT_BITS-1:0]  rho_scaled_sum;
+  logic [RHO_PRODUCT_BITS-1:1]  rho_scaled_carry;
+  logic [RHO_PRODUCT_BITS-1:0]  rho_scaled_sum_q;
+  logic [RHO_PRODUCT_BITS-1:1]  rho_scaled_carry_q;
+  logic [REST_PRODUCT_BITS-1:0] rest_scaled_sum;
+  logic [REST_PRODUCT_BITS-1:1] rest_scaled_carry;
+  logic [REST_PRODUCT_BITS-1:0] rest_scaled_sum_q;
+  logic [REST_PRODUCT_BITS-1:1] rest_scaled_carry_q;
+  logic [RHO_PRODUCT_BITS:0]    rho_wide;
+
+  lbm_constant_multiply_cs #(
+    .CONSTANT    (RHO_DIAGONAL),
+    .OPERAND_BITS(21),
+    .WIDTH       (RHO_PRODUCT_BITS)
+  ) u_rho_scale (
+    .operand(rho),
+    .addend ('0),
+    .sum    (rho_scaled_sum),
+    .carry  (rho_scaled_carry)
+  );
+
+  lbm_constant_multiply_cs #(
+    .CONSTANT    (RHO_REST),
+    .OPERAND_BITS(21),
+    .WIDTH       (REST_PRODUCT_BITS)
+  ) u_rest_scale (
+    .operand(rho),
+    .addend ('0),
+    .sum    (rest_scaled_sum),
+    .carry  (rest_scaled_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    rho_scaled_sum_q <= rho_scaled_sum;
+    rho_scaled_carry_q <= rho_scaled_carry;
+    rest_scaled_sum_q <= rest_scaled_sum;
+    rest_scaled_carry_q <= rest_scaled_carry;
+  end
+
+  assign rho_wide = (RHO_PRODUCT_BITS + 1)'(rho);
+
+  // Load in cycle 5 and hold until cycle 9, the carry-save terms change after cycle 7
+  always_ff @(posedge clk) begin
+    if (slot[2]) begin
+      rho_diagonal <= 16'((rho_scaled_sum_q + {rho_scaled_carry_q, 1'b0}) >> 16);
+      rho_axis <= 17'(({rho_scaled_sum_q, 1'b0} + {rho_scaled_carry_q, 2'b00} + rho_wide) >> 16);
+      rho_rest <= 19'((rest_scaled_sum_q + {rest_scaled_carry_q, 1'b0}) >> 16);
+    end
+  end
+
+endmodule

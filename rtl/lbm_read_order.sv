@@ -1,0 +1,100 @@
+// Read beat order
+module lbm_read_order (
+  input  logic        clk,
+  input  logic        restart,
+  input  logic [11:0] planes,
+  input  logic        issue_advance,
+  output logic        issue_valid,
+  output logic [1:0]  issue_quarter,
+  input  logic        return_advance,
+  output logic [1:0]  return_quarter,
+  output logic [3:0]  return_beat,
+  output logic [15:0] return_row
+);
+
+  localparam int ISSUE = 0;
+  localparam int RETURN = 1;
+  localparam logic [3:0] LAST_BEAT = 4'd9;
+  localparam logic [3:0] LAST_LINE = 4'd15;
+
+  // Slot offsets of the quarters, in rows
+  localparam logic [16:0] ROW_OFFSET [4] = '{17'd0, 17'd1, 17'd16, 17'd17};
+
+  logic [12:0] slot_plane [2];
+  logic [3:0]  slot_line [2];
+  logic [1:0]  quarter [2];
+  logic [3:0]  beat [2];
+  logic [3:0]  real_rows [2];
+  logic        next_south_real [2];
+  logic        next_north_real [2];
+  logic        advance [2];
+
+  function automatic logic [1:0] first_quarter(input logic [3:0] rows);
+    logic [1:0] first;
+    first = 2'd0;
+    for (int q = 3; q >= 0; q--) begin
+      if (rows[q]) begin
+        first = 2'(q);
+      end
+    end
+    return first;
+  endfunction
+
+  assign advance[ISSUE] = issue_advance;
+  assign advance[RETURN] = return_advance;
+
+  // Step one position through slots, beats and quarters
+  // The issue position leads and the return position follows the same order,
+  // so a returned beat is known without a tag per outstanding read.
+  for (genvar p = 0; p < 2; p++) begin : g_position
+    logic [3:0]  later_rows;
+    logic [3:0]  following_rows;
+    logic [12:0] following_plane;
+
+    assign later_rows = real_rows[p] & (4'b1110 << quarter[p]);
+    assign following_rows = {real_rows[p][2], next_north_real[p], real_rows[p][0], next_south_real[p]};
+    assign following_plane = slot_plane[p] + 13'(slot_line[p] == LAST_LINE);
+
+    always_ff @(posedge clk) begin
+      if (restart) begin
+        slot_plane[p] <= '0;
+        slot_line[p] <= '0;
+        quarter[p] <= 2'd0;
+        beat[p] <= '0;
+        real_rows[p] <= {3'b000, planes != 12'd0};
+      end else if (advance[p]) begin
+        if (later_rows != 4'd0) begin
+          quarter[p] <= first_quarter(later_rows);
+        end else if (beat[p] != LAST_BEAT) begin
+          beat[p] <= beat[p] + 4'd1;
+          quarter[p] <= first_quarter(real_rows[p]);
+        end else begin
+          slot_line[p] <= slot_line[p] + 4'd1;
+          slot_plane[p] <= following_plane;
+          beat[p] <= '0;
+          real_rows[p] <= following_rows;
+          quarter[p] <= first_quarter(following_rows);
+        end
+      end
+    end
+
+    // Look ahead at the rows of the next slot
+    // The flags lag a slot change by one cycle, and a slot lasts at least ten
+    // beats, so they are current again before the next slot change.
+    always_ff @(posedge clk) begin
+      next_south_real[p] <= following_plane < {1'b0, planes};
+      next_north_real[p] <= following_plane != 13'd0 && following_plane <= {1'b0, planes};
+    end
+  end
+
+  // Drive the issue side
+  assign issue_valid = real_rows[ISSUE] != 4'd0;
+  assign issue_quarter = quarter[ISSUE];
+
+  // Drive the return side
+  // A real row is below 16 Z, so it fits 16 bits.
+  assign return_quarter = quarter[RETURN];
+  assign return_beat = beat[RETURN];
+  assign return_row = 16'({slot_plane[RETURN], slot_line[RETURN]} - ROW_OFFSET[return_quarter]);
+
+endmodule

@@ -1,0 +1,123 @@
+// Record pack
+module lbm_record_pack
+  import lbm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   east,
+  input  logic                   start,
+  input  logic                   record_valid,
+  input  logic [RECORD_BITS-1:0] record_data,
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [BEAT_BITS-1:0]   out_data,
+  output logic                   out_half,
+  output logic                   room,
+  output logic                   empty
+);
+
+  localparam int HISTORY = 4;
+  localparam int DEPTH = 6;
+
+  // Beat of the segment that each record completes, west and east halves
+  // A west segment ends with two beats on record 15.
+  localparam int FIRST_BEAT_DONE [2][16] = '{
+    '{-1, 0, -1, 1, -1, 2, 3, -1, 4, -1, 5, 6, -1, 7, -1, 8},
+    '{0, -1, 1, -1, 2, 3, -1, 4, -1, 5, 6, -1, 7, -1, 8, 9}};
+
+  logic [RECORD_BITS-1:0] history [HISTORY];
+  logic [3:0] record_count;
+  logic [3:0] last_record;
+  logic       form_first;
+  logic       form_second;
+  logic [3:0] form_beat;
+
+  // Keep the last four records
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      record_count <= '0;
+      form_first <= 1'b0;
+      form_second <= 1'b0;
+    end else begin
+      if (record_valid) begin
+        record_count <= record_count + 4'd1;
+      end
+      form_first <= record_valid && FIRST_BEAT_DONE[east][record_count] >= 0;
+      form_second <= form_first && !east && last_record == 4'd15;
+    end
+    if (record_valid) begin
+      history[record_count[1:0]] <= record_data;
+      last_record <= record_count;
+      form_beat <= 4'(FIRST_BEAT_DONE[east][record_count]);
+    end else if (form_first) begin
+      form_beat <= form_beat + 4'd1;
+    end
+  end
+
+  // Assemble a beat from the records it covers
+  // Segment byte p is byte p mod 38 of record p / 38; an east segment starts
+  // 32 bytes into its first beat.
+  logic [BEAT_BITS-1:0] beat_data;
+  logic                 beat_half;
+  logic [3:0]           beat_index;
+
+  assign beat_index = form_second ? 4'd9 : form_beat;
+
+  always_comb begin
+    beat_data = '0;
+    beat_half = 1'b0;
+    for (int beat = 0; beat < 10; beat++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (beat_index == 4'(beat) && east == half[0]) begin
+          beat_half = (half == 0 && beat == 9) || (half == 1 && beat == 0);
+          for (int byte_index = 0; byte_index < 64; byte_index++) begin
+            automatic int position = 64 * beat + byte_index - 32 * half;
+            if (position >= 0 && position < 608) begin
+              beat_data[8 * byte_index +: 8] = history[(position / 38) % HISTORY][8 * (position % 38) +: 8];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Queue the formed beats
+  logic [BEAT_BITS-1:0] queue_data [DEPTH];
+  logic                 queue_half [DEPTH];
+  logic [2:0]           queue_head;
+  logic [2:0]           queue_tail;
+  logic [2:0]           queue_count;
+  logic                 push;
+  logic                 pop;
+
+  assign push = form_first || form_second;
+  assign pop = out_valid && out_ready;
+  assign out_valid = queue_count != 3'd0;
+  assign out_data = queue_data[queue_head];
+  assign out_half = queue_half[queue_head];
+
+  // Up to five beats can still form after the last frame was allowed to start
+  assign room = queue_count <= 3'(DEPTH - 5);
+  assign empty = queue_count == 3'd0 && !form_first && !form_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      if (push) begin
+        queue_tail <= (queue_tail == 3'(DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
+      end
+      if (pop) begin
+        queue_head <= (queue_head == 3'(DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+    end
+    if (push) begin
+      queue_data[queue_tail] <= beat_data;
+      queue_half[queue_tail] <= beat_half;
+    end
+  end
+
+endmodule

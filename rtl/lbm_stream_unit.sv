@@ -1,0 +1,208 @@
+// Stream unit
+module lbm_stream_unit (
+  input  logic          clk,
+  input  logic          rst_n,
+  // sweep
+  input  logic          sweep_start,
+  input  logic          sweep_active,
+  input  logic          sweep_abort,
+  input  logic [11:0]   cfg_planes,
+  input  logic [39:6]   cfg_src_base,
+  input  logic [39:6]   cfg_dst_base,
+  output logic          writes_done,
+  output logic          transfers_idle,
+  output logic          response_error,
+  // AXI4 master
+  output logic [39:0]   axi_araddr,
+  output logic          axi_arvalid,
+  input  logic          axi_arready,
+  input  logic [511:0]  axi_rdata,
+  input  logic [1:0]    axi_rresp,
+  input  logic          axi_rvalid,
+  output logic          axi_rready,
+  output logic [39:0]   axi_awaddr,
+  output logic          axi_awvalid,
+  input  logic          axi_awready,
+  output logic [511:0]  axi_wdata,
+  output logic [63:0]   axi_wstrb,
+  output logic          axi_wvalid,
+  input  logic          axi_wready,
+  input  logic [1:0]    axi_bresp,
+  input  logic          axi_bvalid,
+  output logic          axi_bready,
+  // quarters
+  output logic [3:0]    in_valid,
+  input  logic [3:0]    in_ready,
+  output logic [511:0]  in_data,
+  input  logic [3:0]    out_valid,
+  output logic [3:0]    out_ready,
+  input  logic [2047:0] out_data,
+  input  logic [3:0]    out_half,
+  // read beat snoop
+  output logic          beat_valid,
+  input  logic          beat_ready,
+  output logic [511:0]  beat_data,
+  output logic [1:0]    beat_quarter,
+  output logic [15:0]   beat_row,
+  output logic [3:0]    beat_index
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [7:0] MAX_OUTSTANDING = 8'd128;
+
+  // First beat of each quarter, one tile row of 19 beats per y
+  localparam logic [39:6] QUARTER_START [4] = '{34'd0, 34'd9, 34'd304, 34'd313};
+
+  logic         channel_enable;
+  logic         running;
+
+  logic         issue_valid;
+  logic [1:0]   issue_quarter;
+  logic         issue;
+  logic [39:6]  read_address [4];
+  logic [7:0]   reads_outstanding;
+
+  logic [1:0]   return_quarter;
+  logic [3:0]   return_beat;
+  logic [15:0]  return_row;
+  logic         read_take;
+  logic         read_full;
+  logic         read_forward;
+  logic         read_leave;
+
+  logic         write_error;
+
+  // Enable the ready outputs after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_enable <= 1'b0;
+    end else begin
+      channel_enable <= 1'b1;
+    end
+  end
+
+  // Stop new requests during an abort and in the start cycle
+  // In the start cycle the read order still holds the previous sweep's
+  // position, and the quarters clear their write beats only at its end.
+  assign running = sweep_active & ~sweep_abort & ~sweep_start;
+
+  // Order the reads
+  lbm_read_order u_order (
+    .clk            (clk),
+    .restart        (sweep_start),
+    .planes         (cfg_planes),
+    .issue_advance  (issue),
+    .issue_valid    (issue_valid),
+    .issue_quarter  (issue_quarter),
+    .return_advance (read_take),
+    .return_quarter (return_quarter),
+    .return_beat    (return_beat),
+    .return_row     (return_row)
+  );
+
+  // Track each quarter's next read address
+  for (genvar q = 0; q < 4; q++) begin : g_read_address
+    lbm_segment_address u_address (
+      .clk          (clk),
+      .load         (sweep_start),
+      .load_address (cfg_src_base + QUARTER_START[q]),
+      .advance      (issue & (issue_quarter == 2'(q))),
+      .address      (read_address[q])
+    );
+  end
+
+  // Issue a read when the address register is free
+  assign issue = running & issue_valid & (~axi_arvalid | axi_arready) &
+                 (reads_outstanding < MAX_OUTSTANDING);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (issue) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      axi_araddr <= {read_address[issue_quarter], 6'd0};
+    end
+  end
+
+  // Count reads from request to data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_outstanding <= '0;
+    end else begin
+      reads_outstanding <= reads_outstanding + 8'(issue) - 8'(read_take);
+    end
+  end
+
+  // Hold one read beat
+  // During an abort the beat is dropped, so that every outstanding read
+  // still completes.
+  assign read_forward = read_full & ~sweep_abort;
+  assign read_leave = read_full & (sweep_abort | (in_ready[beat_quarter] & beat_ready));
+  assign axi_rready = channel_enable & (~read_full | read_leave);
+  assign read_take = axi_rvalid & axi_rready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_full <= 1'b0;
+    end else if (read_take) begin
+      read_full <= 1'b1;
+    end else if (read_leave) begin
+      read_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      beat_data <= axi_rdata;
+      beat_quarter <= return_quarter;
+      beat_row <= return_row;
+      beat_index <= return_beat;
+    end
+  end
+
+  // Hand the beat to its quarter and to the halo unit in one cycle
+  assign in_data = beat_data;
+  assign beat_valid = read_forward & in_ready[beat_quarter];
+
+  for (genvar q = 0; q < 4; q++) begin : g_in_valid
+    assign in_valid[q] = read_forward & beat_ready & (beat_quarter == 2'(q));
+  end
+
+  // Merge and write the quarters' beats
+  lbm_write_merge u_write (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .channel_enable (channel_enable),
+    .sweep_start    (sweep_start),
+    .take_enable    (running),
+    .dst_base       (cfg_dst_base),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_half       (out_half),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .writes_done    (writes_done),
+    .write_error    (write_error)
+  );
+
+  // Report completion and response errors
+  assign transfers_idle = writes_done & ~read_full & (reads_outstanding == 8'd0);
+  assign response_error = (read_take & (axi_rresp != OKAY)) | write_error;
+
+endmodule

@@ -1,0 +1,256 @@
+// Sweep controller
+module lbm_sweep_controller (
+  input  logic        clk,
+  input  logic        rst_n,
+  // ring registers
+  input  logic        start_level,
+  input  logic [11:0] ring_planes,
+  input  logic [39:6] ring_src_base,
+  input  logic [39:6] ring_dst_base,
+  input  logic [15:0] ring_omega_plus,
+  input  logic [15:0] ring_omega_minus,
+  input  logic [3:0]  ring_halo_enable,
+  output logic        status_busy,
+  output logic        status_done,
+  output logic        status_error,
+  // captured configuration
+  output logic [11:0] cfg_planes,
+  output logic [39:6] cfg_src_base,
+  output logic [39:6] cfg_dst_base,
+  output logic [15:0] cfg_omega_plus,
+  output logic [15:0] cfg_omega_minus,
+  output logic [3:0]  cfg_halo_enable,
+  // quarters
+  output logic        ctl_start,
+  output logic        ctl_go,
+  output logic [3:0]  ctl_in_real,
+  output logic [3:0]  ctl_out_real,
+  input  logic [3:0]  ctl_ready,
+  input  logic [3:0]  ctl_idle,
+  // halo unit
+  input  logic        halo_ready,
+  input  logic        link_error,
+  output logic        abort_drop,
+  // stream unit
+  output logic        sweep_active,
+  output logic        sweep_abort,
+  input  logic        writes_done,
+  input  logic        transfers_idle,
+  input  logic        response_error,
+  // root clock gates
+  output logic [3:0]  quarter_clock_enable,
+  output logic        crossbar_clock_enable
+);
+
+  localparam int QUARTERS = 4;
+  localparam int FRAME_BITS = 19;
+  localparam logic [3:0] LAST_CYCLE = 4'(lbm_pkg::FRAME_CYCLES - 1);
+
+  // Quarter offsets in frames, for arrival and compute quads
+  localparam logic [FRAME_BITS-1:0] ARRIVAL_OFFSET [QUARTERS] = '{
+    FRAME_BITS'(lbm_pkg::QUARTER_OFFSET_FRAMES[0]),
+    FRAME_BITS'(lbm_pkg::QUARTER_OFFSET_FRAMES[1]),
+    FRAME_BITS'(lbm_pkg::QUARTER_OFFSET_FRAMES[2]),
+    FRAME_BITS'(lbm_pkg::QUARTER_OFFSET_FRAMES[3])
+  };
+  localparam logic [FRAME_BITS-1:0] COMPUTE_OFFSET [QUARTERS] = '{
+    FRAME_BITS'(lbm_pkg::COMPUTE_LAG_FRAMES + lbm_pkg::QUARTER_OFFSET_FRAMES[0]),
+    FRAME_BITS'(lbm_pkg::COMPUTE_LAG_FRAMES + lbm_pkg::QUARTER_OFFSET_FRAMES[1]),
+    FRAME_BITS'(lbm_pkg::COMPUTE_LAG_FRAMES + lbm_pkg::QUARTER_OFFSET_FRAMES[2]),
+    FRAME_BITS'(lbm_pkg::COMPUTE_LAG_FRAMES + lbm_pkg::QUARTER_OFFSET_FRAMES[3])
+  };
+  localparam logic [FRAME_BITS-1:0] SWEEP_EXTRA = FRAME_BITS'(lbm_pkg::EXTRA_FRAMES);
+
+  logic                  start_sync;
+  logic                  start_previous;
+  logic                  start_rise;
+  logic                  start_fall;
+  logic                  pending;
+  logic                  accept;
+  logic                  start_settle;
+  logic                  settling;
+  logic                  error_event;
+  logic                  finish;
+
+  logic [FRAME_BITS-1:0] frame_next;
+  logic                  frames_left;
+  logic                  frame_running;
+  logic [3:0]            frame_cycle;
+  logic                  frame_last_cycle;
+  logic                  launch;
+
+  // Add an offset to 64 Z frames
+  function automatic logic [FRAME_BITS-1:0] frame_limit(input logic [11:0] planes,
+                                                        input logic [FRAME_BITS-1:0] offset);
+    return {1'b0, planes, 6'd0} + offset;
+  endfunction
+
+  // Synchronize start
+  // The synchronizer and the previous-level flop follow the level through a
+  // core reset, so that a reset alone never looks like a rising edge.
+  lbm_sync u_start_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (start_level),
+    .data_out (start_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    start_previous <= start_sync;
+  end
+
+  assign start_rise = start_sync & ~start_previous;
+  assign start_fall = ~start_sync & start_previous;
+
+  // Hold a request until it is accepted or withdrawn
+  assign accept = pending & start_sync & ~sweep_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (accept) begin
+      pending <= 1'b0;
+    end else if (start_rise) begin
+      pending <= 1'b1;
+    end else if (!start_sync) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // Capture the configuration
+  // The ring registers are static while start is set, and accept needs the
+  // synchronized start, so the multi-bit capture sees settled values.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      cfg_planes <= ring_planes;
+      cfg_src_base <= ring_src_base;
+      cfg_dst_base <= ring_dst_base;
+      cfg_omega_plus <= ring_omega_plus;
+      cfg_omega_minus <= ring_omega_minus;
+      cfg_halo_enable <= ring_halo_enable;
+    end
+  end
+
+  // Pulse ctl_start and let the units settle
+  // The first go waits two cycles after ctl_start, so that ready flags that
+  // the quarters and the halo unit register already reflect the cleared state
+  // and the new sweep's realness flags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_start <= 1'b0;
+      start_settle <= 1'b0;
+    end else begin
+      ctl_start <= accept;
+      start_settle <= ctl_start;
+    end
+  end
+
+  assign settling = ctl_start | start_settle;
+
+  // Flag the quads of the next frame
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      frame_next <= '0;
+    end else if (ctl_go) begin
+      frame_next <= frame_next + FRAME_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUARTERS; k++) begin
+      ctl_in_real[k] <= frame_next >= ARRIVAL_OFFSET[k] &&
+                        frame_next < frame_limit(cfg_planes, ARRIVAL_OFFSET[k]);
+      ctl_out_real[k] <= frame_next >= COMPUTE_OFFSET[k] &&
+                         frame_next < frame_limit(cfg_planes, COMPUTE_OFFSET[k]);
+    end
+    frames_left <= frame_next < frame_limit(cfg_planes, SWEEP_EXTRA);
+  end
+
+  // Start a frame when the last one has finished and every unit is ready
+  assign frame_last_cycle = frame_running & (frame_cycle == LAST_CYCLE);
+  assign launch = sweep_active & ~sweep_abort & ~settling & frames_left &
+                  (~frame_running | frame_last_cycle) & (ctl_ready == 4'hF) & halo_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_go <= 1'b0;
+      frame_running <= 1'b0;
+    end else begin
+      ctl_go <= launch;
+      if (launch) begin
+        frame_running <= 1'b1;
+      end else if (frame_last_cycle) begin
+        frame_running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      frame_cycle <= '0;
+    end else if (frame_running) begin
+      frame_cycle <= frame_cycle + 4'd1;
+    end
+  end
+
+  // Abort on a link drop or an error response
+  // Frames stop at once, and the sweep ends when the frame in flight has
+  // finished and every AXI transaction has completed.
+  assign error_event = sweep_active & (link_error | response_error);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_abort <= 1'b0;
+    end else if (finish) begin
+      sweep_abort <= 1'b0;
+    end else if (error_event) begin
+      sweep_abort <= 1'b1;
+    end
+  end
+
+  // End the sweep
+  assign finish = sweep_active & ~settling & ~frame_running &
+                  (sweep_abort ? transfers_idle :
+                   ~frames_left & (ctl_idle == 4'hF) & writes_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+      abort_drop <= 1'b0;
+    end else begin
+      abort_drop <= finish & (sweep_abort | error_event);
+      if (accept) begin
+        sweep_active <= 1'b1;
+      end else if (finish) begin
+        sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // Keep the status flags
+  // Done is not set for a sweep that a newer request follows, and it clears
+  // when start falls or the next request is accepted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_done <= 1'b0;
+      status_error <= 1'b0;
+      status_busy <= 1'b0;
+    end else begin
+      status_busy <= pending | sweep_active;
+      if (accept) begin
+        status_done <= 1'b0;
+        status_error <= 1'b0;
+      end else if (finish) begin
+        status_done <= ~pending & ~start_fall;
+        status_error <= sweep_abort | error_event;
+      end else if (start_fall) begin
+        status_done <= 1'b0;
+      end
+    end
+  end
+
+  // Open the root clock gates while a sweep runs
+  assign quarter_clock_enable = {QUARTERS{sweep_active}};
+  assign crossbar_clock_enable = sweep_active;
+
+endmodule

@@ -1,0 +1,177 @@
+// Write beat merge and AXI write channels
+module lbm_write_merge (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          channel_enable,
+  input  logic          sweep_start,
+  input  logic          take_enable,
+  input  logic [39:6]   dst_base,
+  // quarter write beats
+  input  logic [3:0]    out_valid,
+  output logic [3:0]    out_ready,
+  input  logic [2047:0] out_data,
+  input  logic [3:0]    out_half,
+  // AXI write channels
+  output logic [39:0]   axi_awaddr,
+  output logic          axi_awvalid,
+  input  logic          axi_awready,
+  output logic [511:0]  axi_wdata,
+  output logic [63:0]   axi_wstrb,
+  output logic          axi_wvalid,
+  input  logic          axi_wready,
+  input  logic [1:0]    axi_bresp,
+  input  logic          axi_bvalid,
+  output logic          axi_bready,
+  // status
+  output logic          writes_done,
+  output logic          write_error
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [7:0] MAX_OUTSTANDING = 8'd128;
+
+  // First beat of each quarter, one tile row of 19 beats per y
+  localparam logic [39:6] QUARTER_START [4] = '{34'd0, 34'd9, 34'd304, 34'd313};
+
+  logic [39:6]  quarter_address [4];
+  logic [3:0]   grant;
+  logic [1:0]   side_valid;
+  logic [1:0]   north_turn;
+  logic [1:0]   pick_north;
+  logic         east_turn;
+  logic         pick_east;
+  logic         take;
+  logic [511:0] take_data;
+  logic [39:6]  take_address;
+  logic [1:0]   take_strobe;
+
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [39:6]  skid_address;
+  logic [1:0]   skid_strobe;
+
+  logic [1:0]   request_strobe;
+  logic         request_free;
+  logic         request_load;
+  logic         response_take;
+  logic [7:0]   outstanding;
+
+  // Pick north or south within each side, alternating when both have a beat
+  // Side 0 is the west pair (quarters 0 and 2), side 1 the east pair.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    assign side_valid[s] = out_valid[s] | out_valid[s + 2];
+    assign pick_north[s] = out_valid[s + 2] & (~out_valid[s] | north_turn[s]);
+  end
+
+  // Alternate the two sides
+  assign pick_east = side_valid[1] & (~side_valid[0] | east_turn);
+
+  // Grant one quarter while the skid register is empty
+  assign take = take_enable & ~skid_valid & (side_valid != 2'b00);
+
+  always_comb begin
+    grant = '0;
+    grant[{pick_north[pick_east], pick_east}] = take;
+  end
+
+  assign out_ready = grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_turn <= '0;
+      east_turn <= 1'b0;
+    end else if (take) begin
+      north_turn[pick_east] <= ~pick_north[pick_east];
+      east_turn <= ~pick_east;
+    end
+  end
+
+  // Track each quarter's next write address
+  for (genvar q = 0; q < 4; q++) begin : g_address
+    lbm_segment_address u_address (
+      .clk          (clk),
+      .load         (sweep_start),
+      .load_address (dst_base + QUARTER_START[q]),
+      .advance      (grant[q] & out_valid[q]),
+      .address      (quarter_address[q])
+    );
+  end
+
+  // Select the granted beat
+  // A seam half beat keeps only its own side's half of the strobes.
+  always_comb begin
+    take_data = '0;
+    take_address = '0;
+    take_strobe = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (grant[q]) begin
+        take_data = take_data | out_data[512 * q +: 512];
+        take_address = take_address | quarter_address[q];
+        take_strobe = take_strobe | {~out_half[q] | (q % 2 == 1), ~out_half[q] | (q % 2 == 0)};
+      end
+    end
+  end
+
+  // Hold a taken beat while the request register is busy
+  // The skid register keeps out_ready free of the AXI ready inputs.
+  assign request_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
+  assign request_load = request_free & (outstanding < MAX_OUTSTANDING) & (skid_valid | take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (request_load) begin
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take & ~request_load) begin
+      skid_data <= take_data;
+      skid_address <= take_address;
+      skid_strobe <= take_strobe;
+    end
+  end
+
+  // Offer address and data together, each held until its ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+    end else if (request_load) begin
+      axi_awvalid <= 1'b1;
+      axi_wvalid <= 1'b1;
+    end else begin
+      axi_awvalid <= axi_awvalid & ~axi_awready;
+      axi_wvalid <= axi_wvalid & ~axi_wready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      axi_awaddr <= {skid_valid ? skid_address : take_address, 6'd0};
+      axi_wdata <= skid_valid ? skid_data : take_data;
+      request_strobe <= skid_valid ? skid_strobe : take_strobe;
+    end
+  end
+
+  assign axi_wstrb = {{32{request_strobe[1]}}, {32{request_strobe[0]}}};
+
+  // Count writes from request to response
+  assign axi_bready = channel_enable;
+  assign response_take = axi_bvalid & axi_bready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding + 8'(request_load) - 8'(response_take);
+    end
+  end
+
+  assign writes_done = ~skid_valid & (outstanding == 8'd0);
+  assign write_error = response_take & (axi_bresp != OKAY);
+
+endmodule

@@ -1,0 +1,21 @@
+// Clock gate model for local simulation
+// Stands in for the kit's ICGx1_ASAP7_75t_R, whose model needs the kit's
+// primitives; the latch is transparent while the clock is low.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
