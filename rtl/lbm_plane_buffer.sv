@@ -113,7 +113,27 @@ module lbm_plane_buffer
   assign compute_quad = {1'b0, frame} - 21'(offset_frames) - 21'(COMPUTE_LAG_FRAMES);
   assign compute_lq = compute_quad[1:0];
   assign compute_ly = compute_quad[5:2];
-  assign quad_done = in_frame && cycle == 4'd7 && frame_in_real;
+  // Take the arrival quad at the start of the frame
+  // Holding it here frees the input slots for the next quad's beats a whole
+  // frame ahead, which the shared read-data path needs at full rate.
+  logic [63:0] arrival_held [DIRECTIONS];
+  logic [63:0] arrival_data [DIRECTIONS];
+
+  assign quad_done = go && in_real;
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      for (int line = 0; line < DIRECTIONS; line++) begin
+        arrival_held[line] <= arrival_word[line];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < DIRECTIONS; line++) begin
+      arrival_data[line] = go ? arrival_word[line] : arrival_held[line];
+    end
+  end
 
   // Slot arithmetic
   function automatic logic [7:0] slot_back(input logic [7:0] slot, input int back, input int depth);
@@ -186,9 +206,9 @@ module lbm_plane_buffer
 
   always_comb begin
     if (east) begin
-      x_edge_write_data = {32'd0, arrival_word[13][63:48], arrival_word[9][63:48]};
+      x_edge_write_data = {32'd0, arrival_data[13][63:48], arrival_data[9][63:48]};
     end else begin
-      x_edge_write_data = {32'd0, arrival_word[12][15:0], arrival_word[8][15:0]};
+      x_edge_write_data = {32'd0, arrival_data[12][15:0], arrival_data[8][15:0]};
     end
   end
 
@@ -213,7 +233,7 @@ module lbm_plane_buffer
           access = 1'b1;
           write = 1'b1;
           slot = write_slot[line];
-          data = frame_in_real ? arrival_word[line] : {4{SOLID_CODE}};
+          data = frame_in_real ? arrival_data[line] : {4{SOLID_CODE}};
         end
         if (cycle == 4'(PULL_CYCLE[line])) begin
           access = 1'b1;
@@ -257,7 +277,7 @@ module lbm_plane_buffer
           ram_write[Y_EDGE_MACRO] = y_edge_write;
           if (y_edge_write) begin
             ram_address[Y_EDGE_MACRO] = 8'(Y_EDGE_BASE) + {3'd0, arrival_quad[6], arrival_quad[1:0], 2'(slot)};
-            ram_write_data[Y_EDGE_MACRO] = north ? arrival_word[Y_EDGE_NORTH] : arrival_word[Y_EDGE_SOUTH[slot]];
+            ram_write_data[Y_EDGE_MACRO] = north ? arrival_data[Y_EDGE_NORTH] : arrival_data[Y_EDGE_SOUTH[slot]];
           end else begin
             ram_address[Y_EDGE_MACRO] = 8'(Y_EDGE_BASE) + {3'd0, compute_quad[6], compute_lq, 2'(slot)};
           end

@@ -1,0 +1,99 @@
+#!/bin/bash
+# Project test suite
+# Runs the model tests, the unit benches, the sign-off function checks of both
+# levels, the quarter's flow through global placement with its floorplan and
+# early constraint checks, and the tile's early checks on its netlist. A step
+# that cannot run counts as failed.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD:-$root/build}
+jobs=${JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+cd "$root" || exit 1
+mkdir -p "$build/tests"
+
+step() {
+  local name=$1
+  shift
+  echo "test: $name"
+  if "$@" > "$build/tests/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test: $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -25 "$build/tests/$name.log"
+    echo "test: $name failed (log in $build/tests/$name.log)"
+  fi
+}
+
+# Accept a sign-off run only on its closing verdict line
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" > "$log" 2>&1
+  cat "$log"
+  tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+lane_unit() {
+  local out=$build/tests/lane
+  mkdir -p "$out"
+  python3 tests/unit/make_lane_vectors.py "$out/vectors.txt" &&
+    verilator --binary --timing -Wno-fatal -j "$jobs" --timescale 1ns/1ps --top-module lbm_collide_lane_tb \
+      -Mdir "$out/obj" -o lane_tb rtl/lbm_pkg.sv rtl/lbm_csa_tree.sv rtl/lbm_multiply_cs.sv \
+      rtl/lbm_constant_multiply_cs.sv rtl/lbm_square_cs.sv rtl/lbm_saturate.sv rtl/lbm_lane_moments.sv \
+      rtl/lbm_lane_equilibrium.sv rtl/lbm_relax_unit.sv rtl/lbm_collide_lane.sv \
+      tests/unit/lbm_collide_lane_tb.sv > "$out/build.log" 2>&1 &&
+    "$out/obj/lane_tb" "+vectors=$out/vectors.txt" | tee "$out/run.log" | tail -3 &&
+    tail -1 "$out/run.log" | grep -q '^LANE PASS'
+}
+
+ring_unit() {
+  local out=$build/tests/ring
+  mkdir -p "$out"
+  verilator --binary --timing -Wno-fatal -j "$jobs" --timescale 1ns/1ps --top-module lbm_register_ring_tb \
+    -Mdir "$out/obj" -o ring_tb rtl/lbm_sync.sv rtl/lbm_register_ring.sv \
+    tests/unit/lbm_register_ring_tb.sv > "$out/build.log" 2>&1 &&
+    "$out/obj/ring_tb" | tee "$out/run.log" | tail -3 &&
+    grep -q '^RING PASS' "$out/run.log"
+}
+
+quarter_flow() {
+  make --no-print-directory BUILD="$build" synth-quarter floorplan-quarter place-quarter
+}
+
+# Model and units
+step model python3 -m pytest -q -p no:cacheprovider tests/model
+step lane_unit lane_unit
+step ring_unit ring_unit
+step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
+
+# Sign-off function checks of both levels
+step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
+  run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
+step signoff_quarter_function signoff_step "$build/tests/signoff_quarter.txt" \
+  run signoff/lbm_quarter.toml --only lock,design,bench -j "$jobs" --out "$build/signoff/ci_quarter"
+
+# Quarter through global placement, then its floorplan and early checks
+step quarter_flow quarter_flow
+step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build"
+step quarter_early signoff_step "$build/tests/early_quarter.txt" \
+  run signoff/lbm_quarter.toml --early "$build/flow_quarter/results/asap7/lbm_quarter/base/3_place.odb" \
+  --out "$build/signoff/ci_quarter_early"
+
+# Tile netlist and its early checks
+step tile_synth make --no-print-directory BUILD="$build" synth-tile
+step tile_early signoff_step "$build/tests/early_tile.txt" \
+  run signoff/lbm_tile.toml --early "$build/flow_tile/results/asap7/lbm_tile/base/1_2_yosys.v" \
+  --out "$build/signoff/ci_tile_early"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,55 @@
+# Tile sign-off
+include = "signoff/lbm_tile.limits.toml"
+design = "design.json"
+patience = 8
+
+# The four scan phases come from one source with fixed offsets.
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[files]
+synth = "build/flow_tile/results/asap7/lbm_tile/base/1_2_yosys.v"
+odb = "build/flow_tile/results/asap7/lbm_tile/base/6_final.odb"
+gds = "build/flow_tile/results/asap7/lbm_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/lbm_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/lbm_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/lbm_tile.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "lbm_quarter"
+lef = "build/flow_quarter/views/lbm_quarter.lef"
+gds = "build/flow_quarter/results/asap7/lbm_quarter/base/6_final.gds"
+lib = { slow = "build/flow_quarter/views/lbm_quarter_slow.lib", typical = "build/flow_quarter/views/lbm_quarter_typ.lib", fast = "build/flow_quarter/views/lbm_quarter_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.start_level", "u_ring.status_*"]
+reason = "start level toward the core and status levels toward the ring, each through lbm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_*"]
+reason = "configuration is static while start is set and is captured after the synchronized start"
+
+[[inserted]]
+hold = { test_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
