@@ -87,13 +87,10 @@ scratch folder, the tests check properties that any correct sweep has:
 
 * At zero rates the sweep only streams, and in a box closed by solid caps and
   disabled sides it permutes the values.
-* In a closed box the total of all fluid values changes, per fluid cell and
-  sweep, by less than 9.5 + (wp / 2^14)(38.5 + 5 |rho| / 2^16). The relaxation
-  rounds 19 terms (at most 9.5), and the floored equilibria miss rho by less
-  than 38.5 + 5 |rho| / 2^16.
-* A uniform fluid at rest is a fixed point when each value equals the discrete
-  equilibrium of its density. This holds for rho = 0 and for a band of
-  negative densities, not for positive ones.
+* In a closed box the total of all fluid values changes by at most 9 units
+  per fluid cell and sweep. The 19 equilibria of a cell sum to rho exactly, so
+  only the rounding of the 19 relaxation terms remains.
+* A uniform fluid at rest is a fixed point for every density.
 * A single fluid cell between solids comes out with its values reversed at
   zero rates, and as the collision of the reversed record otherwise.
 * Mirroring the lattice in x mirrors the result exactly when wm = 0. Otherwise
@@ -102,7 +99,3 @@ scratch folder, the tests check properties that any correct sweep has:
 * A disabled side gives the same result as a solid ring on that side, and its
   ring values have no effect.
 
-The floored equilibria also explain what you see in a long run: the
-equilibria of a cell add up to a little less than rho, so a closed box loses
-about 5 to 16 units of 2^-16 per fluid cell and sweep, and a fluid at rest with
-positive density drifts slowly toward lower density.

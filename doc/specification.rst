@@ -104,12 +104,15 @@ ep, axis pairs 1-3     ((rho 3641) >>> 16) + (cusq >>> 18) - ((usq 5461) >>> 32)
 em, axis pairs 1-3     (cu 10923) >>> 16
 ep, diagonal pairs     ((rho 1820) >>> 16) + (cusq >>> 19) - ((usq 2731) >>> 32)
 em, diagonal pairs     (cu 5461) >>> 16
-e0, rest               ((rho 21845) >>> 16) - (usq >>> 17)
+e0, rest               rho - 2 (ep_1 + ep_2 + ... + ep_9), with ep_k the ep of pair k
 =====================  ===================================================================
 
-The constants are 2^16/18, 2^16/12, 2^16/6, 2^16/36, 2^16/24, 2^16/12 and
-2^16/3, rounded to the nearest integer. For pair k with members i (odd) and ī,
-with rates wp = omega_plus and wm = omega_minus as unsigned Q2.14 numbers:
+The constants are 2^16/18, 2^16/12, 2^16/6, 2^16/36, 2^16/24 and 2^16/12,
+rounded to the nearest integer. The rest equilibrium takes what the pairs leave
+of rho, so that the 19 equilibria sum to rho exactly and a cell without
+saturation changes its mass only by the rounding of its relaxation terms, at
+most 9 units. For pair k with members i (odd) and ī, with rates wp = omega_plus
+and wm = omega_minus as unsigned Q2.14 numbers:
 
     np = p_i + p_ī - 2 ep,     nm = p_i - p_ī - 2 em
 
@@ -188,18 +191,19 @@ Access schedule
 Every macro has 16 single-port accesses per frame. In each frame the quarter
 makes these accesses, at fixed cycles that do not depend on the data:
 
-===============================  ========  ===================================
-Access                           Per frame Lines
-===============================  ========  ===================================
-Arrival write                    19        every line
-Pull read                        19        every line
-Own read                         8         3, 5, 7, 10, 11, 14, 15, 18
-Bounce-back write                8         3, 5, 7, 10, 11, 14, 15, 18
-Edge copy write and read         up to 10  edge copy store
-===============================  ========  ===================================
+===============================  =========  ===================================
+Access                           Per frame  Lines
+===============================  =========  ===================================
+Arrival write                    19         every line
+Pull read                        19         every line
+Own read                         8          3, 5, 7, 10, 11, 14, 15, 18
+Bounce-back write                8          3, 5, 7, 10, 11, 14, 15, 18
+Edge copy write and read         up to 5    edge copy store
+===============================  =========  ===================================
 
-The 64 accesses fit in the 96 with room to place every line's accesses in its
-own macro. The bounce-back writes are enabled only when the quad holds a solid
+The 59 accesses fit in the 96. Line 8 does not fit whole beside the others,
+so its slots from 50 on lie in a second macro, and both macros reserve its
+access cycles. The bounce-back writes are enabled only when the quad holds a solid
 cell.
 
 Crossbar

@@ -26,7 +26,6 @@ VALUE_MAX = 32767
 # Equilibrium constants, round(2^16 / n)
 RHO_AXIS = 3641
 RHO_DIAGONAL = 1820
-RHO_REST = 21845
 USQ_AXIS = 5461
 USQ_DIAGONAL = 2731
 CU_AXIS = 10923
@@ -89,16 +88,20 @@ def collide(pulled, omega_plus, omega_minus):
     usq = ux * ux + uy * uy + uz * uz
 
     result = [0] * DIRECTIONS
+    ep_total = 0
     for k in range(1, PAIRS + 1):
         i = 2 * k - 1
         j = 2 * k
         ep, em = pair_equilibrium(k, rho, ux, uy, uz, usq)
+        ep_total += ep
         np_ = pulled[i] + pulled[j] - 2 * ep
         nm = pulled[i] - pulled[j] - 2 * em
         result[i] = sat16(pulled[i] - ((omega_plus * np_ + omega_minus * nm + (1 << 14)) >> 15))
         result[j] = sat16(pulled[j] - ((omega_plus * np_ - omega_minus * nm + (1 << 14)) >> 15))
 
-    e0 = ((rho * RHO_REST) >> 16) - (usq >> 17)
+    # Take e0 as what the pairs leave of rho, so the 19 equilibria sum to rho
+    # exactly and the collision keeps the mass up to the rounding of the relaxation
+    e0 = rho - 2 * ep_total
     p0 = pulled[0]
     result[0] = sat16(p0 - ((omega_plus * (2 * p0 - 2 * e0) + (1 << 14)) >> 15))
     return result
@@ -120,5 +123,5 @@ def equilibrium(rho, ux, uy, uz):
         ep, em = pair_equilibrium(k, rho, ux, uy, uz, usq)
         values[2 * k - 1] = ep + em
         values[2 * k] = ep - em
-    values[0] = ((rho * RHO_REST) >> 16) - (usq >> 17)
+    values[0] = rho - sum(values[1:])
     return values

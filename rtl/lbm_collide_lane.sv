@@ -53,7 +53,7 @@ module lbm_collide_lane
   logic signed [18:0] rho_rest;
   logic [11:0]        usq_axis;
   logic [11:0]        usq_diagonal;
-  logic [14:0]        usq_rest;
+  logic signed [15:0] velocity_rest;
 
   lbm_lane_moments u_moments (
     .clk     (clk),
@@ -74,12 +74,13 @@ module lbm_collide_lane
     .rho_rest      (rho_rest),
     .usq_axis      (usq_axis),
     .usq_diagonal  (usq_diagonal),
-    .usq_rest      (usq_rest)
+    .velocity_rest (velocity_rest)
   );
 
   // Feed each unit nm then np of its first pair in cycles 6 and 7, and of its
   // second pair in cycles 8 and 9, the usq terms one cycle later. The last unit's
-  // second pair is the rest value.
+  // second pair is the rest value, with rho_rest as its rho term and velocity_rest
+  // as its usq term.
   logic symmetric;
   logic second_pair;
   logic usq_symmetric;
@@ -115,11 +116,11 @@ module lbm_collide_lane
     logic signed [18:0] second_cu;
     logic [12:0]        first_square;
     logic [12:0]        second_square;
-    logic [14:0]        first_usq;
-    logic [14:0]        second_usq;
+    logic signed [15:0] first_usq;
+    logic signed [15:0] second_usq;
     logic signed [18:0] rho_term;
     logic [12:0]        square_term;
-    logic [14:0]        usq_term;
+    logic signed [15:0] usq_term;
 
     // Hold the pulled values of both pairs from cycle 5 to 8 and present each pair
     // to the unit in its two cycles
@@ -139,23 +140,23 @@ module lbm_collide_lane
     if (FIRST_PAIR < AXIS_PAIRS) begin : g_axis
       assign first_rho = 19'(rho_axis);
       assign first_square = 13'(cu_square_term[FIRST_PAIR]);
-      assign first_usq = 15'(usq_axis);
+      assign first_usq = 16'(usq_axis);
     end else begin : g_diagonal
       assign first_rho = 19'(rho_diagonal);
       assign first_square = 13'(cu_square_term[FIRST_PAIR] >> 1);
-      assign first_usq = 15'(usq_diagonal);
+      assign first_usq = 16'(usq_diagonal);
     end
 
     if (REST_UNIT) begin : g_rest
       assign second_rho = rho_rest;
       assign second_cu = '0;
       assign second_square = '0;
-      assign second_usq = usq_rest;
+      assign second_usq = velocity_rest;
     end else begin : g_pair
       assign second_rho = 19'(rho_diagonal);
       assign second_cu = 19'(cu_term[SECOND_PAIR]);
       assign second_square = 13'(cu_square_term[SECOND_PAIR] >> 1);
-      assign second_usq = 15'(usq_diagonal);
+      assign second_usq = 16'(usq_diagonal);
     end
 
     always_comb begin

@@ -13,23 +13,24 @@ module lbm_lane_equilibrium
   output logic signed [18:0]  rho_rest,
   output logic [11:0]         usq_axis,
   output logic [11:0]         usq_diagonal,
-  output logic [14:0]         usq_rest
+  output logic signed [15:0]  velocity_rest
 );
 
   // Rounded 2^16 / n, the others follow as 3641 = 2 * 1820 + 1,
   // 10923 = 2 * 5461 + 1 and 5461 = 2 * 2731 - 1
   localparam int RHO_DIAGONAL = 1820;
-  localparam int RHO_REST = 21845;
   localparam int CU_DIAGONAL = 5461;
   localparam int USQ_DIAGONAL = 2731;
 
+  localparam int AXIS_PAIRS = 3;
   localparam int SHARED = 3;
   localparam int CU_BITS = 17;
   localparam int SQUARE_BITS = 32;
   localparam int CU_PRODUCT_BITS = 30;
   localparam int RHO_PRODUCT_BITS = 32;
   localparam int USQ_PRODUCT_BITS = 46;
-  localparam int REST_PRODUCT_BITS = 36;
+  localparam int REST_BITS = 19;
+  localparam int VELOCITY_BITS = 16;
 
   function automatic int component(input int axis, input int x, input int y, input int z);
     if (axis == 0) begin
@@ -189,19 +190,14 @@ module lbm_lane_equilibrium
     usq_scaled_carry_q <= usq_scaled_carry;
     usq_diagonal <= 12'((usq_scaled_sum_q + {usq_scaled_carry_q, 1'b0}) >> 32);
     usq_axis <= 12'(((usq_scaled_sum_q << 1) + {usq_scaled_carry_q, 2'b00} - USQ_PRODUCT_BITS'(usq_q)) >> 32);
-    usq_rest <= 15'(usq_q >> 17);
   end
 
-  // Scale rho by 1820 and 21845, then form the axis, diagonal and rest terms
-  logic [RHO_PRODUCT_BITS-1:0]  rho_scaled_sum;
-  logic [RHO_PRODUCT_BITS-1:1]  rho_scaled_carry;
-  logic [RHO_PRODUCT_BITS-1:0]  rho_scaled_sum_q;
-  logic [RHO_PRODUCT_BITS-1:1]  rho_scaled_carry_q;
-  logic [REST_PRODUCT_BITS-1:0] rest_scaled_sum;
-  logic [REST_PRODUCT_BITS-1:1] rest_scaled_carry;
-  logic [REST_PRODUCT_BITS-1:0] rest_scaled_sum_q;
-  logic [REST_PRODUCT_BITS-1:1] rest_scaled_carry_q;
-  logic [RHO_PRODUCT_BITS:0]    rho_wide;
+  // Scale rho by 1820, then form the axis and diagonal terms
+  logic [RHO_PRODUCT_BITS-1:0] rho_scaled_sum;
+  logic [RHO_PRODUCT_BITS-1:1] rho_scaled_carry;
+  logic [RHO_PRODUCT_BITS-1:0] rho_scaled_sum_q;
+  logic [RHO_PRODUCT_BITS-1:1] rho_scaled_carry_q;
+  logic [RHO_PRODUCT_BITS:0]   rho_wide;
 
   lbm_constant_multiply_cs #(
     .CONSTANT    (RHO_DIAGONAL),
@@ -214,22 +210,9 @@ module lbm_lane_equilibrium
     .carry  (rho_scaled_carry)
   );
 
-  lbm_constant_multiply_cs #(
-    .CONSTANT    (RHO_REST),
-    .OPERAND_BITS(21),
-    .WIDTH       (REST_PRODUCT_BITS)
-  ) u_rest_scale (
-    .operand(rho),
-    .addend ('0),
-    .sum    (rest_scaled_sum),
-    .carry  (rest_scaled_carry)
-  );
-
   always_ff @(posedge clk) begin
     rho_scaled_sum_q <= rho_scaled_sum;
     rho_scaled_carry_q <= rho_scaled_carry;
-    rest_scaled_sum_q <= rest_scaled_sum;
-    rest_scaled_carry_q <= rest_scaled_carry;
   end
 
   assign rho_wide = (RHO_PRODUCT_BITS + 1)'(rho);
@@ -239,8 +222,82 @@ module lbm_lane_equilibrium
     if (slot[2]) begin
       rho_diagonal <= 16'((rho_scaled_sum_q + {rho_scaled_carry_q, 1'b0}) >> 16);
       rho_axis <= 17'(({rho_scaled_sum_q, 1'b0} + {rho_scaled_carry_q, 2'b00} + rho_wide) >> 16);
-      rho_rest <= 19'((rest_scaled_sum_q + {rest_scaled_carry_q, 1'b0}) >> 16);
     end
+  end
+
+  // The rest equilibrium e0 = rho - 2 (ep_1 + ... + ep_9) is taken apart as
+  // rho_rest - velocity_rest. It is built from the floored pair terms, so that the
+  // 19 equilibria sum to rho exactly.
+
+  // Form rho - 2 (3 rho_axis + 6 rho_diagonal), in carry-save form in cycle 6 and
+  // resolved from cycle 7. The rows wrap at 19 bits, which hold the result of
+  // about rho / 3.
+  logic [REST_BITS-1:0] rest_rows [6];
+  logic [REST_BITS-1:0] rest_sum;
+  logic [REST_BITS-1:1] rest_carry;
+  logic [REST_BITS-1:0] rest_sum_q;
+  logic [REST_BITS-1:1] rest_carry_q;
+
+  assign rest_rows[0] = REST_BITS'(rho);
+  assign rest_rows[1] = ~(REST_BITS'(rho_axis) << 2);
+  assign rest_rows[2] = ~(REST_BITS'(rho_axis) << 1);
+  assign rest_rows[3] = ~(REST_BITS'(rho_diagonal) << 3);
+  assign rest_rows[4] = ~(REST_BITS'(rho_diagonal) << 2);
+  assign rest_rows[5] = REST_BITS'(4);
+
+  lbm_csa_tree #(
+    .ROWS (6),
+    .WIDTH(REST_BITS)
+  ) u_rest_tree (
+    .rows (rest_rows),
+    .sum  (rest_sum),
+    .carry(rest_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot[3]) begin
+      rest_sum_q <= rest_sum;
+      rest_carry_q <= rest_carry;
+    end
+    rho_rest <= signed'(rest_sum_q + {rest_carry_q, 1'b0});
+  end
+
+  // Form 2 (sum of the nine cu square terms) - 2 (3 usq_axis + 6 usq_diagonal),
+  // in carry-save form in cycle 8 and resolved in cycle 9. The rows wrap at 16
+  // bits, which hold the result of about usq / 2^17.
+  logic [VELOCITY_BITS-1:0] velocity_rows [PAIRS+5];
+  logic [VELOCITY_BITS-1:0] velocity_sum;
+  logic [VELOCITY_BITS-1:1] velocity_carry;
+  logic [VELOCITY_BITS-1:0] velocity_sum_q;
+  logic [VELOCITY_BITS-1:1] velocity_carry_q;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_velocity_row
+    if (pair < AXIS_PAIRS) begin : g_axis
+      assign velocity_rows[pair] = VELOCITY_BITS'({cu_square_term[pair], 1'b0});
+    end else begin : g_diagonal
+      assign velocity_rows[pair] = VELOCITY_BITS'({cu_square_term[pair][13:1], 1'b0});
+    end
+  end
+
+  assign velocity_rows[PAIRS] = ~(VELOCITY_BITS'(usq_axis) << 2);
+  assign velocity_rows[PAIRS+1] = ~(VELOCITY_BITS'(usq_axis) << 1);
+  assign velocity_rows[PAIRS+2] = ~(VELOCITY_BITS'(usq_diagonal) << 3);
+  assign velocity_rows[PAIRS+3] = ~(VELOCITY_BITS'(usq_diagonal) << 2);
+  assign velocity_rows[PAIRS+4] = VELOCITY_BITS'(4);
+
+  lbm_csa_tree #(
+    .ROWS (PAIRS + 5),
+    .WIDTH(VELOCITY_BITS)
+  ) u_velocity_tree (
+    .rows (velocity_rows),
+    .sum  (velocity_sum),
+    .carry(velocity_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    velocity_sum_q <= velocity_sum;
+    velocity_carry_q <= velocity_carry;
+    velocity_rest <= signed'(velocity_sum_q + {velocity_carry_q, 1'b0});
   end
 
 endmodule

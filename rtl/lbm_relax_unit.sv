@@ -10,7 +10,7 @@ module lbm_relax_unit #(
   input  logic signed [15:0] pulled_second,
   input  logic signed [18:0] rho_term,
   input  logic [12:0]        square_term,
-  input  logic [14:0]        usq_term,
+  input  logic signed [15:0] usq_term,
   output logic [15:0]        value
 );
 

@@ -205,17 +205,15 @@ def test_closed_box_at_zero_rates_permutes_values():
 
 # Mass in a closed box
 #
-# Per fluid cell the collision changes the sum of the pulled values by
-# -(wp / 2^14)(rho - E) - r, where E is the sum of the 19 equilibria and r the
-# rounding of the 19 relaxation terms, -9.5 < r <= 9.5. The equilibrium
-# constants sum to 65531 / 65536 of rho, 2 usq / 2^32 < 1.5 is left over from
-# the usq constants, and the 37 floored terms move E by less than 37 down and
-# 19 up, so |rho - E| < 38.5 + 5 |rho| / 2^16. Without saturation the change
-# per fluid cell is therefore below 9.5 + (wp / 2^14)(38.5 + 5 |rho| / 2^16).
-# Streaming with bounce-back conserves the sum exactly in a closed box.
+# The 19 equilibria of a cell sum to rho exactly, since e0 is what the pairs
+# leave of rho. The 19 relaxation terms of a fluid cell therefore sum to
+# (wp / 2^14)(rho - rho) = 0 before rounding. Each term is rounded to the
+# nearest integer with ties up, an error in (-1/2, 1/2], so the change of the
+# cell's sum is an integer in (-9.5, 9.5], at most 9 units without saturation
+# and for any rates. Streaming with bounce-back conserves the sum exactly in a
+# closed box.
 
-def mass_bound(omega_plus, rho_limit):
-    return 9.5 + omega_plus / (1 << 14) * (38.5 + 5 * rho_limit / (1 << 16))
+MASS_BOUND = 9
 
 
 @pytest.mark.parametrize("omega_plus, omega_minus", [(make_cases.q14(1.6), make_cases.q14(0.4)),
@@ -232,9 +230,9 @@ def test_closed_box_mass(omega_plus, omega_minus):
 
     fluid_cells = sum(1 for where in model.column_positions(planes) if not model.is_solid(lattice[where]))
     change = fluid_total(result, planes) - fluid_total(lattice, planes)
-    limit = fluid_cells * mass_bound(omega_plus, model.DIRECTIONS * amplitude)
+    limit = fluid_cells * MASS_BOUND
     print(f"rates {omega_plus:#06x} {omega_minus:#06x}: {fluid_cells} fluid cells, "
-          f"mass change {change} ({change / fluid_cells:.2f} per cell), bound {limit:.0f}")
+          f"mass change {change} ({change / fluid_cells:.2f} per cell), bound {limit}")
     assert abs(change) <= limit
 
 
@@ -247,28 +245,17 @@ def test_closed_box_mass_exact_without_relaxation():
 
 # Equilibrium at rest
 
-def rest_densities():
-    densities = []
-    for rho in range(-65536, 65537):
-        if sum(collision.equilibrium(rho, 0, 0, 0)) == rho:
-            densities.append(rho)
-    return densities
-
-
-REST_DENSITIES = rest_densities()
-
-
-def test_rest_densities_exist():
-    print(f"{len(REST_DENSITIES)} self-consistent rest densities, {REST_DENSITIES[:3]} .. {REST_DENSITIES[-3:]}")
-    assert 0 in REST_DENSITIES
-    assert len(REST_DENSITIES) > 10
+def test_rest_equilibrium_sums_to_density():
+    densities = range(-65536, 65537)
+    mismatched = [rho for rho in densities if sum(collision.equilibrium(rho, 0, 0, 0)) != rho]
+    print(f"{len(densities) - len(mismatched)} of {len(densities)} rest densities are self-consistent")
+    assert mismatched == []
 
 
 @pytest.mark.parametrize("halo_enable", [model.ALL_SIDES, 0, model.SOUTH | model.EAST])
-@pytest.mark.parametrize("pick", [0, len(REST_DENSITIES) // 2, -1])
-def test_rest_equilibrium_is_fixed_point(halo_enable, pick):
+@pytest.mark.parametrize("rho", [-65536, 4321, 65536])
+def test_rest_equilibrium_is_fixed_point(halo_enable, rho):
     planes = 4
-    rho = REST_DENSITIES[pick]
     record = collision.equilibrium(rho, 0, 0, 0)
     lattice = uniform_lattice(planes, record)
     for omega_plus, omega_minus in [(make_cases.q14(1.6), make_cases.q14(0.4)), (0x7FFF, 0x0001)]:

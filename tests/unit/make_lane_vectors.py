@@ -43,6 +43,12 @@ def rest_cell(generator):
     return [sign * LIMIT] + [-sign * LIMIT] * (lc.DIRECTIONS - 1)
 
 
+def uniform_cell(generator):
+    # Give every value one extreme, the largest mass and rest value
+    value = generator.choice([-LIMIT, LIMIT])
+    return [value] * lc.DIRECTIONS
+
+
 def equilibrium_cell(generator):
     rho = generator.randint(-20000, 20000)
     velocity = [generator.randint(-6000, 6000) for _ in range(3)]
@@ -65,6 +71,7 @@ FLUID_KINDS = [
     (extreme_cell, 2),
     (streaming_cell, 2),
     (rest_cell, 1),
+    (uniform_cell, 1),
     (equilibrium_cell, 3),
     (small_cell, 2),
 ]
