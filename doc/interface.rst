@@ -93,22 +93,22 @@ Registers are 32 bits wide and indexed by bits 7 to 0 of the header. A ring
 reset returns each to its default. Writes to read-only registers and accesses
 to unused indices are ignored, and a read of an unused index returns 0.
 
-=====  ===========  ======  =======  ==============================================
-Index  Name         Access  Default  Fields
-=====  ===========  ======  =======  ==============================================
-0      ID           RO      4C424D31 Constant "LBM1"
-1      CONTROL      RW      0        bit 0 start
-2      STATUS       RO      0        bit 0 busy, bit 1 done, bit 2 error,
-                                     bits 7-4 link up (bit 4 w, 5 s, 6 e, 7 n)
-3      PLANES       RW      0        bits 11-0 plane count Z, at least 3
-4      SRC_LO       RW      0        source lattice base, bits 31-6 (5-0 ignored)
-5      SRC_HI       RW      0        source lattice base, bits 39-32 in bits 7-0
-6      DST_LO       RW      0        destination lattice base, bits 31-6
-7      DST_HI       RW      0        destination lattice base, bits 39-32
-8      OMEGA        RW      0        bits 15-0 omega_plus, bits 31-16 omega_minus,
-                                     unsigned Q2.14
-9      HALO_ENABLE  RW      0        bit 0 w, bit 1 s, bit 2 e, bit 3 n
-=====  ===========  ======  =======  ==============================================
+=====  ===========  ======  ========  ==============================================
+Index  Name         Access  Default   Fields
+=====  ===========  ======  ========  ==============================================
+0      ID           RO      4C424D31  Constant "LBM1"
+1      CONTROL      RW      0         bit 0 start
+2      STATUS       RO      0         bit 0 busy, bit 1 done, bit 2 error,
+                                      bits 7-4 link up (bit 4 w, 5 s, 6 e, 7 n)
+3      PLANES       RW      0         bits 11-0 plane count Z, at least 3
+4      SRC_LO       RW      0         source lattice base, bits 31-6 (5-0 ignored)
+5      SRC_HI       RW      0         source lattice base, bits 39-32 in bits 7-0
+6      DST_LO       RW      0         destination lattice base, bits 31-6
+7      DST_HI       RW      0         destination lattice base, bits 39-32
+8      OMEGA        RW      0         bits 15-0 omega_plus, bits 31-16 omega_minus,
+                                      unsigned Q2.14
+9      HALO_ENABLE  RW      0         bit 0 w, bit 1 s, bit 2 e, bit 3 n
+=====  ===========  ======  ========  ==============================================
 
 STATUS reads the core's state through two-flop synchronizers, so it lags the
 core by up to three ring cycles.
