@@ -130,8 +130,9 @@ module lbm_halo_unit (
   assign halo_n_rx_ready = rx_ready_out[N];
 
   // Capture the sweep configuration
-  // The plane count follows the register while idle, so that flits of a
-  // neighbour that starts first are ordered before this tile starts.
+  // Reset the plane count to its maximum and load it only at the start. The
+  // captured count is unknown before the first sweep, and a neighbour that
+  // starts first must not have its first blocks taken for the end of a sweep.
   logic [11:0] planes;
   logic [3:0]  enable;
   logic        start_q;
@@ -142,16 +143,14 @@ module lbm_halo_unit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      planes <= '0;
+      planes <= '1;
       enable <= '0;
       start_q <= 1'b0;
       sweep <= '0;
     end else begin
       start_q <= sweep_start;
-      if (sweep_start || !sweep_active) begin
-        planes <= cfg_planes;
-      end
       if (sweep_start) begin
+        planes <= cfg_planes;
         enable <= cfg_halo_enable;
         sweep <= sweep + 2'd1;
       end
@@ -721,6 +720,8 @@ module lbm_halo_unit (
   logic        relay_valid [8];
   logic [15:0] relay_head [8];
   logic        relay_clear [8];
+  logic [1:0]  relay_sweep [8];
+  logic        relay_drop [8];
 
   assign relay_push[0] = row_first_relay[0];
   assign relay_value[0] = row_relay_value[0];
@@ -738,11 +739,26 @@ module lbm_halo_unit (
   assign relay_value[6] = column_relay_value[0];
   assign relay_push[7] = column_last_relay[1];
   assign relay_value[7] = column_relay_value[1];
+  assign relay_sweep[0] = row_sweep[0];
+  assign relay_sweep[1] = row_sweep[1];
+  assign relay_sweep[2] = row_sweep[0];
+  assign relay_sweep[3] = row_sweep[1];
+  assign relay_sweep[4] = column_sweep[0];
+  assign relay_sweep[5] = column_sweep[1];
+  assign relay_sweep[6] = column_sweep[0];
+  assign relay_sweep[7] = column_sweep[1];
 
   for (genvar q = 0; q < 8; q++) begin : g_relay
     localparam int TARGET = (q < 2) ? W : (q < 4) ? E : (q < 6) ? S : N;
     localparam int SOURCE = (q < 4) ? ((q % 2 == 0) ? S : N) : ((q % 2 == 0) ? W : E);
-    assign relay_clear[q] = !rst_n || !link_up[SOURCE] || !tx_active[TARGET];
+
+    // Keep the values of a sweep that has not started, because a neighbour
+    // that starts first sends them before this tile knows its enables. Drop
+    // them at the start if the sweep leaves the transmitter off or reads the
+    // source as solid, and drop those of a running sweep that leaves it off.
+    assign relay_drop[q] = running && relay_sweep[q] == sweep && !tx_active[TARGET];
+    assign relay_clear[q] = !rst_n || !link_up[SOURCE] ||
+                            (start_q && (!tx_active[TARGET] || !enable[SOURCE]));
 
     // A row side's 72 credits cover its first flits of three planes while the
     // transmitter waits for its first relay; a column side's 40 cover two.
@@ -751,7 +767,7 @@ module lbm_halo_unit (
     ) u_fifo (
       .clk        (clk),
       .clear      (relay_clear[q]),
-      .push       (relay_push[q] && tx_active[TARGET]),
+      .push       (relay_push[q] && !relay_drop[q]),
       .push_value (relay_value[q]),
       .pop        (relay_pop[q]),
       .head_valid (relay_valid[q]),

@@ -132,6 +132,7 @@ module lbm_halo_unit_tb;
   bit     abort = 1'b0;
   int     frame_wait = 0;
   int     halo_waits = 0;
+  string  sweep_label = "none";
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -146,7 +147,8 @@ module lbm_halo_unit_tb;
 
   initial begin
     #(WATCHDOG_CYCLES * 1.0);
-    $display("HALO FAIL watchdog after %0d cycles", WATCHDOG_CYCLES);
+    $display("HALO FAIL watchdog after %0d cycles in sweep %s, %0d frames, %0d slots",
+             WATCHDOG_CYCLES, sweep_label, frames_started, slots_delivered);
     $display("HALO FAIL");
     $finish;
   end
@@ -305,11 +307,21 @@ module lbm_halo_unit_tb;
     end
   endtask
 
-  // One sweep with the neighbours' lags in cycles
+  task automatic begin_neighbours();
+    u_west.begin_sweep();
+    u_south.begin_sweep();
+    u_east.begin_sweep();
+    u_north.begin_sweep();
+  endtask
+
+  // Run one sweep with the neighbours' lags in cycles
+  // With early set, the neighbours begin that many cycles before the start.
   task automatic sweep(input string label, input int last_frame, input int west_lag,
-                       input int south_lag, input int east_lag, input int north_lag);
-    $display("sweep %s: %0d of %0d frames, lags w %0d s %0d e %0d n %0d", label, last_frame,
-             frame_total, west_lag, south_lag, east_lag, north_lag);
+                       input int south_lag, input int east_lag, input int north_lag,
+                       input int early);
+    $display("sweep %s: %0d of %0d frames, lags w %0d s %0d e %0d n %0d, start after %0d", label,
+             last_frame, frame_total, west_lag, south_lag, east_lag, north_lag, early);
+    sweep_label = label;
     abort = 1'b0;
     frames_started = 0;
     slots_delivered = 0;
@@ -317,15 +329,22 @@ module lbm_halo_unit_tb;
     u_south.lag = south_lag;
     u_east.lag = east_lag;
     u_north.lag = north_lag;
+    if (early > 0) begin
+      begin_neighbours();
+      repeat (early) @(negedge clk);
+    end
+
+    // Capture the configuration a cycle before the start, as the sweep controller does
+    cfg_planes = 12'(planes);
+    cfg_halo_enable = configuration[1][3:0];
     @(negedge clk);
     sweep_start = 1'b1;
     sweep_active = 1'b1;
     @(negedge clk);
     sweep_start = 1'b0;
-    u_west.begin_sweep();
-    u_south.begin_sweep();
-    u_east.begin_sweep();
-    u_north.begin_sweep();
+    if (early == 0) begin
+      begin_neighbours();
+    end
     stream_done = 1'b0;
     stream_request = 1'b1;
     run_frames(last_frame);
@@ -472,7 +491,7 @@ module lbm_halo_unit_tb;
     // A drop during a sweep raises the error, then the tile drops every side
     $display("link test: west drops during a sweep");
     drop_frame = 150;
-    sweep("dropped", frame_total, -400, -2000, -400, 0);
+    sweep("dropped", frame_total, -400, -2000, -400, 0, 0);
     if (link_errors != error_before + 1) begin
       fail($sformatf("%0d link errors after the west drop, expected 1",
                      link_errors - error_before));
@@ -529,23 +548,28 @@ module lbm_halo_unit_tb;
       $display("HALO FAIL");
       $finish;
     end
-    cfg_planes = 12'(planes);
-    cfg_halo_enable = configuration[1][3:0];
 
     // Reset and link-up
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     check_link_up_return("reset");
 
-    // Sweeps with neighbours that send as early as credits allow, lead, lag and stall
+    // Neighbours fill their pools before the first start, while the configuration is not captured
     sweeps_done = 0;
-    sweep("eager", frame_total, -1000000, -1000000, -1000000, -1000000);
+    sweep("early", frame_total, -1000000, -1000000, -1000000, -1000000, 400);
+    end_sweep();
+    sweeps_done++;
+    check_credits_back("early");
+    check_sequences("early", sweeps_done);
+
+    // Sweeps with neighbours that send as early as credits allow, lead, lag and stall
+    sweep("eager", frame_total, -1000000, -1000000, -1000000, -1000000, 0);
     end_sweep();
     sweeps_done++;
     check_credits_back("eager");
     check_sequences("eager", sweeps_done);
 
-    sweep("leading", frame_total, -400, -2000, -400, 0);
+    sweep("leading", frame_total, -400, -2000, -400, 0, 0);
     end_sweep();
     sweeps_done++;
     check_credits_back("leading");
@@ -554,7 +578,7 @@ module lbm_halo_unit_tb;
     u_east.credit_stall = 60;
     u_north.credit_stall = 30;
     u_west.gap = 3;
-    sweep("stalled", frame_total, 300, -1000, 600, 1200);
+    sweep("stalled", frame_total, 300, -1000, 600, 1200, 0);
     end_sweep();
     sweeps_done++;
     repeat (3000) @(negedge clk);
@@ -567,10 +591,10 @@ module lbm_halo_unit_tb;
     link_test();
 
     u_west.gap = 1;
-    sweep("restarted", frame_total, -1000000, 0, 0, 200);
+    sweep("restarted", frame_total, -1000000, 0, 0, 200, 150);
     end_sweep();
     check_credits_back("restarted");
-    check_sequences("restarted", 4);
+    check_sequences("restarted", 5);
 
     errors += u_west.errors + u_south.errors + u_east.errors + u_north.errors;
     $display("%0d crossbar word mismatches, %0d link errors", xb_mismatches, link_errors);
