@@ -74,7 +74,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=link",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=axi_error"
     ],
     "timescale": "1ns/1ps"

@@ -1,0 +1,198 @@
+Verification
+============
+
+The top-level testbench ``lbm_tile_tb`` checks the tile at its ports only. It
+drives every clock and reset, answers the AXI4 master port from a memory model,
+plays the four neighbor tiles on the halo links and the host on the register
+ring. Every written record is compared with the reference model's expected
+lattice, and the AXI, halo and ring rules are checked in every cycle of every
+run. The bench does not look inside the tile.
+
+Running the bench
+-----------------
+
+Build from the project root with Verilator::
+
+  verilator --binary --timing --top-module lbm_tile_tb -o lbm_tile_tb \
+    tb/lbm_tile_tb.sv tb/lbm_axi_memory.sv tb/lbm_halo_neighbor.sv \
+    tb/lbm_ring_host.sv rtl/lbm_pkg.sv $(ls rtl/*.sv | grep -v lbm_pkg) \
+    tests/models/icg_model.sv tests/unit/fakeram_256x64.sv
+
+The package must come before the modules that import it, and only once. The
+build takes about two minutes. The kit's own
+``fakeram_256x64.v`` carries a specify block that Verilator reports as a
+warning, and the plain build stops on warnings, so the bench uses the
+project's simulation model of the macro.
+
+Run the simulator from the project root, because the case files are read from
+``tests/cases``. A run is one entry of plusargs, ``+test=NAME``, followed by
+``+period_ns=1``. The core clock runs at ``period_ns``, the ring clock at 10 ns
+with a 3.3 ns offset, and the scan clocks stay low with ``test_mode`` low. A
+run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line starting with ``BENCH FAIL`` and the name of the model that found it, and
+the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
+150 000 for ``ring`` and ``resets``), and a missing or short case file fails
+the run before the first clock. The eleven runs take about 15 seconds together.
+
+While a run goes, the memory model prints each plane of the destination that
+is complete, each neighbor prints when it has sent and received a whole sweep,
+and the bench prints its steps with their time in ns. The ``workload`` run also
+prints ``FIGURE cells_per_kcycle``, ``FIGURE steady_start_ns`` and
+``FIGURE steady_end_ns``. The figure counts the bytes written between the first
+write of the last quarter to start writing and the last write of the first
+quarter to finish, each moved in by 256 cycles, and divides by 38 bytes per
+cell.
+
+Models
+------
+
+``lbm_axi_memory`` holds the source lattice at its base and up to two
+destination windows, all in memory byte order. It answers reads in order after
+a set latency (or a random one between two bounds), can stall ARREADY, RVALID,
+AWREADY, WREADY and BVALID at random, and can answer one read or one write with
+SLVERR. It resets with the tile's ``rst_n``. It checks that:
+
+* a started ARVALID, AWVALID or WVALID holds with the same payload until READY;
+* every address is 64-byte aligned;
+* the reads of a sweep come exactly in the stream unit's slot order, and only
+  from the source lattice;
+* writes land only in a destination window, non-seam beats with all strobes and
+  seam beats with one half, each byte once;
+* each quarter's writes follow its rows in order, ten beats a segment;
+* AW and W handshakes never differ by more than one;
+* at most 128 reads and 128 writes are outstanding.
+
+``lbm_halo_neighbor`` plays one neighbor tile. It sends the flits of its own
+edge, built from the ring cells of the case, in the order of the specification,
+at most one every two cycles and only against the credits the tile returns. It
+can lag or lead the tile's stream by a number of cycles, send with a set
+probability, pause once for a long time, and start either with the tile's first
+read or at once. It takes the tile's flits, compares each with the value built
+from the source lattice (and, for relays, from the ring cells of the adjoining
+side, or the solid code where that side is disabled), and returns credits after
+a set or random delay, with random stalls. It checks that the tile never sends
+without a credit, while the link is down or in two consecutive cycles, never
+returns more credits than a pool holds, returns the full pools within 300
+cycles of every link-up rise, and holds no flit after a sweep ends. Clearing
+``present`` holds the neighbor in reset with its inputs to the tile low, and
+clearing ``ready_request`` drops its rx_ready.
+
+``lbm_ring_host`` sends register packets on the ring clock, one at a time from
+a queue, and checks each echo: the header with the hop count decremented, the
+data word unchanged for writes and for packets to other tiles, and the register
+value for reads, exactly two ring cycles after the tile took each word. It
+reports any other word on ``ring_out``. After a ring reset it sends nothing for
+four ring cycles and ignores the words of packets that the reset cut.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 55 25
+
+   * - Run
+     - Case
+     - What it checks
+     - Review case
+   * - ``workload``
+     - workload
+     - One sweep of eight planes with the memory at full bandwidth and a read
+       latency of 150 cycles, neighbors sending as soon as credits allow. The
+       whole output lattice, all flits both ways, and the throughput figure.
+     - R12, R13, R8
+   * - ``solids``
+     - solids
+     - Solid planes, solid cells on the quarter seams x = 15, 16 and
+       y = 15, 16, at quarter corners and at tile edges and corners: every
+       bounce-back path, inside a quarter, across seams and over the links.
+     - R6, R8
+   * - ``disabled``
+     - disabled
+     - Disabled sides held in reset with their inputs low: they read as solid,
+       the tile sends nothing on them, and relays taken from them carry the
+       solid code.
+     - R8
+   * - ``axi_stalls``
+     - small
+     - Random stalls on all five AXI channels and read latencies of 20 to 200
+       cycles. Every request holds until its handshake and the result is
+       exact.
+     - S1
+   * - ``halo_skew``
+     - small
+     - The west neighbor starts sending before the tile has taken its start
+       (the run fails if no flit went out before the tile's first read), the
+       east one lags 300 cycles with random gaps and credit stalls, the north
+       one lags 150 cycles with credits returned after up to 300 cycles, the
+       south one runs level with slow credits.
+     - R7
+   * - ``halo_stall``
+     - small
+     - The east neighbor stops sending for 6000 cycles while reads are in
+       flight. The tile must wait (reads stop for at least 2000 cycles), lose
+       no beat and finish exactly.
+     - R2, R7, S1
+   * - ``ring``
+     - small
+     - Register defaults, read-only and unused indices, packets for other
+       tiles, back-to-back packets. Three sweeps: a start set again while
+       sweep A runs is held and starts sweep B with the new destination, done
+       staying low; a ring reset during sweep B with a new start; a start set
+       and withdrawn during sweep C, then a ring reset; done after C and no
+       further sweep.
+     - R4, S4
+   * - ``core_reset``
+     - small
+     - A core reset of minimum length during a sweep with reads outstanding,
+       with the memory reset: outputs fall, no request follows while start
+       stays set, links restart. A second reset with a STATUS read across it
+       and start written in the first ring cycle after it; that sweep is
+       checked in full.
+     - R1, R3, R4
+   * - ``link``
+     - small
+     - The east neighbor leaves reset after the tile. The north neighbor drops
+       its rx_ready during a sweep: the sweep ends with error, all four
+       rx_ready stay low for at least 32 cycles, no request follows. A core
+       reset with the south neighbor released 500 cycles later, then a full
+       sweep. Credits are checked at every link-up rise.
+     - R1, S2, S3
+   * - ``resets``
+     - small
+     - Starts from random flop values (``+verilator+rand+reset+2``). Both
+       resets together at their minimum lengths, the core reset alone and
+       both together with start held, the ring reset alone after a sweep. A
+       ring reset at each ring cycle from one before to five after a start
+       header: no sweep if it cut the packet, a sweep if start stood for two
+       ring cycles. No sweep ever starts by itself; two sweeps are checked in
+       full.
+     - R4
+   * - ``axi_error``
+     - small
+     - SLVERR on read 700 and, in a second sweep, on write 300: the sweep ends
+       with error after every outstanding transaction, rx_ready drops on all
+       sides for at least 32 cycles, no request follows. A third sweep is
+       exact and clears the error bit.
+     - S3
+
+The entries of plusargs are the run names above, with
+``+verilator+rand+reset+2`` added for ``resets``.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, the bench takes these readings. A change to
+any of them changes the bench.
+
+* The last quad flit of a plane goes before that plane's relay high flit.
+* On the east side, as on the west, the two cells of one stream time go in
+  quarter order (quarter 1 before quarter 3).
+* A relay taken from a disabled side carries the solid code.
+* A receiver keeps flits that arrive while its link is up, also before its own
+  sweep starts.
+* Every flit of a sweep is freed, and its credit returned, by the time done
+  is set.
+* The ring passes each word on exactly two ring cycles after taking it.
+* After a withdrawn start, and after a ring reset when start has not risen
+  again, done is shown at the end of the sweep.

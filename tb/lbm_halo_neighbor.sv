@@ -1,0 +1,546 @@
+// Halo link neighbour model
+module lbm_halo_neighbor #(
+  parameter int SIDE = 0
+) (
+  input  logic        clk,
+  output logic        rx_valid,
+  output logic [63:0] rx_data,
+  input  logic [1:0]  rx_credit,
+  input  logic        rx_ready,
+  input  logic        tx_valid,
+  input  logic [63:0] tx_data,
+  output logic [1:0]  tx_credit,
+  output logic        tx_ready,
+  input  logic        sweep_begin,
+  input  logic        tile_rst_n
+);
+
+  localparam int MAX_PLANES = 16;
+  localparam int MAX_FLITS = 42 * MAX_PLANES;
+  localparam int MAX_RECORDS = 1024 * MAX_PLANES;
+  localparam int RING_RECORDS = 132 * MAX_PLANES;
+  localparam int CELL = 0;
+  localparam int QUAD = 1;
+  localparam int RELAY_LOW = 2;
+  localparam int RELAY_HIGH = 3;
+  localparam int CELL_POOL = (SIDE == 1 || SIDE == 3) ? 72 : 40;
+  localparam int QUAD_POOL = 24;
+  localparam int CREDIT_RETURN_LIMIT = 300;
+  localparam int FAILURE_PRINTS = 12;
+  localparam logic [303:0] SENTINEL = {19{16'hA55A}};
+  localparam int SHIFT_X = SIDE == 0 ? -32 : (SIDE == 2 ? 32 : 0);
+  localparam int SHIFT_Y = SIDE == 1 ? -32 : (SIDE == 3 ? 32 : 0);
+
+  // Case data
+  logic [303:0] lattice [MAX_RECORDS + 1];
+  logic [303:0] ring [RING_RECORDS + 1];
+  int           planes = 0;
+  logic [3:0]   enable = 4'hF;
+
+  // Flits sent and expected
+  int           send_kind [MAX_FLITS];
+  int           send_plane [MAX_FLITS];
+  int           send_pos [MAX_FLITS];
+  int           send_time [MAX_FLITS];
+  logic [63:0]  send_data [MAX_FLITS];
+  int           send_total = 0;
+  int           expect_kind [MAX_FLITS];
+  int           expect_plane [MAX_FLITS];
+  int           expect_pos [MAX_FLITS];
+  logic [63:0]  expect_data [MAX_FLITS];
+  int           expect_total = 0;
+
+  // Behaviour set by the bench
+  bit     present = 1'b0;
+  bit     ready_request = 1'b1;
+  bit     start_on_read = 1'b1;
+  int     lag = -1000000;
+  int     send_percent = 100;
+  int     pause_after = -1;
+  int     pause_cycles = 0;
+  int     credit_delay_min = 4;
+  int     credit_delay_max = 4;
+  int     credit_stall = 0;
+  bit     verbose = 1'b1;
+
+  // State
+  int     errors = 0;
+  longint cycle = 0;
+  bit     link_up = 1'b0;
+  bit     was_up = 1'b0;
+  bit     previous_tx_valid = 1'b0;
+  int     rises = 0;
+  longint rise_cycle = 0;
+  bit     send_active = 1'b0;
+  int     send_index = 0;
+  longint send_origin = 0;
+  longint pause_until = 0;
+  int     sweeps_sent = 0;
+  int     expect_index = 0;
+  int     sweeps_received = 0;
+  int     mismatches = 0;
+  int     credit [2] = '{0, 0};
+  int     returned_since_rise [2] = '{0, 0};
+  int     granted [2] = '{0, 0};
+  int     received [2] = '{0, 0};
+  longint credit_due [2][$];
+
+  initial begin
+    rx_valid = 1'b0;
+    rx_data = '0;
+    tx_credit = 2'b00;
+    tx_ready = 1'b0;
+  end
+
+  function automatic string side_name();
+    case (SIDE)
+      0: return "w";
+      1: return "s";
+      2: return "e";
+      default: return "n";
+    endcase
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL halo %s at %0.1f ns: %s", side_name(), $realtime / 1ns, message);
+  endtask
+
+  function automatic int pool_size(input int pool);
+    return pool == 0 ? CELL_POOL : QUAD_POOL;
+  endfunction
+
+  function automatic int pool_of(input int kind);
+    return kind == QUAD ? 1 : 0;
+  endfunction
+
+  // Flit layouts
+  function automatic int cell_direction(input int layout, input int element);
+    case (layout)
+      0: return element == 0 ? 12 : element == 1 ? 2 : element == 2 ? 8 : 10;
+      1: return element == 0 ? 16 : element == 1 ? 4 : element == 2 ? 8 : 9;
+      2: return element == 0 ? 13 : element == 1 ? 1 : element == 2 ? 9 : 7;
+      default: return element == 0 ? 17 : element == 1 ? 3 : element == 2 ? 10 : 7;
+    endcase
+  endfunction
+
+  function automatic int quad_direction(input int layout);
+    case (layout)
+      0: return 14;
+      1: return 18;
+      2: return 11;
+      default: return 15;
+    endcase
+  endfunction
+
+  function automatic int edge_x(input int layout, input int position);
+    case (layout)
+      0: return 0;
+      2: return 31;
+      default: return position;
+    endcase
+  endfunction
+
+  function automatic int edge_y(input int layout, input int position);
+    case (layout)
+      1: return 0;
+      3: return 31;
+      default: return position;
+    endcase
+  endfunction
+
+  function automatic int ring_index(input int x, input int y);
+    if (x == -1) begin
+      return y + 1;
+    end
+    if (x == 32) begin
+      return 35 + y;
+    end
+    if (y == -1) begin
+      return 68 + x;
+    end
+    return 100 + x;
+  endfunction
+
+  function automatic logic [303:0] record_at(input int x, input int y, input int plane);
+    if (x >= 0 && x < 32 && y >= 0 && y < 32) begin
+      return lattice[1024 * plane + 32 * y + x];
+    end
+    return ring[132 * plane + ring_index(x, y)];
+  endfunction
+
+  function automatic logic [15:0] distribution(input logic [303:0] record, input int i);
+    return record[16 * i +: 16];
+  endfunction
+
+  // Build the value of one flit
+  function automatic logic [63:0] flit_value(input bit from_tile, input int kind, input int plane,
+                                             input int position);
+    int           layout;
+    int           dx;
+    int           dy;
+    int           relay_side;
+    logic [63:0]  value;
+    logic [303:0] record;
+    logic [15:0]  relayed;
+    layout = from_tile ? SIDE : SIDE ^ 2;
+    dx = from_tile ? 0 : SHIFT_X;
+    dy = from_tile ? 0 : SHIFT_Y;
+    value = '0;
+    case (kind)
+      CELL: begin
+        record = record_at(edge_x(layout, position) + dx, edge_y(layout, position) + dy, plane);
+        for (int e = 0; e < 4; e++) begin
+          value[16 * e +: 16] = distribution(record, cell_direction(layout, e));
+        end
+      end
+      QUAD: begin
+        for (int e = 0; e < 4; e++) begin
+          record = record_at(edge_x(layout, position - 3 + e) + dx,
+                             edge_y(layout, position - 3 + e) + dy, plane);
+          value[16 * e +: 16] = distribution(record, quad_direction(layout));
+        end
+      end
+      default: begin
+        record = record_at(edge_x(layout, position) + dx, edge_y(layout, position) + dy, plane);
+        relayed = distribution(record, cell_direction(layout, kind == RELAY_LOW ? 3 : 2));
+
+        // Relay disabled sides as solid
+        if (layout == 0 || layout == 2) begin
+          relay_side = kind == RELAY_LOW ? 1 : 3;
+        end else begin
+          relay_side = kind == RELAY_LOW ? 0 : 2;
+        end
+        if (from_tile && !enable[relay_side]) begin
+          relayed = 16'h8000;
+        end
+        if (kind == RELAY_LOW) begin
+          value[63:48] = relayed;
+        end else begin
+          value[47:32] = relayed;
+        end
+      end
+    endcase
+    return value;
+  endfunction
+
+  task automatic append(input bit from_tile, input int kind, input int plane, input int position,
+                        input int stream_time);
+    if (from_tile) begin
+      expect_kind[expect_total] = kind;
+      expect_plane[expect_total] = plane;
+      expect_pos[expect_total] = position;
+      expect_total++;
+    end else begin
+      send_kind[send_total] = kind;
+      send_plane[send_total] = plane;
+      send_pos[send_total] = position;
+      send_time[send_total] = stream_time;
+      send_total++;
+    end
+  endtask
+
+  // List flits in stream order
+  task automatic build_sequence(input bit from_tile);
+    int layout;
+    int plane;
+    int step;
+    int row;
+    int slot;
+    int stream_time;
+    layout = from_tile ? SIDE : SIDE ^ 2;
+    if (layout == 1 || layout == 3) begin
+      // Rows by x
+      for (int n = 0; n < 42 * planes; n++) begin
+        plane = n / 42;
+        step = n % 42;
+        stream_time = 256 * plane + (layout == 3 ? 496 : 0);
+        if (step == 0) begin
+          append(from_tile, RELAY_LOW, plane, -1, stream_time);
+        end else if (step == 41) begin
+          append(from_tile, RELAY_HIGH, plane, 32, stream_time + 31);
+        end else if ((step - 1) % 5 == 4) begin
+          append(from_tile, QUAD, plane, 4 * ((step - 1) / 5) + 3,
+                 stream_time + 4 * ((step - 1) / 5) + 3);
+        end else begin
+          append(from_tile, CELL, plane, 4 * ((step - 1) / 5) + (step - 1) % 5,
+                 stream_time + 4 * ((step - 1) / 5) + (step - 1) % 5);
+        end
+      end
+    end else begin
+      // Columns by y, two planes interleaved
+      for (int n = 0; n < 96 * (planes + 1); n++) begin
+        plane = n / 96;
+        row = n / 6 % 16;
+        slot = n % 6;
+        stream_time = 256 * plane + 16 * row + (layout == 2 ? 31 : 0);
+        if (slot == 0 && plane < planes && row == 0) begin
+          append(from_tile, RELAY_LOW, plane, -1, stream_time);
+        end else if (slot == 1 && plane < planes) begin
+          append(from_tile, CELL, plane, row, stream_time);
+        end else if (slot == 2 && plane < planes && row % 4 == 3) begin
+          append(from_tile, QUAD, plane, row, stream_time);
+        end else if (slot == 3 && plane > 0) begin
+          append(from_tile, CELL, plane - 1, 16 + row, stream_time);
+        end else if (slot == 4 && plane > 0 && row % 4 == 3) begin
+          append(from_tile, QUAD, plane - 1, 16 + row, stream_time);
+        end else if (slot == 5 && plane > 0 && row == 15) begin
+          append(from_tile, RELAY_HIGH, plane - 1, 32, stream_time);
+        end
+      end
+    end
+  endtask
+
+  task automatic load_file(input string file_name, input int records, input bit is_ring,
+                           output bit ok);
+    int handle;
+    ok = 1'b0;
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", file_name));
+      return;
+    end
+    $fclose(handle);
+    if (is_ring) begin
+      for (int n = 0; n <= RING_RECORDS; n++) begin
+        ring[n] = SENTINEL;
+      end
+      $readmemh(file_name, ring);
+      ok = ring[records - 1] !== SENTINEL && ring[records] === SENTINEL;
+    end else begin
+      for (int n = 0; n <= MAX_RECORDS; n++) begin
+        lattice[n] = SENTINEL;
+      end
+      $readmemh(file_name, lattice);
+      ok = lattice[records - 1] !== SENTINEL && lattice[records] === SENTINEL;
+    end
+    if (!ok) begin
+      fail($sformatf("%s does not hold %0d records", file_name, records));
+    end
+  endtask
+
+  task automatic load_case(input string name, input int plane_count, input logic [3:0] side_enable,
+                           output bit ok);
+    bit lattice_ok;
+    bit ring_ok;
+    ok = 1'b0;
+    if (plane_count < 3 || plane_count > MAX_PLANES) begin
+      fail($sformatf("plane count %0d outside 3..%0d", plane_count, MAX_PLANES));
+      return;
+    end
+    planes = plane_count;
+    enable = side_enable;
+    load_file({"tests/cases/", name, "_in.hex"}, 1024 * planes, 1'b0, lattice_ok);
+    load_file({"tests/cases/", name, "_ring.hex"}, 132 * planes, 1'b1, ring_ok);
+    if (!lattice_ok || !ring_ok) begin
+      return;
+    end
+    send_total = 0;
+    expect_total = 0;
+    build_sequence(1'b0);
+    build_sequence(1'b1);
+
+    // Fill in the values
+    for (int n = 0; n < send_total + expect_total; n++) begin
+      if (n < send_total) begin
+        send_data[n] = flit_value(1'b0, send_kind[n], send_plane[n], send_pos[n]);
+      end else begin
+        expect_data[n - send_total] = flit_value(1'b1, expect_kind[n - send_total],
+                                                 expect_plane[n - send_total],
+                                                 expect_pos[n - send_total]);
+      end
+    end
+    ok = 1'b1;
+  endtask
+
+  // Start sending this sweep's flits
+  task automatic begin_sweep();
+    send_active = 1'b1;
+    send_index = 0;
+    send_origin = cycle;
+  endtask
+
+  function automatic int random_between(input int low, input int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'($urandom_range(32'(high - low)));
+  endfunction
+
+  task automatic abort_link();
+    send_active = 1'b0;
+    expect_index = 0;
+    for (int b = 0; b < 2; b++) begin
+      credit[b] = 0;
+      granted[b] = 0;
+      received[b] = 0;
+      returned_since_rise[b] = 0;
+      credit_due[b].delete();
+    end
+  endtask
+
+  // Check one flit from the tile
+  task automatic receive_flit(input logic [63:0] data);
+    int pool;
+    if (data != expect_data[expect_index]) begin
+      mismatches++;
+      if (mismatches <= FAILURE_PRINTS) begin
+        fail($sformatf("flit %0d (%s plane %0d position %0d) is %h, expected %h", expect_index,
+                       expect_kind[expect_index] == CELL ? "cell" :
+                       expect_kind[expect_index] == QUAD ? "quad" :
+                       expect_kind[expect_index] == RELAY_LOW ? "relay low" : "relay high",
+                       expect_plane[expect_index], expect_pos[expect_index], data,
+                       expect_data[expect_index]));
+      end
+    end
+    pool = pool_of(expect_kind[expect_index]);
+    received[pool]++;
+    if (received[pool] > granted[pool]) begin
+      fail($sformatf("tile sent flit %0d of pool %0d without a credit", expect_index, pool));
+    end
+    credit_due[pool].push_back(cycle + longint'(random_between(credit_delay_min, credit_delay_max)));
+    expect_index++;
+    if (expect_index == expect_total) begin
+      expect_index = 0;
+      sweeps_received++;
+      if (verbose) begin
+        $display("halo %s: all %0d flits of the tile received at %0.1f ns", side_name(),
+                 expect_total, $realtime / 1ns);
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    int pool;
+    bit up;
+    cycle <= cycle + 1;
+    up = rx_ready && tx_ready;
+    link_up = up;
+
+    // Follow the link state
+    if (up && !was_up) begin
+      abort_link();
+      rises++;
+      rise_cycle = cycle;
+      for (int b = 0; b < 2; b++) begin
+        for (int n = 0; n < pool_size(b); n++) begin
+          credit_due[b].push_back(cycle);
+        end
+      end
+    end
+    if (!up && was_up) begin
+      abort_link();
+    end
+
+    // Count the tile's credits
+    if (up) begin
+      for (int b = 0; b < 2; b++) begin
+        if (rx_credit[b]) begin
+          credit[b]++;
+          returned_since_rise[b]++;
+          if (credit[b] > pool_size(b)) begin
+            fail($sformatf("tile returned %0d credits for pool %0d of %0d flits", credit[b], b,
+                           pool_size(b)));
+          end
+        end
+      end
+      if (cycle == rise_cycle + longint'(CREDIT_RETURN_LIMIT)) begin
+        for (int b = 0; b < 2; b++) begin
+          if (returned_since_rise[b] < pool_size(b)) begin
+            fail($sformatf("tile returned %0d of %0d credits of pool %0d after link-up",
+                           returned_since_rise[b], pool_size(b), b));
+          end
+        end
+      end
+    end
+
+    // Check the tile's flits
+    if (tx_valid) begin
+      if (up) begin
+        if (previous_tx_valid) begin
+          fail("tile sent flits in two consecutive cycles");
+        end
+        receive_flit(tx_data);
+      end else if (!was_up && tile_rst_n) begin
+        fail("tile sent a flit while the link was down");
+      end
+    end
+
+    // Return credits
+    for (int b = 0; b < 2; b++) begin
+      if (up && credit_due[b].size() > 0 && credit_due[b][0] <= cycle &&
+          !(credit_stall > 0 && int'($urandom_range(99)) < credit_stall)) begin
+        void'(credit_due[b].pop_front());
+        tx_credit[b] <= 1'b1;
+        granted[b]++;
+      end else begin
+        tx_credit[b] <= 1'b0;
+      end
+    end
+
+    // Send this neighbour's flits
+    if (sweep_begin && start_on_read && !send_active && up) begin
+      begin_sweep();
+    end
+    // Send at most one flit every two cycles
+    rx_valid <= 1'b0;
+    if (up && send_active && send_index < send_total && cycle >= pause_until && !rx_valid) begin
+      pool = pool_of(send_kind[send_index]);
+      if (credit[pool] > 0 &&
+          cycle >= send_origin + longint'(send_time[send_index]) + longint'(lag) &&
+          (send_percent >= 100 || int'($urandom_range(99)) < send_percent)) begin
+        rx_valid <= 1'b1;
+        rx_data <= send_data[send_index];
+        credit[pool]--;
+        send_index++;
+        if (send_index == pause_after) begin
+          pause_until = cycle + longint'(pause_cycles);
+          pause_after = -1;
+          if (verbose) begin
+            $display("halo %s: pausing for %0d cycles at %0.1f ns", side_name(), pause_cycles,
+                     $realtime / 1ns);
+          end
+        end
+        if (send_index == send_total) begin
+          send_active = 1'b0;
+          sweeps_sent++;
+          if (verbose) begin
+            $display("halo %s: all %0d flits sent at %0.1f ns", side_name(), send_total,
+                     $realtime / 1ns);
+          end
+        end
+      end
+    end
+
+    if (!present) begin
+      abort_link();
+      rx_valid <= 1'b0;
+      tx_credit <= 2'b00;
+    end
+    tx_ready <= present && ready_request;
+    previous_tx_valid = tx_valid && up;
+    was_up = up;
+  end
+
+  // Check the sweep's end
+  task automatic check_sweep_end(input int sweeps_expected);
+    if (!present || !enable[SIDE]) begin
+      return;
+    end
+    if (sweeps_received != sweeps_expected) begin
+      fail($sformatf("tile sent %0d complete flit sequences, expected %0d (%0d flits into the next)",
+                     sweeps_received, sweeps_expected, expect_index));
+    end
+    if (sweeps_sent != sweeps_expected || send_active) begin
+      fail($sformatf("neighbour sent %0d complete flit sequences, expected %0d", sweeps_sent,
+                     sweeps_expected));
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (link_up && credit[b] != pool_size(b)) begin
+        fail($sformatf("tile holds %0d flits of pool %0d after the sweep", pool_size(b) - credit[b],
+                       b));
+      end
+    end
+  endtask
+
+endmodule

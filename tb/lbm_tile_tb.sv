@@ -1,0 +1,1126 @@
+// Tile testbench
+module lbm_tile_tb;
+
+  localparam logic [7:0] ID = 8'd0;
+  localparam logic [7:0] CONTROL = 8'd1;
+  localparam logic [7:0] STATUS = 8'd2;
+  localparam logic [7:0] PLANES = 8'd3;
+  localparam logic [7:0] SRC_LO = 8'd4;
+  localparam logic [7:0] SRC_HI = 8'd5;
+  localparam logic [7:0] DST_LO = 8'd6;
+  localparam logic [7:0] DST_HI = 8'd7;
+  localparam logic [7:0] OMEGA = 8'd8;
+  localparam logic [7:0] HALO_ENABLE = 8'd9;
+  localparam logic [31:0] ID_VALUE = 32'h4C42_4D31;
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int ERROR = 2;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int FAILURE_LIMIT = 40;
+  localparam int SWEEP_TIMEOUT = 60000;
+
+  // Clocks, resets and test inputs
+  real         period_ns = 1.0;
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        scan_clk0 = 1'b0;
+  logic        scan_clk1 = 1'b0;
+  logic        scan_clk2 = 1'b0;
+  logic        scan_clk3 = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [3:0]  scan_en = 4'h0;
+  logic [55:0] scan_in = '0;
+  logic [55:0] scan_out;
+
+  // AXI
+  logic [39:0]  axi_araddr;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [39:0]  axi_awaddr;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [511:0] axi_wdata;
+  logic [63:0]  axi_wstrb;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic         read_sequence_start;
+
+  // Halo links
+  logic        halo_n_tx_valid;
+  logic [63:0] halo_n_tx_data;
+  logic [1:0]  halo_n_tx_credit;
+  logic        halo_n_tx_ready;
+  logic        halo_n_rx_valid;
+  logic [63:0] halo_n_rx_data;
+  logic [1:0]  halo_n_rx_credit;
+  logic        halo_n_rx_ready;
+  logic        halo_e_tx_valid;
+  logic [63:0] halo_e_tx_data;
+  logic [1:0]  halo_e_tx_credit;
+  logic        halo_e_tx_ready;
+  logic        halo_e_rx_valid;
+  logic [63:0] halo_e_rx_data;
+  logic [1:0]  halo_e_rx_credit;
+  logic        halo_e_rx_ready;
+  logic        halo_s_tx_valid;
+  logic [63:0] halo_s_tx_data;
+  logic [1:0]  halo_s_tx_credit;
+  logic        halo_s_tx_ready;
+  logic        halo_s_rx_valid;
+  logic [63:0] halo_s_rx_data;
+  logic [1:0]  halo_s_rx_credit;
+  logic        halo_s_rx_ready;
+  logic        halo_w_tx_valid;
+  logic [63:0] halo_w_tx_data;
+  logic [1:0]  halo_w_tx_credit;
+  logic        halo_w_tx_ready;
+  logic        halo_w_rx_valid;
+  logic [63:0] halo_w_rx_data;
+  logic [1:0]  halo_w_rx_credit;
+  logic        halo_w_rx_ready;
+
+  // Register ring
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+
+  lbm_tile dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .scan_clk0        (scan_clk0),
+    .scan_clk1        (scan_clk1),
+    .scan_clk2        (scan_clk2),
+    .scan_clk3        (scan_clk3),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .axi_araddr       (axi_araddr),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bresp        (axi_bresp),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .halo_n_tx_valid  (halo_n_tx_valid),
+    .halo_n_tx_data   (halo_n_tx_data),
+    .halo_n_tx_credit (halo_n_tx_credit),
+    .halo_n_tx_ready  (halo_n_tx_ready),
+    .halo_n_rx_valid  (halo_n_rx_valid),
+    .halo_n_rx_data   (halo_n_rx_data),
+    .halo_n_rx_credit (halo_n_rx_credit),
+    .halo_n_rx_ready  (halo_n_rx_ready),
+    .halo_e_tx_valid  (halo_e_tx_valid),
+    .halo_e_tx_data   (halo_e_tx_data),
+    .halo_e_tx_credit (halo_e_tx_credit),
+    .halo_e_tx_ready  (halo_e_tx_ready),
+    .halo_e_rx_valid  (halo_e_rx_valid),
+    .halo_e_rx_data   (halo_e_rx_data),
+    .halo_e_rx_credit (halo_e_rx_credit),
+    .halo_e_rx_ready  (halo_e_rx_ready),
+    .halo_s_tx_valid  (halo_s_tx_valid),
+    .halo_s_tx_data   (halo_s_tx_data),
+    .halo_s_tx_credit (halo_s_tx_credit),
+    .halo_s_tx_ready  (halo_s_tx_ready),
+    .halo_s_rx_valid  (halo_s_rx_valid),
+    .halo_s_rx_data   (halo_s_rx_data),
+    .halo_s_rx_credit (halo_s_rx_credit),
+    .halo_s_rx_ready  (halo_s_rx_ready),
+    .halo_w_tx_valid  (halo_w_tx_valid),
+    .halo_w_tx_data   (halo_w_tx_data),
+    .halo_w_tx_credit (halo_w_tx_credit),
+    .halo_w_tx_ready  (halo_w_tx_ready),
+    .halo_w_rx_valid  (halo_w_rx_valid),
+    .halo_w_rx_data   (halo_w_rx_data),
+    .halo_w_rx_credit (halo_w_rx_credit),
+    .halo_w_rx_ready  (halo_w_rx_ready),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data)
+  );
+
+  lbm_axi_memory u_memory (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .araddr              (axi_araddr),
+    .arvalid             (axi_arvalid),
+    .arready             (axi_arready),
+    .rdata               (axi_rdata),
+    .rresp               (axi_rresp),
+    .rvalid              (axi_rvalid),
+    .rready              (axi_rready),
+    .awaddr              (axi_awaddr),
+    .awvalid             (axi_awvalid),
+    .awready             (axi_awready),
+    .wdata               (axi_wdata),
+    .wstrb               (axi_wstrb),
+    .wvalid              (axi_wvalid),
+    .wready              (axi_wready),
+    .bresp               (axi_bresp),
+    .bvalid              (axi_bvalid),
+    .bready              (axi_bready),
+    .read_sequence_start (read_sequence_start)
+  );
+
+  lbm_halo_neighbor #(.SIDE(0)) u_west (
+    .clk         (clk),
+    .rx_valid    (halo_w_rx_valid),
+    .rx_data     (halo_w_rx_data),
+    .rx_credit   (halo_w_rx_credit),
+    .rx_ready    (halo_w_rx_ready),
+    .tx_valid    (halo_w_tx_valid),
+    .tx_data     (halo_w_tx_data),
+    .tx_credit   (halo_w_tx_credit),
+    .tx_ready    (halo_w_tx_ready),
+    .sweep_begin (read_sequence_start),
+    .tile_rst_n  (rst_n)
+  );
+
+  lbm_halo_neighbor #(.SIDE(1)) u_south (
+    .clk         (clk),
+    .rx_valid    (halo_s_rx_valid),
+    .rx_data     (halo_s_rx_data),
+    .rx_credit   (halo_s_rx_credit),
+    .rx_ready    (halo_s_rx_ready),
+    .tx_valid    (halo_s_tx_valid),
+    .tx_data     (halo_s_tx_data),
+    .tx_credit   (halo_s_tx_credit),
+    .tx_ready    (halo_s_tx_ready),
+    .sweep_begin (read_sequence_start),
+    .tile_rst_n  (rst_n)
+  );
+
+  lbm_halo_neighbor #(.SIDE(2)) u_east (
+    .clk         (clk),
+    .rx_valid    (halo_e_rx_valid),
+    .rx_data     (halo_e_rx_data),
+    .rx_credit   (halo_e_rx_credit),
+    .rx_ready    (halo_e_rx_ready),
+    .tx_valid    (halo_e_tx_valid),
+    .tx_data     (halo_e_tx_data),
+    .tx_credit   (halo_e_tx_credit),
+    .tx_ready    (halo_e_tx_ready),
+    .sweep_begin (read_sequence_start),
+    .tile_rst_n  (rst_n)
+  );
+
+  lbm_halo_neighbor #(.SIDE(3)) u_north (
+    .clk         (clk),
+    .rx_valid    (halo_n_rx_valid),
+    .rx_data     (halo_n_rx_data),
+    .rx_credit   (halo_n_rx_credit),
+    .rx_ready    (halo_n_rx_ready),
+    .tx_valid    (halo_n_tx_valid),
+    .tx_data     (halo_n_tx_data),
+    .tx_credit   (halo_n_tx_credit),
+    .tx_ready    (halo_n_tx_ready),
+    .sweep_begin (read_sequence_start),
+    .tile_rst_n  (rst_n)
+  );
+
+  lbm_ring_host u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Run state
+  string       test_name = "";
+  string       case_name = "";
+  int          planes = 0;
+  logic [15:0] omega_plus = '0;
+  logic [15:0] omega_minus = '0;
+  logic [3:0]  halo_enable = '0;
+  logic [39:0] source_base = '0;
+  logic [39:0] dest_base [2] = '{default: '0};
+  int          failures = 0;
+  longint      core_cycle = 0;
+  longint      watchdog_limit = 200000;
+  bit          quiet = 1'b0;
+  bit          quiet_reported = 1'b0;
+  int          all_low_run = 0;
+  int          longest_all_low = 0;
+  bit          scan_reported = 1'b0;
+  bit          finished = 1'b0;
+  int          early_flits = 0;
+
+  // Core clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (period_ns <= 0.0) begin
+      period_ns = 1.0;
+    end
+    // A delay taken from a plusarg cannot be proven nonzero at build time, so that warning is waived.
+    /* verilator lint_off ZERODLY */
+    forever #(period_ns * 0.5ns) clk = ~clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  // Ring clock
+  // Offset the ring edges from the core edges so that no crossing sees both at once.
+  initial begin
+    #3.3ns;
+    forever #5ns ring_clk = ~ring_clk;
+  end
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic int total_failures();
+    return failures + u_memory.errors + u_ring.errors + u_west.errors + u_south.errors +
+           u_east.errors + u_north.errors;
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL at %0.1f ns: %s", now_ns(), message);
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0.1f ns] %s", now_ns(), message);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    total = total_failures();
+    $display("%s: %0d core cycles, %0d failed checks", test_name, core_cycle, total);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks", total);
+    end
+    $finish;
+  endtask
+
+  // Core-side monitors
+  always @(posedge clk) begin
+    core_cycle <= core_cycle + 1;
+    if (scan_out != '0 && !scan_reported) begin
+      scan_reported = 1'b1;
+      fail("scan_out is not 0 with test_mode low");
+    end
+    if (quiet && (axi_arvalid || axi_awvalid || axi_wvalid) && !quiet_reported) begin
+      quiet_reported = 1'b1;
+      fail("AXI request while no sweep may run");
+    end
+    if (!halo_n_rx_ready && !halo_e_rx_ready && !halo_s_rx_ready && !halo_w_rx_ready) begin
+      all_low_run++;
+      if (all_low_run > longest_all_low) begin
+        longest_all_low = all_low_run;
+      end
+    end else begin
+      all_low_run = 0;
+    end
+    if (core_cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_limit));
+      finish_run();
+    end
+    if (total_failures() > FAILURE_LIMIT) begin
+      $display("stopping after %0d failed checks", total_failures());
+      finish_run();
+    end
+  end
+
+  // Toggle scan inputs
+  always @(posedge clk) begin
+    scan_in <= {24'($urandom()), $urandom()};
+  end
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(input int cycles);
+    repeat (cycles) @(posedge ring_clk);
+  endtask
+
+  // Pulse the core reset
+  task automatic core_reset(input int cycles, input bit check_outputs);
+    @(posedge clk);
+    #0.3ns;
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    if (check_outputs) begin
+      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
+        fail("AXI VALID, RREADY or BREADY still high at the end of the core reset");
+      end
+      if (halo_n_rx_ready || halo_e_rx_ready || halo_s_rx_ready || halo_w_rx_ready) begin
+        fail("rx_ready still high at the end of the core reset");
+      end
+      if (halo_n_tx_valid || halo_e_tx_valid || halo_s_tx_valid || halo_w_tx_valid) begin
+        fail("tx_valid still high at the end of the core reset");
+      end
+    end
+    #0.4ns;
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #2ns;
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(posedge ring_clk);
+    #2ns;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Register access
+  task automatic write_register(input logic [7:0] index, input logic [31:0] value);
+    u_ring.write_register(index, value);
+  endtask
+
+  task automatic read_register(input logic [7:0] index, output logic [31:0] value);
+    u_ring.read_register(index, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] index, input logic [31:0] mask,
+                                 input logic [31:0] value, input string what);
+    logic [31:0] got;
+    read_register(index, got);
+    if ((got & mask) != (value & mask)) begin
+      fail($sformatf("%s: register %0d reads %h, expected %h under mask %h", what, index, got,
+                     value, mask));
+    end
+  endtask
+
+  task automatic configure(input int window);
+    write_register(PLANES, 32'(planes));
+    write_register(SRC_LO, {source_base[31:6], 6'h15});
+    write_register(SRC_HI, {24'h0, source_base[39:32]});
+    write_register(DST_LO, {dest_base[window][31:6], 6'h0});
+    write_register(DST_HI, {24'h0, dest_base[window][39:32]});
+    write_register(OMEGA, {omega_minus, omega_plus});
+    write_register(HALO_ENABLE, {28'h0, halo_enable});
+  endtask
+
+  task automatic check_configuration(input int window, input string what);
+    expect_register(PLANES, 32'h0000_0FFF, 32'(planes), what);
+    expect_register(SRC_LO, 32'hFFFF_FFC0, source_base[31:0], what);
+    expect_register(SRC_HI, 32'h0000_00FF, {24'h0, source_base[39:32]}, what);
+    expect_register(DST_LO, 32'hFFFF_FFC0, dest_base[window][31:0], what);
+    expect_register(DST_HI, 32'h0000_00FF, {24'h0, dest_base[window][39:32]}, what);
+    expect_register(OMEGA, 32'hFFFF_FFFF, {omega_minus, omega_plus}, what);
+    expect_register(HALO_ENABLE, 32'h0000_000F, {28'h0, halo_enable}, what);
+  endtask
+
+  task automatic check_defaults(input string what);
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, what);
+    expect_register(CONTROL, 32'h0000_0001, 32'h0, what);
+    expect_register(PLANES, 32'h0000_0FFF, 32'h0, what);
+    expect_register(SRC_LO, 32'hFFFF_FFC0, 32'h0, what);
+    expect_register(SRC_HI, 32'h0000_00FF, 32'h0, what);
+    expect_register(DST_LO, 32'hFFFF_FFC0, 32'h0, what);
+    expect_register(DST_HI, 32'h0000_00FF, 32'h0, what);
+    expect_register(OMEGA, 32'hFFFF_FFFF, 32'h0, what);
+    expect_register(HALO_ENABLE, 32'h0000_000F, 32'h0, what);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(STATUS, status);
+  endtask
+
+  // Poll a STATUS bit
+  task automatic wait_status(input int field, input bit value, input int timeout, input string what);
+    logic [31:0] status;
+    longint      deadline;
+    deadline = core_cycle + longint'(timeout);
+    forever begin
+      read_status(status);
+      if (status[field] == value) begin
+        return;
+      end
+      if (core_cycle > deadline) begin
+        fail($sformatf("%s: STATUS bit %0d not %0d after %0d cycles (STATUS %h)", what, field,
+                       value, timeout, status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value,
+                               input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) != (value & mask)) begin
+      fail($sformatf("%s: STATUS %h, expected %h under mask %h", what, status, value, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] link_bits();
+    return {24'h0, u_north.link_up, u_east.link_up, u_south.link_up, u_west.link_up, 4'h0};
+  endfunction
+
+  // Wait for the links
+  task automatic wait_links(input string what);
+    longint deadline;
+    deadline = core_cycle + 2000;
+    while ((u_west.present && !u_west.link_up) || (u_south.present && !u_south.link_up) ||
+           (u_east.present && !u_east.link_up) || (u_north.present && !u_north.link_up)) begin
+      if (core_cycle > deadline) begin
+        fail($sformatf("%s: links not up (w %0d s %0d e %0d n %0d)", what, u_west.link_up,
+                       u_south.link_up, u_east.link_up, u_north.link_up));
+        return;
+      end
+      @(posedge clk);
+    end
+    wait_cycles(320);
+  endtask
+
+  // Check for no sweep
+  task automatic stay_quiet(input int cycles, input string what);
+    logic [31:0] status;
+    quiet = 1'b1;
+    quiet_reported = 1'b0;
+    wait_cycles(cycles);
+    quiet = 1'b0;
+    read_status(status);
+    if (status[BUSY]) begin
+      fail($sformatf("%s: STATUS busy with no start", what));
+    end
+    note($sformatf("%s: no sweep for %0d cycles", what, cycles));
+  endtask
+
+  task automatic reset_neighbour_counts();
+    u_west.sweeps_sent = 0;
+    u_west.sweeps_received = 0;
+    u_south.sweeps_sent = 0;
+    u_south.sweeps_received = 0;
+    u_east.sweeps_sent = 0;
+    u_east.sweeps_received = 0;
+    u_north.sweeps_sent = 0;
+    u_north.sweeps_received = 0;
+  endtask
+
+  task automatic check_neighbours(input int sweeps);
+    u_west.check_sweep_end(sweeps);
+    u_south.check_sweep_end(sweeps);
+    u_east.check_sweep_end(sweeps);
+    u_north.check_sweep_end(sweeps);
+  endtask
+
+  // Prepare a sweep
+  task automatic prepare_sweep(input int window);
+    u_memory.clear_window(window, dest_base[window]);
+    u_memory.restart_sweep();
+    reset_neighbour_counts();
+  endtask
+
+  // Check a written window
+  task automatic check_window(input int window, input string what);
+    int mismatches;
+    if (!u_memory.window_complete(window)) begin
+      fail($sformatf("%s: %0d of %0d writes arrived", what, u_memory.window_writes[window],
+                     640 * planes));
+    end
+    u_memory.check_window(window, mismatches);
+    if (mismatches == 0) begin
+      note($sformatf("%s: all %0d records match", what, 1024 * planes));
+    end
+  endtask
+
+  // Finish a normal sweep
+  task automatic finish_sweep(input int window, input string what);
+    logic [31:0] status;
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[ERROR] || status[BUSY]) begin
+      fail($sformatf("%s: done with STATUS %h", what, status));
+    end
+    if (u_memory.outstanding() != 0) begin
+      fail($sformatf("%s: done with %0d AXI transactions outstanding", what, u_memory.outstanding()));
+    end
+    check_window(window, what);
+    wait_cycles(200);
+    check_neighbours(1);
+  endtask
+
+  // Clear start
+  task automatic release_start(input string what);
+    write_register(CONTROL, 32'h0);
+    wait_status(DONE, 1'b0, 200, what);
+  endtask
+
+  task automatic run_sweep(input int window, input string what);
+    prepare_sweep(window);
+    configure(window);
+    note($sformatf("%s: start", what));
+    write_register(CONTROL, 32'h1);
+    finish_sweep(window, what);
+    release_start(what);
+  endtask
+
+  // Finish an error sweep
+  task automatic finish_error_sweep(input string what);
+    logic [31:0] status;
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (!status[ERROR] || status[BUSY]) begin
+      fail($sformatf("%s: STATUS %h after an error end, expected error and not busy", what, status));
+    end
+    if (u_memory.outstanding() != 0) begin
+      fail($sformatf("%s: error end with %0d AXI transactions outstanding", what,
+                     u_memory.outstanding()));
+    end
+    stay_quiet(1000, what);
+    if (longest_all_low < 32) begin
+      fail($sformatf("%s: rx_ready low on all sides for only %0d cycles", what, longest_all_low));
+    end else begin
+      note($sformatf("%s: rx_ready low on all sides for %0d cycles", what, longest_all_low));
+    end
+    wait_links(what);
+    release_start(what);
+    u_memory.restart_sweep();
+  endtask
+
+  task automatic wait_writes(input int window, input int count);
+    longint deadline;
+    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+    while (u_memory.window_writes[window] < count && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (u_memory.window_writes[window] < count) begin
+      fail($sformatf("only %0d writes to window %0d", u_memory.window_writes[window], window));
+    end
+  endtask
+
+  // Load the case
+  task automatic load_case(output bit ok);
+    logic [31:0] words [5];
+    int          handle;
+    bit          memory_ok;
+    bit          neighbour_ok [4];
+    string       file_name;
+    ok = 1'b0;
+    file_name = {"tests/cases/", case_name, "_cfg.hex"};
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", file_name));
+      return;
+    end
+    $fclose(handle);
+    for (int n = 0; n < 5; n++) begin
+      words[n] = 32'hFFFF_FFFF;
+    end
+    $readmemh(file_name, words);
+    if (words[3] === 32'hFFFF_FFFF || words[4] !== 32'hFFFF_FFFF) begin
+      fail($sformatf("%s does not hold four words", file_name));
+      return;
+    end
+    planes = int'(words[0]);
+    omega_plus = words[1][15:0];
+    omega_minus = words[2][15:0];
+    halo_enable = words[3][3:0];
+    note($sformatf("case %s: %0d planes, omega %h/%h, halo enable %b", case_name, planes,
+                   omega_plus, omega_minus, halo_enable));
+    u_memory.load_case(case_name, planes, memory_ok);
+    u_west.load_case(case_name, planes, halo_enable, neighbour_ok[0]);
+    u_south.load_case(case_name, planes, halo_enable, neighbour_ok[1]);
+    u_east.load_case(case_name, planes, halo_enable, neighbour_ok[2]);
+    u_north.load_case(case_name, planes, halo_enable, neighbour_ok[3]);
+    u_memory.source_base = source_base;
+    u_west.present = halo_enable[0];
+    u_south.present = halo_enable[1];
+    u_east.present = halo_enable[2];
+    u_north.present = halo_enable[3];
+    ok = memory_ok && neighbour_ok[0] && neighbour_ok[1] && neighbour_ok[2] && neighbour_ok[3];
+  endtask
+
+  // Release the resets after power-up
+  task automatic power_up(input int core_cycles, input int ring_cycles);
+    fork
+      begin
+        repeat (ring_cycles) @(posedge ring_clk);
+        #2ns;
+        ring_rst_n = 1'b1;
+      end
+      begin
+        repeat (core_cycles) @(posedge clk);
+        #0.4ns;
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Runs with one checked sweep
+  task automatic run_single(input string what);
+    wait_links(what);
+    expect_status(32'h0000_00F7, link_bits(), "idle before the sweep");
+    run_sweep(0, what);
+  endtask
+
+  task automatic run_workload();
+    real     rate;
+    realtime start_time;
+    realtime end_time;
+    bit      ok;
+    run_single("workload sweep");
+    u_memory.measure_rate(256, rate, start_time, end_time, ok);
+    if (!ok) begin
+      fail("no window in which every quarter writes");
+      return;
+    end
+    $display("FIGURE cells_per_kcycle %0.1f", rate);
+    $display("FIGURE steady_start_ns %0.1f", start_time / 1ns);
+    $display("FIGURE steady_end_ns %0.1f", end_time / 1ns);
+    note($sformatf("at most %0d reads and %0d writes outstanding",
+                   u_memory.max_reads_outstanding, u_memory.max_writes_outstanding));
+  endtask
+
+  task automatic run_halo_stall();
+    u_east.pause_after = 100;
+    u_east.pause_cycles = 6000;
+    run_single("halo stall sweep");
+    note($sformatf("longest gap between reads %0d cycles, longest RVALID wait %0d cycles",
+                   u_memory.longest_read_gap, u_memory.longest_rready_wait));
+    if (u_memory.longest_read_gap < 2000) begin
+      fail("the paused neighbour never made the tile stop reading");
+    end
+  endtask
+
+  task automatic run_halo_skew();
+    // Set the skews
+    u_west.start_on_read = 1'b0;
+    u_west.credit_delay_min = 1;
+    u_west.credit_delay_max = 40;
+    u_south.lag = 0;
+    u_south.send_percent = 90;
+    u_south.credit_delay_min = 100;
+    u_south.credit_delay_max = 200;
+    u_east.lag = 300;
+    u_east.send_percent = 70;
+    u_east.credit_stall = 50;
+    u_north.lag = 150;
+    u_north.credit_delay_min = 20;
+    u_north.credit_delay_max = 300;
+    wait_links("halo skew");
+    prepare_sweep(0);
+    configure(0);
+    u_west.begin_sweep();
+    note("halo skew: west neighbour sending before the start");
+    fork
+      begin
+        wait (u_memory.reads_accepted > 0);
+        early_flits = u_west.send_index;
+      end
+    join_none
+    write_register(CONTROL, 32'h1);
+    finish_sweep(0, "halo skew sweep");
+    note($sformatf("halo skew: west sent %0d flits before the tile's first read", early_flits));
+    if (early_flits == 0) begin
+      fail("the west neighbour sent nothing before the tile started");
+    end
+    release_start("halo skew sweep");
+  endtask
+
+  task automatic run_axi_stalls();
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 200;
+    u_memory.response_min = 1;
+    u_memory.response_max = 60;
+    u_memory.arready_stall = 30;
+    u_memory.rvalid_stall = 30;
+    u_memory.awready_stall = 30;
+    u_memory.wready_stall = 30;
+    u_memory.bvalid_stall = 30;
+    run_single("AXI stall sweep");
+  endtask
+
+  // Ring run
+  task automatic run_ring();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] headers [4];
+    logic [31:0] data [4];
+    wait_links("ring");
+
+    // Check the registers
+    check_defaults("after reset");
+    write_register(ID, 32'h0);
+    expect_register(ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    write_register(STATUS, 32'hFFFF_FFFF);
+    expect_status(32'h0000_0007, 32'h0, "STATUS after a write");
+    write_register(8'd10, 32'hFFFF_FFFF);
+    expect_register(8'd10, 32'hFFFF_FFFF, 32'h0, "unused index 10");
+    expect_register(8'd255, 32'hFFFF_FFFF, 32'h0, "unused index 255");
+    write_register(OMEGA, 32'hA5C3_3C5A);
+    expect_register(OMEGA, 32'hFFFF_FFFF, 32'hA5C3_3C5A, "OMEGA pattern");
+    write_register(SRC_LO, 32'hFFFF_FFFF);
+    expect_register(SRC_LO, 32'hFFFF_FFC0, 32'hFFFF_FFC0, "SRC_LO pattern");
+
+    // Pass foreign packets
+    u_ring.pass_packet({1'b1, 7'h35, 8'd3, 8'hC4, CONTROL}, 32'h1);
+    u_ring.pass_packet({1'b0, 7'h00, 8'd1, 8'h00, ID}, 32'h1234_5678);
+    u_ring.pass_packet({1'b1, 7'h00, 8'd255, 8'h00, PLANES}, 32'h7);
+    expect_register(CONTROL, 32'h1, 32'h0, "CONTROL after a packet for another tile");
+    expect_register(PLANES, 32'hFFF, 32'h0, "PLANES after a packet for another tile");
+    stay_quiet(300, "packet for another tile");
+
+    // Write back to back
+    headers = '{{1'b1, 15'h0, 8'h0, PLANES}, {1'b1, 15'h0, 8'h0, OMEGA},
+                {1'b1, 15'h0, 8'h0, HALO_ENABLE}, {1'b1, 15'h0, 8'h0, DST_HI}};
+    data = '{32'(planes), {omega_minus, omega_plus}, {28'h0, halo_enable}, 32'h0000_0055};
+    u_ring.burst(headers, data);
+    expect_register(PLANES, 32'hFFF, 32'(planes), "PLANES after a burst");
+    expect_register(DST_HI, 32'hFF, 32'h55, "DST_HI after a burst");
+
+    // Sweep A, start again
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    check_configuration(0, "before sweep A");
+    note("sweep A: start");
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 600);
+    expect_status(32'h0000_0007, 32'h1, "during sweep A");
+    check_configuration(0, "during sweep A");
+    write_register(DST_LO, {dest_base[1][31:6], 6'h0});
+    write_register(DST_HI, {24'h0, dest_base[1][39:32]});
+    write_register(CONTROL, 32'h0);
+    expect_status(32'h0000_0007, 32'h1, "sweep A after start cleared");
+    write_register(CONTROL, 32'h1);
+    note("sweep A: second start while busy");
+
+    // Keep done low
+    while (u_memory.window_writes[1] == 0) begin
+      read_status(status);
+      if (status[DONE]) begin
+        fail("done set for sweep A although a new start was pending");
+        break;
+      end
+      if (u_memory.window_complete(0) && u_memory.outstanding() == 0 && !status[BUSY]) begin
+        fail("sweep B did not follow sweep A");
+        break;
+      end
+    end
+    check_window(0, "sweep A");
+
+    // Sweep B, ring reset
+    wait_writes(1, 800);
+    note("sweep B: ring reset");
+    ring_reset(RING_RESET_CYCLES);
+    check_defaults("after a ring reset during sweep B");
+    expect_status(32'h0000_0007, 32'h1, "sweep B after the ring reset");
+    u_memory.clear_window(0, dest_base[0]);
+    configure(0);
+    write_register(CONTROL, 32'h1);
+    note("sweep B: start after the ring reset");
+    while (u_memory.window_writes[0] == 0) begin
+      read_status(status);
+      if (status[DONE]) begin
+        fail("done set for sweep B although a new start was pending");
+        break;
+      end
+      if (u_memory.window_complete(1) && u_memory.outstanding() == 0 && !status[BUSY]) begin
+        fail("sweep C did not follow sweep B");
+        break;
+      end
+    end
+    check_window(1, "sweep B");
+
+    // Sweep C, withdraw start
+    wait_writes(0, 800);
+    write_register(CONTROL, 32'h0);
+    write_register(CONTROL, 32'h1);
+    write_register(CONTROL, 32'h0);
+    note("sweep C: start set and withdrawn");
+    wait_writes(0, 1200);
+    note("sweep C: ring reset");
+    ring_reset(RING_RESET_CYCLES);
+    check_defaults("after a ring reset during sweep C");
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, "sweep C");
+    read_status(status);
+    if (status[BUSY] || status[ERROR]) begin
+      fail($sformatf("sweep C: done with STATUS %h", status));
+    end
+    check_window(0, "sweep C");
+    stay_quiet(3000, "withdrawn start");
+    read_register(CONTROL, value);
+    if (value[0]) begin
+      fail("CONTROL.start set after the withdrawal");
+    end
+    wait_cycles(200);
+    check_neighbours(3);
+  endtask
+
+  // Core reset run
+  task automatic run_core_reset();
+    logic [31:0] status;
+    wait_links("core reset");
+    prepare_sweep(0);
+    configure(0);
+    note("sweep 1: start");
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 700);
+    if (u_memory.reads_accepted == u_memory.reads_returned) begin
+      fail("no read outstanding when the core reset came");
+    end
+    note("sweep 1: core reset");
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    stay_quiet(2000, "after the core reset with start held");
+    expect_status(32'h0000_0007, 32'h0, "after the core reset");
+    wait_links("after the core reset");
+    write_register(CONTROL, 32'h0);
+
+    // Start right after a reset
+    prepare_sweep(0);
+    fork
+      read_status(status);
+      begin
+        @(posedge ring_clk);
+        #1ns;
+        rst_n = 1'b0;
+      end
+    join
+    note($sformatf("STATUS %h read across the core reset", status));
+    wait_ring_cycles(3);
+    fork
+      write_register(CONTROL, 32'h1);
+      begin
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #1.5ns;
+        rst_n = 1'b1;
+        note("core reset released, start arrives in the next ring cycle");
+      end
+    join
+    finish_sweep(0, "sweep 2");
+    release_start("sweep 2");
+  endtask
+
+  // Link run
+  task automatic run_link();
+    logic [31:0] status;
+    u_east.present = 1'b0;
+    wait_links("link");
+    expect_status(32'h0000_00F0, 32'h0000_00B0, "east neighbour still in reset");
+    note("east neighbour leaves reset");
+    u_east.present = 1'b1;
+    wait_links("east link");
+    expect_status(32'h0000_00F0, 32'h0000_00F0, "all links up");
+
+    // Drop the north link
+    prepare_sweep(0);
+    configure(0);
+    note("sweep 1: start");
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 700);
+    longest_all_low = 0;
+    note("north neighbour drops rx_ready");
+    u_north.ready_request = 1'b0;
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, "link error end");
+    read_status(status);
+    if (!status[ERROR]) begin
+      fail($sformatf("STATUS %h after the link drop, expected error", status));
+    end
+    wait_cycles(200);
+    u_north.ready_request = 1'b1;
+    finish_error_sweep("link error end");
+
+    // Release south late
+    u_south.present = 1'b0;
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_cycles(500);
+    note("south neighbour leaves reset after the tile");
+    u_south.present = 1'b1;
+    wait_links("after the resets");
+    run_sweep(0, "sweep 2");
+    expect_status(32'h0000_0004, 32'h0, "error after sweep 2");
+  endtask
+
+  // AXI error responses
+  task automatic run_axi_error();
+    wait_links("AXI error");
+    prepare_sweep(0);
+    configure(0);
+    u_memory.read_error_at = 700;
+    longest_all_low = 0;
+    note("sweep 1: read error at read 700");
+    write_register(CONTROL, 32'h1);
+    finish_error_sweep("read error end");
+    u_memory.read_error_at = -1;
+
+    prepare_sweep(0);
+    u_memory.write_error_at = 300;
+    longest_all_low = 0;
+    note("sweep 2: write error at write 300");
+    write_register(CONTROL, 32'h1);
+    finish_error_sweep("write error end");
+    u_memory.write_error_at = -1;
+
+    run_sweep(0, "sweep 3");
+    expect_status(32'h0000_0004, 32'h0, "error after sweep 3");
+  endtask
+
+  // Ring reset against start
+  task automatic start_trial(input int offset);
+    bit started;
+    prepare_sweep(0);
+    configure(0);
+    u_memory.request_seen = 1'b0;
+    if (offset < 0) begin
+      fork
+        ring_reset(RING_RESET_CYCLES);
+        write_register(CONTROL, 32'h1);
+      join
+    end else begin
+      fork
+        write_register(CONTROL, 32'h1);
+        begin
+          repeat (offset + 1) @(posedge ring_clk);
+          #2ns;
+          ring_rst_n = 1'b0;
+          repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+          #2ns;
+          ring_rst_n = 1'b1;
+        end
+      join
+    end
+    wait_cycles(600);
+    started = u_memory.request_seen;
+    if (started) begin
+      note($sformatf("ring reset %0d ring cycles after the start header: sweep started", offset));
+    end else begin
+      note($sformatf("ring reset %0d ring cycles after the start header: no sweep", offset));
+    end
+    if (offset <= 0 && started) begin
+      fail("a sweep started from a start packet that arrived during the ring reset");
+    end
+    if (offset >= 4 && !started) begin
+      fail("no sweep although start was set for two ring cycles before the ring reset");
+    end
+    check_defaults("after the trial's ring reset");
+    if (started) begin
+      core_reset(CORE_RESET_CYCLES, 1'b1);
+      wait_links("after the trial");
+    end
+    stay_quiet(1000, "after the trial");
+  endtask
+
+  // Resets run
+  task automatic run_resets();
+    check_defaults("after power-up from a random state");
+    expect_status(32'h0000_0007, 32'h0, "after power-up");
+    stay_quiet(2000, "after power-up");
+    wait_links("resets");
+
+    prepare_sweep(0);
+    configure(0);
+    write_register(CONTROL, 32'h1);
+    finish_sweep(0, "sweep 1");
+    note("core reset alone with start held");
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    stay_quiet(2000, "after the core reset");
+    wait_links("after the core reset");
+
+    note("both resets together with start held");
+    fork
+      core_reset(CORE_RESET_CYCLES, 1'b1);
+      ring_reset(RING_RESET_CYCLES);
+    join
+    check_defaults("after both resets");
+    stay_quiet(2000, "after both resets");
+    wait_links("after both resets");
+
+    prepare_sweep(0);
+    configure(0);
+    write_register(CONTROL, 32'h1);
+    finish_sweep(0, "sweep 2");
+    note("ring reset alone after sweep 2");
+    ring_reset(RING_RESET_CYCLES);
+    check_defaults("after the ring reset");
+    wait_status(DONE, 1'b0, 200, "done after the ring reset cleared start");
+    stay_quiet(2000, "after the ring reset");
+
+    for (int offset = -1; offset <= 5; offset++) begin
+      start_trial(offset);
+    end
+    run_sweep(0, "sweep 3");
+  endtask
+
+  // Test selection
+  initial begin
+    bit ok;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    source_base = 40'h3C_0001_2340 & ~40'h3F;
+    dest_base[0] = 40'hA5_7FF0_0000;
+    dest_base[1] = 40'h01_0000_8000;
+    case (test_name)
+      "workload", "solids", "disabled": case_name = test_name;
+      "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
+      "axi_error": case_name = "small";
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    void'($urandom(32'd20260301));
+    note($sformatf("test %s, core clock %0.3f ns", test_name, period_ns));
+    load_case(ok);
+    if (!ok) begin
+      fail("case files missing or malformed");
+      finish_run();
+    end
+    watchdog_limit = test_name == "ring" || test_name == "resets" ? 150000 : 100000;
+
+    // Release the resets
+    if (test_name == "resets") begin
+      power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    end else begin
+      power_up(40, 6);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "solids": run_single("solids sweep");
+      "disabled": run_single("disabled sweep");
+      "axi_stalls": run_axi_stalls();
+      "halo_skew": run_halo_skew();
+      "halo_stall": run_halo_stall();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "link": run_link();
+      "resets": run_resets();
+      "axi_error": run_axi_error();
+      default: ;
+    endcase
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
