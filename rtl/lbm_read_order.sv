@@ -50,10 +50,49 @@ module lbm_read_order (
     logic [3:0]  later_rows;
     logic [3:0]  following_rows;
     logic [12:0] following_plane;
+    logic [12:0] step_plane;
+    logic [3:0]  step_line;
+    logic [1:0]  step_quarter;
+    logic [3:0]  step_beat;
+    logic [3:0]  step_rows;
 
     assign later_rows = real_rows[p] & (4'b1110 << quarter[p]);
     assign following_rows = {real_rows[p][2], next_north_real[p], real_rows[p][0], next_south_real[p]};
     assign following_plane = slot_plane[p] + 13'(slot_line[p] == LAST_LINE);
+
+    // Prepare the step before the advance is known
+    // The return advance arrives late from the quarters' and the halo unit's
+    // ready outputs, so it only enables the registers.
+    always_comb begin
+      step_plane = slot_plane[p];
+      step_line = slot_line[p];
+      step_beat = beat[p];
+      step_rows = real_rows[p];
+      if (later_rows != 4'd0) begin
+        step_quarter = first_quarter(later_rows);
+      end else if (beat[p] != LAST_BEAT) begin
+        step_beat = beat[p] + 4'd1;
+        step_quarter = first_quarter(real_rows[p]);
+      end else begin
+        step_plane = following_plane;
+        step_line = slot_line[p] + 4'd1;
+        step_beat = '0;
+        step_rows = following_rows;
+        step_quarter = first_quarter(following_rows);
+      end
+    end
+
+    // Keep the local row of the returning beat's quarter
+    // A real row is below 16 Z, so it fits 16 bits.
+    if (p == RETURN) begin : g_row
+      always_ff @(posedge clk) begin
+        if (restart) begin
+          return_row <= '0;
+        end else if (advance[p]) begin
+          return_row <= 16'({step_plane, step_line} - ROW_OFFSET[step_quarter]);
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (restart) begin
@@ -63,18 +102,11 @@ module lbm_read_order (
         beat[p] <= '0;
         real_rows[p] <= {3'b000, planes != 12'd0};
       end else if (advance[p]) begin
-        if (later_rows != 4'd0) begin
-          quarter[p] <= first_quarter(later_rows);
-        end else if (beat[p] != LAST_BEAT) begin
-          beat[p] <= beat[p] + 4'd1;
-          quarter[p] <= first_quarter(real_rows[p]);
-        end else begin
-          slot_line[p] <= slot_line[p] + 4'd1;
-          slot_plane[p] <= following_plane;
-          beat[p] <= '0;
-          real_rows[p] <= following_rows;
-          quarter[p] <= first_quarter(following_rows);
-        end
+        slot_plane[p] <= step_plane;
+        slot_line[p] <= step_line;
+        quarter[p] <= step_quarter;
+        beat[p] <= step_beat;
+        real_rows[p] <= step_rows;
       end
     end
 
@@ -92,9 +124,7 @@ module lbm_read_order (
   assign issue_quarter = quarter[ISSUE];
 
   // Drive the return side
-  // A real row is below 16 Z, so it fits 16 bits.
   assign return_quarter = quarter[RETURN];
   assign return_beat = beat[RETURN];
-  assign return_row = 16'({slot_plane[RETURN], slot_line[RETURN]} - ROW_OFFSET[return_quarter]);
 
 endmodule

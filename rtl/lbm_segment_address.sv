@@ -17,36 +17,39 @@ module lbm_segment_address (
   localparam logic [39:6] NEXT_ROW = 34'd10;
   localparam logic [39:6] NEXT_PLANE = 34'd314;
 
-  logic [3:0] beat;
-  logic [3:0] line;
+  logic [3:0]  beat;
+  logic [3:0]  line;
+  logic [3:0]  next_beat;
+  logic [3:0]  next_line;
+  logic [39:6] next_address;
 
-  // Count beats and rows of the segment
+  // Prepare the next beat and address before the advance is known
+  always_comb begin
+    if (beat != LAST_BEAT) begin
+      next_beat = beat + 4'd1;
+      next_line = line;
+      next_address = address + NEXT_BEAT;
+    end else if (line != LAST_LINE) begin
+      next_beat = '0;
+      next_line = line + 4'd1;
+      next_address = address + NEXT_ROW;
+    end else begin
+      next_beat = '0;
+      next_line = '0;
+      next_address = address + NEXT_PLANE;
+    end
+  end
+
+  // Step on each advance
   always_ff @(posedge clk) begin
     if (load) begin
       beat <= '0;
       line <= '0;
-    end else if (advance) begin
-      if (beat == LAST_BEAT) begin
-        beat <= '0;
-        line <= line + 4'd1;
-      end else begin
-        beat <= beat + 4'd1;
-      end
-    end
-  end
-
-  // Step the address
-  always_ff @(posedge clk) begin
-    if (load) begin
       address <= load_address;
     end else if (advance) begin
-      if (beat != LAST_BEAT) begin
-        address <= address + NEXT_BEAT;
-      end else if (line != LAST_LINE) begin
-        address <= address + NEXT_ROW;
-      end else begin
-        address <= address + NEXT_PLANE;
-      end
+      beat <= next_beat;
+      line <= next_line;
+      address <= next_address;
     end
   end
 

@@ -59,12 +59,15 @@ module lbm_stream_unit (
   logic         issue_valid;
   logic [1:0]   issue_quarter;
   logic         issue;
+  logic         request_free;
+  logic         hold_valid;
+  logic [39:6]  hold_address;
   logic [39:6]  read_address [4];
+  logic         issue_seen;
+  logic         take_seen;
   logic [7:0]   reads_outstanding;
+  logic         below_limit;
 
-  logic [1:0]   return_quarter;
-  logic [3:0]   return_beat;
-  logic [15:0]  return_row;
   logic         read_take;
   logic         read_full;
   logic         read_forward;
@@ -94,10 +97,10 @@ module lbm_stream_unit (
     .issue_advance  (issue),
     .issue_valid    (issue_valid),
     .issue_quarter  (issue_quarter),
-    .return_advance (read_take),
-    .return_quarter (return_quarter),
-    .return_beat    (return_beat),
-    .return_row     (return_row)
+    .return_advance (read_leave),
+    .return_quarter (beat_quarter),
+    .return_beat    (beat_index),
+    .return_row     (beat_row)
   );
 
   // Track each quarter's next read address
@@ -111,34 +114,63 @@ module lbm_stream_unit (
     );
   end
 
-  // Issue a read when the address register is free
-  assign issue = running & issue_valid & (~axi_arvalid | axi_arready) &
-                 (reads_outstanding < MAX_OUTSTANDING);
+  // Issue a read unless one is already held back
+  // A read that meets a busy address register waits in the hold register, so
+  // that issue depends on no AXI input and only the register loads do.
+  assign issue = running & issue_valid & below_limit & ~hold_valid;
+  assign request_free = ~axi_arvalid | axi_arready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      axi_arvalid <= 1'b0;
+      hold_valid <= 1'b0;
+    end else if (request_free) begin
+      hold_valid <= 1'b0;
     end else if (issue) begin
-      axi_arvalid <= 1'b1;
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
+      hold_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      axi_araddr <= {read_address[issue_quarter], 6'd0};
+    if (issue & ~request_free) begin
+      hold_address <= read_address[issue_quarter];
+    end
+  end
+
+  // Offer the read, held until ARREADY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axi_arvalid <= 1'b0;
+    end else if (request_free) begin
+      axi_arvalid <= hold_valid | issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_free) begin
+      axi_araddr <= {hold_valid ? hold_address : read_address[issue_quarter], 6'd0};
     end
   end
 
   // Count reads from request to data
+  // The counter follows registered copies of the handshakes, which arrive
+  // late from the AXI inputs. The limit counts an issue still in the copy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issue_seen <= 1'b0;
+      take_seen <= 1'b0;
       reads_outstanding <= '0;
     end else begin
-      reads_outstanding <= reads_outstanding + 8'(issue) - 8'(read_take);
+      issue_seen <= issue;
+      take_seen <= read_take;
+      if (issue_seen & ~take_seen) begin
+        reads_outstanding <= reads_outstanding + 8'd1;
+      end else if (take_seen & ~issue_seen) begin
+        reads_outstanding <= reads_outstanding - 8'd1;
+      end
     end
   end
+
+  assign below_limit = reads_outstanding < (issue_seen ? MAX_OUTSTANDING - 8'd1 : MAX_OUTSTANDING);
 
   // Hold one read beat
   // During an abort the beat is dropped, so that every outstanding read
@@ -158,12 +190,11 @@ module lbm_stream_unit (
     end
   end
 
+  // Keep the beat data
+  // The return position names the held beat and advances as the beat leaves.
   always_ff @(posedge clk) begin
     if (read_take) begin
       beat_data <= axi_rdata;
-      beat_quarter <= return_quarter;
-      beat_row <= return_row;
-      beat_index <= return_beat;
     end
   end
 
@@ -202,7 +233,7 @@ module lbm_stream_unit (
   );
 
   // Report completion and response errors
-  assign transfers_idle = writes_done & ~read_full & (reads_outstanding == 8'd0);
+  assign transfers_idle = writes_done & ~read_full & ~issue_seen & (reads_outstanding == 8'd0);
   assign response_error = (read_take & (axi_rresp != OKAY)) | write_error;
 
 endmodule

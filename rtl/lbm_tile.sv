@@ -85,7 +85,9 @@ module lbm_tile (
   logic          crossbar_clock_enable;
   logic [55:0]   chain_out;
 
-  // Leave the top chain inputs to scan insertion and the bases' byte bits unread
+  // Leave some bits unread
+  // Scan insertion connects the top chain inputs, and the ring holds the
+  // bases' byte offset bits at zero.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [55:0]   scan_in_gated;
   logic [39:0]   ring_src_base;

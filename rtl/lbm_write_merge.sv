@@ -54,7 +54,10 @@ module lbm_write_merge (
   logic         request_free;
   logic         request_load;
   logic         response_take;
+  logic         load_seen;
+  logic         response_seen;
   logic [7:0]   outstanding;
+  logic         below_limit;
 
   // Pick north or south within each side, alternating when both have a beat
   // Side 0 is the west pair (quarters 0 and 2), side 1 the east pair.
@@ -115,7 +118,7 @@ module lbm_write_merge (
   // Hold a taken beat while the request register is busy
   // The skid register keeps out_ready free of the AXI ready inputs.
   assign request_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign request_load = request_free & (outstanding < MAX_OUTSTANDING) & (skid_valid | take);
+  assign request_load = request_free & below_limit & (skid_valid | take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,18 +163,31 @@ module lbm_write_merge (
   assign axi_wstrb = {{32{request_strobe[1]}}, {32{request_strobe[0]}}};
 
   // Count writes from request to response
+  // The counter follows registered copies of the handshakes, which arrive
+  // late from the AXI inputs. The limit counts a load still in the copy, and
+  // a response still in the copy only delays the count by a cycle.
   assign axi_bready = channel_enable;
   assign response_take = axi_bvalid & axi_bready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      load_seen <= 1'b0;
+      response_seen <= 1'b0;
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(request_load) - 8'(response_take);
+      load_seen <= request_load;
+      response_seen <= response_take;
+      if (load_seen & ~response_seen) begin
+        outstanding <= outstanding + 8'd1;
+      end else if (response_seen & ~load_seen) begin
+        outstanding <= outstanding - 8'd1;
+      end
     end
   end
 
-  assign writes_done = ~skid_valid & (outstanding == 8'd0);
+  assign below_limit = outstanding < (load_seen ? MAX_OUTSTANDING - 8'd1 : MAX_OUTSTANDING);
+
+  assign writes_done = ~skid_valid & ~load_seen & (outstanding == 8'd0);
   assign write_error = response_take & (axi_bresp != OKAY);
 
 endmodule
