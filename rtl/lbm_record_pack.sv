@@ -17,7 +17,7 @@ module lbm_record_pack
 );
 
   localparam int HISTORY = 4;
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 7;
 
   // Beat of the segment that each record completes, west and east halves
   // A west segment ends with two beats on record 15.
@@ -86,19 +86,19 @@ module lbm_record_pack
   logic                 queue_half [DEPTH];
   logic [2:0]           queue_head;
   logic [2:0]           queue_tail;
-  logic [2:0]           queue_count;
+  logic [3:0]           queue_count;
   logic                 push;
   logic                 pop;
 
   assign push = form_first || form_second;
   assign pop = out_valid && out_ready;
-  assign out_valid = queue_count != 3'd0;
+  assign out_valid = queue_count != 4'd0;
   assign out_data = queue_data[queue_head];
   assign out_half = queue_half[queue_head];
 
   // Up to five beats can still form after the last frame was allowed to start
-  assign room = queue_count <= 3'(DEPTH - 5);
-  assign empty = queue_count == 3'd0 && !form_first && !form_second;
+  assign room = queue_count <= 4'(DEPTH - 5);
+  assign empty = queue_count == 4'd0 && !form_first && !form_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -112,7 +112,7 @@ module lbm_record_pack
       if (pop) begin
         queue_head <= (queue_head == 3'(DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
       end
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      queue_count <= queue_count + 4'(push) - 4'(pop);
     end
     if (push) begin
       queue_data[queue_tail] <= beat_data;
