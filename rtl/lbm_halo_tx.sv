@@ -10,18 +10,20 @@ module lbm_halo_tx #(
   parameter int OFFSET_1 = 2,
   parameter int OFFSET_2 = 8,
   parameter int OFFSET_3 = 10,
-  parameter int OFFSET_QUAD = 14
+  parameter int OFFSET_QUAD = 14,
+  parameter int QUEUE_DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         active,
   input  logic         start,
   input  logic [11:0]  planes,
-  input  logic         beat_valid,
   input  logic         beat_take,
   input  logic [1:0]   beat_quarter,
-  // A side uses only the row bits and record bytes of its own edge
+  // A side uses only the row bits and record bytes of its own edge, and a
+  // row side, which queues what it takes, needs no beat_valid
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         beat_valid,
   input  logic [15:0]  beat_row,
   input  logic [3:0]   beat_index,
   input  logic [511:0] beat_data,
@@ -123,9 +125,11 @@ module lbm_halo_tx #(
     return (19 * x + OFFSET[v]) % 32;
   endfunction
 
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
   logic [79:0]  cell_entry [2];
   logic [79:0]  cell_now;
-  logic [1:0]   cells_sent;
   logic         relevant;
   logic [1:0]   beat_cells;
   logic         cell_available;
@@ -213,18 +217,69 @@ module lbm_halo_tx #(
     assign cell_entry[1] = cell_entry[0];
   end
 
-  // Send the beat's completed cells while the stream unit holds the beat
-  // The read register keeps the beat until its last cell has gone out, which
-  // costs a cycle per extra flit but needs no cell queue.
-  assign cell_now = cell_entry[cells_sent[0]];
-  assign cell_available = beat_valid && relevant && cells_sent < beat_cells;
-  assign ready = !active || !relevant || 2'(cells_sent) + 2'(emit_cell) >= beat_cells;
+  // Queue the completed cells of a row beat
+  // The beat waits only for queue room, so that the wait for a relay and the
+  // gap between flits do not hold the shared read register.
+  if (ROW_SIDE != 0) begin : g_queue
+    logic [79:0]             queue [QUEUE_DEPTH];
+    logic [POINTER_BITS-1:0] queue_head;
+    logic [POINTER_BITS-1:0] queue_tail;
+    logic [POINTER_BITS-1:0] queue_second;
+    logic [COUNT_BITS-1:0]   queue_count;
+    logic [1:0]              push_count;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !active || beat_take) begin
-      cells_sent <= 2'd0;
-    end else if (emit_cell) begin
-      cells_sent <= cells_sent + 2'd1;
+    function automatic logic [POINTER_BITS-1:0] queue_next(input logic [POINTER_BITS-1:0] pointer);
+      return (32'(pointer) == QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
+    endfunction
+
+    assign ready = !active || !relevant || 32'(queue_count) + 32'(beat_cells) <= QUEUE_DEPTH;
+    assign push_count = (active && beat_take && relevant) ? beat_cells : 2'd0;
+    assign queue_second = queue_next(queue_tail);
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (push_count != 2'd0 && queue_tail == POINTER_BITS'(entry)) begin
+          queue[entry] <= cell_entry[0];
+        end else if (push_count == 2'd2 && queue_second == POINTER_BITS'(entry)) begin
+          queue[entry] <= cell_entry[1];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !active) begin
+        queue_head <= '0;
+        queue_tail <= '0;
+        queue_count <= '0;
+      end else begin
+        if (push_count == 2'd1) begin
+          queue_tail <= queue_second;
+        end else if (push_count == 2'd2) begin
+          queue_tail <= queue_next(queue_second);
+        end
+        if (emit_cell) begin
+          queue_head <= queue_next(queue_head);
+        end
+        queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(emit_cell);
+      end
+    end
+
+    assign cell_now = queue[queue_head];
+    assign cell_available = queue_count != '0;
+  end else begin : g_hold
+    // Send a column beat's one cell while the stream unit holds the beat
+    logic cell_sent;
+
+    assign ready = !active || !relevant || 2'(cell_sent) + 2'(emit_cell) >= beat_cells;
+    assign cell_now = cell_entry[0];
+    assign cell_available = beat_valid && relevant && 2'(cell_sent) < beat_cells;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !active || beat_take) begin
+        cell_sent <= 1'b0;
+      end else if (emit_cell) begin
+        cell_sent <= 1'b1;
+      end
     end
   end
 

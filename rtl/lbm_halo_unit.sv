@@ -782,6 +782,9 @@ module lbm_halo_unit (
   assign beat_ready = tx_ready[W] && tx_ready[S] && tx_ready[E] && tx_ready[N];
   assign beat_take = beat_valid && beat_ready;
 
+  // Queue five cells on each row side
+  // A row side holds the cells of a plane's first beats while it waits for
+  // the plane's first relay. Five cells hid that wait in the workload run.
   for (genvar s = 0; s < 4; s++) begin : g_tx
     localparam int LOW = (s == W) ? 0 : (s == E) ? 2 : (s == S) ? 4 : 6;
     localparam int LOW_SOURCE = (s == W || s == E) ? S : W;
@@ -797,7 +800,8 @@ module lbm_halo_unit (
       .OFFSET_1       ((s == W) ? 2 : (s == E) ? 1 : (s == S) ? 4 : 3),
       .OFFSET_2       ((s == W) ? 8 : (s == E) ? 9 : (s == S) ? 8 : 10),
       .OFFSET_3       ((s == W) ? 10 : (s == E) ? 7 : (s == S) ? 9 : 7),
-      .OFFSET_QUAD    ((s == W) ? 14 : (s == E) ? 11 : (s == S) ? 18 : 15)
+      .OFFSET_QUAD    ((s == W) ? 14 : (s == E) ? 11 : (s == S) ? 18 : 15),
+      .QUEUE_DEPTH    (5)
     ) u_tx (
       .clk              (clk),
       .rst_n            (rst_n),
