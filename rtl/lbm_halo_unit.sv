@@ -905,28 +905,29 @@ module lbm_halo_unit (
   end
 
   always_comb begin
-    logic [1:0] south_quarter;
-    logic [1:0] north_quarter;
     logic       row_cycle;
     logic [3:0] column_value;
-    south_quarter = {1'b0, row_group[0][2]};
-    north_quarter = {1'b1, row_group[1][2]};
     halo_xb_data = '0;
     row_cycle = frame_cycle == 4'd3 || frame_cycle == 4'd5 || frame_cycle == 4'd6 || row_late;
 
     // Row words
-    if (frame_valid && row_cycle && row_active[0]) begin
-      if (frame_cycle == 4'd6) begin
-        halo_xb_data[128 * south_quarter + 64 +: 64] = south_word;
-      end else begin
-        halo_xb_data[128 * south_quarter +: 64] = south_word;
+    // Select the quarter by comparison and write it with constant part-selects.
+    // Yosys writes a variable part-select on the left as a select with a
+    // negative base, which Verilator reads as zero or as the wrong bits.
+    for (int q = 0; q < 2; q++) begin
+      if (frame_valid && row_cycle && row_active[0] && row_group[0][2] == 1'(q)) begin
+        if (frame_cycle == 4'd6) begin
+          halo_xb_data[128 * q + 64 +: 64] = south_word;
+        end else begin
+          halo_xb_data[128 * q +: 64] = south_word;
+        end
       end
-    end
-    if (frame_valid && row_cycle && row_active[1]) begin
-      if (frame_cycle == 4'd6) begin
-        halo_xb_data[128 * north_quarter +: 64] = north_word;
-      end else begin
-        halo_xb_data[128 * north_quarter + 64 +: 64] = north_word;
+      if (frame_valid && row_cycle && row_active[1] && row_group[1][2] == 1'(q)) begin
+        if (frame_cycle == 4'd6) begin
+          halo_xb_data[256 + 128 * q +: 64] = north_word;
+        end else begin
+          halo_xb_data[256 + 128 * q + 64 +: 64] = north_word;
+        end
       end
     end
 
