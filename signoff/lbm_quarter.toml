@@ -28,3 +28,57 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Port budgets of the quarter, as the tile's budgets split them
+[[timing.port]]
+name = ["out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["in_ready", "ctl_ready", "ctl_idle"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["out_ready"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.15]
+
+[[timing.port]]
+name = ["in_ready", "ctl_ready", "ctl_idle"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,109 @@
+# Ammanford-LBM build targets
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(ROOT)/build
+PYTHON ?= python3
+
+# Run settings
+# Each flow run keeps to four threads on the CPUs named in CPUS.
+NUM_CORES ?= 4
+CPUS ?= 0-3
+
+# The platform assigns DONT_USE_CELLS with '=', so only the command line
+# can add DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+QUARTER_WORK := $(BUILD)/flow_quarter
+TILE_WORK := $(BUILD)/flow_tile
+QUARTER_RESULTS := $(QUARTER_WORK)/results/asap7/lbm_quarter/base
+TILE_RESULTS := $(TILE_WORK)/results/asap7/lbm_tile/base
+QUARTER_VIEWS := $(QUARTER_WORK)/views
+
+ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	$(if $(LBM_RTL),LBM_RTL=$(LBM_RTL))
+QUARTER_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/quarter/config.mk WORK_HOME=$(QUARTER_WORK)
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
+	LBM_QUARTER_VIEWS=$(QUARTER_VIEWS)
+
+.PHONY: help
+help:
+	@echo "Flow targets, in order (rtl-snapshot first for a stable source):"
+	@echo "  synth-quarter floorplan-quarter place-quarter views-quarter"
+	@echo "  synth-tile floorplan-tile place-tile"
+	@echo "  check-floorplan-quarter check-floorplan-tile"
+	@echo "Later stages (not implemented yet): cts-quarter route-quarter finish-quarter"
+	@echo "  cts-tile route-tile finish-tile"
+	@echo "Variables: BUILD=$(BUILD) CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) LBM_RTL=<rtl folder>"
+
+# Freeze the RTL for a run
+# The flow resynthesizes whenever a source is newer than its netlist, so a
+# long run reads a copy; pass LBM_RTL=$(BUILD)/rtl_snapshot to use it.
+.PHONY: rtl-snapshot
+rtl-snapshot:
+	rm -rf $(BUILD)/rtl_snapshot
+	mkdir -p $(BUILD)/rtl_snapshot
+	cp $(ROOT)/rtl/*.sv $(BUILD)/rtl_snapshot/
+	cd $(ROOT) && { git rev-parse HEAD; git status --short rtl; } > $(BUILD)/rtl_snapshot/SOURCE
+	@echo "RTL copied to $(BUILD)/rtl_snapshot"
+
+# Quarter partition
+.PHONY: synth-quarter floorplan-quarter place-quarter views-quarter
+synth-quarter:
+	$(QUARTER_FLOW) synth
+
+floorplan-quarter:
+	$(QUARTER_FLOW) floorplan
+
+place-quarter:
+	$(QUARTER_FLOW) place
+
+# Write the quarter's views
+# Each corner gets a session of its own, because with several corners loaded
+# every view takes the slow clock to output.
+views-quarter: $(QUARTER_RESULTS)/3_place.odb
+	mkdir -p $(QUARTER_VIEWS)
+	for corner in slow typ fast; do \
+	  $(QUARTER_FLOW) run CORNERS=$$corner RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner LBM_VIEWS=1 LBM_VIEW_SOURCE=3_place \
+	    LBM_VIEW_DIR=$(QUARTER_VIEWS) || exit 1; \
+	done
+
+# Tile
+.PHONY: synth-tile floorplan-tile place-tile
+# Synthesize the tile
+# The netlist needs no quarter views; reading it into a database does, and
+# that happens at the floorplan.
+synth-tile:
+	$(TILE_FLOW) $(TILE_RESULTS)/1_2_yosys.v
+
+floorplan-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_FLOW) floorplan
+
+place-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_FLOW) place
+
+$(QUARTER_VIEWS)/lbm_quarter.lef:
+	@echo "The quarter's views are missing: run 'make place-quarter views-quarter' first." >&2
+	@exit 1
+
+# Floorplan and scan checks
+.PHONY: check-floorplan-quarter check-floorplan-tile
+check-floorplan-quarter:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level quarter --build $(BUILD)
+
+check-floorplan-tile:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level tile --build $(BUILD)
+
+# Later stages
+.PHONY: cts-quarter route-quarter finish-quarter cts-tile route-tile finish-tile
+cts-quarter route-quarter finish-quarter cts-tile route-tile finish-tile:
+	@echo "make $@: this stage is not implemented yet; the flow ends at global placement." >&2
+	@exit 1
+
+# Tests
+# The suite the README gives and CI runs.
+.PHONY: test
+test:
+	bash $(ROOT)/scripts/run_tests.sh

@@ -1,0 +1,71 @@
+# Quarter partition flow settings
+
+LBM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LBM_RTL ?= $(LBM_ROOT)/rtl
+export LBM_ROOT
+export LBM_FLOW_SCRIPTS = $(LBM_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = lbm_quarter
+export DESIGN_NICKNAME = lbm_quarter
+
+# Sources
+# Every RTL file is read, the package first.
+export VERILOG_FILES = $(LBM_RTL)/lbm_pkg.sv $(filter-out $(LBM_RTL)/lbm_pkg.sv,$(sort $(wildcard $(LBM_RTL)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(LBM_ROOT)/flow/constraints/lbm_quarter.sdc
+export LBM_SDC_FILE = $(SDC_FILE)
+
+# Plane-buffer macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+# The SDC sets its period through a variable, which the flow's own parser
+# cannot read.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_SCRIPT = $(LBM_FLOW_SCRIPTS)/synth_clock_gates.tcl
+export LBM_CLOCK_GATE_MIN = 8
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+# PRE_FLOORPLAN swaps in the scan flops and then sizes the die from the cell
+# area at LBM_UTILIZATION, LBM_ASPECT (height over width) and LBM_CORE_MARGIN.
+export LBM_UTILIZATION = 52
+export LBM_ASPECT = 0.917
+export LBM_CORE_MARGIN = 1.08
+export LBM_SCAN_CHAINS = 12
+export LBM_SCAN_MAX_LENGTH = 700
+export PRE_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/post_floorplan.tcl
+export LBM_SLVT_TARGET = 0.22
+export MACRO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/quarter_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pdn.tcl
+export LAYER_PARASITICS_FILE = $(LBM_FLOW_SCRIPTS)/layer_rc.tcl
+
+# Routing layers
+# Signals stay at or below M5; the grid owns M6 and carries the block's pins.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pins.tcl
+export SKIP_LAST_GASP = 1

@@ -1,0 +1,21 @@
+# Tile pin sides
+
+source $::env(LBM_FLOW_SCRIPTS)/lbm_flow.tcl
+
+# Query the port groups
+set sides [dict create \
+  bottom [lbm::port_names {axi_* halo_s_*}] \
+  top [lbm::port_names {halo_n_*}] \
+  right [lbm::port_names {halo_e_*}] \
+  left [lbm::port_names {halo_w_* ring_* scan_* test_mode clk rst_n}]]
+set placed [concat {*}[dict values $sides]]
+set others [lmap name [lbm::port_names {*}] {expr {$name in $placed ? [continue] : $name}}]
+if {[llength $others]} {
+  error "ports without a side: [join $others {, }]"
+}
+
+# Constrain the edges
+dict for {side names} $sides {
+  set_io_pin_constraint -pin_names $names -region $side:*
+  lbm::log "pins: [llength $names] on the $side edge"
+}

@@ -1,0 +1,82 @@
+# Tile flow settings
+
+LBM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LBM_RTL ?= $(LBM_ROOT)/rtl
+LBM_QUARTER_VIEWS ?= $(LBM_ROOT)/build/flow_quarter/views
+export LBM_ROOT
+export LBM_QUARTER_VIEWS
+export LBM_FLOW_SCRIPTS = $(LBM_ROOT)/flow/scripts
+
+export PLATFORM = asap7
+export DESIGN_NAME = lbm_tile
+export DESIGN_NICKNAME = lbm_tile
+
+# Sources
+# Every RTL file is read, the package first. The quarter is a hardened
+# block and stays a black box here.
+export VERILOG_FILES = $(LBM_RTL)/lbm_pkg.sv $(filter-out $(LBM_RTL)/lbm_pkg.sv,$(sort $(wildcard $(LBM_RTL)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = lbm_quarter
+export SDC_FILE = $(LBM_ROOT)/flow/constraints/lbm_tile.sdc
+export LBM_SDC_FILE = $(SDC_FILE)
+
+# Macros and quarter views
+# The views are added once they exist, so that synthesis can run before the
+# quarter is placed.
+QUARTER_LEF = $(LBM_QUARTER_VIEWS)/lbm_quarter.lef
+FAKERAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(wildcard $(QUARTER_LEF))
+export ADDITIONAL_LIBS = $(FAKERAM_LIB) $(wildcard $(LBM_QUARTER_VIEWS)/lbm_quarter_typ.lib)
+
+# Synthesis
+# The SDC sets its period through a variable, which the flow's own parser
+# cannot read.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_SCRIPT = $(LBM_FLOW_SCRIPTS)/synth_clock_gates.tcl
+export LBM_CLOCK_GATE_MIN = 8
+
+# Corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(wildcard $(LBM_QUARTER_VIEWS)/lbm_quarter_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(wildcard $(LBM_QUARTER_VIEWS)/lbm_quarter_fast.lib)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Floorplan
+# PRE_FLOORPLAN swaps in the scan flops and sizes the die from the quarter:
+# two columns with a channel between, LBM_ASPECT times as tall as wide.
+export LBM_ASPECT = 1.1
+export LBM_CHANNEL = 12
+export LBM_CORE_MARGIN = 5.4
+export LBM_SCAN_CHAINS = 8
+export LBM_SCAN_MAX_LENGTH = 700
+export LBM_SCAN_PHASE = 0
+export LBM_SCAN_GATE = test_mode
+export LBM_BUMP_PITCH = 50
+export PRE_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/post_floorplan.tcl
+export LBM_SLVT_TARGET = 0.22
+export MACRO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LBM_FLOW_SCRIPTS)/tile_pdn.tcl
+export POST_PDN_TCL = $(LBM_FLOW_SCRIPTS)/tile_bumps.tcl
+export LAYER_PARASITICS_FILE = $(LBM_FLOW_SCRIPTS)/layer_rc.tcl
+
+# Routing layers
+# Signals stay at or below M7; M8 and M9 carry power from the bumps.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
+export SKIP_LAST_GASP = 1
