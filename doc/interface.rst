@@ -142,7 +142,7 @@ cfg_position       in    2      bit 0 east, bit 1 north, tied at the top
 cfg_omega_plus     in    16     Static during a sweep
 cfg_omega_minus    in    16     Static during a sweep
 ctl_start          in    1      Pulse: a sweep starts, counters clear
-ctl_go             in    1      Pulse: cycle 0 of a frame
+ctl_go             in    1      Pulse one cycle before cycle 0 of a frame (registered inside)
 ctl_in_real        in    1      The next frame's arrival quad is real
 ctl_out_real       in    1      The next frame's compute quad is real
 ctl_ready          out   1      The next frame can start (records and output room)

@@ -48,6 +48,19 @@ module lbm_quarter
   logic                   pack_empty;
 
   assign east = cfg_position[0];
+
+  // Register the frame start at the partition edge
+  // The top sends ctl_go one cycle ahead, so the registered pulse marks
+  // cycle 0; the go fans out to every line macro and pull register.
+  logic frame_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_go <= 1'b0;
+    end else begin
+      frame_go <= ctl_go;
+    end
+  end
   assign north = cfg_position[1];
 
   lbm_record_unpack u_unpack (
@@ -69,7 +82,7 @@ module lbm_quarter
     .east         (east),
     .north        (north),
     .start        (ctl_start),
-    .go           (ctl_go),
+    .go           (frame_go),
     .in_real      (ctl_in_real),
     .out_real     (ctl_out_real),
     .arrival_word (arrival_word),

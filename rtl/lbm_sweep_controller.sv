@@ -23,6 +23,7 @@ module lbm_sweep_controller (
   // quarters
   output logic        ctl_start,
   output logic        ctl_go,
+  output logic        ctl_launch,
   output logic [3:0]  ctl_in_real,
   output logic [3:0]  ctl_out_real,
   input  logic [3:0]  ctl_ready,
@@ -168,6 +169,7 @@ module lbm_sweep_controller (
 
   // Start a frame when the last one has finished and every unit is ready
   assign frame_last_cycle = frame_running & (frame_cycle == LAST_CYCLE);
+  assign ctl_launch = launch;
   assign launch = sweep_active & ~sweep_abort & ~settling & frames_left &
                   (~frame_running | frame_last_cycle) & (ctl_ready == 4'hF) & halo_ready;
 

@@ -113,6 +113,7 @@ module lbm_tile (
   logic [3:0]    cfg_halo_enable;
   logic          ctl_start;
   logic          ctl_go;
+  logic          ctl_launch;
   logic [3:0]    ctl_in_real;
   logic [3:0]    ctl_out_real;
   logic [3:0]    ctl_ready;
@@ -220,6 +221,7 @@ module lbm_tile (
     .cfg_halo_enable       (cfg_halo_enable),
     .ctl_start             (ctl_start),
     .ctl_go                (ctl_go),
+    .ctl_launch            (ctl_launch),
     .ctl_in_real           (ctl_in_real),
     .ctl_out_real          (ctl_out_real),
     .ctl_ready             (ctl_ready),
@@ -370,7 +372,7 @@ module lbm_tile (
     .cfg_omega_plus  (cfg_omega_plus),
     .cfg_omega_minus (cfg_omega_minus),
     .ctl_start       (ctl_start),
-    .ctl_go          (ctl_go),
+    .ctl_go          (ctl_launch),
     .ctl_in_real     (ctl_in_real[0]),
     .ctl_out_real    (ctl_out_real[0]),
     .ctl_ready       (ctl_ready[0]),
@@ -398,7 +400,7 @@ module lbm_tile (
     .cfg_omega_plus  (cfg_omega_plus),
     .cfg_omega_minus (cfg_omega_minus),
     .ctl_start       (ctl_start),
-    .ctl_go          (ctl_go),
+    .ctl_go          (ctl_launch),
     .ctl_in_real     (ctl_in_real[1]),
     .ctl_out_real    (ctl_out_real[1]),
     .ctl_ready       (ctl_ready[1]),
@@ -426,7 +428,7 @@ module lbm_tile (
     .cfg_omega_plus  (cfg_omega_plus),
     .cfg_omega_minus (cfg_omega_minus),
     .ctl_start       (ctl_start),
-    .ctl_go          (ctl_go),
+    .ctl_go          (ctl_launch),
     .ctl_in_real     (ctl_in_real[2]),
     .ctl_out_real    (ctl_out_real[2]),
     .ctl_ready       (ctl_ready[2]),
@@ -454,7 +456,7 @@ module lbm_tile (
     .cfg_omega_plus  (cfg_omega_plus),
     .cfg_omega_minus (cfg_omega_minus),
     .ctl_start       (ctl_start),
-    .ctl_go          (ctl_go),
+    .ctl_go          (ctl_launch),
     .ctl_in_real     (ctl_in_real[3]),
     .ctl_out_real    (ctl_out_real[3]),
     .ctl_ready       (ctl_ready[3]),

@@ -72,6 +72,7 @@ step model python3 -m pytest -q -p no:cacheprovider tests/model
 step lane_unit lane_unit
 step ring_unit ring_unit
 step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
+step quarter_unit env QUARTER_BUILD="$build/tests/quarter" bash tests/unit/run_quarter_unit.sh
 
 # Sign-off function checks of both levels
 step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \

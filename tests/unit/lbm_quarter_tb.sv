@@ -127,6 +127,7 @@ module lbm_quarter_tb;
   int     sweep = 0;
   int     frame = 0;
   int     frame_cycle = -1;
+  logic   go_pending = 1'b0;
   int     wait_left = 0;
   int     settle = 0;
   int     reset_left = 20;
@@ -148,6 +149,7 @@ module lbm_quarter_tb;
       sweep_running <= 1'b1;
       frame <= 0;
       frame_cycle <= -1;
+      go_pending <= 1'b0;
       settle <= 3;
       ctl_in_real <= arrival_real(0);
       ctl_out_real <= compute_real(0);
@@ -156,7 +158,10 @@ module lbm_quarter_tb;
       if (settle > 0) begin
         settle <= settle - 1;
       end
-      if (frame_cycle >= 0 && frame_cycle < 15) begin
+      if (go_pending) begin
+        frame_cycle <= 0;
+        go_pending <= 1'b0;
+      end else if (frame_cycle >= 0 && frame_cycle < 15) begin
         frame_cycle <= frame_cycle + 1;
       end else begin
         frame_cycle <= -1;
@@ -165,18 +170,19 @@ module lbm_quarter_tb;
         ctl_in_real <= arrival_real(frame);
         ctl_out_real <= compute_real(frame);
       end
-      if (settle <= 1 && (frame_cycle == 15 || frame_cycle < 0) && frame < frames) begin
+      // Send the go one cycle ahead of frame cycle 0, as the top does
+      if (settle <= 1 && !go_pending && (frame_cycle == 14 || frame_cycle < 0) && frame < frames) begin
         if (wait_left > 0) begin
           wait_left <= wait_left - 1;
         end else if (ctl_ready) begin
           ctl_go <= 1'b1;
-          frame_cycle <= 0;
+          go_pending <= 1'b1;
           frame <= frame + 1;
           wait_left <= frame_wait > 0 ? int'($urandom_range(frame_wait)) : 0;
           if (frame == 0) begin
-            first_go <= cycle + 1;
+            first_go <= cycle + 2;
           end
-          last_go <= cycle + 1;
+          last_go <= cycle + 2;
           if (frame % REPORT_EVERY == 0) begin
             $display("quarter bench: frame %0d at cycle %0d, %0d beats written", frame, cycle, out_index);
           end
@@ -184,7 +190,7 @@ module lbm_quarter_tb;
           stall_cycles <= stall_cycles + 1;
         end
       end
-      if (frame == frames && frame_cycle < 0 && ctl_idle && out_index == expected_count * (sweep + 1)) begin
+      if (frame == frames && frame_cycle < 0 && !go_pending && ctl_idle && out_index == expected_count * (sweep + 1)) begin
         sweep_running <= 1'b0;
         sweep <= sweep + 1;
         settle <= 8;
