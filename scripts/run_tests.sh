@@ -67,31 +67,71 @@ quarter_flow() {
   make --no-print-directory BUILD="$build" synth-quarter floorplan-quarter place-quarter
 }
 
-# Model and units
-step model python3 -m pytest -q -p no:cacheprovider tests/model
-step lane_unit lane_unit
-step ring_unit ring_unit
-step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
-step quarter_unit env QUARTER_BUILD="$build/tests/quarter" bash tests/unit/run_quarter_unit.sh
+function_steps() {
+  # Model and units
+  step model python3 -m pytest -q -p no:cacheprovider tests/model
+  step lane_unit lane_unit
+  step ring_unit ring_unit
+  step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
+  step quarter_unit env QUARTER_BUILD="$build/tests/quarter" bash tests/unit/run_quarter_unit.sh
 
-# Sign-off function checks of both levels
-step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
-  run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
-step signoff_quarter_function signoff_step "$build/tests/signoff_quarter.txt" \
-  run signoff/lbm_quarter.toml --only lock,design,bench -j "$jobs" --out "$build/signoff/ci_quarter"
+  # Sign-off function checks of both levels
+  step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
+    run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
+  step signoff_quarter_function signoff_step "$build/tests/signoff_quarter.txt" \
+    run signoff/lbm_quarter.toml --only lock,design,bench -j "$jobs" --out "$build/signoff/ci_quarter"
+}
 
-# Quarter through global placement, then its floorplan and early checks
-step quarter_flow quarter_flow
-step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build"
-step quarter_early signoff_step "$build/tests/early_quarter.txt" \
-  run signoff/lbm_quarter.toml --early "$build/flow_quarter/results/asap7/lbm_quarter/base/3_place.odb" \
-  --out "$build/signoff/ci_quarter_early"
+flow_steps() {
+  # Quarter through global placement, then its floorplan and early checks
+  step quarter_flow quarter_flow
+  step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build"
+  step quarter_early signoff_step "$build/tests/early_quarter.txt" \
+    run signoff/lbm_quarter.toml --early "$build/flow_quarter/results/asap7/lbm_quarter/base/3_place.odb" \
+    --out "$build/signoff/ci_quarter_early"
 
-# Tile netlist and its early checks
-step tile_synth make --no-print-directory BUILD="$build" synth-tile
-step tile_early signoff_step "$build/tests/early_tile.txt" \
-  run signoff/lbm_tile.toml --early "$build/flow_tile/results/asap7/lbm_tile/base/1_2_yosys.v" \
-  --out "$build/signoff/ci_tile_early"
+  # Tile netlist and its early checks
+  step tile_synth make --no-print-directory BUILD="$build" synth-tile
+  step tile_early signoff_step "$build/tests/early_tile.txt" \
+    run signoff/lbm_tile.toml --early "$build/flow_tile/results/asap7/lbm_tile/base/1_2_yosys.v" \
+    --out "$build/signoff/ci_tile_early"
+}
+
+# Run the flow beside the function checks
+# The flow keeps to its own four threads, so the two parts share the machine.
+part=${1:-all}
+case "$part" in
+  flow)
+    flow_steps
+    ;;
+  function)
+    function_steps
+    ;;
+  all)
+    echo "test: flow steps start in the background (log in $build/tests/flow_part.log)"
+    bash "$0" flow > "$build/tests/flow_part.log" 2>&1 &
+    flow_pid=$!
+    function_steps
+    echo "test: waiting for the flow steps"
+    wait "$flow_pid"
+    cat "$build/tests/flow_part.log"
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/tests/flow_part.log" | tail -1)
+    if [ -z "$summary" ]; then
+      failed=$((failed + 1))
+      failures+=("flow_part")
+    else
+      passed=$((passed + $(echo "$summary" | cut -d' ' -f1)))
+      failed=$((failed + $(echo "$summary" | cut -d' ' -f3)))
+      if ! echo "$summary" | grep -q ' 0 failed$'; then
+        failures+=("flow_part")
+      fi
+    fi
+    ;;
+  *)
+    echo "usage: run_tests.sh [all|function|flow]"
+    exit 2
+    ;;
+esac
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
