@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. A
 run named here is a run of the top-level testbench (``+test=NAME``) unless it
-says otherwise. Where the covering run has not passed yet, the status column
-says so.
+says otherwise. The status column gives the state at commit c2cd79b: "passed
+at RTL" means the named runs pass on the RTL, with no netlist or layout run
+yet.
 
 Findings of the first review
 ----------------------------
@@ -30,7 +31,7 @@ Findings of the first review
        at every rise, and the receiver returns its full pools once, with empty
        stores.
      - ``link``, ``core_reset``
-     - open
+     - passed at RTL
    * - R2
      - Root gates close while AXI handshakes are pending, and a reset during
        idle reaches no quarter flop.
@@ -39,7 +40,7 @@ Findings of the first review
        stops only new requests. The synchronized core reset forces every root
        gate open.
      - ``halo_stall``, four-state reset simulation
-     - open
+     - bench passed; four-state run not written
    * - R3
      - A core reset alone leaves reads outstanding, whose stale beats would be
        taken as new data.
@@ -47,20 +48,20 @@ Findings of the first review
      - rst_n must be asserted with the AXI slave's reset, as AXI4 requires one
        reset for both ends. The interface document says so.
      - ``core_reset``
-     - open
+     - passed at RTL
    * - R4
      - A start toggle relaunches a sweep after a ring reset or a core reset.
      - serious
      - Start is a level. The core acts on a rising edge, and its
        previous-level flop follows the synchronized level during reset.
      - ``ring``, ``resets``
-     - open
+     - passed at RTL
    * - R5
      - One scan enable cannot be timed against four phases 1.25 ns apart.
      - serious
      - scan_en[3:0], one per phase, each reaching only its own phase.
      - capture-mode timing at both levels
-     - open
+     - open, no capture timing yet
    * - R6
      - Pulls and bounce-back across the x seam between quarters arrive in the
        wrong order.
@@ -69,7 +70,7 @@ Findings of the first review
        equal to lin_i across the whole tile. Direction 1 takes its bounced
        value from the held word of line 2.
      - ``solids``, quarter unit test
-     - open
+     - passed at RTL
    * - R7
      - The halo store is nearly full in steady state and deadlocks when too
        small.
@@ -79,26 +80,26 @@ Findings of the first review
        longer. Edge copies for bounce-back moved into the quarters' spare line
        words, so the halo macros hold only received flits (320 of 512 words).
      - ``halo_skew``, ``halo_stall``
-     - open
+     - passed at RTL
    * - R8
      - Planes 0 and Z-1 pull from beyond the column.
      - serious
      - Solid caps in memory. Dummy cells outside the column read as solid.
      - every case, ``disabled``
-     - open
+     - passed at RTL
    * - R9
      - Cell area was underestimated (8000 flops already fill the budget).
      - serious
      - Area is estimated as flops x 0.365 um2 plus other cells x 0.1 um2 and
        re-derived from the first synthesis.
      - first synthesis of both levels (run records)
-     - open
+     - open, the quarter is about three times the estimate
    * - R10
      - 1024 and more data nets run along a 25 um strip.
      - serious
      - Quarters wider than tall, a 50 um strip, write beats merged per side.
      - global routing of the top with its congestion map
-     - open
+     - open, not routed
    * - R11
      - Halo and ring port budgets of 350 ps and 4 ns do not compose between
        two tiles.
@@ -106,20 +107,20 @@ Findings of the first review
      - The locked limits set 0.5 ns and 5 ns, and the ports are registered
        next to their pins.
      - signoff sdc and slack checks of the tile
-     - open
+     - early sdc check passed; slack not run
    * - R12
      - The locked limits were looser than the requirements.
      - serious
      - Throughput goal 995, cell ceilings at twice the estimates, own IR
        script at 1.5 mW per macro.
      - ``workload`` figure, own IR script
-     - open
+     - throughput met at RTL (998.1); IR script not written
    * - R13
      - Write beats are 40 per slot, and the seam half beat's order was open.
      - minor
      - cfg_position gives each quarter its half-beat order.
      - ``workload`` beat count, write checks
-     - open
+     - passed at RTL
 
 Cases of the second review
 --------------------------
@@ -142,7 +143,7 @@ Cases of the second review
        high while the ungated read register has room, and a stall stops only
        new requests.
      - ``axi_stalls``, ``halo_stall``, memory model protocol checks
-     - open
+     - passed at RTL
    * - S2
      - After a reset of one tile its transmitter never gets credits back,
        because the neighbor returned them only once.
@@ -150,14 +151,14 @@ Cases of the second review
      - Credits are returned at every rise of link-up, and link-up needs both
        ready signals, so a reset of either end restarts the exchange.
      - ``link`` (neighbor leaves reset later than the tile)
-     - open
+     - passed at RTL
    * - S3
      - A sweep aborted by a link drop leaves tiles further along stalled.
      - serious
      - A sweep that ends in error lowers rx_ready on all four sides for 32
        cycles, so every sweeping neighbor ends its own sweep in error.
      - ``link``
-     - open
+     - passed for one tile
    * - S4
      - A start written after a ring reset, while the old sweep runs, is lost,
        and the old sweep's done is taken for it.
@@ -165,7 +166,7 @@ Cases of the second review
      - A rising edge while busy is held as a pending request, accepted when
        the sweep ends. Done is set only if no newer request is pending.
      - ``ring``
-     - open
+     - passed at RTL
 
 Differences from the plan
 -------------------------

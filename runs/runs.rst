@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Timing is the flow's own report at
+the slow corner with estimated parasitics (ps), not sign-off. Area is the
+standard-cell area with buffers. Hold, overflow and DRC figures need a clock
+tree and routing, which no run has reached yet.
+
+=======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
+Run                      Stage        WNS (ps)   TNS (ns)     Hold    Overflow   DRC    Area (um2)  Record
+=======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
+quarter stand-in 1       placement    -583       -246         n/a     n/a        n/a    6,012       flow_bringup.rst
+quarter stand-in 2       placement    -612       -254         n/a     n/a        n/a    5,678       flow_bringup.rst
+tile 1, stand-in views   placement    -575       -153         n/a     n/a        n/a    5,609       flow_bringup.rst
+tile 2, stand-in views   placement    -617       -158         n/a     n/a        n/a    5,546       flow_bringup.rst
+quarter 4, real RTL      placement    -618.5     -1,576       n/a     n/a        n/a    12,008      flow_bringup.rst
+bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
+workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
+halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
+=======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================

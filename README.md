@@ -27,20 +27,18 @@ typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | all runs pass | 10 of 11 bench runs pass (halo_skew fails) | bench, local Verilator run, bda0e0b | open |
-| Throughput | at least 995 cells per 1000 cycles | 951.3 | `+test=workload`, bd40691 | open |
+| Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes 19 of 19 items | bench, 7585433 (signoff on 25d5c23) | closed at RTL |
+| Throughput | at least 995 cells per 1000 cycles | 998.1 | `+test=workload`, c2cd79b | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Quarter size | about 26,000 instances (sign-off limit 52,000 x 1.5) | 85,831 cells, 14,236 flops after synthesis | flow_quarter synthesis, 4e130a1 | open |
-| Quarter flops against scan chains | 12 chains of at most 700 | 14,236 flops, 1187 per chain | flow_quarter scan stitch, 4e130a1 | open |
-| Quarter utilization | 52% | 52.0% at the floorplan (core 187.3 x 171.7 um) | flow_quarter floorplan, 4e130a1 | open |
-| Setup at SS, hold at SS and FF, all modes | no negative slack | not run | | open |
-| SLVT share | at most 25% of cells | not measured | | open |
-| Hold buffers | under 10% of cell area | not run (no clock tree) | | open |
-| Clock skew per clock and phase | within 100 ps | not run (no clock tree) | | open |
-| Idle power | at most 15% of full-load cell power | not run | | open |
-| Static IR drop | 3% (1.8% top, 0.6% quarter) | not run | | open |
-| Top channels | at most 12 um | not run | | open |
-| Top chains | 8 of at most 700 | not run | | open |
+| Mutants | 26 of 30 and 14 of 20 caught | not yet measured on the final RTL | `signoff --only mutants` | open |
+| Quarter size | about 26,000 instances (limit 52,000, synthesis may hold 1.5 times) | 89,280 cells, 15,464 flops, 11,165 um2 logic | flow_quarter run 4, a7184e3 RTL | open |
+| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,289 | flow_quarter run 4 | open, listed |
+| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 42,690 cells, 7,701 flops, chains of up to 963 | flow_tile run 2 | open |
+| Quarter utilization | 52% | 52.0% at the floorplan, 54.6% after placement (die 193.3 x 176.9 um) | flow_quarter run 4 | met at floorplan |
+| Top channels | at most 12 um | 12.024 and 12.030 um | flow_tile run 2 | open (0.03 um over) |
+| Setup at SS after placement | within about 5% of the period | quarter WNS -618.5 ps, TNS -1,576 ns (before the go register); tile WNS -617 ps on stand-in quarter views | flow runs | open |
+| SLVT share | at most 25% of cells | quarter 3.5%, tile 13.3% after placement | flow runs | met so far |
+| Hold, hold buffers, skew, idle power, IR, DRC, LVS | specification targets | not run: no clock tree, routing or GDS yet | | open |
 
 The run records in `runs/` give the tool output behind each figure, the
 diagnosis and what changed.
@@ -82,11 +80,14 @@ placed quarter and on the tile's netlist. The flow stages are separate targets
 Closed: the specification, the interface, the design review table, the
 reference model with mass-conserving arithmetic, the RTL of both levels at
 full size, and a testbench that checks every written record against the model
-in workload, solid-geometry, disabled-side, AXI-stall, halo-stall, ring, reset
-and link runs.
+in workload, solid-geometry, disabled-side, AXI-stall and error, halo skew and
+stall, ring, reset and link runs. The workload meets the throughput goal at
+RTL.
 
-Open: the halo skew run, throughput (951 against 995), the quarter's size
-(about three times the planned instance count, and more flops than twelve
-chains of 700 can hold), and everything from clock tree synthesis on. The
-pending list in `signoff/pending` gives each open sign-off item with its
-figure.
+Open: the quarter's size (about three times the planned instance count, and
+more flops than twelve chains of 700 can hold), the top's flop count against
+its eight chains, timing after placement, and everything from clock tree
+synthesis on. The pending list in `signoff/pending` gives each open item that
+a check reports, with its figure. The suite behind `make test` takes well over
+the twenty minutes aimed at, mostly in the quarter's synthesis and placement
+and in the mutation check.
