@@ -137,3 +137,19 @@ quarter`` on it exited 1 with 8 failures, among them::
   FAIL  every scan cell is in a chain (308 left out: ...)
 
 The same check on the clean database passed all 91 items.
+
+Tile, run 3 (real top RTL, views of quarter run 4)
+
+* Quarter views written from the quarter's ``3_place`` in one session per
+  corner (slow, typ, fast): LEF 193.320 x 176.850 um, obstructions M1 to
+  M6, supply pins on M6.
+* Floorplan: die 409.968 x 451.170 um (1.1005), strip 74.67 um tall under
+  the quarters, channels 12.024 and 12.030 um, 128 bump pins (64 a rail).
+* Detailed placement: SLVT 5.2%, WNS -491 ps, TNS -56 ns. The worst path
+  is u_sweep's ctl_go register into ctl_go of quarter 2, whose view asks
+  for about 1,060 ps of setup: the quarter's unregistered ctl_go fan-out
+  seen from the top. The RTL now registers the frame start at the quarter's
+  edge; these runs read the snapshot from before that change.
+* ``check_floorplan.py --level tile``: 84 passed, 8 failed, the eight chain
+  lengths (after raising the checker's search depth for buffered scan
+  outputs from 4 to 8 cells, which had left two outputs unfound).

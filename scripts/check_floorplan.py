@@ -422,7 +422,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set source ""
   set test_gated 0
-  for {set hops 0} {$hops < 4 && $net ne "" && $net ne "NULL"} {incr hops} {
+  for {set hops 0} {$hops < 8 && $net ne "" && $net ne "NULL"} {incr hops} {
     set driver [driver_of $net]
     if {$driver eq ""} {
       break

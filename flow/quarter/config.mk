@@ -46,7 +46,10 @@ export LBM_UTILIZATION = 52
 export LBM_ASPECT = 0.917
 export LBM_CORE_MARGIN = 1.08
 export LBM_SCAN_CHAINS = 12
-export LBM_SCAN_MAX_LENGTH = 700
+# Let the stitch run on past 700 cells a chain
+# The RTL holds more flops than the chains allow; check_floorplan.py still
+# holds every chain to 700, and the miss stands in signoff/pending.
+export LBM_SCAN_MAX_LENGTH = 1400
 export PRE_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/post_floorplan.tcl
 export LBM_SLVT_TARGET = 0.22

@@ -53,7 +53,10 @@ export LBM_ASPECT = 1.1
 export LBM_CHANNEL = 12
 export LBM_CORE_MARGIN = 5.4
 export LBM_SCAN_CHAINS = 8
-export LBM_SCAN_MAX_LENGTH = 700
+# Let the stitch run on past 700 cells a chain
+# The RTL holds more flops than the chains allow; check_floorplan.py still
+# holds every chain to 700, and the miss stands in signoff/pending.
+export LBM_SCAN_MAX_LENGTH = 1000
 export LBM_SCAN_PHASE = 0
 export LBM_SCAN_GATE = test_mode
 export LBM_BUMP_PITCH = 50
