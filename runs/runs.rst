@@ -17,4 +17,5 @@ quarter 4, real RTL      placement    -618.5     -1,576       n/a     n/a       
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
+mutation check           RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         mutants-first.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
