@@ -30,7 +30,7 @@ typical-only Liberty and are estimates.
 | Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes 19 of 19 items | bench, 7585433 (signoff on 25d5c23) | closed at RTL |
 | Throughput | at least 995 cells per 1000 cycles | 998.1 | `+test=workload`, c2cd79b | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 26 of 30 and 14 of 20 caught | not yet measured on the final RTL | `signoff --only mutants` | open |
+| Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%); control-logic draw passed | `signoff --only mutants`, 0b3ec48 | open, listed |
 | Quarter size | about 26,000 instances (limit 52,000, synthesis may hold 1.5 times) | 89,280 cells, 15,464 flops, 11,165 um2 logic | flow_quarter run 4, a7184e3 RTL | open |
 | Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,289 | flow_quarter run 4 | open, listed |
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 42,690 cells, 7,701 flops, chains of up to 963 | flow_tile run 2 | open |
