@@ -180,10 +180,14 @@ values for a compute quad straddle two line words. The quarter then reads one
 new word per frame and keeps the previous one, and the pair forms the aligned
 word, whose element e is the source of cell e of the compute quad.
 
-Line depths are in words. Line i needs 72 + ceil(lin_i / 4) words, with a
-minimum of 4. The five long lines (5, 11, 14, 15, 18) need 132 to 140 words
-each, and the whole set needs 1373 words. The remaining 163 words hold the edge
-copies described under bounce-back. A line lies in one macro.
+Line depths are in words. A line needs one word more than the age, in frames,
+of the oldest word it still reads: the pull word is 70 + floor(lin_i / 4)
+frames old, the held word one frame more, and the lines that take own reads
+and bounce-back writes need at least 72. The depths run from 3 words (line 16)
+to 139 (line 15), 1354 words in all. The five long lines (5, 11, 14, 15, 18)
+take 131 to 139 words each, so six macros hold at most one of them and one
+medium line each, and line 8 is split over two macros (its slots from 50 on
+lie in the second). The edge copies take 64 of the remaining 182 words.
 
 Access schedule
 ~~~~~~~~~~~~~~~
@@ -255,7 +259,7 @@ Bounce-back is handled in three ways, each exact:
   d_8 and d_12 of its lx = 0 cells, on the east edge d_9 and d_13 of its
   lx = 15 cells, on the south edge d_4, d_8, d_9 and d_16 of its ly = 0 cells,
   and on the north edge d_17 of its ly = 15 cells, from arrival until the cell
-  is computed (at most 20 words on the x edge and 32 on the y edge).
+  is computed, in 32 words for the x edge and 32 for the y edge.
 
 Dummy cells are treated as solid. Their bounce-back writes land only in words
 that solid cells read.
@@ -430,7 +434,11 @@ The sweep controller starts a frame only when every quarter has the four
 records of its real arrival quad and room for a frame of write beats, and the
 halo unit has prefetched the frame's tile-edge values. Otherwise the tile waits
 between frames. The AXI channel registers, the read and write counters, the
-link endpoints and the sweep controller run on the ungated core clock.
+link endpoints and the sweep controller run on the ungated core clock. The
+controller decides in the last cycle of a frame and sends ctl_go to the
+quarters in that cycle. Each quarter registers it, so that its frame starts
+in the next cycle together with the crossbar and the halo unit, and the
+wide fan-out of the frame start begins at a register.
 
 Clocks, modes and resets
 ------------------------
