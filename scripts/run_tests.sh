@@ -50,7 +50,7 @@ lane_unit() {
       rtl/lbm_lane_equilibrium.sv rtl/lbm_relax_unit.sv rtl/lbm_collide_lane.sv \
       tests/unit/lbm_collide_lane_tb.sv > "$out/build.log" 2>&1 &&
     "$out/obj/lane_tb" "+vectors=$out/vectors.txt" | tee "$out/run.log" | tail -3 &&
-    tail -1 "$out/run.log" | grep -q '^LANE PASS'
+    grep -q '^LANE PASS' "$out/run.log" && ! grep -q 'LANE FAIL' "$out/run.log"
 }
 
 ring_unit() {
@@ -60,7 +60,7 @@ ring_unit() {
     -Mdir "$out/obj" -o ring_tb rtl/lbm_sync.sv rtl/lbm_register_ring.sv \
     tests/unit/lbm_register_ring_tb.sv > "$out/build.log" 2>&1 &&
     "$out/obj/ring_tb" | tee "$out/run.log" | tail -3 &&
-    grep -q '^RING PASS' "$out/run.log"
+    grep -q '^RING PASS' "$out/run.log" && ! grep -q 'RING FAIL' "$out/run.log"
 }
 
 quarter_flow() {
