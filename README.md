@@ -31,12 +31,12 @@ typical-only Liberty and are estimates.
 | Throughput | at least 995 cells per 1000 cycles | 998.1 | `+test=workload`, c2cd79b | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
 | Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%); control-logic draw passed | `signoff --only mutants`, 0b3ec48 | open, listed |
-| Quarter size | about 26,000 instances (limit 52,000, synthesis may hold 1.5 times) | 89,280 cells, 15,464 flops, 11,165 um2 logic | flow_quarter run 4, a7184e3 RTL | open |
-| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,289 | flow_quarter run 4 | open, listed |
+| Quarter size | about 26,000 instances (limit 52,000, synthesis may hold 1.5 times) | 91,838 cells, 15,979 flops | flow_quarter, make test run on e20174d | open |
+| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,332 | flow_quarter, e20174d | open, listed |
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 42,690 cells, 7,701 flops, chains of up to 963 | flow_tile run 2 | open |
-| Quarter utilization | 52% | 52.0% at the floorplan, 54.6% after placement (die 193.3 x 176.9 um) | flow_quarter run 4 | met at floorplan |
+| Quarter utilization | 52% | 52.3% at the floorplan, 53% after placement (die 194.6 x 178.7 um) | flow_quarter, e20174d | met at floorplan |
 | Top channels | at most 12 um | 12.024 and 12.030 um | flow_tile run 2 | open (0.03 um over) |
-| Setup at SS after placement | within about 5% of the period | quarter WNS -618.5 ps, TNS -1,576 ns (before the go register); tile WNS -617 ps on stand-in quarter views | flow runs | open |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -285 ps, TNS -93 ns (-618 ps before the go register); tile -491 ps on views without the go register | flow_quarter e20174d; flow_tile run 3 | open |
 | SLVT share | at most 25% of cells | quarter 3.5%, tile 13.3% after placement | flow runs | met so far |
 | Hold, hold buffers, skew, idle power, IR, DRC, LVS | specification targets | not run: no clock tree, routing or GDS yet | | open |
 
