@@ -32,6 +32,13 @@ lef = "build/flow_quarter/views/lbm_quarter.lef"
 gds = "build/flow_quarter/results/asap7/lbm_quarter/base/6_final.gds"
 lib = { slow = "build/flow_quarter/views/lbm_quarter_slow.lib", typical = "build/flow_quarter/views/lbm_quarter_typ.lib", fast = "build/flow_quarter/views/lbm_quarter_fast.lib" }
 
+# Scan ports in the functional mode, held at 0 by test_mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -105,6 +105,14 @@ if {!$lbm_test} {
   set_input_delay {*}$ring_outside -min 0 $ring_inputs
   set_output_delay {*}$ring_outside -max 5000 $ring_outputs
   set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+  # Bound the scan ports
+  # test_mode holds them at 0 at the tile boundary in this mode; they get a
+  # core-clock budget only so that every port has a bound.
+  set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[*]}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 } else {
   # Budget the test ports
   # The top's core and ring registers run on phase 0; chain c belongs to
