@@ -13,10 +13,11 @@ fakeram_256x64 macros and a collide lane), placed four times, and the top
 `lbm_tile` with the stream unit, halo unit (two macros), bank crossbar,
 register ring and sweep controller.
 
-![Quarter after global placement](runs/lbm_quarter_place.png)
+![The quarter after placement: line macros green, flops red, other cells blue (make test run on e20174d, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
-The design is **not signed off**. It has been built to global placement of the
-quarter; clock trees, routing and GDS have not been run. See the tables below.
+The design is **not signed off**. Both levels have been built through
+detailed placement; clock trees, routing and GDS have not been run. See the
+tables below.
 
 ## Targets and results
 
