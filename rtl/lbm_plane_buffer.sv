@@ -61,10 +61,6 @@ module lbm_plane_buffer
   logic [19:0] frame;
   logic [20:0] arrival_quad;
   logic [20:0] compute_quad;
-  logic        held_in_real;
-  logic        held_out_real;
-  logic        frame_in_real;
-  logic        frame_out_real;
   logic [1:0]  compute_lq;
   logic [3:0]  compute_ly;
   logic [7:0]  write_slot [DIRECTIONS];
@@ -98,16 +94,6 @@ module lbm_plane_buffer
       end
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (go) begin
-      held_in_real <= in_real;
-      held_out_real <= out_real;
-    end
-  end
-
-  assign frame_in_real = go ? in_real : held_in_real;
-  assign frame_out_real = go ? out_real : held_out_real;
 
   assign arrival_quad = {1'b0, frame} - 21'(offset_frames);
   assign compute_quad = {1'b0, frame} - 21'(offset_frames) - 21'(COMPUTE_LAG_FRAMES);
@@ -197,11 +183,11 @@ module lbm_plane_buffer
   logic        y_edge_write;
   logic        y_edge_read;
 
-  assign x_edge_write = frame_in_real && arrival_quad[1:0] == (east ? 2'd3 : 2'd0);
+  assign x_edge_write = in_real && arrival_quad[1:0] == (east ? 2'd3 : 2'd0);
   assign x_edge_read = compute_lq == (east ? 2'd3 : 2'd0);
   assign x_edge_write_row = arrival_quad[6:2];
   assign x_edge_read_row = compute_quad[6:2];
-  assign y_edge_write = frame_in_real && arrival_quad[5:2] == (north ? 4'd15 : 4'd0);
+  assign y_edge_write = in_real && arrival_quad[5:2] == (north ? 4'd15 : 4'd0);
   assign y_edge_read = compute_ly == (north ? 4'd15 : 4'd0);
 
   always_comb begin
@@ -233,7 +219,7 @@ module lbm_plane_buffer
           access = 1'b1;
           write = 1'b1;
           slot = write_slot[line];
-          data = frame_in_real ? arrival_data[line] : {4{SOLID_CODE}};
+          data = in_real ? arrival_data[line] : {4{SOLID_CODE}};
         end
         if (cycle == 4'(PULL_CYCLE[line])) begin
           access = 1'b1;
@@ -465,7 +451,7 @@ module lbm_plane_buffer
       staged_valid <= 1'b1;
     end
     if (in_frame && cycle == 4'd15) begin
-      staged_real <= frame_out_real;
+      staged_real <= out_real;
       for (int line = 0; line < DIRECTIONS; line++) begin
         staged[line] <= substituted[line];
       end

@@ -47,12 +47,12 @@ module lbm_quarter
   logic                   pack_room;
   logic                   pack_empty;
 
-  assign east = cfg_position[0];
-
   // Register the frame start at the partition edge
   // The top sends ctl_go one cycle ahead, so the registered pulse marks
   // cycle 0; the go fans out to every line macro and pull register.
   logic frame_go;
+  logic frame_in_real;
+  logic frame_out_real;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +61,21 @@ module lbm_quarter
       frame_go <= ctl_go;
     end
   end
-  assign north = cfg_position[1];
+
+  // Take the frame's realness flags with the go
+  // They then hold until the next go, one cycle before the next frame.
+  always_ff @(posedge clk) begin
+    if (ctl_go) begin
+      frame_in_real <= ctl_in_real;
+      frame_out_real <= ctl_out_real;
+    end
+  end
+
+  // Register the tied position
+  always_ff @(posedge clk) begin
+    east <= cfg_position[0];
+    north <= cfg_position[1];
+  end
 
   lbm_record_unpack u_unpack (
     .clk            (clk),
@@ -83,8 +97,8 @@ module lbm_quarter
     .north        (north),
     .start        (ctl_start),
     .go           (frame_go),
-    .in_real      (ctl_in_real),
-    .out_real     (ctl_out_real),
+    .in_real      (frame_in_real),
+    .out_real     (frame_out_real),
     .arrival_word (arrival_word),
     .quad_done    (quad_done),
     .xb_out_valid (xb_out_valid),

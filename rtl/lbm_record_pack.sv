@@ -82,19 +82,21 @@ module lbm_record_pack
   end
 
   // Queue the formed beats
+  // The queue shifts towards entry 0 on each pop, so the write beat leaves
+  // straight from a register.
   logic [BEAT_BITS-1:0] queue_data [DEPTH];
   logic                 queue_half [DEPTH];
-  logic [2:0]           queue_head;
-  logic [2:0]           queue_tail;
   logic [3:0]           queue_count;
+  logic [3:0]           fill_index;
   logic                 push;
   logic                 pop;
 
   assign push = form_first || form_second;
   assign pop = out_valid && out_ready;
   assign out_valid = queue_count != 4'd0;
-  assign out_data = queue_data[queue_head];
-  assign out_half = queue_half[queue_head];
+  assign out_data = queue_data[0];
+  assign out_half = queue_half[0];
+  assign fill_index = queue_count - 4'(pop);
 
   // Up to five beats can still form after the last frame was allowed to start
   assign room = queue_count <= 4'(DEPTH - 5);
@@ -102,21 +104,21 @@ module lbm_record_pack
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      queue_head <= '0;
-      queue_tail <= '0;
       queue_count <= '0;
     end else begin
-      if (push) begin
-        queue_tail <= (queue_tail == 3'(DEPTH - 1)) ? 3'd0 : queue_tail + 3'd1;
-      end
-      if (pop) begin
-        queue_head <= (queue_head == 3'(DEPTH - 1)) ? 3'd0 : queue_head + 3'd1;
-      end
       queue_count <= queue_count + 4'(push) - 4'(pop);
     end
-    if (push) begin
-      queue_data[queue_tail] <= beat_data;
-      queue_half[queue_tail] <= beat_half;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && fill_index == 4'(entry)) begin
+        queue_data[entry] <= beat_data;
+        queue_half[entry] <= beat_half;
+      end else if (pop && entry < DEPTH - 1) begin
+        queue_data[entry] <= queue_data[entry + 1];
+        queue_half[entry] <= queue_half[entry + 1];
+      end
     end
   end
 
