@@ -19,6 +19,7 @@ module lbm_plane_buffer
   output logic                   cell_solid,
   output logic                   cell_real,
   output logic [RECORD_BITS-1:0] cell_pulled,
+  output logic [1:0]             frame_quad,
   output logic                   busy
 );
 
@@ -476,6 +477,9 @@ module lbm_plane_buffer
       cell_pulled[16 * line +: 16] = staged[line][16 * feed_cell +: 16];
     end
   end
+
+  // Name the quad pulled in this frame, or in the last one between frames
+  assign frame_quad = in_frame ? compute_lq : compute_lq - 2'd1;
 
   assign busy = in_frame;
 

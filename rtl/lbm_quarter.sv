@@ -44,6 +44,7 @@ module lbm_quarter
   logic                   record_valid;
   logic [RECORD_BITS-1:0] record_data;
   logic                   buffer_busy;
+  logic [1:0]             frame_quad;
   logic                   pack_room;
   logic                   pack_empty;
 
@@ -108,6 +109,7 @@ module lbm_quarter
     .cell_solid   (cell_solid),
     .cell_real    (cell_real),
     .cell_pulled  (cell_pulled),
+    .frame_quad   (frame_quad),
     .busy         (buffer_busy)
   );
 
@@ -157,6 +159,7 @@ module lbm_quarter
     .start        (ctl_start),
     .record_valid (record_real),
     .record_data  (record_data),
+    .frame_quad   (frame_quad),
     .out_valid    (out_valid),
     .out_ready    (out_ready),
     .out_data     (out_data),

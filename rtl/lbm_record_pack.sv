@@ -8,6 +8,7 @@ module lbm_record_pack
   input  logic                   start,
   input  logic                   record_valid,
   input  logic [RECORD_BITS-1:0] record_data,
+  input  logic [1:0]             frame_quad,
   output logic                   out_valid,
   input  logic                   out_ready,
   output logic [BEAT_BITS-1:0]   out_data,
@@ -98,8 +99,15 @@ module lbm_record_pack
   assign out_half = queue_half[0];
   assign fill_index = queue_count - 4'(pop);
 
-  // Up to five beats can still form after the last frame was allowed to start
-  assign room = queue_count <= 4'(DEPTH - 5);
+  // Keep room for the beats still to form
+  // When the next frame is allowed to start, the quad fed in the current
+  // frame and the quad pulled in it have formed none of their beats yet.
+  localparam int QUAD_BEATS [2][4] = '{'{2, 2, 3, 3}, '{2, 3, 2, 3}};
+
+  logic [2:0] reserve;
+
+  assign reserve = 3'(QUAD_BEATS[east][frame_quad - 2'd1]) + 3'(QUAD_BEATS[east][frame_quad]);
+  assign room = queue_count + 4'(reserve) <= 4'(DEPTH);
   assign empty = queue_count == 4'd0 && !form_first && !form_second;
 
   always_ff @(posedge clk) begin
