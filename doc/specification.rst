@@ -284,6 +284,16 @@ write, a west quarter ends each segment with a half beat whose data is in bytes
 in bytes 32 to 63. out_half marks the half beat, and the top sets the strobes of
 the other half low.
 
+The quarter queues formed write beats in seven entries. The queue shifts
+towards its head on each pop, so out_data leaves a register. A quad's four
+records complete two or three beats: quads 0 to 3 of a west segment complete
+2, 2, 3 and 3 (the last counting the half beat), those of an east segment 2,
+3, 2 and 3. When the next frame is allowed to start, the quad fed to the lane
+in the current frame and the quad pulled in it have formed none of their beats,
+so a quarter reports room only while the queued beats and those two quads'
+beats together fit the seven entries. A flat reserve of six beats met the same
+worst case but cost the workload 30 cells per 1000 cycles.
+
 Stream unit
 -----------
 
@@ -431,14 +441,17 @@ Stall rules
 ~~~~~~~~~~~
 
 The sweep controller starts a frame only when every quarter has the four
-records of its real arrival quad and room for a frame of write beats, and the
+records of its real arrival quad and room for the write beats still to form
+(see Record pack and unpack), and the
 halo unit has prefetched the frame's tile-edge values. Otherwise the tile waits
 between frames. The AXI channel registers, the read and write counters, the
 link endpoints and the sweep controller run on the ungated core clock. The
 controller decides in the last cycle of a frame and sends ctl_go to the
 quarters in that cycle. Each quarter registers it, so that its frame starts
 in the next cycle together with the crossbar and the halo unit, and the
-wide fan-out of the frame start begins at a register.
+wide fan-out of the frame start begins at a register. The quarter takes the
+frame's ctl_in_real and ctl_out_real with the same ctl_go and holds them until
+the next, and registers its tied cfg_position.
 
 Clocks, modes and resets
 ------------------------
