@@ -30,7 +30,7 @@ TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_W
 .PHONY: help
 help:
 	@echo "Flow targets, in order (rtl-snapshot first for a stable source):"
-	@echo "  synth-quarter floorplan-quarter place-quarter views-quarter"
+	@echo "  synth-quarter floorplan-quarter place-quarter views-quarter (gplace-quarter: up to global placement)"
 	@echo "  synth-tile floorplan-tile place-tile"
 	@echo "  check-floorplan-quarter check-floorplan-tile"
 	@echo "Later stages (not implemented yet): cts-quarter route-quarter finish-quarter"
@@ -49,7 +49,7 @@ rtl-snapshot:
 	@echo "RTL copied to $(BUILD)/rtl_snapshot"
 
 # Quarter partition
-.PHONY: synth-quarter floorplan-quarter place-quarter views-quarter
+.PHONY: synth-quarter floorplan-quarter place-quarter gplace-quarter views-quarter
 synth-quarter:
 	$(QUARTER_FLOW) synth
 
@@ -58,6 +58,10 @@ floorplan-quarter:
 
 place-quarter:
 	$(QUARTER_FLOW) place
+
+# Stop after global placement, as CI does
+gplace-quarter:
+	$(QUARTER_FLOW) $(QUARTER_RESULTS)/3_3_place_gp.odb
 
 # Write the quarter's views
 # Each corner gets a session of its own, because with several corners loaded

@@ -93,7 +93,9 @@ Findings of the first review
      - Area is estimated as flops x 0.365 um2 plus other cells x 0.1 um2 and
        re-derived from the first synthesis.
      - first synthesis of both levels (run records)
-     - open, the quarter is about three times the estimate
+     - open: the quarter has 93,830 cells and 15,972 flops after synthesis
+       (commit 9de0d9e), against 26,000 and 8,400; the specification's scan
+       capacity section gives the storage by purpose
    * - R10
      - 1024 and more data nets run along a 25 um strip.
      - serious

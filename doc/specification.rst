@@ -505,6 +505,38 @@ scan_out is top chain c for c = 0 to 7 and chain j of quarter k for
 c = 8 + 12 k + j. Scan inputs and outputs are gated by test_mode at the tile
 boundary. A lockup latch is placed wherever shift data crosses phases.
 
+Scan capacity
+~~~~~~~~~~~~~
+
+Twelve chains of 700 hold 8,400 flops, and the plan counted about 6,000 scan
+flops in a quarter. The RTL has 15,972 (synthesis of commit 9de0d9e):
+
+==========================  ======  ==============================================
+Storage                     Flops   Purpose
+==========================  ======  ==============================================
+Input beat slots            2,560   five 512-bit beats, a quad spans up to four
+Arrival quad                1,216   19 line words, written in cycles 0 to 7
+Pull, own and edge words    2,430   aligned pulls and the words bounce-back needs
+Staged quad                 1,216   fed to the lane while the next quad is pulled
+Lane                        3,440   pipeline of five relaxation units
+Pack history                1,216   the last four records, a beat spans three
+Write queue                 3,584   seven beats, see Record pack and unpack
+Counters and control          310
+==========================  ======  ==============================================
+
+The estimate left out that a quad is held twice on each side of the lines: the
+input keeps the arriving quad while the next one's beats come in, and the lane
+is fed from a staged quad while the next is pulled, because the pulls arrive
+by direction and the lane takes the cells one by one. The write queue is seven
+beats deep because frames stop only between frames, two frames after the
+decision. A stall that stops the tile in any cycle, by the quarters' root
+gates, would shrink the queue to about one beat, and the quarter would still
+hold about 12,900 flops. Twelve chains of at most 700 therefore need either
+storage outside the chains (latch arrays for the beat slots and the queue,
+tested through their ports), one quad of buffering on each side of the lines
+(a different lane order), or more or longer chains. None is in this RTL; the
+chain lengths stand open in the sign-off pending list.
+
 Floorplan and power
 -------------------
 

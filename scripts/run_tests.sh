@@ -64,7 +64,7 @@ ring_unit() {
 }
 
 quarter_flow() {
-  make --no-print-directory BUILD="$build" synth-quarter floorplan-quarter place-quarter
+  make --no-print-directory BUILD="$build" synth-quarter floorplan-quarter gplace-quarter
 }
 
 function_steps() {
@@ -82,19 +82,40 @@ function_steps() {
     run signoff/lbm_quarter.toml --only lock,design,bench -j "$jobs" --out "$build/signoff/ci_quarter"
 }
 
-flow_steps() {
-  # Quarter through global placement, then its floorplan and early checks
-  step quarter_flow quarter_flow
-  step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build"
-  step quarter_early signoff_step "$build/tests/early_quarter.txt" \
-    run signoff/lbm_quarter.toml --early "$build/flow_quarter/results/asap7/lbm_quarter/base/3_place.odb" \
-    --out "$build/signoff/ci_quarter_early"
-
-  # Tile netlist and its early checks
-  step tile_synth make --no-print-directory BUILD="$build" synth-tile
+tile_steps() {
+  step tile_synth make --no-print-directory BUILD="$build" CPUS=12-13 synth-tile
   step tile_early signoff_step "$build/tests/early_tile.txt" \
     run signoff/lbm_tile.toml --early "$build/flow_tile/results/asap7/lbm_tile/base/1_2_yosys.v" \
     --out "$build/signoff/ci_tile_early"
+}
+
+flow_steps() {
+  # Tile netlist and its early checks, beside the quarter
+  tile_steps > "$build/tests/tile_part.log" 2>&1 &
+  local tile_pid=$!
+
+  # Quarter through global placement, then its floorplan and early checks
+  local placed=$build/flow_quarter/results/asap7/lbm_quarter/base/3_3_place_gp.odb
+  step quarter_flow quarter_flow
+  step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build" \
+    --placed-db "$placed"
+  step quarter_early signoff_step "$build/tests/early_quarter.txt" \
+    run signoff/lbm_quarter.toml --early "$placed" --out "$build/signoff/ci_quarter_early"
+
+  wait "$tile_pid"
+  cat "$build/tests/tile_part.log"
+  local tile_passed tile_failed
+  tile_passed=$(grep -c ' passed$' "$build/tests/tile_part.log")
+  tile_failed=$(grep -c ' failed (log' "$build/tests/tile_part.log")
+  passed=$((passed + tile_passed))
+  failed=$((failed + tile_failed))
+  if [ "$tile_failed" -gt 0 ]; then
+    failures+=("tile_steps")
+  fi
+  if [ "$((tile_passed + tile_failed))" -ne 2 ]; then
+    failed=$((failed + 1))
+    failures+=("tile_part")
+  fi
 }
 
 # Run the flow beside the function checks
