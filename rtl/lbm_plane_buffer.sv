@@ -56,18 +56,19 @@ module lbm_plane_buffer
   localparam int Y_EDGE_NORTH = 17;
 
   // Frame counters
+  // The quad counters start at minus the quarter's offset, so that the
+  // static position stays off the frame's paths.
   logic [3:0]  cycle_count;
   logic        in_frame;
   logic [3:0]  cycle;
-  logic [19:0] frame;
-  logic [20:0] arrival_quad;
-  logic [20:0] compute_quad;
+  logic [6:0]  arrival_quad;
+  logic [6:0]  compute_quad;
   logic [1:0]  compute_lq;
   logic [3:0]  compute_ly;
   logic [7:0]  write_slot [DIRECTIONS];
-  logic [5:0]  offset_frames;
+  logic [6:0]  offset_frames;
 
-  assign offset_frames = 6'(QUARTER_OFFSET_FRAMES[{north, east}]);
+  assign offset_frames = 7'(QUARTER_OFFSET_FRAMES[{north, east}]);
   assign in_frame = go || cycle_count != 4'd0;
   assign cycle = go ? 4'd0 : cycle_count;
 
@@ -81,25 +82,26 @@ module lbm_plane_buffer
     end
   end
 
-  // Advance the frame and the line pointers after each frame
+  // Advance the quads and the line pointers after each frame
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      frame <= '0;
+      arrival_quad <= -offset_frames;
+      compute_quad <= -offset_frames - 7'(COMPUTE_LAG_FRAMES);
       for (int line = 0; line < DIRECTIONS; line++) begin
         write_slot[line] <= '0;
       end
     end else if (in_frame && cycle == 4'd15) begin
-      frame <= frame + 20'd1;
+      arrival_quad <= arrival_quad + 7'd1;
+      compute_quad <= compute_quad + 7'd1;
       for (int line = 0; line < DIRECTIONS; line++) begin
         write_slot[line] <= (write_slot[line] == 8'(LINE_DEPTH[line] - 1)) ? 8'd0 : write_slot[line] + 8'd1;
       end
     end
   end
 
-  assign arrival_quad = {1'b0, frame} - 21'(offset_frames);
-  assign compute_quad = {1'b0, frame} - 21'(offset_frames) - 21'(COMPUTE_LAG_FRAMES);
   assign compute_lq = compute_quad[1:0];
   assign compute_ly = compute_quad[5:2];
+
   // Take the arrival quad at the start of the frame
   // Holding it here frees the input slots for the next quad's beats a whole
   // frame ahead, which the shared read-data path needs at full rate.
@@ -184,12 +186,18 @@ module lbm_plane_buffer
   logic        y_edge_write;
   logic        y_edge_read;
 
-  assign x_edge_write = in_real && arrival_quad[1:0] == (east ? 2'd3 : 2'd0);
-  assign x_edge_read = compute_lq == (east ? 2'd3 : 2'd0);
+  // Decode the edge accesses one cycle into the frame
+  // The quads and realness flags change only at a frame's last cycle, and
+  // the first edge access comes in cycle 3.
+  always_ff @(posedge clk) begin
+    x_edge_write <= in_real && arrival_quad[1:0] == (east ? 2'd3 : 2'd0);
+    x_edge_read <= compute_lq == (east ? 2'd3 : 2'd0);
+    y_edge_write <= in_real && arrival_quad[5:2] == (north ? 4'd15 : 4'd0);
+    y_edge_read <= compute_ly == (north ? 4'd15 : 4'd0);
+  end
+
   assign x_edge_write_row = arrival_quad[6:2];
   assign x_edge_read_row = compute_quad[6:2];
-  assign y_edge_write = in_real && arrival_quad[5:2] == (north ? 4'd15 : 4'd0);
-  assign y_edge_read = compute_ly == (north ? 4'd15 : 4'd0);
 
   always_comb begin
     if (east) begin
@@ -320,21 +328,22 @@ module lbm_plane_buffer
     end
   end
 
-  // Edge elements of each direction at the compute quad
+  // Mark the edge elements of each direction at the compute quad
+  // They are first used in cycle 4, so they are registered from the quad.
   logic [3:0] edge_element [DIRECTIONS];
   logic [3:0] halo_element [DIRECTIONS];
   logic [3:0] halo_x_element [DIRECTIONS];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int line = 0; line < DIRECTIONS; line++) begin
       for (int element = 0; element < 4; element++) begin
         automatic int source_x = 4 * int'(compute_lq) + element - CX[line];
         automatic int source_y = int'(compute_ly) - CY[line];
         automatic int tile_x = 16 * int'(east) + source_x;
         automatic int tile_y = 16 * int'(north) + source_y;
-        edge_element[line][element] = source_x < 0 || source_x > 15 || source_y < 0 || source_y > 15;
-        halo_x_element[line][element] = tile_x < 0 || tile_x > 31;
-        halo_element[line][element] = tile_x < 0 || tile_x > 31 || tile_y < 0 || tile_y > 31;
+        edge_element[line][element] <= source_x < 0 || source_x > 15 || source_y < 0 || source_y > 15;
+        halo_x_element[line][element] <= tile_x < 0 || tile_x > 31;
+        halo_element[line][element] <= tile_x < 0 || tile_x > 31 || tile_y < 0 || tile_y > 31;
       end
     end
   end

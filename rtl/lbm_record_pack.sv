@@ -33,6 +33,32 @@ module lbm_record_pack
   logic       form_second;
   logic [3:0] form_beat;
 
+  // Select the next beat one cycle ahead
+  // A one-hot select of beat and half keeps the decode and the static half
+  // off the wide assembly path.
+  logic [3:0]  next_beat;
+  logic        next_second;
+  logic [19:0] beat_select;
+
+  always_comb begin
+    if (record_valid) begin
+      next_beat = 4'(FIRST_BEAT_DONE[east][record_count]);
+    end else if (form_first) begin
+      next_beat = form_beat + 4'd1;
+    end else begin
+      next_beat = form_beat;
+    end
+    next_second = form_first && !east && last_record == 4'd15;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int beat = 0; beat < 10; beat++) begin
+      for (int half = 0; half < 2; half++) begin
+        beat_select[2 * beat + half] <= (next_second ? 4'd9 : next_beat) == 4'(beat) && east == half[0];
+      end
+    end
+  end
+
   // Keep the last four records
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -44,15 +70,13 @@ module lbm_record_pack
         record_count <= record_count + 4'd1;
       end
       form_first <= record_valid && FIRST_BEAT_DONE[east][record_count] >= 0;
-      form_second <= form_first && !east && last_record == 4'd15;
+      form_second <= next_second;
     end
     if (record_valid) begin
       history[record_count[1:0]] <= record_data;
       last_record <= record_count;
-      form_beat <= 4'(FIRST_BEAT_DONE[east][record_count]);
-    end else if (form_first) begin
-      form_beat <= form_beat + 4'd1;
     end
+    form_beat <= next_beat;
   end
 
   // Assemble a beat from the records it covers
@@ -60,22 +84,18 @@ module lbm_record_pack
   // 32 bytes into its first beat.
   logic [BEAT_BITS-1:0] beat_data;
   logic                 beat_half;
-  logic [3:0]           beat_index;
 
-  assign beat_index = form_second ? 4'd9 : form_beat;
+  assign beat_half = beat_select[2 * 9] || beat_select[2 * 0 + 1];
 
   always_comb begin
     beat_data = '0;
-    beat_half = 1'b0;
     for (int beat = 0; beat < 10; beat++) begin
       for (int half = 0; half < 2; half++) begin
-        if (beat_index == 4'(beat) && east == half[0]) begin
-          beat_half = (half == 0 && beat == 9) || (half == 1 && beat == 0);
-          for (int byte_index = 0; byte_index < 64; byte_index++) begin
-            automatic int position = 64 * beat + byte_index - 32 * half;
-            if (position >= 0 && position < 608) begin
-              beat_data[8 * byte_index +: 8] = history[(position / 38) % HISTORY][8 * (position % 38) +: 8];
-            end
+        for (int byte_index = 0; byte_index < 64; byte_index++) begin
+          automatic int position = 64 * beat + byte_index - 32 * half;
+          if (position >= 0 && position < 608 && beat_select[2 * beat + half]) begin
+            beat_data[8 * byte_index +: 8] = beat_data[8 * byte_index +: 8] |
+                history[(position / 38) % HISTORY][8 * (position % 38) +: 8];
           end
         end
       end
