@@ -15,6 +15,7 @@ tile 1, stand-in views   placement    -575       -153         n/a     n/a       
 tile 2, stand-in views   placement    -617       -158         n/a     n/a        n/a    5,546       flow_bringup.rst
 quarter 4, real RTL      placement    -618.5     -1,576       n/a     n/a        n/a    12,008      flow_bringup.rst
 quarter 5, go register   placement    -285.4     -93.5        n/a     n/a        n/a    n/a         quarter-go-register.rst
+quarter 6, frame flags   placement    -65.3      -5.0         n/a     n/a        n/a    16,707      quarter-frame-flags.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
