@@ -131,7 +131,7 @@ in_valid           in    1      A read beat for this quarter is on in_data
 in_ready           out   1      The quarter's input buffer takes it
 in_data            in    512    Shared by all quarters
 out_valid          out   1      A write beat is on out_data
-out_ready          in    1
+out_ready          in    1      Registered, one cycle after the top copied the beat
 out_data           out   512
 out_half           out   1      Seam half beat (west: bytes 0-31, east: bytes 32-63)
 xb_out_valid       out   1      Cycles 2 to 10 of a frame

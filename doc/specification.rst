@@ -233,8 +233,17 @@ cycles 2 to 10 of the frame: pair k (directions 2k-1 and 2k) in cycle k+1. The
 crossbar returns the replacement words on xb_in_data in cycles 4 to 12, pair k
 in cycle k+3, with xb_in_valid[1] and [0] set where the word for direction 2k
 or 2k-1 holds at least one replaced element. The quarter takes only the
-elements that its own position marks as edge elements. The latency from the
-macro read to the lane is at most five cycles.
+elements that its own position marks as edge elements, and the other elements
+of xb_in_data carry no defined value. The latency from the macro read to the
+lane is at most five cycles.
+
+The crossbar merges pair k in cycle k+1, straight from xb_out_data and the halo
+unit, into five 16-bit registers per quarter and passes them through a second
+set of registers to xb_in_data. Register e drives element e of direction 2k-1
+and element e-1 of direction 2k. The odd member of every pair has cx of 0 or 1,
+so at an x edge it replaces only element 0 and the even member only element 3,
+and the two members replace whole words only at opposite y edges. The two
+elements of a register are therefore never both replaced in one frame.
 
 Bounce-back
 ~~~~~~~~~~~
@@ -314,10 +323,14 @@ up to 200 core cycles at full rate.
 
 Writes are single beats with AWADDR and WDATA offered together. The west
 quarters' beats are merged under quarter 0 and the east quarters' under quarter
-1, and the two sides alternate when both have a beat. Each accepted write gets
-its B response. At most 128 writes are outstanding. The order of reads and
-writes between the two lattices is free, because a sweep reads only the source
-lattice and writes only the destination lattice.
+1, and the two sides alternate when both have a beat. The top copies the chosen
+beat into the write request registers when they are free and raises that
+quarter's out_ready in the next cycle, so that out_ready comes from a register
+and no AXI ready input reaches a quarter. A quarter is therefore taken at most
+every other cycle, and the other quarters fill the cycles between. Each
+accepted write gets its B response. At most 128 writes are outstanding. The
+order of reads and writes between the two lattices is free, because a sweep
+reads only the source lattice and writes only the destination lattice.
 
 A request that has started (ARVALID or AWVALID or WVALID high) keeps its valid
 and payload until the handshake, also when the tile stalls. A stall stops only

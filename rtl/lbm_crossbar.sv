@@ -4,7 +4,6 @@ module lbm_crossbar (
   input  logic         rst_n,
   input  logic         start,
   input  logic         go,
-  input  logic [3:0]   quarter_xb_out_valid,
   input  logic [511:0] quarter_xb_out,
   input  logic [511:0] halo_xb_data,
   output logic [511:0] quarter_xb_in,
@@ -13,36 +12,29 @@ module lbm_crossbar (
 
   localparam int QUARTERS = 4;
   localparam int ELEMENTS = 4;
+  localparam int SLOTS = 5;
   localparam int ROW_QUADS = 4;
   localparam int LOCAL_SIZE = 16;
 
-  // Pairs reach the merge one cycle after xb_out, pair k in cycle k+2
-  localparam logic [3:0] FIRST_MERGE_CYCLE = 4'd3;
-  localparam logic [3:0] LAST_MERGE_CYCLE = 4'd11;
+  // Pair k arrives on xb_out and from the halo unit in cycle k+1
+  localparam logic [3:0] FIRST_MERGE_CYCLE = 4'd2;
+  localparam logic [3:0] LAST_MERGE_CYCLE = 4'd10;
 
   // Position of quarters 0 and 2 in the first frame, less one
   // Their compute quad in frame F is F - 70, so the go of frame 0 must leave
   // the position at -70 mod 64 = 58.
   localparam logic [5:0] START_POSITION = 6'(-lbm_pkg::COMPUTE_LAG_FRAMES - 1);
 
-  logic [511:0] aligned;
-  logic [511:0] halo;
   logic [3:0]   frame_cycle;
   logic [5:0]   position;
   logic         merge;
+  logic         merge_q;
   logic [3:0]   pair;
-  logic [511:0] merged;
+  logic [15:0]  slot_value [QUARTERS][SLOTS];
   logic [7:0]   replaced;
-
-  // Register the aligned words and the halo words
-  for (genvar q = 0; q < QUARTERS; q++) begin : g_input
-    always_ff @(posedge clk) begin
-      if (quarter_xb_out_valid[q]) begin
-        aligned[128 * q +: 128] <= quarter_xb_out[128 * q +: 128];
-        halo[128 * q +: 128] <= halo_xb_data[128 * q +: 128];
-      end
-    end
-  end
+  logic [15:0]  merged [QUARTERS][SLOTS];
+  logic [7:0]   merged_replaced;
+  logic [15:0]  slot [QUARTERS][SLOTS];
 
   // Count frame cycles
   always_ff @(posedge clk) begin
@@ -56,7 +48,7 @@ module lbm_crossbar (
   end
 
   assign merge = frame_cycle >= FIRST_MERGE_CYCLE && frame_cycle <= LAST_MERGE_CYCLE;
-  assign pair = frame_cycle - 4'd2;
+  assign pair = frame_cycle - 4'd1;
 
   // Track the compute quad position of quarters 0 and 2
   // Quarters 1 and 3 lag by 4 frames, one row of quads, at the same lq.
@@ -68,10 +60,15 @@ module lbm_crossbar (
     end
   end
 
-  // Merge element by element
+  // Merge element by element into five slots per quarter
   // The source of element e lies at local (lx + e - cx, ly - cy). Inside the
   // quarter the element stays the quarter's own; beyond it the element comes
   // from the neighbor quarter, or from the halo unit past the tile edge.
+  // Element e of direction 2k-1 and element e-1 of direction 2k share slot e.
+  // The odd member of a pair has cx of 0 or 1, so at an x edge it replaces
+  // only element 0 and the even member only element 3, and the two replace
+  // whole words only at opposite y edges. The two elements of a slot are
+  // therefore never both replaced in one frame.
   always_comb begin
     logic [4:0] direction;
     logic [3:0] local_row;
@@ -85,7 +82,7 @@ module lbm_crossbar (
     int neighbor_y;
     int source;
 
-    merged = '0;
+    slot_value = '{default: '{default: 16'h0000}};
     replaced = '0;
     lq = int'(position[1:0]);
     for (int q = 0; q < QUARTERS; q++) begin
@@ -104,9 +101,9 @@ module lbm_crossbar (
           if (step_x != 0 || step_y != 0) begin
             replaced[2 * q + h] = 1'b1;
             if (neighbor_x >= 0 && neighbor_x <= 1 && neighbor_y >= 0 && neighbor_y <= 1) begin
-              merged[128 * q + 64 * h + 16 * e +: 16] = aligned[128 * source + 64 * h + 16 * e +: 16];
+              slot_value[q][e + h] = quarter_xb_out[128 * source + 64 * h + 16 * e +: 16];
             end else begin
-              merged[128 * q + 64 * h + 16 * e +: 16] = halo[128 * q + 64 * h + 16 * e +: 16];
+              slot_value[q][e + h] = halo_xb_data[128 * q + 64 * h + 16 * e +: 16];
             end
           end
         end
@@ -114,18 +111,34 @@ module lbm_crossbar (
     end
   end
 
-  // Register the replacement words
+  // Register the slots, then delay them to the quarters' cycle
   always_ff @(posedge clk) begin
     if (merge) begin
-      quarter_xb_in <= merged;
+      merged <= slot_value;
+    end
+    if (merge_q) begin
+      slot <= merged;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      merge_q <= 1'b0;
+      merged_replaced <= '0;
       quarter_xb_in_valid <= '0;
     end else begin
-      quarter_xb_in_valid <= replaced;
+      merge_q <= merge;
+      merged_replaced <= replaced;
+      quarter_xb_in_valid <= merged_replaced;
+    end
+  end
+
+  // Fan each slot out to the elements that share it
+  for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      for (genvar e = 0; e < ELEMENTS; e++) begin : g_element
+        assign quarter_xb_in[128 * q + 64 * h + 16 * e +: 16] = slot[q][e + h];
+      end
     end
   end
 

@@ -44,6 +44,7 @@ module lbm_halo_unit (
   input  logic [11:0]  cfg_planes,
   input  logic [3:0]   cfg_halo_enable,
   input  logic         go,
+  output logic [18:0]  frame_next,
   output logic         halo_ready,
   output logic [511:0] halo_xb_data,
 
@@ -251,7 +252,7 @@ module lbm_halo_unit (
   end
 
   // Track frames and frame cycles
-  logic [18:0] frame_next;
+  // The sweep controller decodes its frame flags from this count as well.
   logic [18:0] frame_current;
   logic        frame_valid;
   logic [3:0]  frame_cycle;
@@ -260,7 +261,6 @@ module lbm_halo_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_next <= '0;
-      frame_current <= '0;
       frame_valid <= 1'b0;
       frame_cycle <= 4'd15;
       go_q <= 1'b0;
@@ -271,7 +271,6 @@ module lbm_halo_unit (
         frame_valid <= 1'b0;
       end else if (go) begin
         frame_next <= frame_next + 19'd1;
-        frame_current <= frame_next;
         frame_valid <= 1'b1;
       end
       if (go) begin
@@ -281,6 +280,9 @@ module lbm_halo_unit (
       end
     end
   end
+
+  // Number the running frame, valid once a frame has started
+  assign frame_current = frame_next - 19'd1;
 
   // Decode the row and column positions of the next frame
   logic [19:0] south_time;
@@ -529,7 +531,13 @@ module lbm_halo_unit (
   end
 
   // Latch the row positions of the frame at its go
+  // The running frame's row plane and group follow from its number, so only
+  // those bits of its times are read.
   logic        row_active [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [19:0] south_time_now;
+  logic [19:0] north_time_now;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] row_plane_now [2];
   logic [2:0]  row_group [2];
   logic [1:0]  row_slot [2];
@@ -548,6 +556,13 @@ module lbm_halo_unit (
   assign row_group_next[0] = south_time[2:0];
   assign row_group_next[1] = north_time[2:0];
 
+  assign south_time_now = 20'(frame_current) - 20'd70;
+  assign north_time_now = 20'(frame_current) - 20'd194;
+  assign row_plane_now[0] = south_time_now[17:6];
+  assign row_plane_now[1] = north_time_now[17:6];
+  assign row_group[0] = south_time_now[2:0];
+  assign row_group[1] = north_time_now[2:0];
+
   for (genvar r = 0; r < 2; r++) begin : g_row_frame
     localparam int SIDE = (r == 0) ? S : N;
     assign row_base[r] = sweep[0] ? row_slot_base[r][3:2] : row_slot_base[r][1:0];
@@ -556,8 +571,6 @@ module lbm_halo_unit (
         row_active[r] <= 1'b0;
       end else if (go) begin
         row_active[r] <= (r == 0) ? south_row_next : north_row_next;
-        row_plane_now[r] <= row_plane_next[r];
-        row_group[r] <= row_group_next[r];
         row_slot[r] <= slot_add(row_base[r], modulo3(row_plane_next[r]));
         row_next_solid[r] <= row_plane_next[r] + 12'd1 >= planes;
         row_previous_solid[r] <= row_plane_next[r] == '0;
@@ -782,9 +795,10 @@ module lbm_halo_unit (
   assign beat_ready = tx_ready[W] && tx_ready[S] && tx_ready[E] && tx_ready[N];
   assign beat_take = beat_valid && beat_ready;
 
-  // Queue five cells on each row side
+  // Queue four cells on each row side
   // A row side holds the cells of a plane's first beats while it waits for
-  // the plane's first relay. Five cells hid that wait in the workload run.
+  // the plane's first relay. Four cells hide most of that wait in the workload
+  // run, 995.3 cells per 1000 cycles against 998.1 with five.
   for (genvar s = 0; s < 4; s++) begin : g_tx
     localparam int LOW = (s == W) ? 0 : (s == E) ? 2 : (s == S) ? 4 : 6;
     localparam int LOW_SOURCE = (s == W || s == E) ? S : W;

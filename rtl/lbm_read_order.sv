@@ -3,9 +3,11 @@ module lbm_read_order (
   input  logic        clk,
   input  logic        restart,
   input  logic [11:0] planes,
+  input  logic        base_load,
+  input  logic [39:6] base,
   input  logic        issue_advance,
   output logic        issue_valid,
-  output logic [1:0]  issue_quarter,
+  output logic [39:6] issue_address,
   input  logic        return_advance,
   output logic [1:0]  return_quarter,
   output logic [3:0]  return_beat,
@@ -20,6 +22,16 @@ module lbm_read_order (
   // Slot offsets of the quarters, in rows
   localparam logic [16:0] ROW_OFFSET [4] = '{17'd0, 17'd1, 17'd16, 17'd17};
 
+  // Beat steps of the slot address, one tile row of 19 beats per line
+  localparam logic [39:6] NEXT_LINE = 34'd19;
+  localparam logic [39:6] NEXT_PLANE = 34'd323;
+
+  // Segment start of each quarter from the slot address, in beats
+  // In line 0 the rows of quarters 1 and 3 lie in the previous plane. The
+  // offsets are taken modulo 2^34.
+  localparam logic [39:6] SEGMENT_OFFSET [4] = '{34'd0, -34'd10, -34'd304, -34'd314};
+  localparam logic [39:6] LINE_0_OFFSET [4] = '{34'd0, -34'd314, -34'd304, -34'd618};
+
   logic [12:0] slot_plane [2];
   logic [3:0]  slot_line [2];
   logic [1:0]  quarter [2];
@@ -28,6 +40,8 @@ module lbm_read_order (
   logic        next_south_real [2];
   logic        next_north_real [2];
   logic        advance [2];
+  logic        slot_end [2];
+  logic [39:6] slot_address;
 
   function automatic logic [1:0] first_quarter(input logic [3:0] rows);
     logic [1:0] first;
@@ -57,6 +71,7 @@ module lbm_read_order (
     logic [3:0]  step_rows;
 
     assign later_rows = real_rows[p] & (4'b1110 << quarter[p]);
+    assign slot_end[p] = later_rows == 4'd0 && beat[p] == LAST_BEAT;
     assign following_rows = {real_rows[p][2], next_north_real[p], real_rows[p][0], next_south_real[p]};
     assign following_plane = slot_plane[p] + 13'(slot_line[p] == LAST_LINE);
 
@@ -119,9 +134,22 @@ module lbm_read_order (
     end
   end
 
+  // Track the address of quarter 0's row in the issue slot
+  // The quarters' segments lie at fixed offsets from it, so one counter
+  // serves the four read streams.
+  always_ff @(posedge clk) begin
+    if (base_load) begin
+      slot_address <= base;
+    end else if (advance[ISSUE] && slot_end[ISSUE]) begin
+      slot_address <= slot_address + (slot_line[ISSUE] == LAST_LINE ? NEXT_PLANE : NEXT_LINE);
+    end
+  end
+
   // Drive the issue side
   assign issue_valid = real_rows[ISSUE] != 4'd0;
-  assign issue_quarter = quarter[ISSUE];
+  assign issue_address = slot_address + 34'(beat[ISSUE]) +
+                         (slot_line[ISSUE] == 4'd0 ? LINE_0_OFFSET[quarter[ISSUE]] :
+                                                     SEGMENT_OFFSET[quarter[ISSUE]]);
 
   // Drive the return side
   assign return_quarter = quarter[RETURN];

@@ -7,8 +7,9 @@ module lbm_stream_unit (
   input  logic          sweep_active,
   input  logic          sweep_abort,
   input  logic [11:0]   cfg_planes,
-  input  logic [39:6]   cfg_src_base,
-  input  logic [39:6]   cfg_dst_base,
+  input  logic          base_load,
+  input  logic [39:6]   src_base,
+  input  logic [39:6]   dst_base,
   output logic          writes_done,
   output logic          transfers_idle,
   output logic          response_error,
@@ -50,19 +51,15 @@ module lbm_stream_unit (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [7:0] MAX_OUTSTANDING = 8'd128;
 
-  // First beat of each quarter, one tile row of 19 beats per y
-  localparam logic [39:6] QUARTER_START [4] = '{34'd0, 34'd9, 34'd304, 34'd313};
-
   logic         channel_enable;
   logic         running;
 
   logic         issue_valid;
-  logic [1:0]   issue_quarter;
   logic         issue;
   logic         request_free;
   logic         hold_valid;
   logic [39:6]  hold_address;
-  logic [39:6]  read_address [4];
+  logic [39:6]  issue_address;
   logic         issue_seen;
   logic         take_seen;
   logic [7:0]   reads_outstanding;
@@ -94,25 +91,16 @@ module lbm_stream_unit (
     .clk            (clk),
     .restart        (sweep_start),
     .planes         (cfg_planes),
+    .base_load      (base_load),
+    .base           (src_base),
     .issue_advance  (issue),
     .issue_valid    (issue_valid),
-    .issue_quarter  (issue_quarter),
+    .issue_address  (issue_address),
     .return_advance (read_leave),
     .return_quarter (beat_quarter),
     .return_beat    (beat_index),
     .return_row     (beat_row)
   );
-
-  // Track each quarter's next read address
-  for (genvar q = 0; q < 4; q++) begin : g_read_address
-    lbm_segment_address u_address (
-      .clk          (clk),
-      .load         (sweep_start),
-      .load_address (cfg_src_base + QUARTER_START[q]),
-      .advance      (issue & (issue_quarter == 2'(q))),
-      .address      (read_address[q])
-    );
-  end
 
   // Issue a read unless one is already held back
   // A read that meets a busy address register waits in the hold register, so
@@ -132,7 +120,7 @@ module lbm_stream_unit (
 
   always_ff @(posedge clk) begin
     if (issue & ~request_free) begin
-      hold_address <= read_address[issue_quarter];
+      hold_address <= issue_address;
     end
   end
 
@@ -147,7 +135,7 @@ module lbm_stream_unit (
 
   always_ff @(posedge clk) begin
     if (request_free) begin
-      axi_araddr <= {hold_valid ? hold_address : read_address[issue_quarter], 6'd0};
+      axi_araddr <= {hold_valid ? hold_address : issue_address, 6'd0};
     end
   end
 
@@ -211,9 +199,9 @@ module lbm_stream_unit (
     .clk            (clk),
     .rst_n          (rst_n),
     .channel_enable (channel_enable),
-    .sweep_start    (sweep_start),
+    .base_load      (base_load),
     .take_enable    (running),
-    .dst_base       (cfg_dst_base),
+    .dst_base       (dst_base),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),

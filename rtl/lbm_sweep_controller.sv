@@ -5,8 +5,6 @@ module lbm_sweep_controller (
   // ring registers
   input  logic        start_level,
   input  logic [11:0] ring_planes,
-  input  logic [39:6] ring_src_base,
-  input  logic [39:6] ring_dst_base,
   input  logic [15:0] ring_omega_plus,
   input  logic [15:0] ring_omega_minus,
   input  logic [3:0]  ring_halo_enable,
@@ -15,11 +13,10 @@ module lbm_sweep_controller (
   output logic        status_error,
   // captured configuration
   output logic [11:0] cfg_planes,
-  output logic [39:6] cfg_src_base,
-  output logic [39:6] cfg_dst_base,
   output logic [15:0] cfg_omega_plus,
   output logic [15:0] cfg_omega_minus,
   output logic [3:0]  cfg_halo_enable,
+  output logic        capture,
   // quarters
   output logic        ctl_start,
   output logic        ctl_go,
@@ -29,6 +26,7 @@ module lbm_sweep_controller (
   input  logic [3:0]  ctl_ready,
   input  logic [3:0]  ctl_idle,
   // halo unit
+  input  logic [18:0] frame_next,
   input  logic        halo_ready,
   input  logic        link_error,
   output logic        abort_drop,
@@ -73,7 +71,7 @@ module lbm_sweep_controller (
   logic                  error_event;
   logic                  finish;
 
-  logic [FRAME_BITS-1:0] frame_next;
+  logic [FRAME_BITS-1:0] frame_seen;
   logic                  frames_left;
   logic                  frame_running;
   logic [3:0]            frame_cycle;
@@ -120,12 +118,14 @@ module lbm_sweep_controller (
 
   // Capture the configuration
   // The ring registers are static while start is set, and accept needs the
-  // synchronized start, so the multi-bit capture sees settled values.
+  // synchronized start, so the multi-bit capture sees settled values. The
+  // stream unit's address counters load the lattice bases in the same cycle,
+  // so no other copy of the bases is kept.
+  assign capture = accept;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       cfg_planes <= ring_planes;
-      cfg_src_base <= ring_src_base;
-      cfg_dst_base <= ring_dst_base;
       cfg_omega_plus <= ring_omega_plus;
       cfg_omega_minus <= ring_omega_minus;
       cfg_halo_enable <= ring_halo_enable;
@@ -149,22 +149,19 @@ module lbm_sweep_controller (
   assign settling = ctl_start | start_settle;
 
   // Flag the quads of the next frame
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      frame_next <= '0;
-    end else if (ctl_go) begin
-      frame_next <= frame_next + FRAME_BITS'(1);
-    end
-  end
+  // The halo unit counts the frames and clears its count at the end of the
+  // ctl_start cycle. Read the count as cleared in that cycle already, so that
+  // the quarters' ready flags follow the new sweep before the first go.
+  assign frame_seen = ctl_start ? '0 : frame_next;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < QUARTERS; k++) begin
-      ctl_in_real[k] <= frame_next >= ARRIVAL_OFFSET[k] &&
-                        frame_next < frame_limit(cfg_planes, ARRIVAL_OFFSET[k]);
-      ctl_out_real[k] <= frame_next >= COMPUTE_OFFSET[k] &&
-                         frame_next < frame_limit(cfg_planes, COMPUTE_OFFSET[k]);
+      ctl_in_real[k] <= frame_seen >= ARRIVAL_OFFSET[k] &&
+                        frame_seen < frame_limit(cfg_planes, ARRIVAL_OFFSET[k]);
+      ctl_out_real[k] <= frame_seen >= COMPUTE_OFFSET[k] &&
+                         frame_seen < frame_limit(cfg_planes, COMPUTE_OFFSET[k]);
     end
-    frames_left <= frame_next < frame_limit(cfg_planes, SWEEP_EXTRA);
+    frames_left <= frame_seen < frame_limit(cfg_planes, SWEEP_EXTRA);
   end
 
   // Start a frame when the last one has finished and every unit is ready

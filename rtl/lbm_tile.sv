@@ -86,10 +86,11 @@ module lbm_tile (
   logic [55:0]   chain_out;
 
   // Leave some bits unread
-  // Scan insertion connects the top chain inputs, and the ring holds the
-  // bases' byte offset bits at zero.
+  // Scan insertion connects the top chain inputs, the ring holds the bases'
+  // byte offset bits at zero, and the crossbar counts its own frame cycles.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [55:0]   scan_in_gated;
+  logic [3:0]    xb_out_valid;
   logic [39:0]   ring_src_base;
   logic [39:0]   ring_dst_base;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -106,11 +107,10 @@ module lbm_tile (
 
   // sweep
   logic [11:0]   cfg_planes;
-  logic [39:6]   cfg_src_base;
-  logic [39:6]   cfg_dst_base;
   logic [15:0]   cfg_omega_plus;
   logic [15:0]   cfg_omega_minus;
   logic [3:0]    cfg_halo_enable;
+  logic          capture;
   logic          ctl_start;
   logic          ctl_go;
   logic          ctl_launch;
@@ -125,6 +125,7 @@ module lbm_tile (
   logic          response_error;
 
   // halo unit
+  logic [18:0]   frame_next;
   logic          halo_ready;
   logic [511:0]  halo_xb_data;
   logic [3:0]    link_up;
@@ -145,7 +146,6 @@ module lbm_tile (
   logic [1:0]    beat_quarter;
   logic [15:0]   beat_row;
   logic [3:0]    beat_index;
-  logic [3:0]    xb_out_valid;
   logic [511:0]  xb_out_data;
   logic [7:0]    xb_in_valid;
   logic [511:0]  xb_in_data;
@@ -205,8 +205,6 @@ module lbm_tile (
     .rst_n                 (core_rst_n),
     .start_level           (start_level),
     .ring_planes           (ring_planes),
-    .ring_src_base         (ring_src_base[39:6]),
-    .ring_dst_base         (ring_dst_base[39:6]),
     .ring_omega_plus       (ring_omega_plus),
     .ring_omega_minus      (ring_omega_minus),
     .ring_halo_enable      (ring_halo_enable),
@@ -214,11 +212,10 @@ module lbm_tile (
     .status_done           (status_done),
     .status_error          (status_error),
     .cfg_planes            (cfg_planes),
-    .cfg_src_base          (cfg_src_base),
-    .cfg_dst_base          (cfg_dst_base),
     .cfg_omega_plus        (cfg_omega_plus),
     .cfg_omega_minus       (cfg_omega_minus),
     .cfg_halo_enable       (cfg_halo_enable),
+    .capture               (capture),
     .ctl_start             (ctl_start),
     .ctl_go                (ctl_go),
     .ctl_launch            (ctl_launch),
@@ -226,6 +223,7 @@ module lbm_tile (
     .ctl_out_real          (ctl_out_real),
     .ctl_ready             (ctl_ready),
     .ctl_idle              (ctl_idle),
+    .frame_next            (frame_next),
     .halo_ready            (halo_ready),
     .link_error            (link_error),
     .abort_drop            (abort_drop),
@@ -246,8 +244,9 @@ module lbm_tile (
     .sweep_active   (sweep_active),
     .sweep_abort    (sweep_abort),
     .cfg_planes     (cfg_planes),
-    .cfg_src_base   (cfg_src_base),
-    .cfg_dst_base   (cfg_dst_base),
+    .base_load      (capture),
+    .src_base       (ring_src_base[39:6]),
+    .dst_base       (ring_dst_base[39:6]),
     .writes_done    (writes_done),
     .transfers_idle (transfers_idle),
     .response_error (response_error),
@@ -324,6 +323,7 @@ module lbm_tile (
     .cfg_planes      (cfg_planes),
     .cfg_halo_enable (cfg_halo_enable),
     .go              (ctl_go),
+    .frame_next      (frame_next),
     .halo_ready      (halo_ready),
     .halo_xb_data    (halo_xb_data),
     .beat_valid      (beat_valid),
@@ -343,7 +343,6 @@ module lbm_tile (
     .rst_n                (core_rst_n),
     .start                (ctl_start),
     .go                   (ctl_go),
-    .quarter_xb_out_valid (xb_out_valid),
     .quarter_xb_out       (xb_out_data),
     .halo_xb_data         (halo_xb_data),
     .quarter_xb_in        (xb_in_data),

@@ -3,7 +3,7 @@ module lbm_write_merge (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          channel_enable,
-  input  logic          sweep_start,
+  input  logic          base_load,
   input  logic          take_enable,
   input  logic [39:6]   dst_base,
   // quarter write beats
@@ -34,6 +34,7 @@ module lbm_write_merge (
   localparam logic [39:6] QUARTER_START [4] = '{34'd0, 34'd9, 34'd304, 34'd313};
 
   logic [39:6]  quarter_address [4];
+  logic [3:0]   offered;
   logic [3:0]   grant;
   logic [1:0]   side_valid;
   logic [1:0]   north_turn;
@@ -45,11 +46,6 @@ module lbm_write_merge (
   logic [39:6]  take_address;
   logic [1:0]   take_strobe;
 
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic [39:6]  skid_address;
-  logic [1:0]   skid_strobe;
-
   logic [1:0]   request_strobe;
   logic         request_free;
   logic         request_load;
@@ -59,33 +55,46 @@ module lbm_write_merge (
   logic [7:0]   outstanding;
   logic         below_limit;
 
+  // Offer the beats not already taken
+  // A beat is copied into the request register in one cycle and released by
+  // the registered out_ready in the next, so that out_ready depends on no AXI
+  // input. In that cycle the quarter still shows the copied beat.
+  assign offered = out_valid & ~out_ready;
+
   // Pick north or south within each side, alternating when both have a beat
   // Side 0 is the west pair (quarters 0 and 2), side 1 the east pair.
   for (genvar s = 0; s < 2; s++) begin : g_side
-    assign side_valid[s] = out_valid[s] | out_valid[s + 2];
-    assign pick_north[s] = out_valid[s + 2] & (~out_valid[s] | north_turn[s]);
+    assign side_valid[s] = offered[s] | offered[s + 2];
+    assign pick_north[s] = offered[s + 2] & (~offered[s] | north_turn[s]);
   end
 
   // Alternate the two sides
   assign pick_east = side_valid[1] & (~side_valid[0] | east_turn);
 
-  // Grant one quarter while the skid register is empty
-  assign take = take_enable & ~skid_valid & (side_valid != 2'b00);
+  // Take a beat while the sweep runs
+  assign take = take_enable & (side_valid != 2'b00);
 
   always_comb begin
     grant = '0;
     grant[{pick_north[pick_east], pick_east}] = take;
   end
 
-  assign out_ready = grant;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       north_turn <= '0;
       east_turn <= 1'b0;
-    end else if (take) begin
+    end else if (request_load) begin
       north_turn[pick_east] <= ~pick_north[pick_east];
       east_turn <= ~pick_east;
+    end
+  end
+
+  // Release the copied beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_ready <= '0;
+    end else begin
+      out_ready <= request_load ? grant : 4'b0000;
     end
   end
 
@@ -93,9 +102,9 @@ module lbm_write_merge (
   for (genvar q = 0; q < 4; q++) begin : g_address
     lbm_segment_address u_address (
       .clk          (clk),
-      .load         (sweep_start),
+      .load         (base_load),
       .load_address (dst_base + QUARTER_START[q]),
-      .advance      (grant[q] & out_valid[q]),
+      .advance      (out_ready[q]),
       .address      (quarter_address[q])
     );
   end
@@ -115,28 +124,9 @@ module lbm_write_merge (
     end
   end
 
-  // Hold a taken beat while the request register is busy
-  // The skid register keeps out_ready free of the AXI ready inputs.
+  // Load the request register when it is free
   assign request_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign request_load = request_free & below_limit & (skid_valid | take);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else if (request_load) begin
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take & ~request_load) begin
-      skid_data <= take_data;
-      skid_address <= take_address;
-      skid_strobe <= take_strobe;
-    end
-  end
+  assign request_load = request_free & below_limit & take;
 
   // Offer address and data together, each held until its ready
   always_ff @(posedge clk) begin
@@ -154,9 +144,9 @@ module lbm_write_merge (
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      axi_awaddr <= {skid_valid ? skid_address : take_address, 6'd0};
-      axi_wdata <= skid_valid ? skid_data : take_data;
-      request_strobe <= skid_valid ? skid_strobe : take_strobe;
+      axi_awaddr <= {take_address, 6'd0};
+      axi_wdata <= take_data;
+      request_strobe <= take_strobe;
     end
   end
 
@@ -187,7 +177,7 @@ module lbm_write_merge (
 
   assign below_limit = outstanding < (load_seen ? MAX_OUTSTANDING - 8'd1 : MAX_OUTSTANDING);
 
-  assign writes_done = ~skid_valid & ~load_seen & (outstanding == 8'd0);
+  assign writes_done = ~load_seen & (outstanding == 8'd0);
   assign write_error = response_take & (axi_bresp != OKAY);
 
 endmodule

@@ -31,11 +31,6 @@ reason = "scan flops are swapped in and stitched after synthesis"
 
 # Port budgets of the quarter, as the tile's budgets split them
 [[timing.port]]
-name = ["out_ready"]
-modes = ["func"]
-input_ns = [0.0, 0.55]
-
-[[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
@@ -50,11 +45,6 @@ name = ["scan_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-
-[[timing.port]]
-name = ["out_ready"]
-modes = ["shift", "capture"]
-input_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["rst_n"]

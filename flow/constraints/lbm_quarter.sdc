@@ -49,8 +49,7 @@ if {$lbm_mode eq "shift"} {
 # Port groups
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set data_inputs [get_ports {in_valid in_data[*] xb_in_valid[*] xb_in_data[*] ctl_start ctl_go ctl_in_real ctl_out_real cfg_position[*] cfg_omega_plus[*] cfg_omega_minus[*]}]
-set late_inputs [get_ports {out_ready}]
+set data_inputs [get_ports {in_valid in_data[*] xb_in_valid[*] xb_in_data[*] out_ready ctl_start ctl_go ctl_in_real ctl_out_real cfg_position[*] cfg_omega_plus[*] cfg_omega_minus[*]}]
 set reset_inputs [get_ports {rst_n}]
 set data_outputs [get_ports {out_valid out_data[*] out_half xb_out_valid xb_out_data[*]}]
 set early_outputs [get_ports {in_ready ctl_ready ctl_idle}]
@@ -75,12 +74,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 # Budget the functional ports
 # Each delay is the top's share of the 1000 ps cycle: clock to output of the
 # top register and the route to or from the quarter edge. Inputs from top
-# registers take 450, the output-ready merge 550 and the reset tree 400.
+# registers take 450, out_ready included, and the reset tree 400.
 # Data outputs leave the top 500 for the route and its merge muxes; in_ready
 # and the frame handshake leave it 600, since they gate the read register and
 # the frame start in the same cycle.
 set func_input 450
-set func_late_input 550
 set func_reset 400
 set func_output 500
 set func_early_output 600
@@ -104,9 +102,8 @@ if {$lbm_mode in {func flow}} {
   set shift_by [expr {$scan_period - $phase_step}]
 }
 set_input_delay {*}$outside -max [expr {$func_input + $shift_by}] $data_inputs
-set_input_delay {*}$outside -max [expr {$func_late_input + $shift_by}] $late_inputs
 set_input_delay {*}$outside -max [expr {$func_reset + $shift_by}] $reset_inputs
-set_input_delay {*}$outside -min 0 [concat $data_inputs $late_inputs $reset_inputs]
+set_input_delay {*}$outside -min 0 [concat $data_inputs $reset_inputs]
 set_output_delay {*}$outside -max [expr {$func_output + $shift_by}] $data_outputs
 set_output_delay {*}$outside -max [expr {$func_early_output + $shift_by}] $early_outputs
 set_output_delay {*}$outside -min 0 [concat $data_outputs $early_outputs]
