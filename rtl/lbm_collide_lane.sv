@@ -81,15 +81,25 @@ module lbm_collide_lane
   // second pair in cycles 8 and 9, the usq terms one cycle later. The last unit's
   // second pair is the rest value, with rho_rest as its rho term and velocity_rest
   // as its usq term.
+  // Decode the unit selects a cycle ahead, from the previous stages
   logic symmetric;
   logic second_pair;
   logic usq_symmetric;
   logic usq_second_pair;
 
-  assign symmetric = stage_q[7] | stage_q[9];
-  assign second_pair = stage_q[8] | stage_q[9];
-  assign usq_symmetric = stage_q[8] | stage_q[10];
-  assign usq_second_pair = stage_q[10];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symmetric <= 1'b0;
+      second_pair <= 1'b0;
+      usq_symmetric <= 1'b0;
+      usq_second_pair <= 1'b0;
+    end else begin
+      symmetric <= stage_q[6] | stage_q[8];
+      second_pair <= stage_q[7] | stage_q[8];
+      usq_symmetric <= stage_q[7] | stage_q[9];
+      usq_second_pair <= stage_q[9];
+    end
+  end
 
   logic [15:0] value [RELAX_UNITS];
   logic [RECORD_BITS-1:0] record_q;

@@ -185,11 +185,35 @@ module lbm_lane_equilibrium
     .carry  (usq_scaled_carry)
   );
 
+  // Form 5461 usq in carry-save form beside the diagonal product
+  // The subtraction of usq is ~usq plus the one that the resolving add
+  // brings in at bit 0.
+  logic [USQ_PRODUCT_BITS-1:0] usq_axis_rows [3];
+  logic [USQ_PRODUCT_BITS-1:0] usq_axis_sum;
+  logic [USQ_PRODUCT_BITS-1:1] usq_axis_carry;
+  logic [USQ_PRODUCT_BITS-1:0] usq_axis_sum_q;
+  logic [USQ_PRODUCT_BITS-1:1] usq_axis_carry_q;
+
+  assign usq_axis_rows[0] = usq_scaled_sum << 1;
+  assign usq_axis_rows[1] = {usq_scaled_carry, 2'b00};
+  assign usq_axis_rows[2] = ~USQ_PRODUCT_BITS'(usq_q);
+
+  lbm_csa_tree #(
+    .ROWS (3),
+    .WIDTH(USQ_PRODUCT_BITS)
+  ) u_usq_axis_tree (
+    .rows (usq_axis_rows),
+    .sum  (usq_axis_sum),
+    .carry(usq_axis_carry)
+  );
+
   always_ff @(posedge clk) begin
     usq_scaled_sum_q <= usq_scaled_sum;
     usq_scaled_carry_q <= usq_scaled_carry;
+    usq_axis_sum_q <= usq_axis_sum;
+    usq_axis_carry_q <= usq_axis_carry;
     usq_diagonal <= 12'((usq_scaled_sum_q + {usq_scaled_carry_q, 1'b0}) >> 32);
-    usq_axis <= 12'(((usq_scaled_sum_q << 1) + {usq_scaled_carry_q, 2'b00} - USQ_PRODUCT_BITS'(usq_q)) >> 32);
+    usq_axis <= 12'((usq_axis_sum_q + {usq_axis_carry_q, 1'b1}) >> 32);
   end
 
   // Scale rho by 1820, then form the axis and diagonal terms
