@@ -11,6 +11,7 @@
     "rtl/lbm_csa_tree.sv",
     "rtl/lbm_halo_fetch.sv",
     "rtl/lbm_halo_link.sv",
+    "rtl/lbm_halo_pin_stage.sv",
     "rtl/lbm_halo_relay_fifo.sv",
     "rtl/lbm_halo_rx_col.sv",
     "rtl/lbm_halo_rx_row.sv",

@@ -39,6 +39,7 @@
       "rtl/lbm_crossbar.sv",
       "rtl/lbm_halo_fetch.sv",
       "rtl/lbm_halo_link.sv",
+      "rtl/lbm_halo_pin_stage.sv",
       "rtl/lbm_halo_relay_fifo.sv",
       "rtl/lbm_halo_rx_col.sv",
       "rtl/lbm_halo_rx_row.sv",

@@ -407,6 +407,11 @@ the transmitter's credits restart from zero and the receiver returns the full
 credit count of each pool, one pulse per cycle on each credit bit. While the
 link is down the transmitter sends nothing and the receiver ignores rx_valid.
 
+The north pins are a quarter's height away from the halo unit in the strip, so
+the north link's flits and credits pass one more register on the way, in both
+directions. Its ready levels do not, so a link drop has the same timing on
+every side; a flit or credit that arrives after a drop is ignored, as above.
+
 A sweep needs every enabled side to be up when it starts, and a side that goes
 down during a sweep ends it with the error status. When a sweep ends with the
 error status, the tile lowers rx_ready on all four sides for 32 cycles and

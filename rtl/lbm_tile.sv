@@ -282,18 +282,51 @@ module lbm_tile (
     .beat_index     (beat_index)
   );
 
+  // Stage the north link at its pins
+  // The north pins are a quarter's height away from the halo unit in the
+  // strip, so the link is registered once more on the way.
+  logic        north_tx_valid;
+  logic [63:0] north_tx_data;
+  logic [1:0]  north_tx_credit;
+  logic        north_tx_ready;
+  logic        north_rx_valid;
+  logic [63:0] north_rx_data;
+  logic [1:0]  north_rx_credit;
+  logic        north_rx_ready;
+
+  lbm_halo_pin_stage u_north_stage (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .unit_tx_valid  (north_tx_valid),
+    .unit_tx_data   (north_tx_data),
+    .unit_tx_credit (north_tx_credit),
+    .unit_tx_ready  (north_tx_ready),
+    .unit_rx_valid  (north_rx_valid),
+    .unit_rx_data   (north_rx_data),
+    .unit_rx_credit (north_rx_credit),
+    .unit_rx_ready  (north_rx_ready),
+    .pin_tx_valid   (halo_n_tx_valid),
+    .pin_tx_data    (halo_n_tx_data),
+    .pin_tx_credit  (halo_n_tx_credit),
+    .pin_tx_ready   (halo_n_tx_ready),
+    .pin_rx_valid   (halo_n_rx_valid),
+    .pin_rx_data    (halo_n_rx_data),
+    .pin_rx_credit  (halo_n_rx_credit),
+    .pin_rx_ready   (halo_n_rx_ready)
+  );
+
   // Halo unit
   lbm_halo_unit u_halo (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .halo_n_tx_valid  (halo_n_tx_valid),
-    .halo_n_tx_data   (halo_n_tx_data),
-    .halo_n_tx_credit (halo_n_tx_credit),
-    .halo_n_tx_ready  (halo_n_tx_ready),
-    .halo_n_rx_valid  (halo_n_rx_valid),
-    .halo_n_rx_data   (halo_n_rx_data),
-    .halo_n_rx_credit (halo_n_rx_credit),
-    .halo_n_rx_ready  (halo_n_rx_ready),
+    .halo_n_tx_valid  (north_tx_valid),
+    .halo_n_tx_data   (north_tx_data),
+    .halo_n_tx_credit (north_tx_credit),
+    .halo_n_tx_ready  (north_tx_ready),
+    .halo_n_rx_valid  (north_rx_valid),
+    .halo_n_rx_data   (north_rx_data),
+    .halo_n_rx_credit (north_rx_credit),
+    .halo_n_rx_ready  (north_rx_ready),
     .halo_e_tx_valid  (halo_e_tx_valid),
     .halo_e_tx_data   (halo_e_tx_data),
     .halo_e_tx_credit (halo_e_tx_credit),
