@@ -195,7 +195,7 @@ module lbm_lane_equilibrium
   logic [USQ_PRODUCT_BITS-1:1] usq_axis_carry_q;
 
   assign usq_axis_rows[0] = usq_scaled_sum << 1;
-  assign usq_axis_rows[1] = {usq_scaled_carry, 2'b00};
+  assign usq_axis_rows[1] = {usq_scaled_carry[USQ_PRODUCT_BITS-2:1], 2'b00};
   assign usq_axis_rows[2] = ~USQ_PRODUCT_BITS'(usq_q);
 
   lbm_csa_tree #(

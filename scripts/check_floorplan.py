@@ -472,7 +472,13 @@ class Report:
         self.failures = []
         self.open = []
         self.passes = 0
+        self.skipped = []
         self.pending = load_pending_keys()
+        self.legal = True
+
+    def skip(self, text, reason):
+        self.skipped.append(text)
+        print(f"  skip  {text}: {reason}")
 
     def check(self, ok, text, key=None):
         if ok:
@@ -718,8 +724,7 @@ def check_quarter(report, build, floorplan_db, placed_db):
     check_overlaps(report, macros, placed["core"])
     report.check(all(near(m["box"][3], placed["core"][3], 0.1) for m in macros), "macros are flush with the core's north edge")
     check_macro_faces(report, macros, placed["core"], 5.0)
-    report.check(placed["keepout_intruder_count"] == 0,
-                 f"no cell within 1 um of a macro ({placed['keepout_intruder_count']}: {placed['keepout_intruders'][:3]})")
+    check_keepout(report, placed)
     placed_used = placed["cells"]["area_um2"] + sum(area(m["box"]) for m in macros)
     print(f"  info  placed utilization {100.0 * placed_used / area(placed['core']):.2f}%, "
           f"{placed['cells']['count']} cells")
@@ -746,6 +751,14 @@ def check_quarter(report, build, floorplan_db, placed_db):
     chain_map = load_chain_map(os.path.join(results, "scan_chains.json"))
     report.check(chain_map is not None, "the chain map exists")
     check_chains(report, placed, spec, chain_map)
+
+
+def check_keepout(report, placed):
+    text = f"no cell within 1 um of a macro ({placed['keepout_intruder_count']}: {placed['keepout_intruders'][:3]})"
+    if report.legal:
+        report.check(placed["keepout_intruder_count"] == 0, text)
+    else:
+        report.skip(text, "a global placement is not legalized yet; judged on the detailed placement")
 
 
 def layer_number(name):
@@ -805,8 +818,7 @@ def check_tile(report, build, floorplan_db, placed_db):
         report.check(all(r["box"][3] <= strip_top for r in rams), "halo macros lie in the strip below the quarters")
         report.check(all(r["orient"] in ("R0", "MY") for r in rams), "halo macros stand upright (R0 or MY)")
         check_macro_faces(report, rams, core, 5.0)
-    report.check(placed["keepout_intruder_count"] == 0,
-                 f"no cell within 1 um of a macro ({placed['keepout_intruder_count']}: {placed['keepout_intruders'][:3]})")
+    check_keepout(report, placed)
     slvt = 100.0 * placed["cells"]["slvt"] / max(1, placed["cells"]["count"])
     report.check(slvt <= 25.0, f"SLVT share {slvt:.1f}% (at most 25%)")
 
@@ -876,9 +888,12 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--floorplan-db", help="floorplan database (default: the flow's 2_floorplan.odb)")
     parser.add_argument("--placed-db", help="placed database (default: the flow's 3_place.odb)")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="the placed database is a global placement: keep-outs are not judged")
     args = parser.parse_args()
 
     report = Report()
+    report.legal = not args.global_placement
     print(f"check_floorplan: {args.level}")
     try:
         if args.level == "quarter":
@@ -889,7 +904,8 @@ def main():
         print(f"check_floorplan: cannot run: {error}")
         print("CHECK ERROR")
         return 2
-    print(f"{report.passes} passed, {len(report.failures)} failed, {len(report.open)} open and listed")
+    print(f"{report.passes} passed, {len(report.failures)} failed, {len(report.open)} open and listed, "
+          f"{len(report.skipped)} not judged")
     if report.failures:
         print("CHECK FAIL")
         return 1

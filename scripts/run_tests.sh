@@ -98,7 +98,7 @@ flow_steps() {
   local placed=$build/flow_quarter/results/asap7/lbm_quarter/base/3_3_place_gp.odb
   step quarter_flow quarter_flow
   step quarter_floorplan_check python3 scripts/check_floorplan.py --level quarter --build "$build" \
-    --placed-db "$placed"
+    --placed-db "$placed" --global-placement
   step quarter_early signoff_step "$build/tests/early_quarter.txt" \
     run signoff/lbm_quarter.toml --early "$placed" --out "$build/signoff/ci_quarter_early"
 

@@ -56,7 +56,7 @@ export LBM_SCAN_CHAINS = 8
 # Let the stitch run on past 700 cells a chain
 # The RTL holds more flops than the chains allow; check_floorplan.py still
 # holds every chain to 700, and the miss stands in signoff/pending.
-export LBM_SCAN_MAX_LENGTH = 1000
+export LBM_SCAN_MAX_LENGTH = 1200
 export LBM_SCAN_PHASE = 0
 export LBM_SCAN_GATE = test_mode
 export LBM_BUMP_PITCH = 50
