@@ -367,7 +367,7 @@ proc lbm::output_net {iterm stem} {
 proc lbm::gate_with {net gate_net stem near} {
   set vt [lbm::vt_of [lbm::master_of $near]]
   set gate [lbm::new_inst AND2x2_ASAP7_75t_$vt $stem]
-  set out [lbm::new_net $stem]
+  set out [lbm::new_net ${stem}_net]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $gate_net
   [$gate findITerm Y] connect $out
@@ -512,7 +512,7 @@ proc lbm::scan_stitch {chains first_chain max_length phase gate_port map_file} {
       if {$previous ne "" && [lindex $previous 5] ne $root} {
         set source [lindex $previous 0]
         set latch [lbm::new_inst DLLx1_ASAP7_75t_[lbm::vt_of [lbm::master_of $source]] lbm_scan_lockup]
-        set latched [lbm::new_net lbm_scan_lockup]
+        set latched [lbm::new_net lbm_scan_lockup_net]
         [$latch findITerm D] connect $feed
         [$latch findITerm CLK] connect [[lindex $previous 3] getNet]
         [$latch findITerm Q] connect $latched
