@@ -1,9 +1,10 @@
 #!/bin/bash
 # Project test suite
-# Runs the model tests, the unit benches, the sign-off function checks of both
-# levels, the quarter's flow through global placement with its floorplan and
-# early constraint checks, and the tile's early checks on its netlist. A step
-# that cannot run counts as failed.
+# Runs the model tests, the unit benches, the four-state reset simulation, the
+# sign-off function checks of both levels, the quarter's flow through global
+# placement with its floorplan, early constraint and scan shift checks, and
+# the tile's early checks on its netlist. A step that cannot run counts as
+# failed.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -74,6 +75,7 @@ function_steps() {
   step ring_unit ring_unit
   step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
   step quarter_unit env QUARTER_BUILD="$build/tests/quarter" bash tests/unit/run_quarter_unit.sh
+  step reset_x python3 scripts/reset_x_sim.py --work "$build/reset_x"
 
   # Sign-off function checks of both levels
   step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
@@ -101,6 +103,9 @@ flow_steps() {
     --placed-db "$placed" --global-placement
   step quarter_early signoff_step "$build/tests/early_quarter.txt" \
     run signoff/lbm_quarter.toml --early "$placed" --out "$build/signoff/ci_quarter_early"
+  step quarter_scan_shift python3 scripts/scan_shift_sim.py --level quarter \
+    --results "$build/flow_quarter/results/asap7/lbm_quarter/base" --stage 3_3_place_gp \
+    --work "$build/scan_shift/quarter"
 
   wait "$tile_pid"
   cat "$build/tests/tile_part.log"
