@@ -7,6 +7,7 @@ module lbm_plane_buffer
   input  logic                   east,
   input  logic                   north,
   input  logic                   start,
+  input  logic                   go_next,
   input  logic                   go,
   input  logic                   in_real,
   input  logic                   out_real,
@@ -57,8 +58,8 @@ module lbm_plane_buffer
 
   // Frame counters
   // The quad counters start at minus the quarter's offset, so that the
-  // static position stays off the frame's paths.
-  logic [3:0]  cycle_count;
+  // static position stays off the frame's paths. The cycle counter loads
+  // with go_next, one cycle ahead of go, so that it leaves a register.
   logic        in_frame;
   logic [3:0]  cycle;
   logic [6:0]  arrival_quad;
@@ -69,16 +70,19 @@ module lbm_plane_buffer
   logic [6:0]  offset_frames;
 
   assign offset_frames = 7'(QUARTER_OFFSET_FRAMES[{north, east}]);
-  assign in_frame = go || cycle_count != 4'd0;
-  assign cycle = go ? 4'd0 : cycle_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      cycle_count <= '0;
+      in_frame <= 1'b0;
+      cycle <= '0;
+    end else if (go_next) begin
+      in_frame <= 1'b1;
+      cycle <= '0;
     end else if (in_frame && cycle != 4'd15) begin
-      cycle_count <= cycle + 4'd1;
+      cycle <= cycle + 4'd1;
     end else begin
-      cycle_count <= '0;
+      in_frame <= 1'b0;
+      cycle <= '0;
     end
   end
 

@@ -97,6 +97,7 @@ module lbm_quarter
     .east         (east),
     .north        (north),
     .start        (ctl_start),
+    .go_next      (ctl_go),
     .go           (frame_go),
     .in_real      (frame_in_real),
     .out_real     (frame_out_real),
