@@ -64,3 +64,59 @@ Cell area (um2)        16,398      16,707
 
 Step times at six threads: synthesis 8 min, floorplan 4 min, global
 placement 18 min, resizing 6 min, detailed placement 7 min.
+
+Runs 7 and 8
+------------
+
+Run 7 placed commit dc49aa6::
+
+   detailed place report_tns
+   tns max -7852.86
+   detailed place report_wns
+   wns max -70.77
+
+   VIOL 392 -69 out_ready -> u_pack.queue_data
+   VIOL   4 -71 u_lane.u_equilibrium.usq_q -> u_lane.u_equilibrium.usq_axis
+   VIOL   5 -64 u_lane.stage_q -> u_lane.g_unit[0].u_relax.partial_q
+
+The position bit had left the failing paths. ``out_ready`` now carried the
+pop of the shifting write queue into 3,584 flops with 550 ps of the cycle
+spent outside the quarter; the top's write path now raises ``out_ready``
+from a register (commit 5621bb8), so the quarter budgets it at 450 ps like
+its other registered inputs. The lane's worst paths were a three-input add
+of 46 bits (5461 usq, after the 2731 product was resolved) and the
+relaxation units' operand selects, decoded from the stage register through
+a NAND gate and three buffers. Commit 8b59221 forms the axis product in
+carry-save form beside the diagonal one and decodes the selects a cycle
+ahead.
+
+Run 8 placed commit 8b59221::
+
+   detailed place report_tns
+   tns max -1600.55
+   detailed place report_wns
+   wns max -97.63
+
+   VIOL 4 -98 u_lane.g_unit[2].u_relax.product_sum_q -> u_lane.g_unit[2].u_relax.plus_q
+   VIOL 6 -74 frame_go -> u_buffer.g_ram[0].u_line_ram
+   VIOL 5 -56 u_lane.g_unit[4].u_relax.product_sum_q -> u_lane.g_unit[4].u_relax.minus_q
+
+TNS fell to a fifth, and the endpoints that fail are a few dozen. The worst
+is the relaxation unit's last add: the rate product in carry-save form plus
+the resolved product of the other pair member, 36 bits in one cycle; its
+slack varies by 60 ps between runs 6 to 8 with the placement. The second
+group runs from the registered go through the cycle multiplexer to the line
+macros. Commit b76780d (run 9) loads the cycle counter with ``ctl_go``, a
+cycle ahead. The relaxation add is left to the timing repair after the
+clock tree; moving it would lengthen the lane by a cycle.
+
+=====================  ==========  ==========
+Figure                 Run 7       Run 8
+=====================  ==========  ==========
+WNS (ps)               -70.8       -97.6
+TNS (ns)               -7.9        -1.6
+Cells at synthesis     90,462      89,353
+Flops                  16,024      16,108
+Cell area (um2)        16,563      16,518
+SLVT share             9.2%        10.1%
+=====================  ==========  ==========
