@@ -26,6 +26,10 @@ OMEGA_MINUS = q14(0.4)
 SMALL_OMEGA_PLUS = q14(1.2)
 SMALL_OMEGA_MINUS = q14(0.8)
 
+# Rates at the top of the Q2.14 range and just above 2, for the full width of the rate multipliers
+TOP_RATE = 0xFFFF
+LOW_TOP_RATE = 0x8001
+
 
 # Record encoding
 
@@ -293,7 +297,44 @@ def small_case():
     }
 
 
-CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case]
+# Random cells with two sides enabled and rates of 2 and more
+def two_side_lattice(planes, rng, amplitude):
+    lattice = {}
+    for (x, y, z) in all_positions(planes):
+        if is_cap(z, planes) or rng.random() < 0.08:
+            lattice[(x, y, z)] = model.solid_record()
+        else:
+            lattice[(x, y, z)] = [rng.randint(-amplitude, amplitude) for _ in range(model.DIRECTIONS)]
+    return lattice
+
+
+def columns_case():
+    rng = random.Random(1005)
+    planes = 3
+    return {
+        "name": "columns",
+        "planes": planes,
+        "omega_plus": TOP_RATE,
+        "omega_minus": LOW_TOP_RATE,
+        "halo_enable": model.WEST | model.EAST,
+        "lattice": two_side_lattice(planes, rng, 5000),
+    }
+
+
+def rows_case():
+    rng = random.Random(1006)
+    planes = 3
+    return {
+        "name": "rows",
+        "planes": planes,
+        "omega_plus": LOW_TOP_RATE,
+        "omega_minus": TOP_RATE,
+        "halo_enable": model.SOUTH | model.NORTH,
+        "lattice": two_side_lattice(planes, rng, 5000),
+    }
+
+
+CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case]
 
 
 # Bounce-back coverage

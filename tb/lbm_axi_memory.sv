@@ -75,6 +75,7 @@ module lbm_axi_memory (
   int          bvalid_stall = 0;
   int          read_error_at = -1;
   int          write_error_at = -1;
+  int          last_response_delay = 0;
   bit          verbose = 1'b1;
 
   // Status seen by the bench
@@ -329,6 +330,11 @@ module lbm_axi_memory (
     write_entry_t entry;
     entry.response = (sweep_writes == write_error_at) ? 2'b10 : 2'b00;
     entry.due = cycle + longint'(random_between(response_min, response_max));
+
+    // Hold back the response to the last write of the sweep
+    if (sweep_writes == 640 * planes - 1) begin
+      entry.due += longint'(last_response_delay);
+    end
     response_queue.push_back(entry);
     sweep_writes++;
     if (address[5:0] != 6'd0) begin
@@ -416,6 +422,7 @@ module lbm_axi_memory (
 
   // Channel behaviour
   always @(posedge clk) begin
+    bit first_read;
     cycle <= cycle + 1;
     read_sequence_start <= 1'b0;
     if (!rst_n) begin
@@ -459,12 +466,15 @@ module lbm_axi_memory (
 
       // Take requests
       if (arvalid && arready) begin
-        if (read_index == 0) begin
+        first_read = read_index == 0;
+        if (first_read) begin
           read_sequence_start <= 1'b1;
         end
         accept_read(araddr);
         reads_accepted++;
-        if (cycle - last_read_cycle > longest_read_gap && reads_accepted > 1) begin
+
+        // Measure the gaps within a sweep only
+        if (cycle - last_read_cycle > longest_read_gap && !first_read) begin
           longest_read_gap = cycle - last_read_cycle;
         end
         last_read_cycle = cycle;

@@ -61,6 +61,8 @@ module lbm_halo_neighbor #(
   int     credit_delay_min = 4;
   int     credit_delay_max = 4;
   int     credit_stall = 0;
+  int     credit_cap = -1;
+  int     credit_cap_hold = 0;
   bit     verbose = 1'b1;
 
   // State
@@ -75,6 +77,9 @@ module lbm_halo_neighbor #(
   int     send_index = 0;
   longint send_origin = 0;
   longint pause_until = 0;
+  bit     begin_pending = 1'b0;
+  longint cap_release = -1;
+  bit     cap_reached = 1'b0;
   int     sweeps_sent = 0;
   int     expect_index = 0;
   int     sweeps_received = 0;
@@ -367,8 +372,15 @@ module lbm_halo_neighbor #(
     return low + int'($urandom_range(32'(high - low)));
   endfunction
 
+  // End a pause before its time
+  task automatic resume();
+    pause_until = 0;
+  endtask
+
   task automatic abort_link();
     send_active = 1'b0;
+    begin_pending = 1'b0;
+    cap_release = -1;
     expect_index = 0;
     for (int b = 0; b < 2; b++) begin
       credit[b] = 0;
@@ -395,6 +407,14 @@ module lbm_halo_neighbor #(
     end
     pool = pool_of(expect_kind[expect_index]);
     received[pool]++;
+    if (pool == 0 && received[0] == credit_cap) begin
+      cap_release = cycle + longint'(credit_cap_hold);
+      cap_reached = 1'b1;
+      if (verbose) begin
+        $display("halo %s: tile used its %0d cell credits at %0.1f ns, holding credits for %0d cycles",
+                 side_name(), credit_cap, $realtime / 1ns, credit_cap_hold);
+      end
+    end
     if (received[pool] > granted[pool]) begin
       fail($sformatf("tile sent flit %0d of pool %0d without a credit", expect_index, pool));
     end
@@ -467,8 +487,14 @@ module lbm_halo_neighbor #(
     end
 
     // Return credits
+    // A cell-pool cap stops the returns at a set total until the tile has used them all
+    // and the hold after that has passed.
+    if (credit_cap >= 0 && cap_release >= 0 && cycle >= cap_release) begin
+      credit_cap = -1;
+    end
     for (int b = 0; b < 2; b++) begin
       if (up && credit_due[b].size() > 0 && credit_due[b][0] <= cycle &&
+          !(b == 0 && credit_cap >= 0 && granted[0] >= credit_cap) &&
           !(credit_stall > 0 && int'($urandom_range(99)) < credit_stall)) begin
         void'(credit_due[b].pop_front());
         tx_credit[b] <= 1'b1;
@@ -478,9 +504,13 @@ module lbm_halo_neighbor #(
       end
     end
 
-    // Send this neighbour's flits
-    if (sweep_begin && start_on_read && !send_active && up) begin
-      begin_sweep();
+    // Start sending a sweep, after the last flit of the previous one if that is still going
+    if (sweep_begin && start_on_read && up) begin
+      if (send_active) begin
+        begin_pending = 1'b1;
+      end else begin
+        begin_sweep();
+      end
     end
     // Send at most one flit every two cycles
     rx_valid <= 1'b0;
@@ -507,6 +537,10 @@ module lbm_halo_neighbor #(
           if (verbose) begin
             $display("halo %s: all %0d flits sent at %0.1f ns", side_name(), send_total,
                      $realtime / 1ns);
+          end
+          if (begin_pending) begin
+            begin_pending = 1'b0;
+            begin_sweep();
           end
         end
       end

@@ -161,6 +161,27 @@ module lbm_ring_host (
     access(header, data, result);
   endtask
 
+  // Send a packet at a set ring edge after a ring reset
+  // The header is taken at edge edge_number after ring_rst_n rises. The words that come
+  // back are not checked, since the reset may cut the packet.
+  task automatic send_after_reset(input logic [31:0] header, input logic [31:0] data,
+                                  input int edge_number);
+    wait (requests_done == requests_posted);
+    wait (ring_rst_n);
+    quiet_until = edge_count + longint'(edge_number) + longint'(RESET_QUIET + 2);
+    repeat (edge_number - 1) @(posedge ring_clk);
+    #1ns;
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
+    @(posedge ring_clk);
+    #1ns;
+    ring_in_data = data;
+    @(posedge ring_clk);
+    #1ns;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
   // Send packets back to back
   task automatic burst(input logic [31:0] headers [4], input logic [31:0] data [4]);
     wait (requests_done == requests_posted);

@@ -19,6 +19,7 @@ module lbm_tile_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int FAILURE_LIMIT = 40;
   localparam int SWEEP_TIMEOUT = 60000;
+  localparam int HOLD_CYCLES = 1000000;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -659,6 +660,24 @@ module lbm_tile_tb;
     ok = memory_ok && neighbour_ok[0] && neighbour_ok[1] && neighbour_ok[2] && neighbour_ok[3];
   endtask
 
+  // Load another case between sweeps
+  task automatic switch_case(input string name);
+    bit ok;
+    case_name = name;
+    load_case(ok);
+    if (!ok) begin
+      fail("case files missing or malformed");
+      finish_run();
+    end
+  endtask
+
+  // Release the ring reset alone after power-up
+  task automatic power_up_ring(input int ring_cycles);
+    repeat (ring_cycles) @(posedge ring_clk);
+    #2ns;
+    ring_rst_n = 1'b1;
+  endtask
+
   // Release the resets after power-up
   task automatic power_up(input int core_cycles, input int ring_cycles);
     fork
@@ -701,6 +720,9 @@ module lbm_tile_tb;
   endtask
 
   task automatic run_halo_stall();
+    int     reads_before;
+    longint deadline;
+    longint last_write;
     u_east.pause_after = 100;
     u_east.pause_cycles = 6000;
     run_single("halo stall sweep");
@@ -709,6 +731,57 @@ module lbm_tile_tb;
     if (u_memory.longest_read_gap < 2000) begin
       fail("the paused neighbour never made the tile stop reading");
     end
+
+    // Pause the north in the rows case
+    // With the w and e sides disabled, no relay ties the tile to the north stream, so only
+    // the wait for the north's values can stop the frames. The west link is up although
+    // its side is disabled, and the west sends all but its last flit.
+    switch_case("rows");
+    u_west.present = 1'b1;
+    u_west.pause_after = u_west.send_total - 1;
+    u_west.pause_cycles = HOLD_CYCLES;
+    u_north.pause_after = 80;
+    u_north.pause_cycles = 5500;
+    run_single("rows sweep with a north pause");
+    last_write = u_memory.log_cycle[u_memory.log_cycle.size() - 1];
+    note($sformatf("rows sweep: last write in cycle %0d, north resumed in cycle %0d", last_write,
+                   u_north.pause_until));
+    if (last_write <= u_north.pause_until) begin
+      fail("the tile wrote its last beat before the paused north neighbour resumed");
+    end
+    if (!u_west.send_active || u_west.send_index != u_west.send_total - 1) begin
+      fail("rows sweep: the west neighbour did not hold its last flit");
+    end
+
+    // Start the columns case with the west a sweep behind
+    // With the s and n sides disabled, no relay ties the tile to the west stream, so only
+    // the wait for the west's values keeps the frames from using old ones.
+    switch_case("columns");
+    wait_links("columns");
+    prepare_sweep(0);
+    configure(0);
+    reads_before = u_memory.reads_accepted;
+    note("columns sweep: start with the west's last flit of the rows sweep held");
+    write_register(CONTROL, 32'h1);
+    deadline = core_cycle + 2000;
+    while (u_memory.reads_accepted == reads_before && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(4000);
+    if (!u_west.send_active || u_west.sweeps_sent != 0) begin
+      fail("columns sweep: the west neighbour stopped holding too early");
+    end
+    note("columns sweep: the west neighbour sends its last flit of the rows sweep");
+    u_west.resume();
+
+    // Count only the columns sweep
+    deadline = core_cycle + 2000;
+    while (u_west.sweeps_sent == 0 && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    u_west.sweeps_sent = 0;
+    finish_sweep(0, "columns sweep");
+    release_start("columns sweep");
   endtask
 
   task automatic run_halo_skew();
@@ -726,6 +799,12 @@ module lbm_tile_tb;
     u_north.lag = 150;
     u_north.credit_delay_min = 20;
     u_north.credit_delay_max = 300;
+
+    // Stop the north credits at the end of plane 2
+    // The tile then waits at the relay of plane 3 with no credit, so the relay value
+    // that the west sends meanwhile must wait for it.
+    u_north.credit_cap = 3 * 34;
+    u_north.credit_cap_hold = 2000;
     wait_links("halo skew");
     prepare_sweep(0);
     configure(0);
@@ -743,6 +822,9 @@ module lbm_tile_tb;
     if (early_flits == 0) begin
       fail("the west neighbour sent nothing before the tile started");
     end
+    if (!u_north.cap_reached) begin
+      fail("the tile never used all the north credits before the hold");
+    end
     release_start("halo skew sweep");
   endtask
 
@@ -756,6 +838,9 @@ module lbm_tile_tb;
     u_memory.awready_stall = 30;
     u_memory.wready_stall = 30;
     u_memory.bvalid_stall = 30;
+
+    // Answer the last write long after it, so that done has to wait for the response
+    u_memory.last_response_delay = 1500;
     run_single("AXI stall sweep");
   endtask
 
@@ -1033,13 +1118,26 @@ module lbm_tile_tb;
   // Resets run
   task automatic run_resets();
     check_defaults("after power-up from a random state");
-    expect_status(32'h0000_0007, 32'h0, "after power-up");
-    stay_quiet(2000, "after power-up");
-    wait_links("resets");
+    expect_status(32'h0000_0007, 32'h0, "during the power-up core reset");
 
+    // Start right after the power-up core reset
+    // Write the configuration while the core reset holds, and end the reset half a ring
+    // cycle after the tile takes the start word. The sweep then starts a few core cycles
+    // later, while any flop that the reset missed still holds its power-up value.
     prepare_sweep(0);
     configure(0);
-    write_register(CONTROL, 32'h1);
+    note("sweep 1: start a few core cycles after the power-up core reset");
+    fork
+      write_register(CONTROL, 32'h1);
+      begin
+        wait (ring_in_valid && ring_in_data == {1'b1, 15'h0, 8'h0, CONTROL});
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #5ns;
+        rst_n = 1'b1;
+        note("power-up core reset released");
+      end
+    join
     finish_sweep(0, "sweep 1");
     note("core reset alone with start held");
     core_reset(CORE_RESET_CYCLES, 1'b1);
@@ -1064,6 +1162,19 @@ module lbm_tile_tb;
     check_defaults("after the ring reset");
     wait_status(DONE, 1'b0, 200, "done after the ring reset cleared start");
     stay_quiet(2000, "after the ring reset");
+
+    // Send packets at the ring reset's release
+    // The endpoint leaves its reset through two ring flops, so a packet whose header
+    // comes at the second ring edge after ring_rst_n rises is cut, and one at the third
+    // is taken.
+    ring_reset(RING_RESET_CYCLES);
+    u_ring.send_after_reset({1'b1, 15'h0, 8'h0, PLANES}, 32'h0000_0A5A, 2);
+    expect_register(PLANES, 32'h0000_0FFF, 32'h0, "packet at the second ring edge after a ring reset");
+    ring_reset(RING_RESET_CYCLES);
+    u_ring.send_after_reset({1'b1, 15'h0, 8'h0, PLANES}, 32'h0000_0A5A, 3);
+    expect_register(PLANES, 32'h0000_0FFF, 32'h0000_0A5A,
+                    "packet at the third ring edge after a ring reset");
+    note("ring reset release: a packet at the second edge cut, one at the third taken");
 
     for (int offset = -1; offset <= 5; offset++) begin
       start_trial(offset);
@@ -1099,8 +1210,9 @@ module lbm_tile_tb;
     watchdog_limit = test_name == "ring" || test_name == "resets" ? 150000 : 100000;
 
     // Release the resets
+    // The resets run releases the core reset itself, after configuring the ring.
     if (test_name == "resets") begin
-      power_up(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+      power_up_ring(RING_RESET_CYCLES);
     end else begin
       power_up(40, 6);
     end

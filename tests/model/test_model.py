@@ -15,7 +15,7 @@ import lbm_model as model  # noqa: E402
 import make_cases  # noqa: E402
 
 SOLID = collision.SOLID_CODE
-CASE_NAMES = ["workload", "solids", "disabled", "small"]
+CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows"]
 
 
 # Lattice builders
@@ -106,12 +106,18 @@ def test_case_configuration_words():
         "solids": (5, model.ALL_SIDES),
         "disabled": (4, model.SOUTH | model.EAST),
         "small": (4, model.ALL_SIDES),
+        "columns": (3, model.WEST | model.EAST),
+        "rows": (3, model.SOUTH | model.NORTH),
     }
+    top_rates = {"columns": (0xFFFF, 0x8001), "rows": (0x8001, 0xFFFF)}
     for name, (planes, halo_enable) in expected.items():
         case = make_cases.read_case(name)
         assert (case["planes"], case["halo_enable"]) == (planes, halo_enable)
-        assert 0 < case["omega_plus"] < 2 << 14
-        assert 0 < case["omega_minus"] < 2 << 14
+        if name in top_rates:
+            assert (case["omega_plus"], case["omega_minus"]) == top_rates[name]
+        else:
+            assert 0 < case["omega_plus"] < 2 << 14
+            assert 0 < case["omega_minus"] < 2 << 14
 
 
 def test_record_encoding():
