@@ -169,6 +169,17 @@ Cases of the second review
        the sweep ends. Done is set only if no newer request is pending.
      - ``ring``
      - passed at RTL
+   * - F1
+     - A side that was disabled in one sweep while its link was up, and whose
+       neighbor sent nothing in that sweep, is taken for a sweep behind when
+       it is enabled in the next one: its receiver discards the new sweep's
+       flits and the tile waits for ever. Found by a bench probe written for
+       a surviving mutant.
+     - serious
+     - None in this RTL. A fix needs a rule that both ends of a link enable or
+       disable it together, or a sweep mark in the flits.
+     - a probe bench kept outside the suite; no run of the suite covers it
+     - open
 
 Differences from the plan
 -------------------------

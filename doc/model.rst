@@ -71,11 +71,16 @@ disabled   4   6666 / 199A    s, e    Flow near equilibrium, w and n disabled, a
                                       fluid ring on all four sides
 small      4   4CCD / 3333    all     Random values from -3000 to 3000, about 10%
                                       solid cells in the column and the ring
+columns    3   FFFF / 8001    w, e    Random values up to 5000, about 8% solid
+                                      cells; rates of about 4 and 2 reach the rate
+                                      multiplier's top partial products
+rows       3   8001 / FFFF    s, n    As columns, with the rates swapped
 =========  ==  =============  ======  ===============================================
 
 The rates are Q2.14: 0x6666 and 0x199A are 1.6 and 0.4, and 0x4CCD and 0x3333
 are 1.2 and 0.8. Both settings give the magic parameter
-(1/wp - 1/2)(1/wm - 1/2) = 1/4. The ring's planes 0 and Z-1 are solid in every
+(1/wp - 1/2)(1/wm - 1/2) = 1/4. The rates of columns and rows lie outside
+(0, 2) on purpose: they are arithmetic tests, not stable flows. The ring's planes 0 and Z-1 are solid in every
 case, as the neighbors' caps would be.
 
 Tests

@@ -117,7 +117,8 @@ Runs
      - small
      - Random stalls on all five AXI channels and read latencies of 20 to 200
        cycles. Every request holds until its handshake and the result is
-       exact.
+       exact. A second sweep's last write response comes 1500 cycles late,
+       and done must wait for it.
      - S1
    * - ``halo_skew``
      - small
@@ -125,13 +126,22 @@ Runs
        (the run fails if no flit went out before the tile's first read), the
        east one lags 300 cycles with random gaps and credit stalls, the north
        one lags 150 cycles with credits returned after up to 300 cycles, the
-       south one runs level with slow credits.
+       south one runs level with slow credits. A second sweep's north
+       neighbor holds back cell credits after its 102nd (the end of plane 2)
+       until 2000 cycles after the tile's 102nd flit, so the tile waits at a
+       relay with no credit.
      - R7
    * - ``halo_stall``
      - small
      - The east neighbor stops sending for 6000 cycles while reads are in
        flight. The tile must wait (reads stop for at least 2000 cycles), lose
-       no beat and finish exactly.
+       no beat and finish exactly. Then the ``rows`` case (s and n enabled,
+       the west disabled but linked and sending all but its last flit, the
+       north pausing 5500 cycles before its flit 80: the last write must
+       follow its resume) and the ``columns`` case (w and e enabled, the west
+       receiver a sweep behind, the west resuming 4000 cycles after the
+       first read), both checked bit for bit. A disabled side whose link is
+       up has its flits discarded and its credits freed.
      - R2, R7, S1
    * - ``ring``
      - small
