@@ -176,7 +176,10 @@ Runs
        ring reset at each ring cycle from one before to five after a start
        header: no sweep if it cut the packet, a sweep if start stood for two
        ring cycles. No sweep ever starts by itself; two sweeps are checked in
-       full.
+       full. A write two ring edges after a ring reset ends must be dropped
+       and one at the third taken. The ring is configured while the power-up
+       core reset holds, the reset ends half a ring cycle after the start
+       word, and that sweep is checked in full.
      - R4
    * - ``axi_error``
      - small
