@@ -120,3 +120,27 @@ Flops                  16,024      16,108
 Cell area (um2)        16,563      16,518
 SLVT share             9.2%        10.1%
 =====================  ==========  ==========
+
+Run 9
+-----
+
+Run 9 placed commit b76780d::
+
+   detailed place report_tns
+   tns max -2009.39
+   detailed place report_wns
+   wns max -104.17
+
+   VIOL 15 -104 u_lane.u_equilibrium.cu_carry_q[0] -> u_lane.u_equilibrium.cu_term
+   VIOL  5  -81 u_lane.u_equilibrium.usq_carry_q -> u_lane.u_equilibrium.usq_q
+   VIOL  2  -31 u_lane.g_unit[4].u_relax.product_carry_q -> u_lane.g_unit[4].u_relax.minus_q
+
+The macro schedule has left the list; 67 endpoints fail, all but a few in
+the lane's resolving adds (carry-save to binary, 30 to 46 bits in a cycle),
+whose slack moves by 60 to 100 ps between placements while the cells stay
+mostly RVT (SLVT 10.0% of 90,346). The placement target of about -50 ps is
+not met. These adds are left to the timing repair after the clock tree,
+which may swap them to SLVT within the 25% cap; if it cannot, each needs
+its carry-save stage split over two cycles, which lengthens the lane.
+
+Cells at synthesis 90,319, flops 16,109, cell area 16,581 um2.

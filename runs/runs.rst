@@ -18,6 +18,7 @@ quarter 5, go register   placement    -285.4     -93.5        n/a     n/a       
 quarter 6, frame flags   placement    -65.3      -5.0         n/a     n/a        n/a    16,707      quarter-frame-flags.rst
 quarter 7, out_ready     placement    -70.8      -7.9         n/a     n/a        n/a    16,563      quarter-frame-flags.rst
 quarter 8, lane selects  placement    -97.6      -1.6         n/a     n/a        n/a    16,518      quarter-frame-flags.rst
+quarter 9, cycle count   placement    -104.2     -2.0         n/a     n/a        n/a    16,581      quarter-frame-flags.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
