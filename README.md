@@ -13,33 +13,42 @@ fakeram_256x64 macros and a collide lane), placed four times, and the top
 `lbm_tile` with the stream unit, halo unit (two macros), bank crossbar,
 register ring and sweep controller.
 
-![The quarter after placement: line macros green, flops red, other cells blue (make test run on e20174d, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
+![The quarter after placement: line macros green, flops red, other cells blue (quarter run 9, commit b76780d, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
 The design is **not signed off**. Both levels have been built through
-detailed placement; clock trees, routing and GDS have not been run. See the
-tables below.
+detailed placement at 1.0 GHz; the quarter's clock tree and global routing
+are being brought up, and nothing has been routed in detail or streamed to
+GDS. See the tables below.
 
 ## Targets and results
 
 Every figure names the run that produced it. "Bench" figures come from the
-top-level testbench on the RTL (Verilator 5.046), synthesis figures from the
-ORFS flow in this repository. Timing figures rest on the fakeram's
-typical-only Liberty and are estimates.
+top-level testbench on the RTL (Verilator 5.046), synthesis and placement
+figures from the ORFS flow in this repository (records in `runs/`). Timing
+figures rest on the fakeram's typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes 19 of 19 items | bench, 7585433 (signoff on 25d5c23) | closed at RTL |
-| Throughput | at least 995 cells per 1000 cycles | 998.1 | `+test=workload`, c2cd79b | met at RTL |
+| Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes (tile 19 of 19 items, quarter 14 of 14) | CI dry run, feb5721 | closed at RTL |
+| Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, feb5721 | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 23 of 30 (76.7%); control-logic draw passed | `signoff --only mutants`, 0b3ec48 | open, listed |
-| Quarter size | about 26,000 instances (limit 52,000, synthesis may hold 1.5 times) | 91,838 cells, 15,979 flops | flow_quarter, make test run on e20174d | open |
-| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,332 | flow_quarter, e20174d | open, listed |
-| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 42,690 cells, 7,701 flops, chains of up to 963 | flow_tile run 2 | open |
-| Quarter utilization | 52% | 52.3% at the floorplan, 53% after placement (die 194.6 x 178.7 um) | flow_quarter, e20174d | met at floorplan |
-| Top channels | at most 12 um | 12.024 and 12.030 um | flow_tile run 2 | open (0.03 um over) |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -285 ps, TNS -93 ns (-618 ps before the go register); tile -491 ps on views without the go register | flow_quarter e20174d; flow_tile run 3 | open |
-| SLVT share | at most 25% of cells | quarter 3.5%, tile 13.3% after placement | flow runs | met so far |
-| Hold, hold buffers, skew, idle power, IR, DRC, LVS | specification targets | not run: no clock tree, routing or GDS yet | | open |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 (90%), control draw 17 of 20 (85%) | `signoff --only mutants`, CI dry run on feb5721 | met; three survivors need sharper checks |
+| Reset from an unknown state | no control output unknown after reset | every control output known at both levels | `scripts/reset_x_sim.py`, CI dry run on feb5721 | met (word-level netlist, see the script) |
+| Scan shift | every chain shifts | 12 quarter chains pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py`, CI dry run on feb5721 | met for the quarter |
+| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,319 cells, 16,109 flops, 16,581 um2 | quarter run 9, b76780d | open |
+| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,343 | quarter run 9, b76780d | open, listed; see the specification's scan capacity section |
+| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,170 cells, 6,982 flops, chains of up to 873 | tile run 9, 9a75918 | open, listed |
+| Quarter utilization | 52% | 52.0% at the floorplan (cells and macros over the core); 47.0% of the free area after placement | quarter run 9; `scripts/measure_utilization.tcl` on run 5 | met at floorplan |
+| Top channels | at most 12 um | 12.024 and 12.030 um | tile run 9 | open (0.03 um over) |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -104 ps, TNS -2.0 ns over 67 endpoints; tile TILE_RESULT | quarter run 9, b76780d; tile TILE_RUN | open |
+| SLVT share | at most 25% of cells | quarter 10.0%, tile 14.7% after synthesis | quarter run 9, tile run 9 | met so far |
+| Hold, hold buffers, skew, idle power, IR | specification targets | scripts written (`scripts/measure_*.tcl`); no level has a clock tree in a committed run | | open |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | not run | | open |
+| CI time | about 20 minutes | 46 minutes | CI dry run, feb5721 | open |
+
+Known defect: a side that was disabled in one sweep while its link was up,
+and whose neighbor sent nothing, stalls the next sweep that enables it (F1 in
+the design review).
 
 The run records in `runs/` give the tool output behind each figure, the
 diagnosis and what changed.
@@ -56,7 +65,7 @@ diagnosis and what changed.
 | `flow/` | ORFS configuration per level, constraints by mode, floorplan, power grid, pin and scan scripts |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `runs/` | Run records and layout pictures |
-| `scripts/` | Test suite and the floorplan and scan check |
+| `scripts/` | Test suite, the floorplan and scan check, the scan shift and reset simulations, the measurement scripts and the layout drawing |
 
 ## Building and testing
 
@@ -69,11 +78,13 @@ Run the test suite with
 
     make test
 
-It runs the model tests, the unit benches of the lane, the ring and the halo
-unit, `signoff run --only lock,design,bench,mutants` for the tile and
+It runs the model tests, the unit benches of the lane, the ring, the halo
+unit and the quarter, the four-state reset simulation of both levels,
+`signoff run --only lock,design,bench,mutants` for the tile and
 `--only lock,design,bench` for the quarter, the quarter's flow through global
-placement with the floorplan and scan check, and `signoff run --early` on the
-placed quarter and on the tile's netlist. The flow stages are separate targets
+placement with the floorplan and scan check and the scan shift simulation,
+the tile's synthesis, and `signoff run --early` on the placed quarter and on
+the tile's netlist. The flow stages are separate targets
 (`make help` lists them), and each keeps its database under `build/`.
 
 ## Status
@@ -82,13 +93,20 @@ Closed: the specification, the interface, the design review table, the
 reference model with mass-conserving arithmetic, the RTL of both levels at
 full size, and a testbench that checks every written record against the model
 in workload, solid-geometry, disabled-side, AXI-stall and error, halo skew and
-stall, ring, reset and link runs. The workload meets the throughput goal at
-RTL.
+stall, ring, reset and link runs. The workload meets the throughput goal and
+the mutation check passes at RTL. The project's own checks (floorplan and
+scan, scan shift, reset from an unknown state, SLVT share, hold-buffer area,
+utilization, skew, idle power, IR and flat timing) exist and fail on bad
+inputs; those that need a clock tree or routed levels have not been run on a
+committed build.
 
-Open: the quarter's size (about three times the planned instance count, and
-more flops than twelve chains of 700 can hold), the top's flop count against
-its eight chains, timing after placement, and everything from clock tree
-synthesis on. The pending list in `signoff/pending` gives each open item that
-a check reports, with its figure. The suite behind `make test` takes well over
-the twenty minutes aimed at, mostly in the quarter's synthesis and placement
-and in the mutation check.
+Open: the quarter's size and flop count (the specification's scan capacity
+section shows why twelve chains of 700 cannot hold this architecture's
+storage), the top's flop count against its eight chains, setup after
+placement (the lane's resolving adds in the quarter; the stream unit's read
+handshake through the halo unit's queue room at the top), the disabled-side
+stall F1, and everything from clock tree synthesis on. The pending list in
+`signoff/pending` gives each open item that a check reports, with its figure.
+The suite behind `make test` takes about 46 minutes against the twenty aimed
+at, mostly in the quarter's synthesis and global placement and in the
+mutation check, which run side by side.
