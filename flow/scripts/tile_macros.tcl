@@ -69,31 +69,3 @@ if {$ram_y + $ram_height > $south_y - 2.0} {
 place_macro -macro_name [[lindex $rams 0] getName] -location [list [lbm::snap_up $core_left 0.054] $ram_y] -orientation MY
 place_macro -macro_name [[lindex $rams 1] getName] -location [list [lbm::snap_down [expr {$core_right - $ram_width}] 0.054] $ram_y] -orientation R0
 lbm::log [format "halo macros %s MY and %s R0 at y %.3f" [[lindex $rams 0] getName] [[lindex $rams 1] getName] $ram_y]
-
-# Fence the north link's pin stage
-# Its registers belong at the north end of the vertical channel, where the
-# north pins are; left alone, the placer puts them near the halo unit in the
-# strip and leaves the pin paths a quarter's height long.
-set stage_width $::env(LBM_NORTH_STAGE_WIDTH)
-set stage_height $::env(LBM_NORTH_STAGE_HEIGHT)
-set channel_middle [expr {($west_x + $quarter_width + $east_x) / 2.0}]
-set stage_box [list \
-  [lbm::to_dbu [expr {$channel_middle - $stage_width / 2.0}]] \
-  [lbm::to_dbu [expr {$core_top - $stage_height}]] \
-  [lbm::to_dbu [expr {$channel_middle + $stage_width / 2.0}]] \
-  [lbm::to_dbu $core_top]]
-set stage_cells [lmap inst [$block getInsts] {
-  expr {[string match "u_north_stage.*" [$inst getName]] ? $inst : [continue]}
-}]
-if {[llength $stage_cells] == 0} {
-  error "no cells of the north pin stage (u_north_stage) found"
-}
-set stage_region [odb::dbRegion_create $block north_pin_stage]
-$stage_region setRegionType EXCLUSIVE
-odb::dbBox_create $stage_region {*}$stage_box
-set stage_group [odb::dbGroup_create $stage_region north_pin_stage]
-foreach inst $stage_cells {
-  $stage_group addInst $inst
-}
-lbm::log [format "north pin stage: %d cells fenced in %.1f x %.1f um at x %.3f, below the north edge" \
-  [llength $stage_cells] $stage_width $stage_height $channel_middle]

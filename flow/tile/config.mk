@@ -64,11 +64,6 @@ export PRE_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/post_floorplan.tcl
 export LBM_SLVT_TARGET = 0.22
 export MACRO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_macros.tcl
-# The north link's pin stage is fenced at the north end of the vertical
-# channel, and the north pins are kept above it.
-export LBM_NORTH_STAGE_WIDTH = 10
-export LBM_NORTH_STAGE_HEIGHT = 24
-export LBM_NORTH_PIN_SPAN = 60
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08

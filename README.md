@@ -15,6 +15,8 @@ register ring and sweep controller.
 
 ![The quarter after placement: line macros green, flops red, other cells blue (quarter run 9, commit b76780d, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
+![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 9, commit 9a75918)](runs/lbm_tile_place.png)
+
 The design is **not signed off**. Both levels have been built through
 detailed placement at 1.0 GHz; the quarter's clock tree and global routing
 are being brought up, and nothing has been routed in detail or streamed to
@@ -40,7 +42,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,170 cells, 6,982 flops, chains of up to 873 | tile run 9, 9a75918 | open, listed |
 | Quarter utilization | 52% | 52.0% at the floorplan (cells and macros over the core); 47.0% of the free area after placement | quarter run 9; `scripts/measure_utilization.tcl` on run 5 | met at floorplan |
 | Top channels | at most 12 um | 12.024 and 12.030 um | tile run 9 | open (0.03 um over) |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -104 ps, TNS -2.0 ns over 67 endpoints; tile TILE_RESULT | quarter run 9, b76780d; tile TILE_RUN | open |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -104 ps, TNS -2.0 ns over 67 endpoints; tile WNS -218 ps, TNS -26.3 ns (north link pins and the read handshake; a fence for the north pin stage made it -947 ps and was taken out) | quarter run 9, b76780d; tile run 9, 9a75918 (runs/tile-placement.rst) | open |
 | SLVT share | at most 25% of cells | quarter 10.0%, tile 14.7% after synthesis | quarter run 9, tile run 9 | met so far |
 | Hold, hold buffers, skew, idle power, IR | specification targets | scripts written (`scripts/measure_*.tcl`); no level has a clock tree in a committed run | | open |
 | Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | not run | | open |
