@@ -33,8 +33,8 @@ help:
 	@echo "  synth-quarter floorplan-quarter place-quarter views-quarter (gplace-quarter: up to global placement)"
 	@echo "  synth-tile floorplan-tile place-tile"
 	@echo "  check-floorplan-quarter check-floorplan-tile"
-	@echo "Later stages (not implemented yet): cts-quarter route-quarter finish-quarter"
-	@echo "  cts-tile route-tile finish-tile"
+	@echo "  cts-quarter grt-quarter route-quarter finish-quarter (views-quarter then takes 6_final)"
+	@echo "Later stages of the tile (not implemented yet): cts-tile route-tile finish-tile"
 	@echo "Variables: BUILD=$(BUILD) CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) LBM_RTL=<rtl folder>"
 
 # Freeze the RTL for a run
@@ -66,13 +66,37 @@ gplace-quarter:
 # Write the quarter's views
 # Each corner gets a session of its own, because with several corners loaded
 # every view takes the slow clock to output.
+# The routed database serves once it exists, else the placed one.
+QUARTER_VIEW_SOURCE = $(if $(wildcard $(QUARTER_RESULTS)/6_final.odb),6_final,3_place)
+
 views-quarter: $(QUARTER_RESULTS)/3_place.odb
 	mkdir -p $(QUARTER_VIEWS)
 	for corner in slow typ fast; do \
 	  $(QUARTER_FLOW) run CORNERS=$$corner RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner LBM_VIEWS=1 LBM_VIEW_SOURCE=3_place \
+	    RUN_LOG_NAME_STEM=views_$$corner LBM_VIEWS=1 LBM_VIEW_SOURCE=$(QUARTER_VIEW_SOURCE) \
 	    LBM_VIEW_DIR=$(QUARTER_VIEWS) || exit 1; \
 	done
+
+# Build the tree, routes and GDS
+# Each target runs the flow's stage, which starts again from the first
+# stage whose input changed. grt-quarter stops after global routing, where
+# congestion is judged before hours of detailed routing; route-quarter goes
+# on through detailed routing and fill cells, and finish-quarter writes the
+# final report and the GDS.
+.PHONY: cts-quarter grt-quarter route-quarter finish-quarter
+QUARTER_LATE_FLOW = $(QUARTER_FLOW) SKIP_REPORT_METRICS=1
+
+cts-quarter:
+	$(QUARTER_LATE_FLOW) cts
+
+grt-quarter:
+	$(QUARTER_LATE_FLOW) grt
+
+route-quarter:
+	$(QUARTER_LATE_FLOW) route
+
+finish-quarter:
+	$(QUARTER_LATE_FLOW) finish
 
 # Tile
 .PHONY: synth-tile floorplan-tile place-tile
@@ -100,9 +124,9 @@ check-floorplan-quarter:
 check-floorplan-tile:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level tile --build $(BUILD)
 
-# Later stages
-.PHONY: cts-quarter route-quarter finish-quarter cts-tile route-tile finish-tile
-cts-quarter route-quarter finish-quarter cts-tile route-tile finish-tile:
+# Later stages of the tile
+.PHONY: cts-tile route-tile finish-tile
+cts-tile route-tile finish-tile:
 	@echo "make $@: this stage is not implemented yet; the flow ends at global placement." >&2
 	@exit 1
 

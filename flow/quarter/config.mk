@@ -36,7 +36,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 20
+# Overfix hold by 8 ps
+# Flat timing reads a block's hold 4 to 6 ps worse than the block alone. At
+# 20 ps the tree's repair gave the quarter about one hold buffer for every
+# scan path (15,600 to 16,500), since a scan path has about 12 ps of hold
+# slack with ideal clocks.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
@@ -72,3 +77,32 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pins.tcl
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+# The macros' clock pins leave the tree builder and go back on the register
+# tree afterwards. The tree's own timing repair is skipped: the post-tree
+# hook reads the SDC again, so that port budgets count from the built tree,
+# and repairs then.
+export PRE_CTS_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_cts.tcl
+export POST_CTS_TCL = $(LBM_FLOW_SCRIPTS)/quarter_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Hang each macro one buffer above its nearest register leaf
+# That gives it as many stages as the registers: it then arrives 13 to 48 ps
+# after their mean. Two levels up it arrives 13 ps early to 18 ps late,
+# which halves the macro inputs' hold shortfall but costs their setup 27 ps.
+export LBM_MACRO_CLOCK_LEVELS = 1
+
+# Global and detailed routing
+# The hooks count the repair cells and log the figures of each stage in
+# lbm_figures.rpt.
+export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_post_global_route.tcl
+
+# Fill every row
+# Fillers only: decap cells placed after routing can break spacing to the
+# wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(LBM_FLOW_SCRIPTS)/quarter_final_report.tcl

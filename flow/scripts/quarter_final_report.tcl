@@ -1,0 +1,18 @@
+# Figures on the extracted layout
+
+source $::env(LBM_FLOW_SCRIPTS)/stage_figures.tcl
+
+# Read the parasitics per corner
+# One read_spef for all corners left the fast corner's hold a few ps off
+# from a session per corner, so each corner reads the file for itself.
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+
+# Report the final layout
+lbm::report_slack final
+lbm::report_violations final
+lbm::report_clock_tree final core_clk
+lbm::report_skew final core_clk
+lbm::report_clock_cells final
+lbm::report_area final
