@@ -44,8 +44,9 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top channels | at most 12 um | 12.024 and 12.030 um | tile run 9 | open (0.03 um over) |
 | Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -104 ps, TNS -2.0 ns over 67 endpoints; tile WNS -218 ps, TNS -26.3 ns (north link pins and the read handshake; a fence for the north pin stage made it -947 ps and was taken out) | quarter run 9, b76780d; tile run 9, 9a75918 (runs/tile-placement.rst) | open |
 | SLVT share | at most 25% of cells | quarter 10.0%, tile 14.7% after synthesis | quarter run 9, tile run 9 | met so far |
-| Hold, hold buffers, skew, idle power, IR | specification targets | scripts written (`scripts/measure_*.tcl`); no level has a clock tree in a committed run | | open |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | not run | | open |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 96 ps at SS, hold cells 7.7% of cell area, hold misses of 57 ps left (flow's own figures, not sign-off) | quarter clock tree on run 5's placement, dae23f6 (runs/quarter-clock-tree.rst) | open |
+| Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing did not converge in its first pass; nothing routed in detail | runs/quarter-clock-tree.rst | open |
 | CI time | about 20 minutes | 46 minutes | CI dry run, feb5721 | open |
 
 Known defect: a side that was disabled in one sweep while its link was up,
