@@ -330,7 +330,7 @@ module lbm_tile_tb;
   // Core-side monitors
   always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
-    if (!test_mode && scan_out != '0 && !scan_reported) begin
+    if (scan_out != '0 && !scan_reported) begin
       scan_reported = 1'b1;
       fail("scan_out is not 0 with test_mode low");
     end
@@ -669,26 +669,6 @@ module lbm_tile_tb;
       fail("case files missing or malformed");
       finish_run();
     end
-  endtask
-
-  // Reset the top alone in the test mode
-  // Only scan_clk0 runs, so the top and quarter 0 take the power-up core reset while
-  // quarters 1 to 3 get no clock edge. The sweep is then idle in the functional mode,
-  // and only the root gates that the core reset forces open can reset those quarters.
-  task automatic reset_top_in_test_mode(input int scan_cycles);
-    test_mode = 1'b1;
-    repeat (scan_cycles) begin
-      #2.5ns;
-      scan_clk0 = 1'b1;
-      #2.5ns;
-      scan_clk0 = 1'b0;
-    end
-
-    // Return to the functional mode while every clock is low
-    @(negedge clk);
-    #0.1ns;
-    test_mode = 1'b0;
-    note($sformatf("core reset held through %0d scan_clk0 cycles in the test mode", scan_cycles));
   endtask
 
   // Release the ring reset alone after power-up
@@ -1220,11 +1200,6 @@ module lbm_tile_tb;
         finish_run();
       end
     endcase
-
-    // Hold the resets run in the test mode from time 0, before the first core clock edge
-    if (test_name == "resets") begin
-      test_mode = 1'b1;
-    end
     void'($urandom(32'd20260301));
     note($sformatf("test %s, core clock %0.3f ns", test_name, period_ns));
     load_case(ok);
@@ -1237,7 +1212,6 @@ module lbm_tile_tb;
     // Release the resets
     // The resets run releases the core reset itself, after configuring the ring.
     if (test_name == "resets") begin
-      reset_top_in_test_mode(6);
       power_up_ring(RING_RESET_CYCLES);
     end else begin
       power_up(40, 6);

@@ -34,7 +34,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes (tile 19 of 19 items, quarter 14 of 14) | CI dry run, feb5721 | closed at RTL |
 | Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, feb5721 | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 (90%), control draw 17 of 20 (85%) | `signoff --only mutants`, CI dry run on feb5721 | met; of the three survivors two change no behaviour of the tile, and the third is caught by the resets run from 6e35fa2 on |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 (90%), control draw 17 of 20 (85%) | `signoff --only mutants`, CI dry run on feb5721 | met; of the three survivors two change no behaviour of the tile; the third (the root gates' force during reset) needs a reset with only one scan phase running, a check that failed on the RTL as Yosys reads it and was taken out |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels | `scripts/reset_x_sim.py`, CI dry run on feb5721 | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 quarter chains pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py`, CI dry run on feb5721 | met for the quarter |
 | Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,319 cells, 16,109 flops, 16,581 um2 | quarter run 9, b76780d | open |
