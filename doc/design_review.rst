@@ -176,10 +176,21 @@ Cases of the second review
        flits and the tile waits for ever. Found by a bench probe written for
        a surviving mutant.
      - serious
-     - None in this RTL. A fix needs a rule that both ends of a link enable or
-       disable it together, or a sweep mark in the flits.
-     - a probe bench kept outside the suite; no run of the suite covers it
-     - open
+     - The receiver took a sweep's flits for an earlier sweep because its
+       sweep count advanced only with the flits that arrived. Every side whose
+       link is up at a sweep's start now sends the sweep's flits, enabled or
+       not, so the count advances by one sequence per sweep at both ends
+       (``lbm_halo_unit``: a transmitter is active whenever its link was up
+       at the start, whatever the enable; relay values are dropped only for
+       sides that do not send the sweep; a sending side's drop ends the sweep
+       in error). A sweep ends only when every transmitter has sent its
+       sequence (``lbm_sweep_controller``, ``transmit_idle``). The
+       specification's Disabled sides section gives the rule. A neighbor that
+       is up but runs no sweep still leaves the tile waiting, so tiles whose
+       link is up must run the same sweeps.
+     - none in the suite yet; a two-tile probe bench outside the suite hung
+       on the earlier RTL and passes on this one
+     - fixed in the RTL, bench run pending
 
 Differences from the plan
 -------------------------

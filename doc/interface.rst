@@ -173,8 +173,18 @@ Ring reset during a sweep                      Registers and start return to def
                                                not shown if start has risen again meanwhile.
 Core reset during a sweep                      The sweep is aborted with no done. The AXI slave must be
                                                reset with the tile.
-Link drop during a sweep                       The sweep ends with STATUS.error set, and the tile drops
-                                               rx_ready on every side for 32 cycles.
+Link drop during a sweep                       On a side that is enabled or was up at the sweep's start,
+                                               the sweep ends with STATUS.error set, and the tile drops
+                                               rx_ready on every side for 32 cycles. On another side it
+                                               has no effect.
 Credits at link-up                             Counted from zero, the full pool returned once per rise.
 Flit received while the link is down           Ignored.
+Side disabled while its link is up             The side still sends the sweep's flits. Its receiver
+                                               discards the neighbor's flits of the sweep and returns
+                                               their credits.
+Enable changed between sweeps                  Allowed at either end in any order. Each end sends one
+                                               flit sequence per sweep on an up link, and the receiver
+                                               counts them, so no flit is taken for the wrong sweep.
+Sweeps on two tiles whose link is up           Must be the same sweeps. A tile that sweeps alone needs
+                                               its neighbors' links down.
 =============================================  ==========================================================

@@ -321,6 +321,17 @@ in_data bus with that quarter's in_valid and in_ready, and the halo unit takes
 the edge records it carries in the same cycle. The tile hides a read latency of
 up to 200 core cycles at full rate.
 
+The halo transmitters decide one cycle ahead whether they have room for a
+beat, and hold the decision in a register. In each cycle they judge the beat
+that the read data register will hold in the next cycle, which is the next
+beat in read order if the current one leaves and the current one otherwise,
+against the queue count after this cycle's push and pop. RREADY therefore
+waits only on the quarters' in_ready and on registered room flags. A row
+transmitter (s and n) queues up to five edge cells, so a beat with edge cells
+leaves as soon as they fit. A column transmitter (w and e) sends its one edge
+cell straight from the held beat, and the beat leaves in the cycle after the
+cell has gone out.
+
 Writes are single beats with AWADDR and WDATA offered together. The west
 quarters' beats are merged under quarter 0 and the east quarters' under quarter
 1, and the two sides alternate when both have a beat. The top copies the chosen
@@ -412,17 +423,46 @@ the north link's flits and credits pass one more register on the way, in both
 directions. Its ready levels do not, so a link drop has the same timing on
 every side; a flit or credit that arrives after a drop is ignored, as above.
 
-A sweep needs every enabled side to be up when it starts, and a side that goes
-down during a sweep ends it with the error status. When a sweep ends with the
-error status, the tile lowers rx_ready on all four sides for 32 cycles and
-empties its stores, so that every neighbor that is sweeping sees its link drop
-and ends its own sweep in error. A neighbor that is reset does the same by its
-reset.
+A sweep needs every enabled side to be up when it starts. A side that goes down
+during a sweep ends it with the error status if the side is enabled or its link
+was up when the sweep started. When a sweep ends with the error status, the
+tile lowers rx_ready on all four sides for 32 cycles and empties its stores, so
+that every neighbor that is sweeping sees its link drop and ends its own sweep
+in error. A neighbor that is reset does the same by its reset.
 
 Tiles may run at different stream times. For a single tile with neighbors that
 send as soon as credits allow, the pool sizes above let the tile run at full
 rate. How far apart tiles in an array may drift before a link throttles both
 ends has not been derived for the full array.
+
+Disabled sides
+~~~~~~~~~~~~~~
+
+A side's enable decides only whether the tile reads the side as solid. Every
+side whose link is up when a sweep starts sends the sweep's whole flit sequence,
+enabled or not, with the relay values of a disabled adjoining side sent as
+solid. A side whose link comes up during a sweep sends from the next sweep on,
+and one whose link drops sends nothing more in that sweep. The receiver of a
+disabled side takes the neighbor's flits of the sweep in order, stores none of
+them and returns their credits. Flits that arrive for the next sweep are
+stored, because that sweep's enables are not known yet; if the next sweep
+starts with the side disabled, they are dropped and their credits returned.
+
+The receiver counts the neighbor's flit sequences from the rise of link-up. The
+first sequence belongs to the first sweep that the tile starts after the rise,
+and each later sequence to the sweep after. Both ends of an up link send one
+sequence per sweep, so this count stays in step with the tile's sweeps however
+the enables change at either end, and a side that is enabled again needs no
+new start: flits of an earlier sweep that arrive late are discarded, and the
+others are stored for the sweep they belong to. A sweep ends only after every
+transmitter has sent its sequence, so no transmitter sends an old sweep's flits
+under the next sweep's enables.
+
+Tiles whose link is up must therefore run the same sweeps. A tile that sweeps
+alone needs its neighbors' links down, for example with the neighbors held in
+reset. A neighbor that is up but does not sweep stores the tile's flits as its
+next sweep's, and the tile's transmitter toward it stops when the pool is used
+up, so the tile does not finish its sweep.
 
 Register ring
 -------------
@@ -452,8 +492,9 @@ waits for STATUS.done, then clears start, and waits for STATUS.done to fall
 before the next start. STATUS.error reports whether the last sweep ended in
 error.
 
-A sweep ends when every quarter has written its last real quad and every write
-response has returned. The core then closes the root clock gates.
+A sweep ends when every quarter has written its last real quad, every write
+response has returned and every halo transmitter has sent the sweep's flits.
+The core then closes the root clock gates.
 
 Stall rules
 ~~~~~~~~~~~

@@ -27,6 +27,10 @@ module lbm_halo_tx #(
   input  logic [15:0]  beat_row,
   input  logic [3:0]   beat_index,
   input  logic [511:0] beat_data,
+  input  logic         beat_leave,
+  input  logic [1:0]   next_quarter,
+  input  logic [3:0]   next_row,
+  input  logic [3:0]   next_index,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         ready,
   input  logic         relay_low_valid,
@@ -42,7 +46,8 @@ module lbm_halo_tx #(
   output logic         send_cell,
   output logic         send_quad,
   output logic         tx_valid,
-  output logic [63:0]  tx_data
+  output logic [63:0]  tx_data,
+  output logic         idle
 );
 
   localparam logic [15:0] SOLID = 16'h8000;
@@ -132,6 +137,9 @@ module lbm_halo_tx #(
   logic [79:0]  cell_now;
   logic         relevant;
   logic [1:0]   beat_cells;
+  logic         next_relevant;
+  logic [1:0]   next_cells;
+  logic         ready_q;
   logic         cell_available;
   logic         emit_cell;
 
@@ -192,6 +200,16 @@ module lbm_halo_tx #(
                       beat_row[3:0] == 4'(LINE) && beat_index < 4'd10;
     assign beat_cells = segment_cells[segment];
 
+    // Decode the beat that follows in read order
+    logic [4:0] next_segment;
+
+    assign next_segment = (next_quarter == 2'(QUARTER_SECOND)) ? 5'd10 + 5'(next_index) :
+                                                                  5'(next_index);
+    assign next_relevant = (next_quarter == 2'(QUARTER_FIRST) ||
+                            next_quarter == 2'(QUARTER_SECOND)) &&
+                           next_row == 4'(LINE) && next_index < 4'd10;
+    assign next_cells = segment_cells[next_segment];
+
     for (genvar c = 0; c < 2; c++) begin : g_cell
       assign cell_entry[c] = {segment_value[segment][c][4], segment_value[segment][c][3],
                               segment_value[segment][c][2], segment_value[segment][c][1],
@@ -212,6 +230,10 @@ module lbm_halo_tx #(
     assign relevant = (beat_quarter == 2'(QUARTER_FIRST) || beat_quarter == 2'(QUARTER_SECOND)) &&
                       beat_index == 4'(BEAT_INDEX);
     assign beat_cells = 2'd1;
+    assign next_relevant = (next_quarter == 2'(QUARTER_FIRST) ||
+                            next_quarter == 2'(QUARTER_SECOND)) &&
+                           next_index == 4'(BEAT_INDEX);
+    assign next_cells = 2'd1;
     assign cell_entry[0] = {record_value[4], record_value[3], record_value[2], record_value[1],
                             record_value[0]};
     assign cell_entry[1] = cell_entry[0];
@@ -227,14 +249,36 @@ module lbm_halo_tx #(
     logic [POINTER_BITS-1:0] queue_second;
     logic [COUNT_BITS-1:0]   queue_count;
     logic [1:0]              push_count;
+    logic [COUNT_BITS-1:0]   count_next;
 
     function automatic logic [POINTER_BITS-1:0] queue_next(input logic [POINTER_BITS-1:0] pointer);
       return (32'(pointer) == QUEUE_DEPTH - 1) ? '0 : pointer + 1'b1;
     endfunction
 
-    assign ready = !active || !relevant || 32'(queue_count) + 32'(beat_cells) <= QUEUE_DEPTH;
     assign push_count = (active && beat_take && relevant) ? beat_cells : 2'd0;
     assign queue_second = queue_next(queue_tail);
+    assign count_next = active ? queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(emit_cell) :
+                                 '0;
+
+    // Decide the room for the next cycle's beat a cycle ahead
+    // The register holds the next beat in read order once the current one
+    // leaves, so the room is judged for that beat and the queue count after
+    // this cycle's push and pop, and the read handshake waits on no count.
+    always_ff @(posedge clk) begin
+      if (beat_leave) begin
+        ready_q <= !next_relevant || 32'(count_next) + 32'(next_cells) <= QUEUE_DEPTH;
+      end else begin
+        ready_q <= !relevant || 32'(count_next) + 32'(beat_cells) <= QUEUE_DEPTH;
+      end
+    end
+
+    assign ready = !active || ready_q;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && active) begin
+        assert (32'(queue_count) + 32'(push_count) <= QUEUE_DEPTH + 32'(emit_cell));
+      end
+    end
 
     always_ff @(posedge clk) begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
@@ -269,8 +313,21 @@ module lbm_halo_tx #(
   end else begin : g_hold
     // Send a column beat's one cell while the stream unit holds the beat
     logic cell_sent;
+    logic sent_next;
 
-    assign ready = !active || !relevant || 2'(cell_sent) + 2'(emit_cell) >= beat_cells;
+    // Release the beat in the cycle after its cell has gone out
+    // A new beat has sent nothing yet, so it waits if it holds an edge cell.
+    assign sent_next = active && (cell_sent || emit_cell);
+
+    always_ff @(posedge clk) begin
+      if (beat_leave) begin
+        ready_q <= !next_relevant || 2'd0 >= next_cells;
+      end else begin
+        ready_q <= !relevant || 2'(sent_next) >= beat_cells;
+      end
+    end
+
+    assign ready = !active || ready_q;
     assign cell_now = cell_entry[0];
     assign cell_available = beat_valid && relevant && 2'(cell_sent) < beat_cells;
 
@@ -368,6 +425,8 @@ module lbm_halo_tx #(
       pending <= pending + 2'(start) - 2'(sequence_end);
     end
   end
+
+  assign idle = pending == 2'd0;
 
   // Step through the flit order
   always_ff @(posedge clk) begin

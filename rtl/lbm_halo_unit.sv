@@ -54,8 +54,13 @@ module lbm_halo_unit (
   input  logic [1:0]   beat_quarter,
   input  logic [15:0]  beat_row,
   input  logic [3:0]   beat_index,
+  input  logic         beat_leave,
+  input  logic [1:0]   beat_next_quarter,
+  input  logic [3:0]   beat_next_row,
+  input  logic [3:0]   beat_next_index,
   output logic [3:0]   link_up,
   output logic         link_error,
+  output logic         transmit_idle,
   input  logic         abort_drop
 );
 
@@ -208,7 +213,26 @@ module lbm_halo_unit (
     );
   end
 
-  assign tx_active = link_up & enable;
+  // Send on every side whose link is up at the start, enabled or not
+  // Both ends then count one flit sequence per sweep on every link that is up,
+  // so a side's enable can change between sweeps without a receiver losing
+  // track of which sweep the arriving flits belong to. A link that comes up
+  // during a sweep waits for the next start, and one that drops stops its
+  // transmitter until then, so that no transmitter holds beats for a sweep
+  // that it does not send.
+  logic [3:0] sending;
+  logic [3:0] dropped;
+
+  assign tx_active = link_up & (start_q ? 4'b1111 : sending);
+  assign dropped = start_q ? 4'b0000 : sending & ~link_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sending <= 4'b0000;
+    end else begin
+      sending <= tx_active;
+    end
+  end
 
   // Return full pools to the w and e sides together, then to s and n
   // Two sides that refill at one flit per cycle already fill both macros'
@@ -236,11 +260,11 @@ module lbm_halo_unit (
     end
   end
 
-  // Flag an enabled side that is down during a sweep
+  // Flag an enabled or sending side that is down during a sweep
   logic error_condition;
   logic error_condition_q;
 
-  assign error_condition = running && !sweep_start && (enable & ~link_up) != 4'b0000;
+  assign error_condition = running && !sweep_start && ((enable & ~link_up) | dropped) != 4'b0000;
   assign link_error = error_condition && !error_condition_q;
 
   always_ff @(posedge clk) begin
@@ -767,11 +791,12 @@ module lbm_halo_unit (
 
     // Keep the values of a sweep that has not started, because a neighbour
     // that starts first sends them before this tile knows its enables. Drop
-    // them at the start if the sweep leaves the transmitter off or reads the
-    // source as solid, and drop those of a running sweep that leaves it off.
+    // them at the start if the target's link is down or the sweep reads the
+    // source as solid, and drop those of a running sweep that the target does
+    // not send.
     assign relay_drop[q] = running && relay_sweep[q] == sweep && !tx_active[TARGET];
     assign relay_clear[q] = !rst_n || !link_up[SOURCE] ||
-                            (start_q && (!tx_active[TARGET] || !enable[SOURCE]));
+                            (start_q && (!link_up[TARGET] || !enable[SOURCE]));
 
     // A row side's 72 credits cover its first flits of three planes while the
     // transmitter waits for its first relay; a column side's 40 cover two.
@@ -790,14 +815,15 @@ module lbm_halo_unit (
 
   // Transmit
   logic tx_ready [4];
+  logic tx_idle [4];
   logic beat_take;
 
   assign beat_ready = tx_ready[W] && tx_ready[S] && tx_ready[E] && tx_ready[N];
   assign beat_take = beat_valid && beat_ready;
 
-  // Queue four cells on each row side
+  // Queue five cells on each row side
   // A row side holds the cells of a plane's first beats while it waits for
-  // the plane's first relay. Four cells hide most of that wait in the workload
+  // the plane's first relay. Four cells hid most of that wait in the workload
   // run, 995.3 cells per 1000 cycles against 998.1 with five.
   for (genvar s = 0; s < 4; s++) begin : g_tx
     localparam int LOW = (s == W) ? 0 : (s == E) ? 2 : (s == S) ? 4 : 6;
@@ -828,6 +854,10 @@ module lbm_halo_unit (
       .beat_row         (beat_row),
       .beat_index       (beat_index),
       .beat_data        (beat_data),
+      .beat_leave       (beat_leave),
+      .next_quarter     (beat_next_quarter),
+      .next_row         (beat_next_row),
+      .next_index       (beat_next_index),
       .ready            (tx_ready[s]),
       .relay_low_valid  (relay_valid[LOW]),
       .relay_low_solid  (!enable[LOW_SOURCE]),
@@ -842,9 +872,12 @@ module lbm_halo_unit (
       .send_cell        (send_cell[s]),
       .send_quad        (send_quad[s]),
       .tx_valid         (tx_valid_out[s]),
-      .tx_data          (tx_data_out[s])
+      .tx_data          (tx_data_out[s]),
+      .idle             (tx_idle[s])
     );
   end
+
+  assign transmit_idle = tx_idle[W] && tx_idle[S] && tx_idle[E] && tx_idle[N];
 
   // Ready when every tile-edge value of the next frame is stored or staged
   logic [11:0] row_need_plane [2];

@@ -11,7 +11,10 @@ module lbm_read_order (
   input  logic        return_advance,
   output logic [1:0]  return_quarter,
   output logic [3:0]  return_beat,
-  output logic [15:0] return_row
+  output logic [15:0] return_row,
+  output logic [1:0]  return_next_quarter,
+  output logic [3:0]  return_next_beat,
+  output logic [3:0]  return_next_row
 );
 
   localparam int ISSUE = 0;
@@ -107,6 +110,13 @@ module lbm_read_order (
           return_row <= 16'({step_plane, step_line} - ROW_OFFSET[step_quarter]);
         end
       end
+
+      // Show the beat after the returning one
+      // The quarter offsets are 0 or 1 rows modulo 16, so the low row bits
+      // need no plane.
+      assign return_next_quarter = step_quarter;
+      assign return_next_beat = step_beat;
+      assign return_next_row = step_line - {3'b000, step_quarter[0]};
     end
 
     always_ff @(posedge clk) begin

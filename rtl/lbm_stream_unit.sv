@@ -45,7 +45,11 @@ module lbm_stream_unit (
   output logic [511:0]  beat_data,
   output logic [1:0]    beat_quarter,
   output logic [15:0]   beat_row,
-  output logic [3:0]    beat_index
+  output logic [3:0]    beat_index,
+  output logic          beat_leave,
+  output logic [1:0]    beat_next_quarter,
+  output logic [3:0]    beat_next_row,
+  output logic [3:0]    beat_next_index
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -88,18 +92,21 @@ module lbm_stream_unit (
 
   // Order the reads
   lbm_read_order u_order (
-    .clk            (clk),
-    .restart        (sweep_start),
-    .planes         (cfg_planes),
-    .base_load      (base_load),
-    .base           (src_base),
-    .issue_advance  (issue),
-    .issue_valid    (issue_valid),
-    .issue_address  (issue_address),
-    .return_advance (read_leave),
-    .return_quarter (beat_quarter),
-    .return_beat    (beat_index),
-    .return_row     (beat_row)
+    .clk                 (clk),
+    .restart             (sweep_start),
+    .planes              (cfg_planes),
+    .base_load           (base_load),
+    .base                (src_base),
+    .issue_advance       (issue),
+    .issue_valid         (issue_valid),
+    .issue_address       (issue_address),
+    .return_advance      (read_leave),
+    .return_quarter      (beat_quarter),
+    .return_beat         (beat_index),
+    .return_row          (beat_row),
+    .return_next_quarter (beat_next_quarter),
+    .return_next_beat    (beat_next_index),
+    .return_next_row     (beat_next_row)
   );
 
   // Issue a read unless one is already held back
@@ -165,6 +172,7 @@ module lbm_stream_unit (
   // still completes.
   assign read_forward = read_full & ~sweep_abort;
   assign read_leave = read_full & (sweep_abort | (in_ready[beat_quarter] & beat_ready));
+  assign beat_leave = read_leave;
   assign axi_rready = channel_enable & (~read_full | read_leave);
   assign read_take = axi_rvalid & axi_rready;
 

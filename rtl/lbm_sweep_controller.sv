@@ -28,6 +28,7 @@ module lbm_sweep_controller (
   // halo unit
   input  logic [18:0] frame_next,
   input  logic        halo_ready,
+  input  logic        transmit_idle,
   input  logic        link_error,
   output logic        abort_drop,
   // stream unit
@@ -208,9 +209,12 @@ module lbm_sweep_controller (
   end
 
   // End the sweep
+  // A normal end also waits until the halo transmitters have sent the whole
+  // sweep, so that no transmitter is still on an old sweep when the enables
+  // of the next one take effect.
   assign finish = sweep_active & ~settling & ~frame_running &
                   (sweep_abort ? transfers_idle :
-                   ~frames_left & (ctl_idle == 4'hF) & writes_done);
+                   ~frames_left & (ctl_idle == 4'hF) & writes_done & transmit_idle);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

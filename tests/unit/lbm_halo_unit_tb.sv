@@ -24,6 +24,10 @@ module lbm_halo_unit_tb;
   logic [1:0]   beat_quarter = '0;
   logic [15:0]  beat_row = '0;
   logic [3:0]   beat_index = '0;
+  logic         beat_leave;
+  logic [1:0]   beat_next_quarter = '0;
+  logic [3:0]   beat_next_row = '0;
+  logic [3:0]   beat_next_index = '0;
   logic [3:0]   link_up;
   logic         link_error;
   logic         abort_drop = 1'b0;
@@ -87,6 +91,10 @@ module lbm_halo_unit_tb;
     .beat_quarter     (beat_quarter),
     .beat_row         (beat_row),
     .beat_index       (beat_index),
+    .beat_leave       (beat_leave),
+    .beat_next_quarter (beat_next_quarter),
+    .beat_next_row    (beat_next_row),
+    .beat_next_index  (beat_next_index),
     .link_up          (link_up),
     .link_error       (link_error),
     .abort_drop       (abort_drop)
@@ -193,36 +201,66 @@ module lbm_halo_unit_tb;
   endfunction
 
   // Play the stream unit: beats in slot order, a few slots ahead of the frames
+  // As in the tile, the beat lines name the coming beat also between beats, and
+  // the next lines the beat after it.
+  assign beat_leave = beat_valid && beat_ready;
+
   task automatic stream_beats();
+    int list_slot [$];
+    int list_quarter [$];
+    int list_row [$];
+    int list_index [$];
     int row;
-    for (int slot = 0; slot < 16 * planes + 17 && !abort; slot++) begin
-      while (frames_started < 4 * (slot - 4) && !abort) begin
-        @(negedge clk);
-      end
+    int last;
+    for (int slot = 0; slot < 16 * planes + 17; slot++) begin
       for (int index = 0; index < 10; index++) begin
         for (int quarter = 0; quarter < 4; quarter++) begin
           row = slot - QUARTER_SLOTS[quarter];
-          if (row < 0 || row >= 16 * planes || abort) begin
-            continue;
+          if (row >= 0 && row < 16 * planes) begin
+            list_slot.push_back(slot);
+            list_quarter.push_back(quarter);
+            list_row.push_back(row);
+            list_index.push_back(index);
           end
-          repeat ($urandom_range(1)) @(negedge clk);
-          beat_valid = 1'b1;
-          beat_quarter = 2'(quarter);
-          beat_row = 16'(row);
-          beat_index = 4'(index);
-          beat_data = beat_value(quarter, row, index);
-          do begin
-            #0.25;
-            if (beat_ready || abort) begin
-              break;
-            end
-            @(negedge clk);
-          end while (1);
-          @(negedge clk);
-          beat_valid = 1'b0;
         end
       end
-      slots_delivered = slot + 1;
+    end
+    last = list_slot.size() - 1;
+    beat_quarter = 2'(list_quarter[0]);
+    beat_row = 16'(list_row[0]);
+    beat_index = 4'(list_index[0]);
+    beat_next_quarter = 2'(list_quarter[1]);
+    beat_next_row = 4'(list_row[1]);
+    beat_next_index = 4'(list_index[1]);
+    @(negedge clk);
+    for (int n = 0; n <= last && !abort; n++) begin
+      while (frames_started < 4 * (list_slot[n] - 4) && !abort) begin
+        @(negedge clk);
+      end
+      if (abort) begin
+        break;
+      end
+      repeat ($urandom_range(1)) @(negedge clk);
+      beat_valid = 1'b1;
+      beat_data = beat_value(list_quarter[n], list_row[n], list_index[n]);
+      do begin
+        #0.25;
+        if (beat_ready || abort) begin
+          break;
+        end
+        @(negedge clk);
+      end while (1);
+      @(negedge clk);
+      beat_valid = 1'b0;
+      beat_quarter = 2'(list_quarter[n < last ? n + 1 : n]);
+      beat_row = 16'(list_row[n < last ? n + 1 : n]);
+      beat_index = 4'(list_index[n < last ? n + 1 : n]);
+      beat_next_quarter = 2'(list_quarter[n + 1 < last ? n + 2 : last]);
+      beat_next_row = 4'(list_row[n + 1 < last ? n + 2 : last]);
+      beat_next_index = 4'(list_index[n + 1 < last ? n + 2 : last]);
+      if (n == last || list_slot[n + 1] != list_slot[n]) begin
+        slots_delivered = list_slot[n] + 1;
+      end
     end
   endtask
 
@@ -403,8 +441,12 @@ module lbm_halo_unit_tb;
         fail($sformatf("%s: side %0d received %0d complete flit sequences, expected %0d", label,
                        s, received[s], sequences));
       end
-      if (!configuration[1][s] && received[s] != 0) begin
-        fail($sformatf("%s: disabled side %0d sent flits", label, s));
+      // A disabled side waits for no neighbour, so it may finish the sequence of
+      // the sweep that the link test drops
+      if (!configuration[1][s] && received[s] != sequences &&
+          !(label == "restarted" && received[s] == sequences + 1)) begin
+        fail($sformatf("%s: disabled side %0d sent %0d complete flit sequences, expected %0d",
+                       label, s, received[s], sequences));
       end
     end
   endtask
