@@ -608,6 +608,16 @@ facing its neighbor, ring and scan pins on the west edge. Quarters route
 signals up to M5 and carry their grid on M6. The top routes up to M7, and M8
 and M9 carry power from VDD and VSS bumps on a 50 um array.
 
+Inside the quarter, the six line macros stand in two columns of three,
+flush with the core's north edge. The west column is placed MY and the east
+column R0, so that the macros' pins, which the fakeram has on one side edge
+only, face the open logic area between the columns (about 158 um wide). The
+crossbar pins sit on the east edge below the east column, and the data, scan
+and control pins on the south edge. An earlier plan stood the macros in
+facing pairs along the north edge around three channels, which were open
+only to the south; global routing then ran the nets between neighboring
+channels over the macros and overflowed there.
+
 The sizes are derived from the first synthesis in the run records.
 
 Static IR drop is 3% at 1.25 times peak functional power. At peak it is 2.4%,

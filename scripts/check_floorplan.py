@@ -722,7 +722,18 @@ def check_quarter(report, build, floorplan_db, placed_db):
     report.check(len(macros) == spec["macros"] and all(m["master"] == spec["macro_master"] for m in macros),
                  f"{spec['macros']} {spec['macro_master']} macros ({len(macros)} found)")
     check_overlaps(report, macros, placed["core"])
-    report.check(all(near(m["box"][3], placed["core"][3], 0.1) for m in macros), "macros are flush with the core's north edge")
+    core = placed["core"]
+    on_side = all(near(m["box"][0], core[0], 0.1) if m["orient"] == "MY" else near(m["box"][2], core[2], 0.1)
+                  for m in macros)
+    report.check(on_side, "macros are flush with the core's west edge (MY) or east edge (R0), pins inward")
+    tops = sorted(m["box"][3] for m in macros)
+    report.check(bool(tops) and near(tops[-1], core[3], 0.1) and
+                 sum(near(top, core[3], 0.1) for top in tops) == 2,
+                 "one macro of each column is flush with the core's north edge")
+    stacked = all(near(m["box"][3], core[3], 0.1) or
+                  any(near(m["box"][3], other["box"][1], 0.1) for other in macros if other is not m)
+                  for m in macros)
+    report.check(stacked, "each column's macros stack without gaps from the north edge")
     check_macro_faces(report, macros, placed["core"], 5.0)
     check_keepout(report, placed)
     placed_used = placed["cells"]["area_um2"] + sum(area(m["box"]) for m in macros)

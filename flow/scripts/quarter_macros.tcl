@@ -15,10 +15,12 @@ if {[llength $macros] != 6} {
   error "the quarter needs six macros, found [llength $macros]"
 }
 
-# Place facing macro pairs
-# The fakeram has all its pins on its west edge. Each pair stands MY then R0
-# around a channel, so both pin edges face the logic in the channel, and the
-# backs of neighboring pairs touch.
+# Stack the macros in two columns
+# The fakeram has all its pins on its west edge. Three stand MY against the
+# west edge and three R0 against the east edge, from the top down, so every
+# pin edge faces the one open logic area. Facing pairs around channels
+# between the macros left the channels open only to the south, and global
+# routing then ran the nets between two channels over the macros.
 set core [$block getCoreArea]
 set core_left [lbm::to_microns [$core xMin]]
 set core_right [lbm::to_microns [$core xMax]]
@@ -26,18 +28,16 @@ set core_top [lbm::to_microns [$core yMax]]
 set master [[lindex $macros 0] getMaster]
 set macro_width [lbm::to_microns [$master getWidth]]
 set macro_height [lbm::to_microns [$master getHeight]]
-set pair_width [expr {($core_right - $core_left) / 3.0}]
-set macro_y [lbm::snap_down [expr {$core_top - $macro_height}] 0.048]
+set west_x [lbm::snap_up $core_left 0.054]
+set east_x [lbm::snap_down [expr {$core_right - $macro_width}] 0.054]
+set top_y [lbm::snap_down [expr {$core_top - $macro_height}] 0.048]
 
-for {set pair 0} {$pair < 3} {incr pair} {
-  set left [expr {$core_left + $pair * $pair_width}]
-  set right [expr {$core_left + ($pair + 1) * $pair_width}]
-  set west [lindex $macros [expr {2 * $pair}]]
-  set east [lindex $macros [expr {2 * $pair + 1}]]
-  set west_x [lbm::snap_up $left 0.054]
-  set east_x [lbm::snap_down [expr {$right - $macro_width}] 0.054]
-  place_macro -macro_name [$west getName] -location [list $west_x $macro_y] -orientation MY
-  place_macro -macro_name [$east getName] -location [list $east_x $macro_y] -orientation R0
-  lbm::log [format "pair %d: %s MY at %.3f, %s R0 at %.3f, channel %.2f um" $pair \
+for {set row 0} {$row < 3} {incr row} {
+  set y [expr {$top_y - $row * $macro_height}]
+  set west [lindex $macros $row]
+  set east [lindex $macros [expr {$row + 3}]]
+  place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY
+  place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+  lbm::log [format "row %d at %.3f: %s MY at %.3f, %s R0 at %.3f, open width %.2f um" $row $y \
     [$west getName] $west_x [$east getName] $east_x [expr {$east_x - $west_x - $macro_width}]]
 }
