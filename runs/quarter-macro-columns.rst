@@ -69,4 +69,31 @@ Wire length (um)            1,224,125       1,010,772
 M2 / M3 usage               64.7% / 67.0%   50.9% / 52.4%
 ==========================  ==============  ==============
 
-Not run: detailed routing of either floorplan.
+Run 11
+------
+
+Run 11 placed the current quarter RTL (commit b76780d's quarter, the same
+netlist as run 9: 90,319 cells, 16,109 flops) on the column floorplan, on
+eight threads::
+
+   [LBM] stitched 16109 cells into 12 chains of at most 1343, 0 lockup latches
+   Design area 17941 um^2 52% utilization.
+   detailed place report_tns
+   tns max -551.14
+   detailed place report_wns
+   wns max -33.68
+
+The worst path now runs from the unpack's quad index to a line macro in the
+east column (-33.7 ps); the lane's resolving adds, which failed by up to
+104 ps in run 9, pass. The columns shorten the paths between the pull words
+and the lane, which the pairs had spread along the north edge.
+
+==================  ==============  ==============
+Figure              Run 9 (pairs)   Run 11 (columns)
+==================  ==============  ==============
+WNS (ps)            -104.2          -33.7
+TNS (ns)            -2.0            -0.55
+==================  ==============  ==============
+
+Not run: detailed routing of either floorplan. Run 11 goes on through the
+clock tree and global routing, recorded when it ends.
