@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {

@@ -188,9 +188,13 @@ Cases of the second review
        specification's Disabled sides section gives the rule. A neighbor that
        is up but runs no sweep still leaves the tile waiting, so tiles whose
        link is up must run the same sweeps.
-     - none in the suite yet; a two-tile probe bench outside the suite hung
-       on the earlier RTL and passes on this one
-     - fixed in the RTL, bench run pending
+     - ``disabled`` (four sweeps turning w and n off and on with every link
+       up, neighbors silent or late in the disabled sweeps)
+     - fixed in the RTL and passed at RTL; the earlier RTL fails the
+       ``disabled`` run, since it sent no flits on a linked disabled side.
+       The original hang needs a neighbor that sends nothing in a sweep with
+       its link up, which the specification now rules out, so no run
+       repeats it
 
 Differences from the plan
 -------------------------

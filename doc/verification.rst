@@ -27,12 +27,14 @@ project's simulation model of the macro.
 Run the simulator from the project root, because the case files are read from
 ``tests/cases``. A run is one entry of plusargs, ``+test=NAME``, followed by
 ``+period_ns=1``. The core clock runs at ``period_ns``, the ring clock at 10 ns
-with a 3.3 ns offset, and the scan clocks stay low with ``test_mode`` low. A
+with a 3.3 ns offset, and the scan clocks stay low with ``test_mode`` low,
+except in the ``resets`` run, which raises ``test_mode`` twice and runs
+``scan_clk0`` at 5 ns meanwhile. A
 run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The eleven runs take about 15 seconds together.
+the run before the first clock. The eleven runs take about 24 seconds together.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,
@@ -75,7 +77,21 @@ without a credit, while the link is down or in two consecutive cycles, never
 returns more credits than a pool holds, returns the full pools within 300
 cycles of every link-up rise, and holds no flit after a sweep ends. Clearing
 ``present`` holds the neighbor in reset with its inputs to the tile low, and
-clearing ``ready_request`` drops its rx_ready.
+clearing ``ready_request`` drops its rx_ready. A neighbor whose link is up
+expects the tile's whole flit sequence in every sweep, also on a disabled
+side. The bench can hold a neighbor silent through a sweep and let it send
+that sweep's flits later, at once or from the tile's next first read, ahead of
+the next sweep's.
+
+The neighbor treats its link as down, and judges nothing the tile sends on it,
+while ``test_mode`` is high and from the assertion of the core reset until 16
+core cycles of it have passed in the functional mode (from time 0 for the
+power-up reset). The tile's link outputs are undefined in the test modes, and
+a reset acts only within its minimum length of 16 core cycles, so a flit or
+credit from flops that the reset has not reached yet is no fault. After that
+window a flit fails also while the reset holds, since the reset lowers every
+VALID. The link can rise again only when the tile raises rx_ready after the
+reset, with its credits counted from zero.
 
 ``lbm_ring_host`` sends register packets on the ring clock, one at a time from
 a queue, and checks each echo: the header with the hop count decremented, the
@@ -108,11 +124,21 @@ Runs
        bounce-back path, inside a quarter, across seams and over the links.
      - R6, R8
    * - ``disabled``
-     - disabled
+     - disabled, enables, small
      - Disabled sides held in reset with their inputs low: they read as solid,
        the tile sends nothing on them, and relays taken from them carry the
-       solid code.
-     - R8
+       solid code. Then four sweeps with every link up that change the
+       enables of w and n: off, on, off, on (cases ``enables`` and
+       ``small``, one lattice). In sweep 1 the w and n neighbors send
+       nothing; the west sends that sweep's flits while the tile is idle and
+       the north from the first read of sweep 2, each followed by those of
+       sweep 2. In sweep 3 the west is silent again and sends its flits from
+       the first read of sweep 4, and the north sends the flits of sweep 3
+       before the tile starts it. Every sweep is checked bit for bit, the
+       tile must send one whole flit sequence per sweep on each side,
+       enabled or not, and after each sweep every flit that a neighbor sent
+       must be freed.
+     - R8, F1
    * - ``axi_stalls``
      - small
      - Random stalls on all five AXI channels and read latencies of 20 to 200
@@ -170,17 +196,27 @@ Runs
      - R1, S2, S3
    * - ``resets``
      - small
-     - Starts from random flop values (``+verilator+rand+reset+2``). Both
-       resets together at their minimum lengths, the core reset alone and
-       both together with start held, the ring reset alone after a sweep. A
-       ring reset at each ring cycle from one before to five after a start
-       header: no sweep if it cut the packet, a sweep if start stood for two
-       ring cycles. No sweep ever starts by itself; two sweeps are checked in
-       full. A write two ring edges after a ring reset ends must be dropped
-       and one at the third taken. The ring is configured while the power-up
-       core reset holds, the reset ends half a ring cycle after the start
-       word, and that sweep is checked in full.
-     - R4
+     - Starts from random flop values (``+verilator+rand+reset+2``) in the
+       test mode with only ``scan_clk0`` running for six cycles, so that the
+       top and quarter 0 take the power-up core reset, and returns to the
+       functional mode with every clock low and the reset held: only the
+       root gates that the reset forces open can then reset quarters 1 to 3.
+       The ring is configured while that reset holds, the reset ends half a
+       ring cycle after the start word, and that sweep is checked in full.
+       Both resets together at their minimum lengths, the core reset alone
+       and both together with start held, the ring reset alone after a
+       sweep. A ring reset at each ring cycle from one before to five after
+       a start header: no sweep if it cut the packet, a sweep if start stood
+       for two ring cycles. A write two ring edges after a ring reset ends
+       must be dropped and one at the third taken. Last, a sweep is stopped
+       after 700 writes by raising ``test_mode`` and the core reset while
+       every clock is low; six ``scan_clk0`` cycles reset the top and
+       quarter 0 while quarters 1 to 3 keep the sweep's records and beats,
+       and the reset then holds 32 core cycles in the functional mode:
+       outputs low, no request for 2000 cycles with start held, no done,
+       and the next sweep checked in full. No sweep ever starts by itself,
+       and two more sweeps are checked in full.
+     - R2, R4
    * - ``axi_error``
      - small
      - SLVERR on read 700 and, in a second sweep, on write 300: the sweep ends
@@ -204,8 +240,14 @@ any of them changes the bench.
 * A relay taken from a disabled side carries the solid code.
 * A receiver keeps flits that arrive while its link is up, also before its own
   sweep starts.
+* A disabled side's flits are freed, and their credits returned, by the time
+  done is set, like an enabled side's; so are flits of an earlier sweep that
+  arrive late, once the sweep in which they arrive is done.
 * Every flit of a sweep is freed, and its credit returned, by the time done
   is set.
 * The ring passes each word on exactly two ring cycles after taking it.
 * After a withdrawn start, and after a ring reset when start has not risen
   again, done is shown at the end of the sweep.
+* The halo link outputs are judged neither in the test modes nor in the first
+  16 core cycles of a core reset. Those of the AXI port are not judged while
+  the core reset holds, since the AXI slave is reset with the tile.

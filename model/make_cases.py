@@ -334,7 +334,16 @@ def rows_case():
     }
 
 
-CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case]
+# The small lattice with the w and n sides disabled, for sweeps that change the enables
+def enables_case():
+    case = small_case()
+    case["name"] = "enables"
+    case["halo_enable"] = model.SOUTH | model.EAST
+    return case
+
+
+CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case,
+                 enables_case]
 
 
 # Bounce-back coverage

@@ -12,7 +12,8 @@ module lbm_halo_neighbor #(
   output logic [1:0]  tx_credit,
   output logic        tx_ready,
   input  logic        sweep_begin,
-  input  logic        tile_rst_n
+  input  logic        tile_rst_n,
+  input  logic        tile_test_mode
 );
 
   localparam int MAX_PLANES = 16;
@@ -26,6 +27,7 @@ module lbm_halo_neighbor #(
   localparam int CELL_POOL = (SIDE == 1 || SIDE == 3) ? 72 : 40;
   localparam int QUAD_POOL = 24;
   localparam int CREDIT_RETURN_LIMIT = 300;
+  localparam int RESET_CYCLES = 16;
   localparam int FAILURE_PRINTS = 12;
   localparam logic [303:0] SENTINEL = {19{16'hA55A}};
   localparam int SHIFT_X = SIDE == 0 ? -32 : (SIDE == 2 ? 32 : 0);
@@ -54,6 +56,7 @@ module lbm_halo_neighbor #(
   bit     present = 1'b0;
   bit     ready_request = 1'b1;
   bit     start_on_read = 1'b1;
+  bit     late_start = 1'b0;
   int     lag = -1000000;
   int     send_percent = 100;
   int     pause_after = -1;
@@ -68,6 +71,8 @@ module lbm_halo_neighbor #(
   // State
   int     errors = 0;
   longint cycle = 0;
+  int     reset_cycles = 0;
+  bit     reset_quiet = 1'b1;
   bit     link_up = 1'b0;
   bit     was_up = 1'b0;
   bit     previous_tx_valid = 1'b0;
@@ -434,7 +439,23 @@ module lbm_halo_neighbor #(
     int pool;
     bit up;
     cycle <= cycle + 1;
-    up = rx_ready && tx_ready;
+
+    // Ignore the link until the tile's reset has acted
+    // The tile's outputs are undefined in the test modes and in the first 16 core cycles
+    // of a core reset, so the link counts as down from the reset's assertion until then.
+    if (tile_test_mode) begin
+      reset_cycles = 0;
+      reset_quiet = 1'b1;
+    end else if (!tile_rst_n && reset_cycles < RESET_CYCLES) begin
+      reset_cycles++;
+      reset_quiet = 1'b1;
+    end else begin
+      if (tile_rst_n) begin
+        reset_cycles = 0;
+      end
+      reset_quiet = 1'b0;
+    end
+    up = rx_ready && tx_ready && !reset_quiet;
     link_up = up;
 
     // Follow the link state
@@ -481,7 +502,7 @@ module lbm_halo_neighbor #(
           fail("tile sent flits in two consecutive cycles");
         end
         receive_flit(tx_data);
-      end else if (!was_up && tile_rst_n) begin
+      end else if (!was_up && !reset_quiet) begin
         fail("tile sent a flit while the link was down");
       end
     end
@@ -505,12 +526,15 @@ module lbm_halo_neighbor #(
     end
 
     // Start sending a sweep, after the last flit of the previous one if that is still going
+    // A late start sends the previous sweep's flits first, from the tile's first read on.
     if (sweep_begin && start_on_read && up) begin
-      if (send_active) begin
+      if (send_active || late_start) begin
         begin_pending = 1'b1;
-      end else begin
+      end
+      if (!send_active) begin
         begin_sweep();
       end
+      late_start = 1'b0;
     end
     // Send at most one flit every two cycles
     rx_valid <= 1'b0;
@@ -557,13 +581,17 @@ module lbm_halo_neighbor #(
   end
 
   // Check the sweep's end
+  // A side whose link is up sends every sweep's flits, also while it is disabled.
   task automatic check_sweep_end(input int sweeps_expected);
-    if (!present || !enable[SIDE]) begin
+    if (!present || (!enable[SIDE] && !link_up)) begin
       return;
     end
     if (sweeps_received != sweeps_expected) begin
       fail($sformatf("tile sent %0d complete flit sequences, expected %0d (%0d flits into the next)",
                      sweeps_received, sweeps_expected, expect_index));
+    end
+    if (!enable[SIDE]) begin
+      return;
     end
     if (sweeps_sent != sweeps_expected || send_active) begin
       fail($sformatf("neighbour sent %0d complete flit sequences, expected %0d", sweeps_sent,
@@ -571,6 +599,30 @@ module lbm_halo_neighbor #(
     end
     for (int b = 0; b < 2; b++) begin
       if (link_up && credit[b] != pool_size(b)) begin
+        fail($sformatf("tile holds %0d flits of pool %0d after the sweep", pool_size(b) - credit[b],
+                       b));
+      end
+    end
+  endtask
+
+  // Check the sequences of a sweep with the link up
+  // The counts cover the time since the bench last cleared them, and every flit sent
+  // must have been freed by then, stored for the sweep or discarded.
+  task automatic check_sequences(input int received_expected, input int sent_expected);
+    if (!link_up) begin
+      fail("link down at the end of the sweep");
+      return;
+    end
+    if (sweeps_received != received_expected) begin
+      fail($sformatf("tile sent %0d complete flit sequences, expected %0d (%0d flits into the next)",
+                     sweeps_received, received_expected, expect_index));
+    end
+    if (sweeps_sent != sent_expected || send_active) begin
+      fail($sformatf("neighbour sent %0d complete flit sequences, expected %0d (%0d flits into the next)",
+                     sweeps_sent, sent_expected, send_active ? send_index : 0));
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (credit[b] != pool_size(b)) begin
         fail($sformatf("tile holds %0d flits of pool %0d after the sweep", pool_size(b) - credit[b],
                        b));
       end

@@ -188,59 +188,63 @@ module lbm_tile_tb;
   );
 
   lbm_halo_neighbor #(.SIDE(0)) u_west (
-    .clk         (clk),
-    .rx_valid    (halo_w_rx_valid),
-    .rx_data     (halo_w_rx_data),
-    .rx_credit   (halo_w_rx_credit),
-    .rx_ready    (halo_w_rx_ready),
-    .tx_valid    (halo_w_tx_valid),
-    .tx_data     (halo_w_tx_data),
-    .tx_credit   (halo_w_tx_credit),
-    .tx_ready    (halo_w_tx_ready),
-    .sweep_begin (read_sequence_start),
-    .tile_rst_n  (rst_n)
+    .clk            (clk),
+    .rx_valid       (halo_w_rx_valid),
+    .rx_data        (halo_w_rx_data),
+    .rx_credit      (halo_w_rx_credit),
+    .rx_ready       (halo_w_rx_ready),
+    .tx_valid       (halo_w_tx_valid),
+    .tx_data        (halo_w_tx_data),
+    .tx_credit      (halo_w_tx_credit),
+    .tx_ready       (halo_w_tx_ready),
+    .sweep_begin    (read_sequence_start),
+    .tile_rst_n     (rst_n),
+    .tile_test_mode (test_mode)
   );
 
   lbm_halo_neighbor #(.SIDE(1)) u_south (
-    .clk         (clk),
-    .rx_valid    (halo_s_rx_valid),
-    .rx_data     (halo_s_rx_data),
-    .rx_credit   (halo_s_rx_credit),
-    .rx_ready    (halo_s_rx_ready),
-    .tx_valid    (halo_s_tx_valid),
-    .tx_data     (halo_s_tx_data),
-    .tx_credit   (halo_s_tx_credit),
-    .tx_ready    (halo_s_tx_ready),
-    .sweep_begin (read_sequence_start),
-    .tile_rst_n  (rst_n)
+    .clk            (clk),
+    .rx_valid       (halo_s_rx_valid),
+    .rx_data        (halo_s_rx_data),
+    .rx_credit      (halo_s_rx_credit),
+    .rx_ready       (halo_s_rx_ready),
+    .tx_valid       (halo_s_tx_valid),
+    .tx_data        (halo_s_tx_data),
+    .tx_credit      (halo_s_tx_credit),
+    .tx_ready       (halo_s_tx_ready),
+    .sweep_begin    (read_sequence_start),
+    .tile_rst_n     (rst_n),
+    .tile_test_mode (test_mode)
   );
 
   lbm_halo_neighbor #(.SIDE(2)) u_east (
-    .clk         (clk),
-    .rx_valid    (halo_e_rx_valid),
-    .rx_data     (halo_e_rx_data),
-    .rx_credit   (halo_e_rx_credit),
-    .rx_ready    (halo_e_rx_ready),
-    .tx_valid    (halo_e_tx_valid),
-    .tx_data     (halo_e_tx_data),
-    .tx_credit   (halo_e_tx_credit),
-    .tx_ready    (halo_e_tx_ready),
-    .sweep_begin (read_sequence_start),
-    .tile_rst_n  (rst_n)
+    .clk            (clk),
+    .rx_valid       (halo_e_rx_valid),
+    .rx_data        (halo_e_rx_data),
+    .rx_credit      (halo_e_rx_credit),
+    .rx_ready       (halo_e_rx_ready),
+    .tx_valid       (halo_e_tx_valid),
+    .tx_data        (halo_e_tx_data),
+    .tx_credit      (halo_e_tx_credit),
+    .tx_ready       (halo_e_tx_ready),
+    .sweep_begin    (read_sequence_start),
+    .tile_rst_n     (rst_n),
+    .tile_test_mode (test_mode)
   );
 
   lbm_halo_neighbor #(.SIDE(3)) u_north (
-    .clk         (clk),
-    .rx_valid    (halo_n_rx_valid),
-    .rx_data     (halo_n_rx_data),
-    .rx_credit   (halo_n_rx_credit),
-    .rx_ready    (halo_n_rx_ready),
-    .tx_valid    (halo_n_tx_valid),
-    .tx_data     (halo_n_tx_data),
-    .tx_credit   (halo_n_tx_credit),
-    .tx_ready    (halo_n_tx_ready),
-    .sweep_begin (read_sequence_start),
-    .tile_rst_n  (rst_n)
+    .clk            (clk),
+    .rx_valid       (halo_n_rx_valid),
+    .rx_data        (halo_n_rx_data),
+    .rx_credit      (halo_n_rx_credit),
+    .rx_ready       (halo_n_rx_ready),
+    .tx_valid       (halo_n_tx_valid),
+    .tx_data        (halo_n_tx_data),
+    .tx_credit      (halo_n_tx_credit),
+    .tx_ready       (halo_n_tx_ready),
+    .sweep_begin    (read_sequence_start),
+    .tile_rst_n     (rst_n),
+    .tile_test_mode (test_mode)
   );
 
   lbm_ring_host u_ring (
@@ -330,7 +334,7 @@ module lbm_tile_tb;
   // Core-side monitors
   always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
-    if (scan_out != '0 && !scan_reported) begin
+    if (!test_mode && scan_out != '0 && !scan_reported) begin
       scan_reported = 1'b1;
       fail("scan_out is not 0 with test_mode low");
     end
@@ -369,6 +373,19 @@ module lbm_tile_tb;
     repeat (cycles) @(posedge ring_clk);
   endtask
 
+  // Check the outputs that the core reset lowers
+  task automatic check_reset_outputs();
+    if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
+      fail("AXI VALID, RREADY or BREADY still high at the end of the core reset");
+    end
+    if (halo_n_rx_ready || halo_e_rx_ready || halo_s_rx_ready || halo_w_rx_ready) begin
+      fail("rx_ready still high at the end of the core reset");
+    end
+    if (halo_n_tx_valid || halo_e_tx_valid || halo_s_tx_valid || halo_w_tx_valid) begin
+      fail("tx_valid still high at the end of the core reset");
+    end
+  endtask
+
   // Pulse the core reset
   task automatic core_reset(input int cycles, input bit check_outputs);
     @(posedge clk);
@@ -376,18 +393,46 @@ module lbm_tile_tb;
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     if (check_outputs) begin
-      if (axi_arvalid || axi_awvalid || axi_wvalid || axi_rready || axi_bready) begin
-        fail("AXI VALID, RREADY or BREADY still high at the end of the core reset");
-      end
-      if (halo_n_rx_ready || halo_e_rx_ready || halo_s_rx_ready || halo_w_rx_ready) begin
-        fail("rx_ready still high at the end of the core reset");
-      end
-      if (halo_n_tx_valid || halo_e_tx_valid || halo_s_tx_valid || halo_w_tx_valid) begin
-        fail("tx_valid still high at the end of the core reset");
-      end
+      check_reset_outputs();
     end
     #0.4ns;
     rst_n = 1'b1;
+  endtask
+
+  // Reset the top alone in the test mode
+  // Only scan_clk0 runs, so the top and quarter 0 take the core reset while quarters 1 to 3
+  // get no clock edge. Back in the functional mode the sweep is idle, and only the root
+  // gates that the core reset forces open can reset those quarters.
+  task automatic reset_top_in_test_mode(input int scan_cycles);
+    repeat (scan_cycles) begin
+      #2.5ns;
+      scan_clk0 = 1'b1;
+      #2.5ns;
+      scan_clk0 = 1'b0;
+    end
+
+    // Return to the functional mode while every clock is low
+    @(negedge clk);
+    #0.1ns;
+    test_mode = 1'b0;
+    note($sformatf("core reset held through %0d scan_clk0 cycles in the test mode", scan_cycles));
+  endtask
+
+  // Stop the tile in a sweep and reset it with quarters 1 to 3 stopped
+  // Enter the test mode and assert the core reset while every clock is low, so that
+  // quarters 1 to 3 keep the records, beats and counters of the sweep.
+  task automatic reset_with_quarters_stopped(input int scan_cycles, input int cycles);
+    @(negedge clk);
+    #0.1ns;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    note("test mode and core reset during the sweep");
+    reset_top_in_test_mode(scan_cycles);
+    repeat (cycles) @(posedge clk);
+    check_reset_outputs();
+    #0.4ns;
+    rst_n = 1'b1;
+    note($sformatf("core reset released after %0d core cycles in the functional mode", cycles));
   endtask
 
   task automatic ring_reset(input int cycles);
@@ -717,6 +762,93 @@ module lbm_tile_tb;
     $display("FIGURE steady_end_ns %0.1f", end_time / 1ns);
     note($sformatf("at most %0d reads and %0d writes outstanding",
                    u_memory.max_reads_outstanding, u_memory.max_writes_outstanding));
+  endtask
+
+  // Finish a sweep of the enable changes
+  // Every link is up, so the tile sends one flit sequence on each side, enabled or not.
+  task automatic finish_enable_sweep(input string what, input int west_sent, input int north_sent);
+    logic [31:0] status;
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[ERROR] || status[BUSY]) begin
+      fail($sformatf("%s: done with STATUS %h", what, status));
+    end
+    check_window(0, what);
+    wait_cycles(200);
+    u_west.check_sequences(1, west_sent);
+    u_south.check_sequences(1, 1);
+    u_east.check_sequences(1, 1);
+    u_north.check_sequences(1, north_sent);
+    release_start(what);
+  endtask
+
+  // Link the disabled sides
+  task automatic link_all_sides();
+    u_west.present = 1'b1;
+    u_south.present = 1'b1;
+    u_east.present = 1'b1;
+    u_north.present = 1'b1;
+  endtask
+
+  task automatic start_enable_sweep(input string what);
+    u_memory.clear_window(0, dest_base[0]);
+    u_memory.restart_sweep();
+    configure(0);
+    note($sformatf("%s: start", what));
+    write_register(CONTROL, 32'h1);
+  endtask
+
+  task automatic run_disabled();
+    run_single("disabled sweep");
+
+    // Disable w and n with their neighbours linked and silent
+    // The w and n neighbours send nothing in sweep 1. The west sends that sweep's flits
+    // while the tile is idle, and the north only from the first read of sweep 2, each
+    // followed by those of sweep 2. The tile must discard the late flits and use the next.
+    switch_case("enables");
+    link_all_sides();
+    u_west.start_on_read = 1'b0;
+    u_north.start_on_read = 1'b0;
+    wait_links("enables");
+    reset_neighbour_counts();
+    start_enable_sweep("sweep 1, w and n disabled, neighbours silent");
+    finish_enable_sweep("sweep 1, w and n disabled, neighbours silent", 0, 0);
+
+    reset_neighbour_counts();
+    note("west neighbour sends the flits of sweep 1 while the tile is idle");
+    u_west.begin_sweep();
+    u_west.start_on_read = 1'b1;
+    wait_cycles(600);
+    switch_case("small");
+    note("north neighbour to send the flits of sweep 1 from the first read of sweep 2");
+    u_north.late_start = 1'b1;
+    u_north.start_on_read = 1'b1;
+    start_enable_sweep("sweep 2, all sides enabled");
+    finish_enable_sweep("sweep 2, all sides enabled", 2, 2);
+
+    // Disable w and n again
+    // The west is silent in sweep 3 and sends its flits late in sweep 4. The north sends
+    // the flits of sweep 3 before the tile starts it, so the tile stores them while the
+    // enables are unknown and must drop them when sweep 3 starts with the north disabled.
+    reset_neighbour_counts();
+    u_west.start_on_read = 1'b0;
+    u_north.start_on_read = 1'b0;
+    note("north neighbour sends the flits of sweep 3 before the tile starts it");
+    u_north.begin_sweep();
+    wait_cycles(800);
+    switch_case("enables");
+    link_all_sides();
+    start_enable_sweep("sweep 3, w and n disabled, west silent");
+    finish_enable_sweep("sweep 3, w and n disabled, west silent", 0, 1);
+
+    reset_neighbour_counts();
+    switch_case("small");
+    note("west neighbour to send the flits of sweep 3 from the first read of sweep 4");
+    u_west.late_start = 1'b1;
+    u_west.start_on_read = 1'b1;
+    u_north.start_on_read = 1'b1;
+    start_enable_sweep("sweep 4, all sides enabled");
+    finish_enable_sweep("sweep 4, all sides enabled", 2, 1);
   endtask
 
   task automatic run_halo_stall();
@@ -1179,7 +1311,19 @@ module lbm_tile_tb;
     for (int offset = -1; offset <= 5; offset++) begin
       start_trial(offset);
     end
-    run_sweep(0, "sweep 3");
+
+    // Reset with quarters 1 to 3 stopped in a sweep
+    prepare_sweep(0);
+    configure(0);
+    note("sweep 3: start, then a core reset with quarters 1 to 3 stopped");
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 700);
+    reset_with_quarters_stopped(6, 2 * CORE_RESET_CYCLES);
+    stay_quiet(2000, "after the reset with quarters 1 to 3 stopped");
+    expect_status(32'h0000_0007, 32'h0, "after the reset with quarters 1 to 3 stopped");
+    wait_links("after the reset with quarters 1 to 3 stopped");
+    write_register(CONTROL, 32'h0);
+    run_sweep(0, "sweep 4");
   endtask
 
   // Test selection
@@ -1200,6 +1344,11 @@ module lbm_tile_tb;
         finish_run();
       end
     endcase
+
+    // Hold the resets run in the test mode from time 0, before the first core clock edge
+    if (test_name == "resets") begin
+      test_mode = 1'b1;
+    end
     void'($urandom(32'd20260301));
     note($sformatf("test %s, core clock %0.3f ns", test_name, period_ns));
     load_case(ok);
@@ -1212,6 +1361,7 @@ module lbm_tile_tb;
     // Release the resets
     // The resets run releases the core reset itself, after configuring the ring.
     if (test_name == "resets") begin
+      reset_top_in_test_mode(6);
       power_up_ring(RING_RESET_CYCLES);
     end else begin
       power_up(40, 6);
@@ -1220,7 +1370,7 @@ module lbm_tile_tb;
     case (test_name)
       "workload": run_workload();
       "solids": run_single("solids sweep");
-      "disabled": run_single("disabled sweep");
+      "disabled": run_disabled();
       "axi_stalls": run_axi_stalls();
       "halo_skew": run_halo_skew();
       "halo_stall": run_halo_stall();

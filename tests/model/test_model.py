@@ -15,7 +15,7 @@ import lbm_model as model  # noqa: E402
 import make_cases  # noqa: E402
 
 SOLID = collision.SOLID_CODE
-CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows"]
+CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows", "enables"]
 
 
 # Lattice builders
