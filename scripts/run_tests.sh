@@ -64,11 +64,43 @@ ring_unit() {
     grep -q '^RING PASS' "$out/run.log" && ! grep -q 'RING FAIL' "$out/run.log"
 }
 
+# Place the quarter without timing-driven net weights
+# The weights' trial repairs run on one thread and take three quarters of
+# the placement's 27 minutes; the recorded runs keep them. The floorplan,
+# scan and constraint checks below do not depend on them.
 quarter_flow() {
-  make --no-print-directory BUILD="$build" synth-quarter floorplan-quarter gplace-quarter
+  make --no-print-directory BUILD="$build" GPL_TIMING_DRIVEN=0 synth-quarter floorplan-quarter gplace-quarter
+}
+
+# Count a background part's steps
+join_part() {
+  local pid=$1 log=$2 expected=$3 name=$4
+  wait "$pid"
+  cat "$log"
+  local part_passed part_failed
+  part_passed=$(grep -c ' passed$' "$log")
+  part_failed=$(grep -c ' failed (log' "$log")
+  passed=$((passed + part_passed))
+  failed=$((failed + part_failed))
+  if [ "$part_failed" -gt 0 ]; then
+    failures+=("$name")
+  fi
+  if [ "$((part_passed + part_failed))" -ne "$expected" ]; then
+    failed=$((failed + 1))
+    failures+=("${name}_incomplete")
+  fi
+}
+
+tile_function_steps() {
+  step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
+    run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
 }
 
 function_steps() {
+  # Start the tile's bench and mutants, the longest step
+  tile_function_steps > "$build/tests/tile_function_part.log" 2>&1 &
+  local tile_function_pid=$!
+
   # Model and units
   step model python3 -m pytest -q -p no:cacheprovider tests/model
   step lane_unit lane_unit
@@ -78,10 +110,9 @@ function_steps() {
   step reset_x python3 scripts/reset_x_sim.py --work "$build/reset_x"
 
   # Sign-off function checks of both levels
-  step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
-    run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
   step signoff_quarter_function signoff_step "$build/tests/signoff_quarter.txt" \
     run signoff/lbm_quarter.toml --only lock,design,bench -j "$jobs" --out "$build/signoff/ci_quarter"
+  join_part "$tile_function_pid" "$build/tests/tile_function_part.log" 1 tile_function
 }
 
 tile_steps() {
@@ -107,20 +138,7 @@ flow_steps() {
     --results "$build/flow_quarter/results/asap7/lbm_quarter/base" --stage 3_3_place_gp \
     --work "$build/scan_shift/quarter"
 
-  wait "$tile_pid"
-  cat "$build/tests/tile_part.log"
-  local tile_passed tile_failed
-  tile_passed=$(grep -c ' passed$' "$build/tests/tile_part.log")
-  tile_failed=$(grep -c ' failed (log' "$build/tests/tile_part.log")
-  passed=$((passed + tile_passed))
-  failed=$((failed + tile_failed))
-  if [ "$tile_failed" -gt 0 ]; then
-    failures+=("tile_steps")
-  fi
-  if [ "$((tile_passed + tile_failed))" -ne 2 ]; then
-    failed=$((failed + 1))
-    failures+=("tile_part")
-  fi
+  join_part "$tile_pid" "$build/tests/tile_part.log" 2 tile_steps
 }
 
 # Run the flow beside the function checks
