@@ -95,5 +95,34 @@ WNS (ps)            -104.2          -33.7
 TNS (ns)            -2.0            -0.55
 ==================  ==============  ==============
 
-Not run: detailed routing of either floorplan. Run 11 goes on through the
-clock tree and global routing, recorded when it ends.
+The clock tree of run 11, with the tree's repairs at both corners, gave::
+
+   cts: core_clk slow insertion least 325.2 mean 369.1 most 425.7 ps, spread 100.4 ps over 16109 registers
+   cts: core_clk fast insertion least 197.7 mean 222.0 most 253.1 ps, spread 55.3 ps over 16109 registers
+   cts before repair: slow setup WNS -91.8 ps TNS -10782.2 ps, hold WNS -60.0 ps TNS -36394.0 ps
+   cts before repair: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -46.9 ps TNS -53535.4 ps
+   cts: added 10701 hold cells, 780.10 um2
+   cts: slow setup WNS -0.7 ps TNS -0.7 ps, hold WNS 0.0 ps TNS 0.0 ps
+   cts: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -10.0 ps TNS -392.4 ps
+   cts: 109401 instances, cell area 15417.9 um2, utilization 57.2%, SLVT 4.9%
+
+Setup is met within a picosecond at SS after the tree, and 123 endpoints
+miss hold by up to 10 ps at FF. The registers' clock arrivals spread over
+100.4 ps at SS, 0.4 ps over the 100 ps target, and the line macros are
+clocked 24 to 63 ps after the registers' mean. The hold cells are 5.1% of
+the cell area. These are the flow's own figures with estimated wires, not
+sign-off.
+
+Global routing of run 11, after the tree and its hold cells::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              749603        410584           54.77%             0 /  0 /  0
+   M3             1065159        547063           51.36%             0 /  0 /  0
+   M4              817596        389929           47.69%             0 /  0 /  0
+   M5              785859        176818           22.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1083248 um
+   [INFO GRT-0303] Global routing runtime = 00:06:13
+
+It has no overflow. The repairs that follow global routing were still
+running when this record was written, and detailed routing, fill, the GDS
+and sign-off have not run.

@@ -23,6 +23,8 @@ quarter 9, cycle count   placement    -104.2     -2.0         n/a     n/a       
 quarter 5, clock tree     CTS          -85.1      -23.2        -57.2   yes        n/a    15,680      quarter-clock-tree.rst
 quarter 10, columns      GRT          -235.9     -230.6       -41.6   none       n/a    15,242      quarter-macro-columns.rst
 quarter 11, columns      placement    -33.7      -0.55        n/a     n/a        n/a    n/a         quarter-macro-columns.rst
+quarter 11, clock tree   CTS          -0.7       -0.001       -10.0   n/a        n/a    15,418      quarter-macro-columns.rst
+quarter 11, routing      GRT          n/a        n/a          n/a     none       n/a    n/a         quarter-macro-columns.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
