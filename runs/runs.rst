@@ -28,6 +28,7 @@ quarter 11, routing      GRT          n/a        n/a          n/a     none      
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
+tile 11, room ahead      placement    -254.5     -10.1        n/a     n/a        n/a    n/a         tile-placement.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

@@ -49,7 +49,7 @@ again; the north pins need the stage placed by hand or a placer setting that
 keeps the rest of the strip compact, and the read handshake needs the halo
 unit's room decided a cycle ahead. Both stay open.
 
-The picture ``lbm_tile_place.png`` shows run 9 (quarters and halo macros
+The picture ``lbm_tile_place.png`` shows the latest run, run 11 (quarters and halo macros
 green, flops red, other cells blue).
 
 =====================  ==========  ==========  ==========
@@ -60,3 +60,56 @@ TNS (ns)               -28.8       -26.3       -926
 Top flops              8,552       6,982       6,982
 Top cells (synthesis)  46,918      43,170      43,170
 =====================  ==========  ==========  ==========
+
+Run 11
+------
+
+Run 11 placed commit 6f21fdf's top, whose halo transmitters decide their
+room a cycle ahead, on views written from quarter run 11's placement (column
+floorplan, crossbar pins lower on the east edge), on three threads. The
+tile's floorplan was not changed for the new pin positions.
+
+Detailed placement first stopped on one repair buffer that the resizer had
+put over a quarter, 25 um from the nearest row::
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire33868
+   [ERROR DPL-0036] Detailed placement failed.
+
+It was run again with ``DETAIL_PLACEMENT_ARGS="-max_displacement {2000 400}"``
+on the command line, which legalized it in 13 minutes. That setting is not in
+the tile's configuration yet, so ``make place-tile`` alone still stops there.
+
+::
+
+   detailed place report_tns
+   tns max -10074.84
+   detailed place report_wns
+   wns max -254.47
+
+Worst paths by group (start, end, endpoints, worst slack in ps)::
+
+    51   -254.5  u_stream.u_write.out_ready[] -> u_stream.u_write.axi_wdata[]
+    12   -229.2  u_sweep.crossbar_clock_enable -> u_stream.u_write.axi_wdata[]
+    62   -139.2  u_crossbar.frame_cycle[] -> u_crossbar.merged[]
+     1   -118.4  u_halo.g_link[].u_link.rx_ready -> halo_n_rx_ready
+    61   -105.7  u_sweep.crossbar_clock_enable -> u_halo.u_halo_ram1.u_ram
+     1   -103.0  halo_n_tx_credit[] -> u_north_stage.unit_tx_credit[]
+
+The read handshake (``u_stream.u_order.beat`` to the halo queues and
+``axi_rready``) has left the list. The write path now leads: the write
+merge selects each beat's data by the registered out_ready of the quarters
+in the same cycle as the AXI write data register loads, across the strip.
+The crossbar's clock-gate enable reaches the write data and a halo macro,
+the crossbar merge misses by 139 ps, and the north link pins by up to
+118 ps. TNS fell from -26.3 to -10.1 ns; WNS is 36 ps worse. None of these
+has a fix in this commit.
+
+=====================  ==========  ==========
+Figure                 Run 9       Run 11
+=====================  ==========  ==========
+WNS (ps)               -218        -254
+TNS (ns)               -26.3       -10.1
+Top flops              6,982       6,990
+Top cells (synthesis)  43,170      43,618
+=====================  ==========  ==========

@@ -15,7 +15,7 @@ register ring and sweep controller.
 
 ![The quarter after placement: line macros green, flops red, other cells blue (quarter run 11, RTL of b76780d on the floorplan of 104d267, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
-![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 9, commit 9a75918)](runs/lbm_tile_place.png)
+![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 11, commit 6f21fdf, on views of quarter run 11)](runs/lbm_tile_place.png)
 
 The design is **not signed off**. Both levels have been built through
 detailed placement at 1.0 GHz, and the quarter through its clock tree and
@@ -42,7 +42,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,618 cells, 6,990 flops after synthesis; chains of up to 873 on tile run 9 (9a75918, 6,982 flops) | synthesis of 6f21fdf; tile run 9 | open, listed |
 | Quarter utilization | 52% | 52% at the floorplan (cells and macros over the core, 17,941 um2); 57.2% of the rows after the clock tree and its repairs | quarter run 11 (runs/quarter-macro-columns.rst) | met at floorplan |
 | Top channels | at most 12 um | 12.024 and 12.030 um | tile run 9 | open (0.03 um over) |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -104 ps, TNS -2.0 ns over 67 endpoints; tile WNS -218 ps, TNS -26.3 ns (north link pins and the read handshake; a fence for the north pin stage made it -947 ps and was taken out) | quarter run 9, b76780d; tile run 9, 9a75918 (runs/tile-placement.rst) | open |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -33.7 ps, TNS -0.55 ns; tile WNS -254 ps, TNS -10.1 ns (the write merge from the quarters' out_ready to the AXI write data, the crossbar's clock-gate enable and merge, and the north link pins) | quarter run 11 (RTL of b76780d, floorplan of 104d267); tile run 11, 6f21fdf (runs/tile-placement.rst) | met for the quarter, open for the tile |
 | SLVT share | at most 25% of cells | quarter 4.9% after the clock tree (run 11), tile 14.7% after synthesis (tile run 9) | quarter run 11, tile run 9 | met so far |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 100.4 ps at SS, hold cells 5.1% of cell area, setup -0.7 ps at SS, hold misses of up to 10 ps at FF on 123 endpoints (flow's own figures with estimated wires, not sign-off) | quarter run 11, clock tree (runs/quarter-macro-columns.rst) | open (skew 0.4 ps over) |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
