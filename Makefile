@@ -25,7 +25,7 @@ ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(LBM_RTL),LBM_RTL=$(LBM_RTL))
 QUARTER_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/quarter/config.mk WORK_HOME=$(QUARTER_WORK)
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_WORK) \
-	LBM_QUARTER_VIEWS=$(QUARTER_VIEWS)
+	LBM_QUARTER_VIEWS=$(QUARTER_VIEWS) LBM_QUARTER_GDS=$(QUARTER_RESULTS)/6_final.gds
 
 .PHONY: help
 help:
@@ -34,7 +34,7 @@ help:
 	@echo "  synth-tile floorplan-tile place-tile"
 	@echo "  check-floorplan-quarter check-floorplan-tile"
 	@echo "  cts-quarter grt-quarter route-quarter finish-quarter (views-quarter then takes 6_final)"
-	@echo "Later stages of the tile (not implemented yet): cts-tile route-tile finish-tile"
+	@echo "  cts-tile grt-tile route-tile finish-tile (the GDS takes the quarter's 6_final.gds once it exists)"
 	@echo "Variables: BUILD=$(BUILD) CPUS=$(CPUS) NUM_CORES=$(NUM_CORES) LBM_RTL=<rtl folder>"
 
 # Freeze the RTL for a run
@@ -124,11 +124,24 @@ check-floorplan-quarter:
 check-floorplan-tile:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level tile --build $(BUILD)
 
-# Later stages of the tile
-.PHONY: cts-tile route-tile finish-tile
-cts-tile route-tile finish-tile:
-	@echo "make $@: this stage is not implemented yet; the flow ends at global placement." >&2
-	@exit 1
+# Build the tile's tree, routes and GDS
+# As for the quarter: grt-tile stops after global routing, route-tile goes
+# on through detailed routing and fill cells, and finish-tile writes the
+# final report and the GDS.
+.PHONY: cts-tile grt-tile route-tile finish-tile
+TILE_LATE_FLOW = $(TILE_FLOW) SKIP_REPORT_METRICS=1
+
+cts-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_LATE_FLOW) cts
+
+grt-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_LATE_FLOW) grt
+
+route-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_LATE_FLOW) route
+
+finish-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
+	$(TILE_LATE_FLOW) finish
 
 # Tests
 # The suite the README gives and CI runs.

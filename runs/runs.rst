@@ -29,6 +29,7 @@ tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a       
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
 tile 11, room ahead      placement    -254.5     -10.1        n/a     n/a        n/a    n/a         tile-placement.rst
+tile 12, clock tree      CTS          -1,546     -486         -304    yes        n/a    n/a         tile-clock-tree.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

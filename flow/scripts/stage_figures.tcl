@@ -46,9 +46,10 @@ proc lbm::report_violations {stage} {
 }
 
 # Report clock arrivals
-# Gives the registers' insertion delay (least, mean, most) per corner and
-# each macro's clock arrival against that mean. Needs the SDC's sdc.tcl.
-proc lbm::report_clock_tree {stage clock_name} {
+# Gives the registers' insertion delay (least, mean, most) per corner and,
+# unless with_macros is 0, each macro's clock arrival against that mean.
+# Needs the SDC's sdc.tcl.
+proc lbm::report_clock_tree {stage clock_name {with_macros 1}} {
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $latencies $clock_name]} {
     lbm::figure $stage "$clock_name reaches no register through a built tree"
@@ -69,6 +70,9 @@ proc lbm::report_clock_tree {stage clock_name} {
     lbm::figure $stage [format "%s %s insertion least %s mean %s most %s ps, spread %s ps over %d registers" \
       $clock_name $corner [lbm::ps $least] [lbm::ps $mean] [lbm::ps $most] [lbm::ps [expr {$most - $least}]] \
       [llength $times]]
+  }
+  if {!$with_macros} {
+    return
   }
   foreach inst [[lbm::block] getInsts] {
     if {![lbm::is_macro $inst]} {

@@ -3,6 +3,7 @@
 LBM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LBM_RTL ?= $(LBM_ROOT)/rtl
 LBM_QUARTER_VIEWS ?= $(LBM_ROOT)/build/flow_quarter/views
+LBM_QUARTER_GDS ?= $(LBM_ROOT)/build/flow_quarter/results/asap7/lbm_quarter/base/6_final.gds
 export LBM_ROOT
 export LBM_QUARTER_VIEWS
 export LBM_FLOW_SCRIPTS = $(LBM_ROOT)/flow/scripts
@@ -83,3 +84,44 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
 export SKIP_LAST_GASP = 1
+
+# Clock tree
+# The halo macros' clock pins and the quarters' root gates leave the tree
+# builder. The post-tree hook hangs the macros on the register tree, takes
+# out the buffers that the tree builder left ahead of the detached gates'
+# muxes, builds each quarter's branch from its clock mux to its gate beside
+# the quarter's clock pin, and delays the register tree and the branches
+# until the top's registers and each quarter's registers (the pin's arrival
+# plus the insertion delay in its view) arrive together at
+# LBM_BALANCE_CORNER. The tree's own repair is skipped: the hook reads the
+# SDC again and repairs.
+export PRE_CTS_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_cts.tcl
+export POST_CTS_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export LBM_MACRO_CLOCK_LEVELS = 1
+export LBM_BRANCH_SPACING = 60
+export LBM_BALANCE_CORNER = slow
+# Keep each quarter's clock pin within 60 ps of slew
+# The gate beside the pin takes the weakest of these that does.
+export LBM_CLOCK_SLEW = 60
+export LBM_QUARTER_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R \
+  ICGx5_ASAP7_75t_R ICGx8DC_ASAP7_75t_R
+
+# Global and detailed routing
+# The hooks count the repair cells and log the figures of each stage in
+# lbm_figures.rpt.
+export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_global_route.tcl
+
+# Fill every row
+# Fillers only: decap cells placed after routing can break spacing to the
+# wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report and GDS
+# The quarter's GDS joins the tile's once the quarter is routed; until then
+# its cell stays empty in the tile's GDS.
+export POST_FINAL_REPORT_TCL = $(LBM_FLOW_SCRIPTS)/tile_final_report.tcl
+export ADDITIONAL_GDS = $(wildcard $(LBM_QUARTER_GDS))
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,(fakeram.*|lbm_quarter))

@@ -1,0 +1,58 @@
+# Tile clock branches and repair after the tree
+
+source $::env(LBM_FLOW_SCRIPTS)/tile_clock.tcl
+
+# Hang the halo macros back
+if {![info exists ::lbm_macro_clock_nets] || ![info exists ::lbm_quarter_gates]} {
+  error "the clock pins were not detached before the tree"
+}
+lbm::hang_macro_clocks $::lbm_macro_clock_nets $::env(LBM_MACRO_CLOCK_LEVELS)
+
+# Strip the delay ahead of the quarters' muxes
+lbm::figure cts "removed [lbm::strip_dead_clock_buffers] clock buffers that reached no sink"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Build the quarter branches
+set scene $::env(LBM_BALANCE_CORNER)
+set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set taps [lbm::build_quarter_branches $clock_buffer $::env(LBM_BRANCH_SPACING)]
+lbm::size_quarter_gates $::env(LBM_QUARTER_GATES) $::env(LBM_CLOCK_SLEW)
+detailed_placement
+estimate_parasitics -placement
+lbm::report_quarter_clocks "cts unbalanced" core_clk
+
+# Balance against the quarters' insertion
+lbm::balance_quarters cts core_clk $scene $clock_buffer $taps
+detailed_placement
+estimate_parasitics -placement
+
+# Time against the built tree
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(LBM_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock_name {core_clk ring_clk} {
+  lbm::report_clock_tree cts $clock_name [expr {$clock_name eq "core_clk"}]
+  lbm::report_skew cts $clock_name
+}
+lbm::report_quarter_clocks cts core_clk
+lbm::report_clock_cells cts
+lbm::report_slack "cts before repair"
+lbm::report_violations "cts before repair"
+
+# Repair setup and hold
+set before_repair [lbm::instance_names]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired tree
+lbm::report_added cts $before_repair
+lbm::report_slack cts
+lbm::report_violations cts
+lbm::report_quarter_clocks "cts after repair" core_clk
+lbm::report_area cts
