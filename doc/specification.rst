@@ -278,9 +278,10 @@ Collide lane
 
 The lane takes the 19 pulled values of a cell, applies the substitutions, and
 computes the moments, the equilibria and the relaxation. It has N = 5
-relaxation units, each of which produces one new distribution per cycle, so a
-cell takes four cycles and a quad one frame. The lane's outputs are packed into
-512-bit write beats inside the quarter.
+relaxation units, each of which takes one pair per two cycles and produces its
+two new distributions in one cycle, so a cell takes four cycles and a quad one
+frame. The lane's outputs are packed into 512-bit write beats inside the
+quarter.
 
 Record pack and unpack
 ~~~~~~~~~~~~~~~~~~~~~~

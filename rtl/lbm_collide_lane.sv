@@ -64,7 +64,7 @@ module lbm_collide_lane
 
   lbm_lane_equilibrium u_equilibrium (
     .clk           (clk),
-    .slot          (stage_q[6:3]),
+    .slot          (stage_q[7:3]),
     .rho           (rho),
     .velocity      (velocity),
     .cu_term       (cu_term),
@@ -82,10 +82,15 @@ module lbm_collide_lane
   // second pair is the rest value, with rho_rest as its rho term and velocity_rest
   // as its usq term.
   // Decode the unit selects a cycle ahead, from the previous stages
+  logic next_symmetric;
+  logic next_second_pair;
   logic symmetric;
   logic second_pair;
   logic usq_symmetric;
   logic usq_second_pair;
+
+  assign next_symmetric = stage_q[6] | stage_q[8];
+  assign next_second_pair = stage_q[7] | stage_q[8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,14 +99,15 @@ module lbm_collide_lane
       usq_symmetric <= 1'b0;
       usq_second_pair <= 1'b0;
     end else begin
-      symmetric <= stage_q[6] | stage_q[8];
-      second_pair <= stage_q[7] | stage_q[8];
+      symmetric <= next_symmetric;
+      second_pair <= next_second_pair;
       usq_symmetric <= stage_q[7] | stage_q[9];
       usq_second_pair <= stage_q[9];
     end
   end
 
-  logic [15:0] value [RELAX_UNITS];
+  logic [15:0] value_first [RELAX_UNITS];
+  logic [15:0] value_second [RELAX_UNITS];
   logic [RECORD_BITS-1:0] record_q;
 
   for (genvar unit = 0; unit < RELAX_UNITS; unit++) begin : g_unit
@@ -133,7 +139,7 @@ module lbm_collide_lane
     logic signed [15:0] usq_term;
 
     // Hold the pulled values of both pairs from cycle 5 to 8 and present each pair
-    // to the unit in its two cycles
+    // to the unit in its two cycles, p_j inverted for nm
     always_ff @(posedge clk) begin
       if (stage_q[4]) begin
         first_i_q <= signed'(pulled_q[VALUE_BITS*FIRST_I+:VALUE_BITS]);
@@ -141,8 +147,8 @@ module lbm_collide_lane
         next_i_q <= signed'(pulled_q[VALUE_BITS*SECOND_I+:VALUE_BITS]);
         next_j_q <= signed'(pulled_q[VALUE_BITS*SECOND_J+:VALUE_BITS]);
       end
-      current_i_q <= stage_q[7] || stage_q[8] ? next_i_q : first_i_q;
-      current_j_q <= stage_q[7] || stage_q[8] ? next_j_q : first_j_q;
+      current_i_q <= next_second_pair ? next_i_q : first_i_q;
+      current_j_q <= (next_second_pair ? next_j_q : first_j_q) ^ {16{!next_symmetric}};
     end
 
     // Select the equilibrium terms of the pair
@@ -196,22 +202,21 @@ module lbm_collide_lane
       .rho_term     (rho_term),
       .square_term  (square_term),
       .usq_term     (usq_term),
-      .value        (value[unit])
+      .value_first  (value_first[unit]),
+      .value_second (value_second[unit])
     );
 
-    // Write the new values into the record in cycles 11 to 14
+    // Write the new values of the first pair in cycle 12 and of the second in cycle 14
     always_ff @(posedge clk) begin
-      if (stage_q[11]) begin
-        record_q[VALUE_BITS*FIRST_I+:VALUE_BITS] <= solid_q[11] ? SOLID_CODE : value[unit];
-      end
       if (stage_q[12]) begin
-        record_q[VALUE_BITS*FIRST_J+:VALUE_BITS] <= solid_q[12] ? SOLID_CODE : value[unit];
+        record_q[VALUE_BITS*FIRST_I+:VALUE_BITS] <= solid_q[12] ? SOLID_CODE : value_first[unit];
+        record_q[VALUE_BITS*FIRST_J+:VALUE_BITS] <= solid_q[12] ? SOLID_CODE : value_second[unit];
       end
-      if (stage_q[13]) begin
-        record_q[VALUE_BITS*SECOND_I+:VALUE_BITS] <= solid_q[13] ? SOLID_CODE : value[unit];
+      if (stage_q[14]) begin
+        record_q[VALUE_BITS*SECOND_I+:VALUE_BITS] <= solid_q[14] ? SOLID_CODE : value_first[unit];
       end
       if (stage_q[14] && !REST_UNIT) begin
-        record_q[VALUE_BITS*SECOND_J+:VALUE_BITS] <= solid_q[14] ? SOLID_CODE : value[unit];
+        record_q[VALUE_BITS*SECOND_J+:VALUE_BITS] <= solid_q[14] ? SOLID_CODE : value_second[unit];
       end
     end
   end

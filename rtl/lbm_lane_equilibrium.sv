@@ -3,7 +3,7 @@ module lbm_lane_equilibrium
   import lbm_pkg::*;
 (
   input  logic                clk,
-  input  logic [3:0]          slot,
+  input  logic [4:0]          slot,
   input  logic signed [20:0]  rho,
   input  logic signed [15:0]  velocity [3],
   output logic signed [13:0]  cu_term [PAIRS],
@@ -28,7 +28,11 @@ module lbm_lane_equilibrium
   localparam int SQUARE_BITS = 32;
   localparam int CU_PRODUCT_BITS = 30;
   localparam int RHO_PRODUCT_BITS = 32;
-  localparam int USQ_PRODUCT_BITS = 46;
+  localparam int USQ_PRODUCT_BITS = 44;
+  localparam int USQ_TERMS = 14;
+  localparam int CU_SPLIT = 15;
+  localparam int SQUARE_SPLIT = 18;
+  localparam int USQ_SPLIT = 22;
   localparam int REST_BITS = 19;
   localparam int VELOCITY_BITS = 16;
 
@@ -40,6 +44,20 @@ module lbm_lane_equilibrium
       return y;
     end
     return z;
+  endfunction
+
+  function automatic int set_bit_position(input int constant, input int index);
+    int count;
+    count = 0;
+    for (int position = 0; position < 32; position++) begin
+      if (((constant >> position) & 1) == 1) begin
+        if (count == index) begin
+          return position;
+        end
+        count++;
+      end
+    end
+    return 0;
   endfunction
 
   // Project the velocity on every direction pair
@@ -63,25 +81,33 @@ module lbm_lane_equilibrium
   end
 
   // Share three squarers over three slots, pair 3 s + m in slot s
-  logic signed [CU_BITS-1:0]   cu_q [SHARED];
-  logic [SQUARE_BITS-1:0]      square_sum_q [SHARED];
-  logic [SQUARE_BITS-1:1]      square_carry_q [SHARED];
-  logic [CU_PRODUCT_BITS-1:0]  cu_sum_q [SHARED];
-  logic [CU_PRODUCT_BITS-1:1]  cu_carry_q [SHARED];
-  logic [SQUARE_BITS-1:0]      square_rows [2*SHARED];
-  logic [13:0]                 square_shifted [SHARED];
-  logic signed [13:0]          cu_scaled [SHARED];
+  // Each sum is resolved in two parts so that no cycle carries through more than
+  // about 20 bits. The scaled cu takes its low part in its own cycle, since the
+  // first pairs of units 3 and 4 need it two cycles later; the square takes both
+  // parts after its cycle, and its pairs wait one cycle more.
+  logic signed [CU_BITS-1:0] cu_q [SHARED];
+  logic [SQUARE_BITS-1:0]    square_sum_q [SHARED];
+  logic [SQUARE_BITS-1:1]    square_carry_q [SHARED];
+  logic [SQUARE_BITS-1:0]    square_rows [2*SHARED];
+  logic [13:0]               square_shifted [SHARED];
+  logic signed [13:0]        cu_scaled [SHARED];
 
   for (genvar unit = 0; unit < SHARED; unit++) begin : g_shared
-    logic signed [CU_BITS-1:0]  operand;
-    logic signed [CU_BITS-1:0]  cu_operand;
-    logic [CU_PRODUCT_BITS-1:0] cu_addend;
-    logic [SQUARE_BITS-1:0]     square_sum;
-    logic [SQUARE_BITS-1:1]     square_carry;
-    logic [CU_PRODUCT_BITS-1:0] cu_sum;
-    logic [CU_PRODUCT_BITS-1:1] cu_carry;
-    logic [SQUARE_BITS-1:0]     square;
-    logic [CU_PRODUCT_BITS-1:0] cu_product;
+    logic signed [CU_BITS-1:0]         operand;
+    logic signed [CU_BITS-1:0]         cu_operand;
+    logic [CU_PRODUCT_BITS-1:0]        cu_addend;
+    logic [SQUARE_BITS-1:0]            square_sum;
+    logic [SQUARE_BITS-1:1]            square_carry;
+    logic [CU_PRODUCT_BITS-1:0]        cu_sum;
+    logic [CU_PRODUCT_BITS-1:1]        cu_carry;
+    logic [CU_SPLIT:0]                 cu_low;
+    logic [CU_PRODUCT_BITS-1:CU_SPLIT] cu_high_sum_q;
+    logic [CU_PRODUCT_BITS-1:CU_SPLIT] cu_high_carry_q;
+    logic                              cu_low_carry_q;
+    logic [SQUARE_SPLIT:0]             square_low;
+    logic [SQUARE_BITS-1:SQUARE_SPLIT] square_high_sum_q;
+    logic [SQUARE_BITS-1:SQUARE_SPLIT] square_high_carry_q;
+    logic                              square_low_carry_q;
 
     always_ff @(posedge clk) begin
       cu_q[unit] <= slot[0] ? cu[SHARED+unit] : cu[2*SHARED+unit];
@@ -113,18 +139,31 @@ module lbm_lane_equilibrium
       .carry  (cu_carry)
     );
 
+    // Resolve the low part of the scaled cu
+    assign cu_low = {1'b0, cu_sum[CU_SPLIT-1:0]} + {1'b0, cu_carry[CU_SPLIT-1:1], 1'b0};
+
     always_ff @(posedge clk) begin
       square_sum_q[unit] <= square_sum;
       square_carry_q[unit] <= square_carry;
-      cu_sum_q[unit] <= cu_sum;
-      cu_carry_q[unit] <= cu_carry;
+      cu_high_sum_q <= cu_sum[CU_PRODUCT_BITS-1:CU_SPLIT];
+      cu_high_carry_q <= cu_carry[CU_PRODUCT_BITS-1:CU_SPLIT];
+      cu_low_carry_q <= cu_low[CU_SPLIT];
     end
 
-    // Resolve the square and the scaled cu
-    assign square = square_sum_q[unit] + {square_carry_q[unit], 1'b0};
-    assign square_shifted[unit] = 14'(square >> 18);
-    assign cu_product = cu_sum_q[unit] + {cu_carry_q[unit], 1'b0};
-    assign cu_scaled[unit] = 14'(signed'(cu_product) >>> 16);
+    // Resolve the low part of the square
+    assign square_low = {1'b0, square_sum_q[unit][SQUARE_SPLIT-1:0]}
+        + {1'b0, square_carry_q[unit][SQUARE_SPLIT-1:1], 1'b0};
+
+    always_ff @(posedge clk) begin
+      square_high_sum_q <= square_sum_q[unit][SQUARE_BITS-1:SQUARE_SPLIT];
+      square_high_carry_q <= square_carry_q[unit][SQUARE_BITS-1:SQUARE_SPLIT];
+      square_low_carry_q <= square_low[SQUARE_SPLIT];
+    end
+
+    // Resolve the high parts, which are the kept bits
+    assign square_shifted[unit] = square_high_sum_q + square_high_carry_q + 14'(square_low_carry_q);
+    assign cu_scaled[unit] = 14'((cu_high_sum_q + cu_high_carry_q
+        + (CU_PRODUCT_BITS - CU_SPLIT)'(cu_low_carry_q)) >> (16 - CU_SPLIT));
 
     assign square_rows[2*unit] = square_sum_q[unit];
     assign square_rows[2*unit+1] = {square_carry_q[unit], 1'b0};
@@ -138,17 +177,18 @@ module lbm_lane_equilibrium
     always_ff @(posedge clk) begin
       if (slot[SLOT+1]) begin
         cu_term[pair] <= cu_scaled[UNIT];
+      end
+      if (slot[SLOT+2]) begin
         cu_square_term[pair] <= square_shifted[UNIT];
       end
     end
   end
 
-  // Add the axis squares for usq, in carry-save form in cycle 4 and resolved in cycle 5
+  // Add the axis squares for usq in carry-save form in cycle 4
   logic [SQUARE_BITS-1:0] usq_sum;
   logic [SQUARE_BITS-1:1] usq_carry;
   logic [SQUARE_BITS-1:0] usq_sum_q;
   logic [SQUARE_BITS-1:1] usq_carry_q;
-  logic [SQUARE_BITS-1:0] usq_q;
 
   lbm_csa_tree #(
     .ROWS (2 * SHARED),
@@ -162,44 +202,46 @@ module lbm_lane_equilibrium
   always_ff @(posedge clk) begin
     usq_sum_q <= usq_sum;
     usq_carry_q <= usq_carry;
-    if (slot[2]) begin
-      usq_q <= usq_sum_q + {usq_carry_q, 1'b0};
-    end
   end
 
-  // Scale usq by 2731, and by 5461 as 2 * 2731 - 1
-  logic [USQ_PRODUCT_BITS-1:0] usq_scaled_sum;
-  logic [USQ_PRODUCT_BITS-1:1] usq_scaled_carry;
-  logic [USQ_PRODUCT_BITS-1:0] usq_scaled_sum_q;
-  logic [USQ_PRODUCT_BITS-1:1] usq_scaled_carry_q;
-
-  lbm_constant_multiply_cs #(
-    .CONSTANT    (USQ_DIAGONAL),
-    .OPERAND_BITS(SQUARE_BITS),
-    .SIGNED      (1'b0),
-    .WIDTH       (USQ_PRODUCT_BITS)
-  ) u_usq_scale (
-    .operand(usq_q),
-    .addend ('0),
-    .sum    (usq_scaled_sum),
-    .carry  (usq_scaled_carry)
-  );
-
-  // Form 5461 usq in carry-save form beside the diagonal product
-  // The subtraction of usq is ~usq plus the one that the resolving add
-  // brings in at bit 0.
-  logic [USQ_PRODUCT_BITS-1:0] usq_axis_rows [3];
+  // Scale usq by 2731, and by 5461 as 2 * 2731 - 1, in carry-save form in cycle 5
+  // Both rows of usq are multiplied, which is exact because all rows of the usq
+  // tree are positive and their sum stays below 2^32. The subtraction of usq is
+  // ~usq_sum + ~usq_carry + 2, one in the free lowest place of the doubled row
+  // and one as the carry into its low part.
+  logic [USQ_PRODUCT_BITS-1:0] usq_diagonal_rows [USQ_TERMS];
+  logic [USQ_PRODUCT_BITS-1:0] usq_diagonal_sum;
+  logic [USQ_PRODUCT_BITS-1:1] usq_diagonal_carry;
+  logic [USQ_PRODUCT_BITS-1:0] usq_axis_rows [4];
   logic [USQ_PRODUCT_BITS-1:0] usq_axis_sum;
   logic [USQ_PRODUCT_BITS-1:1] usq_axis_carry;
+  logic [USQ_PRODUCT_BITS-1:0] usq_diagonal_sum_q;
+  logic [USQ_PRODUCT_BITS-1:1] usq_diagonal_carry_q;
   logic [USQ_PRODUCT_BITS-1:0] usq_axis_sum_q;
   logic [USQ_PRODUCT_BITS-1:1] usq_axis_carry_q;
 
-  assign usq_axis_rows[0] = usq_scaled_sum << 1;
-  assign usq_axis_rows[1] = {usq_scaled_carry[USQ_PRODUCT_BITS-2:1], 2'b00};
-  assign usq_axis_rows[2] = ~USQ_PRODUCT_BITS'(usq_q);
+  for (genvar term = 0; term < USQ_TERMS / 2; term++) begin : g_usq_term
+    localparam int SHIFT = set_bit_position(USQ_DIAGONAL, term);
+    assign usq_diagonal_rows[2*term] = USQ_PRODUCT_BITS'(usq_sum_q) << SHIFT;
+    assign usq_diagonal_rows[2*term+1] = USQ_PRODUCT_BITS'({usq_carry_q, 1'b0}) << SHIFT;
+  end
 
   lbm_csa_tree #(
-    .ROWS (3),
+    .ROWS (USQ_TERMS),
+    .WIDTH(USQ_PRODUCT_BITS)
+  ) u_usq_diagonal_tree (
+    .rows (usq_diagonal_rows),
+    .sum  (usq_diagonal_sum),
+    .carry(usq_diagonal_carry)
+  );
+
+  assign usq_axis_rows[0] = {usq_diagonal_sum[USQ_PRODUCT_BITS-2:0], 1'b1};
+  assign usq_axis_rows[1] = {usq_diagonal_carry[USQ_PRODUCT_BITS-2:1], 2'b00};
+  assign usq_axis_rows[2] = ~USQ_PRODUCT_BITS'(usq_sum_q);
+  assign usq_axis_rows[3] = ~USQ_PRODUCT_BITS'({usq_carry_q, 1'b0});
+
+  lbm_csa_tree #(
+    .ROWS (4),
     .WIDTH(USQ_PRODUCT_BITS)
   ) u_usq_axis_tree (
     .rows (usq_axis_rows),
@@ -207,21 +249,59 @@ module lbm_lane_equilibrium
     .carry(usq_axis_carry)
   );
 
+  // Load in cycle 5, so that the results hold from cycle 8 to 11
   always_ff @(posedge clk) begin
-    usq_scaled_sum_q <= usq_scaled_sum;
-    usq_scaled_carry_q <= usq_scaled_carry;
-    usq_axis_sum_q <= usq_axis_sum;
-    usq_axis_carry_q <= usq_axis_carry;
-    usq_diagonal <= 12'((usq_scaled_sum_q + {usq_scaled_carry_q, 1'b0}) >> 32);
-    usq_axis <= 12'((usq_axis_sum_q + {usq_axis_carry_q, 1'b1}) >> 32);
+    if (slot[2]) begin
+      usq_diagonal_sum_q <= usq_diagonal_sum;
+      usq_diagonal_carry_q <= usq_diagonal_carry;
+      usq_axis_sum_q <= usq_axis_sum;
+      usq_axis_carry_q <= usq_axis_carry;
+    end
+  end
+
+  // Resolve the low parts in cycle 6 and the high parts in cycle 7
+  logic [USQ_SPLIT:0]                  usq_diagonal_low;
+  logic [USQ_SPLIT:0]                  usq_axis_low;
+  logic [USQ_PRODUCT_BITS-1:USQ_SPLIT] usq_diagonal_high_sum_q;
+  logic [USQ_PRODUCT_BITS-1:USQ_SPLIT] usq_diagonal_high_carry_q;
+  logic [USQ_PRODUCT_BITS-1:USQ_SPLIT] usq_axis_high_sum_q;
+  logic [USQ_PRODUCT_BITS-1:USQ_SPLIT] usq_axis_high_carry_q;
+  logic                                usq_diagonal_low_carry_q;
+  logic                                usq_axis_low_carry_q;
+
+  assign usq_diagonal_low = {1'b0, usq_diagonal_sum_q[USQ_SPLIT-1:0]}
+      + {1'b0, usq_diagonal_carry_q[USQ_SPLIT-1:1], 1'b0};
+  assign usq_axis_low = {1'b0, usq_axis_sum_q[USQ_SPLIT-1:0]}
+      + {1'b0, usq_axis_carry_q[USQ_SPLIT-1:1], 1'b1};
+
+  always_ff @(posedge clk) begin
+    usq_diagonal_high_sum_q <= usq_diagonal_sum_q[USQ_PRODUCT_BITS-1:USQ_SPLIT];
+    usq_diagonal_high_carry_q <= usq_diagonal_carry_q[USQ_PRODUCT_BITS-1:USQ_SPLIT];
+    usq_axis_high_sum_q <= usq_axis_sum_q[USQ_PRODUCT_BITS-1:USQ_SPLIT];
+    usq_axis_high_carry_q <= usq_axis_carry_q[USQ_PRODUCT_BITS-1:USQ_SPLIT];
+    usq_diagonal_low_carry_q <= usq_diagonal_low[USQ_SPLIT];
+    usq_axis_low_carry_q <= usq_axis_low[USQ_SPLIT];
+  end
+
+  always_ff @(posedge clk) begin
+    usq_diagonal <= 12'((usq_diagonal_high_sum_q + usq_diagonal_high_carry_q
+        + (USQ_PRODUCT_BITS - USQ_SPLIT)'(usq_diagonal_low_carry_q)) >> (32 - USQ_SPLIT));
+    usq_axis <= 12'((usq_axis_high_sum_q + usq_axis_high_carry_q
+        + (USQ_PRODUCT_BITS - USQ_SPLIT)'(usq_axis_low_carry_q)) >> (32 - USQ_SPLIT));
   end
 
   // Scale rho by 1820, then form the axis and diagonal terms
+  // The scaled rho holds from cycle 4 to 7, so the low parts resolve in cycle 4
+  // and the high parts in cycle 5.
   logic [RHO_PRODUCT_BITS-1:0] rho_scaled_sum;
   logic [RHO_PRODUCT_BITS-1:1] rho_scaled_carry;
   logic [RHO_PRODUCT_BITS-1:0] rho_scaled_sum_q;
   logic [RHO_PRODUCT_BITS-1:1] rho_scaled_carry_q;
-  logic [RHO_PRODUCT_BITS:0]   rho_wide;
+  logic [RHO_PRODUCT_BITS:0]   rho_axis_rows [3];
+  logic [RHO_PRODUCT_BITS:0]   rho_axis_sum;
+  logic [RHO_PRODUCT_BITS:1]   rho_axis_carry;
+  logic                        rho_diagonal_low_carry_q;
+  logic                        rho_axis_low_carry_q;
 
   lbm_constant_multiply_cs #(
     .CONSTANT    (RHO_DIAGONAL),
@@ -239,13 +319,32 @@ module lbm_lane_equilibrium
     rho_scaled_carry_q <= rho_scaled_carry;
   end
 
-  assign rho_wide = (RHO_PRODUCT_BITS + 1)'(rho);
+  // Form 3641 rho as 2 * 1820 rho + rho
+  assign rho_axis_rows[0] = {rho_scaled_sum_q, 1'b0};
+  assign rho_axis_rows[1] = {rho_scaled_carry_q, 2'b00};
+  assign rho_axis_rows[2] = (RHO_PRODUCT_BITS + 1)'(rho);
 
-  // Load in cycle 5 and hold until cycle 9, the carry-save terms change after cycle 7
+  lbm_csa_tree #(
+    .ROWS (3),
+    .WIDTH(RHO_PRODUCT_BITS + 1)
+  ) u_rho_axis_tree (
+    .rows (rho_axis_rows),
+    .sum  (rho_axis_sum),
+    .carry(rho_axis_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    rho_diagonal_low_carry_q <= 1'(({1'b0, rho_scaled_sum_q[15:0]}
+        + {1'b0, rho_scaled_carry_q[15:1], 1'b0}) >> 16);
+    rho_axis_low_carry_q <= 1'(({1'b0, rho_axis_sum[15:0]} + {1'b0, rho_axis_carry[15:1], 1'b0}) >> 16);
+  end
+
+  // Load in cycle 5 and hold until cycle 9
   always_ff @(posedge clk) begin
     if (slot[2]) begin
-      rho_diagonal <= 16'((rho_scaled_sum_q + {rho_scaled_carry_q, 1'b0}) >> 16);
-      rho_axis <= 17'(({rho_scaled_sum_q, 1'b0} + {rho_scaled_carry_q, 2'b00} + rho_wide) >> 16);
+      rho_diagonal <= rho_scaled_sum_q[31:16] + rho_scaled_carry_q[31:16]
+          + 16'(rho_diagonal_low_carry_q);
+      rho_axis <= rho_axis_sum[32:16] + rho_axis_carry[32:16] + 17'(rho_axis_low_carry_q);
     end
   end
 

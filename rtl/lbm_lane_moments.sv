@@ -10,6 +10,7 @@ module lbm_lane_moments
 
   localparam int RHO_BITS = 21;
   localparam int MOMENTUM_BITS = 20;
+  localparam int MOMENTUM_SPLIT = 10;
 
   function automatic int component(input int axis, input int x, input int y, input int z);
     if (axis == 0) begin
@@ -57,24 +58,34 @@ module lbm_lane_moments
     return 0;
   endfunction
 
-  logic [RHO_BITS-1:0] rho_rows [DIRECTIONS+1];
+  logic [RHO_BITS-1:0] rho_rows [DIRECTIONS];
   logic [RHO_BITS-1:0] rho_sum;
   logic [RHO_BITS-1:1] rho_carry;
   logic [RHO_BITS-1:0] rho_sum_q;
   logic [RHO_BITS-1:1] rho_carry_q;
   logic [15:0]         saturated [3];
 
-  // Sum the mass. Each value enters with its sign bit inverted, which adds 2^15,
-  // and the last row takes the offsets off again.
-  for (genvar direction = 0; direction < DIRECTIONS; direction++) begin : g_rho_row
+  // Sum the mass
+  // p_0 enters sign-extended and the other values with their sign bit inverted,
+  // which adds 2^15 each. Their offsets make 9 * 2^16, so the row of p_1 takes
+  // them off in its unused upper bits and the tree keeps to 19 rows, six levels.
+  localparam logic [RHO_BITS-1:0] RHO_OFFSET = -RHO_BITS'((DIRECTIONS - 1) << (VALUE_BITS - 1));
+
+  assign rho_rows[0] = RHO_BITS'(signed'(pulled[VALUE_BITS-1:0]));
+
+  for (genvar direction = 1; direction < DIRECTIONS; direction++) begin : g_rho_row
     localparam int BASE = VALUE_BITS * direction;
-    assign rho_rows[direction] = RHO_BITS'({~pulled[BASE+VALUE_BITS-1], pulled[BASE+:VALUE_BITS-1]});
+    logic [RHO_BITS-1:0] biased;
+    assign biased = RHO_BITS'({~pulled[BASE+VALUE_BITS-1], pulled[BASE+:VALUE_BITS-1]});
+    if (direction == 1) begin : g_offset
+      assign rho_rows[direction] = biased | RHO_OFFSET;
+    end else begin : g_plain
+      assign rho_rows[direction] = biased;
+    end
   end
 
-  assign rho_rows[DIRECTIONS] = -RHO_BITS'(DIRECTIONS << (VALUE_BITS - 1));
-
   lbm_csa_tree #(
-    .ROWS (DIRECTIONS + 1),
+    .ROWS (DIRECTIONS),
     .WIDTH(RHO_BITS)
   ) u_rho_tree (
     .rows (rho_rows),
@@ -96,12 +107,16 @@ module lbm_lane_moments
     localparam int MOVING = moving_count(axis);
     localparam int OFFSET = backward_count(axis) - (MOVING << (VALUE_BITS - 1));
 
-    logic [MOMENTUM_BITS-1:0] rows [MOVING+1];
-    logic [MOMENTUM_BITS-1:0] momentum_sum;
-    logic [MOMENTUM_BITS-1:1] momentum_carry;
-    logic [MOMENTUM_BITS-1:0] momentum_sum_q;
-    logic [MOMENTUM_BITS-1:1] momentum_carry_q;
-    logic signed [MOMENTUM_BITS-1:0] momentum;
+    logic [MOMENTUM_BITS-1:0]              rows [MOVING+1];
+    logic [MOMENTUM_BITS-1:0]              momentum_sum;
+    logic [MOMENTUM_BITS-1:1]              momentum_carry;
+    logic [MOMENTUM_SPLIT:0]               momentum_low;
+    logic [MOMENTUM_SPLIT-1:0]             momentum_low_q;
+    logic                                  momentum_low_carry_q;
+    logic [MOMENTUM_BITS-1:MOMENTUM_SPLIT] momentum_high_sum_q;
+    logic [MOMENTUM_BITS-1:MOMENTUM_SPLIT] momentum_high_carry_q;
+    logic [MOMENTUM_BITS-1:MOMENTUM_SPLIT] momentum_high;
+    logic signed [MOMENTUM_BITS-1:0]       momentum;
 
     for (genvar index = 0; index < MOVING; index++) begin : g_row
       localparam int DIRECTION = moving_direction(axis, index);
@@ -123,12 +138,20 @@ module lbm_lane_moments
       .carry(momentum_carry)
     );
 
+    // Resolve the low part with the tree and the high part in the next cycle
+    assign momentum_low = {1'b0, momentum_sum[MOMENTUM_SPLIT-1:0]}
+        + {1'b0, momentum_carry[MOMENTUM_SPLIT-1:1], 1'b0};
+
     always_ff @(posedge clk) begin
-      momentum_sum_q <= momentum_sum;
-      momentum_carry_q <= momentum_carry;
+      momentum_low_q <= momentum_low[MOMENTUM_SPLIT-1:0];
+      momentum_low_carry_q <= momentum_low[MOMENTUM_SPLIT];
+      momentum_high_sum_q <= momentum_sum[MOMENTUM_BITS-1:MOMENTUM_SPLIT];
+      momentum_high_carry_q <= momentum_carry[MOMENTUM_BITS-1:MOMENTUM_SPLIT];
     end
 
-    assign momentum = signed'(momentum_sum_q + {momentum_carry_q, 1'b0});
+    assign momentum_high = momentum_high_sum_q + momentum_high_carry_q
+        + (MOMENTUM_BITS - MOMENTUM_SPLIT)'(momentum_low_carry_q);
+    assign momentum = signed'({momentum_high, momentum_low_q});
 
     lbm_saturate #(
       .BITS(MOMENTUM_BITS)

@@ -56,6 +56,21 @@ def equilibrium_cell(generator):
     return [clamp(value + generator.randint(-3, 3)) for value in cell]
 
 
+def usq_boundary_cell(generator):
+    # Set the momentum so that 2731 usq or 5461 usq lies just above a multiple of
+    # 2^32, where the usq terms need the carry out of their low bits
+    while True:
+        velocity = [generator.randint(-16000, 16000) for _ in range(3)]
+        usq = sum(u * u for u in velocity)
+        if any((usq * scale) % (1 << 32) < (1 << 22) for scale in (lc.USQ_DIAGONAL, lc.USQ_AXIS)):
+            break
+    cell = [generator.randint(-2000, 2000) for _ in range(lc.DIRECTIONS)]
+    momentum = lc.moments(cell)[1:]
+    for axis, direction in enumerate((1, 3, 5)):
+        cell[direction] += velocity[axis] - momentum[axis]
+    return cell
+
+
 def small_cell(generator):
     return [generator.randint(-64, 64) for _ in range(lc.DIRECTIONS)]
 
@@ -74,6 +89,7 @@ FLUID_KINDS = [
     (uniform_cell, 1),
     (equilibrium_cell, 3),
     (small_cell, 2),
+    (usq_boundary_cell, 1),
 ]
 
 
