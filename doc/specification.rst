@@ -239,7 +239,9 @@ lane is at most five cycles.
 
 The crossbar merges pair k in cycle k+1, straight from xb_out_data and the halo
 unit, into five 16-bit registers per quarter and passes them through a second
-set of registers to xb_in_data. Register e drives element e of direction 2k-1
+set of registers to xb_in_data. The merge enable, and which quarter edges the
+next cycle's sources cross, are decoded a cycle ahead from the frame cycle and
+the compute position and registered. Register e drives element e of direction 2k-1
 and element e-1 of direction 2k. The odd member of every pair has cx of 0 or 1,
 so at an x edge it replaces only element 0 and the even member only element 3,
 and the two members replace whole words only at opposite y edges. The two
@@ -335,11 +337,15 @@ cell has gone out.
 
 Writes are single beats with AWADDR and WDATA offered together. The west
 quarters' beats are merged under quarter 0 and the east quarters' under quarter
-1, and the two sides alternate when both have a beat. The top copies the chosen
-beat into the write request registers when they are free and raises that
-quarter's out_ready in the next cycle, so that out_ready comes from a register
-and no AXI ready input reaches a quarter. A quarter is therefore taken at most
-every other cycle, and the other quarters fill the cycles between. Each
+1, and the two sides alternate when both have a beat. The top grants a beat one
+cycle before it copies it. A grant register, chosen among the beats that are
+neither granted nor being released, selects the beat's data, address and
+strobes. The top copies the granted beat into the write request registers when
+they are free, holds the grant until then, and raises that quarter's out_ready
+in the next cycle. Out_ready therefore comes from a register, and no AXI ready
+input reaches a quarter or the beat select. A quarter is taken at most every
+third cycle, and the other quarters fill the cycles between. The alternation
+between sides, and between north and south within a side, counts grants. Each
 accepted write gets its B response. At most 128 writes are outstanding. The
 order of reads and writes between the two lattices is free, because a sweep
 reads only the source lattice and writes only the destination lattice.
@@ -556,7 +562,11 @@ Clock gating and test
 Each quarter's clock passes a mux (core clock or scan_clk k, selected by
 test_mode) and a root clock gate at the top. The gate is enabled while a sweep
 runs and forced open by test_mode and by the core reset. The top's stream
-datapath, halo stores and crossbar have root gates as well. Synthesis adds
+datapath, halo stores and crossbar have root gates as well. Each root gate's
+enable, and the halo unit's sweep flag, come from flops of their own that equal
+the sweep flag. Each quarter's clock mux is kept as a separate block in the
+netlist, so that synthesis cannot merge quarter 0's mux into the core clock
+mux, which has the same inputs. Synthesis adds
 fine-grained gates with scan_en as their test enable.
 
 Every flop is scanned. The top has 8 chains on phase 0 and each quarter 12

@@ -62,8 +62,11 @@ module lbm_clock_reset (
 
   // Gate the quarter clocks
   // Quarter 0 has its own mux although core_clk selects the same pair, so
-  // that the four quarter clocks pass identical cells.
+  // that the four quarter clocks pass identical cells. Flattened, its mux
+  // would be merged with the core clock mux, whose inputs are the same, so
+  // each quarter's mux keeps its hierarchy.
   for (genvar k = 0; k < 4; k++) begin : g_quarter_clock
+    (* keep_hierarchy *)
     lbm_clock_mux u_clock_mux (
       .functional_clk (clk),
       .scan_clk       (scan_clk[k]),

@@ -31,6 +31,7 @@ module lbm_sweep_controller (
   input  logic        transmit_idle,
   input  logic        link_error,
   output logic        abort_drop,
+  output logic        halo_sweep_active,
   // stream unit
   output logic        sweep_active,
   output logic        sweep_abort,
@@ -218,15 +219,43 @@ module lbm_sweep_controller (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_active <= 1'b0;
       abort_drop <= 1'b0;
     end else begin
       abort_drop <= finish & (sweep_abort | error_event);
-      if (accept) begin
-        sweep_active <= 1'b1;
-      end else if (finish) begin
-        sweep_active <= 1'b0;
-      end
+    end
+  end
+
+  // Keep the sweep flag apart from its copies
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_active <= 1'b0;
+    end else if (accept) begin
+      sweep_active <= 1'b1;
+    end else if (finish) begin
+      sweep_active <= 1'b0;
+    end
+  end
+
+  // Copy the sweep flag for the root clock gates and the halo unit
+  // Each copy is a flop of its own, placed near its loads, so that the flag's
+  // net stays in the strip: the quarters' gates sit beside the quarters'
+  // clock pins. The copies equal the flag in every cycle, and synthesis
+  // would merge them with it, so each is kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quarter_clock_enable <= '0;
+      crossbar_clock_enable <= 1'b0;
+      halo_sweep_active <= 1'b0;
+    end else if (accept) begin
+      quarter_clock_enable <= '1;
+      crossbar_clock_enable <= 1'b1;
+      halo_sweep_active <= 1'b1;
+    end else if (finish) begin
+      quarter_clock_enable <= '0;
+      crossbar_clock_enable <= 1'b0;
+      halo_sweep_active <= 1'b0;
     end
   end
 
@@ -251,9 +280,5 @@ module lbm_sweep_controller (
       end
     end
   end
-
-  // Open the root clock gates while a sweep runs
-  assign quarter_clock_enable = {QUARTERS{sweep_active}};
-  assign crossbar_clock_enable = sweep_active;
 
 endmodule

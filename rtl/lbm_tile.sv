@@ -119,6 +119,7 @@ module lbm_tile (
   logic [3:0]    ctl_ready;
   logic [3:0]    ctl_idle;
   logic          sweep_active;
+  logic          halo_sweep_active;
   logic          sweep_abort;
   logic          writes_done;
   logic          transfers_idle;
@@ -233,6 +234,7 @@ module lbm_tile (
     .transmit_idle         (transmit_idle),
     .link_error            (link_error),
     .abort_drop            (abort_drop),
+    .halo_sweep_active     (halo_sweep_active),
     .sweep_active          (sweep_active),
     .sweep_abort           (sweep_abort),
     .writes_done           (writes_done),
@@ -362,7 +364,7 @@ module lbm_tile (
     .halo_w_rx_credit  (halo_w_rx_credit),
     .halo_w_rx_ready   (halo_w_rx_ready),
     .sweep_start       (ctl_start),
-    .sweep_active      (sweep_active),
+    .sweep_active      (halo_sweep_active),
     .cfg_planes        (cfg_planes),
     .cfg_halo_enable   (cfg_halo_enable),
     .go                (ctl_go),

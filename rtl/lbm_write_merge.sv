@@ -35,13 +35,17 @@ module lbm_write_merge (
 
   logic [39:6]  quarter_address [4];
   logic [3:0]   offered;
+  logic [3:0]   pick;
   logic [3:0]   grant;
+  logic         grant_advance;
+  logic         grant_new;
   logic [1:0]   side_valid;
   logic [1:0]   north_turn;
+  logic [1:0]   north_prefer;
   logic [1:0]   pick_north;
   logic         east_turn;
+  logic         east_prefer;
   logic         pick_east;
-  logic         take;
   logic [511:0] take_data;
   logic [39:6]  take_address;
   logic [1:0]   take_strobe;
@@ -58,34 +62,66 @@ module lbm_write_merge (
   // Offer the beats not already taken
   // A beat is copied into the request register in one cycle and released by
   // the registered out_ready in the next, so that out_ready depends on no AXI
-  // input. In that cycle the quarter still shows the copied beat.
-  assign offered = out_valid & ~out_ready;
+  // input. In that cycle the quarter still shows the copied beat. The granted
+  // beat is left out as well, since it is either copied now or held.
+  assign offered = out_valid & ~out_ready & ~grant;
 
-  // Pick north or south within each side, alternating when both have a beat
-  // Side 0 is the west pair (quarters 0 and 2), side 1 the east pair.
-  for (genvar s = 0; s < 2; s++) begin : g_side
-    assign side_valid[s] = offered[s] | offered[s + 2];
-    assign pick_north[s] = offered[s + 2] & (~offered[s] | north_turn[s]);
-  end
-
-  // Alternate the two sides
-  assign pick_east = side_valid[1] & (~side_valid[0] | east_turn);
-
-  // Take a beat while the sweep runs
-  assign take = take_enable & (side_valid != 2'b00);
-
+  // Count a new grant in the alternation
+  // The alternation flops take a grant in the cycle after it is made, so
+  // that no AXI input reaches them; the picks see it applied at once.
   always_comb begin
-    grant = '0;
-    grant[{pick_north[pick_east], pick_east}] = take;
+    north_prefer = north_turn;
+    east_prefer = east_turn;
+    if (grant_new) begin
+      for (int s = 0; s < 2; s++) begin
+        if (grant[s] | grant[s + 2]) begin
+          north_prefer[s] = ~grant[s + 2];
+        end
+      end
+      east_prefer = ~(grant[1] | grant[3]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       north_turn <= '0;
       east_turn <= 1'b0;
-    end else if (request_load) begin
-      north_turn[pick_east] <= ~pick_north[pick_east];
-      east_turn <= ~pick_east;
+    end else begin
+      north_turn <= north_prefer;
+      east_turn <= east_prefer;
+    end
+  end
+
+  // Pick north or south within each side, alternating when both have a beat
+  // Side 0 is the west pair (quarters 0 and 2), side 1 the east pair.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    assign side_valid[s] = offered[s] | offered[s + 2];
+    assign pick_north[s] = offered[s + 2] & (~offered[s] | north_prefer[s]);
+  end
+
+  // Alternate the two sides
+  assign pick_east = side_valid[1] & (~side_valid[0] | east_prefer);
+
+  always_comb begin
+    pick = '0;
+    pick[{pick_north[pick_east], pick_east}] = side_valid != 2'b00;
+  end
+
+  // Grant a beat one cycle ahead of its copy
+  // The grant register selects the beat data, so that the wide select starts
+  // at a flop. A grant that meets a busy request register is held, and its
+  // quarter keeps the beat because out_ready stays low.
+  assign grant_advance = request_load | (grant == 4'b0000);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !take_enable) begin
+      grant <= '0;
+      grant_new <= 1'b0;
+    end else begin
+      grant_new <= grant_advance & (side_valid != 2'b00);
+      if (grant_advance) begin
+        grant <= pick;
+      end
     end
   end
 
@@ -126,7 +162,7 @@ module lbm_write_merge (
 
   // Load the request register when it is free
   assign request_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign request_load = request_free & below_limit & take;
+  assign request_load = request_free & below_limit & take_enable & (grant != 4'b0000);
 
   // Offer address and data together, each held until its ready
   always_ff @(posedge clk) begin
