@@ -66,8 +66,9 @@ gplace-quarter:
 # Write the quarter's views
 # Each corner gets a session of its own, because with several corners loaded
 # every view takes the slow clock to output.
-# The routed database serves once it exists, else the placed one.
-QUARTER_VIEW_SOURCE = $(if $(wildcard $(QUARTER_RESULTS)/6_final.odb),6_final,3_place)
+# The routed database serves once it exists, else the one with the tree,
+# else the placed one. LBM_VIEW_SOURCE on the command line picks one.
+QUARTER_VIEW_SOURCE = $(or $(LBM_VIEW_SOURCE),$(if $(wildcard $(QUARTER_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(QUARTER_RESULTS)/4_cts.odb),4_cts,3_place)))
 
 views-quarter: $(QUARTER_RESULTS)/3_place.odb
 	mkdir -p $(QUARTER_VIEWS)

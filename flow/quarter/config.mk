@@ -64,6 +64,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pdn.tcl
 export LAYER_PARASITICS_FILE = $(LBM_FLOW_SCRIPTS)/layer_rc.tcl
+export LBM_VIEW_OPEN_LAYER = M6
 
 # Routing layers
 # Signals stay at or below M5; the grid owns M6 and carries the block's pins.
@@ -97,6 +98,7 @@ export LBM_MACRO_CLOCK_LEVELS = 1
 # The hooks count the repair cells and log the figures of each stage in
 # lbm_figures.rpt.
 export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_global_route.tcl
+export LBM_ROUTE_HOLD_MARGIN = -30
 export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_post_global_route.tcl
 
 # Fill every row

@@ -28,7 +28,8 @@ set rams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]
 # Quarter k sits in column k mod 2 and row k div 2; the east column is the
 # MY copy, so its crossbar pins face the vertical channel as well. Both
 # columns start on a multiple of 48 nm, which with the quarter's width keeps
-# the pins of either copy on the M5 tracks.
+# the pins of either copy on the M5 tracks. Snapping narrows the channels, so
+# that neither exceeds LBM_CHANNEL.
 set core [$block getCoreArea]
 set core_left [lbm::to_microns [$core xMin]]
 set core_right [lbm::to_microns [$core xMax]]
@@ -39,9 +40,9 @@ set quarter_width [lbm::to_microns [$quarter_master getWidth]]
 set quarter_height [lbm::to_microns [$quarter_master getHeight]]
 set channel $::env(LBM_CHANNEL)
 set north_y [lbm::snap_down [expr {$core_top - $quarter_height}] 0.048]
-set south_y [lbm::snap_down [expr {$north_y - $channel - $quarter_height}] 0.048]
+set south_y [lbm::snap_up [expr {$north_y - $channel - $quarter_height}] 0.048]
 set west_x [lbm::snap_up $core_left 0.048]
-set east_x [lbm::snap_up [expr {$west_x + $quarter_width + $channel}] 0.048]
+set east_x [lbm::snap_down [expr {$west_x + $quarter_width + $channel}] 0.048]
 if {$east_x + $quarter_width > $core_right + 1e-6} {
   error "the east quarters do not fit in the core"
 }
@@ -69,3 +70,18 @@ if {$ram_y + $ram_height > $south_y - 2.0} {
 place_macro -macro_name [[lindex $rams 0] getName] -location [list [lbm::snap_up $core_left 0.054] $ram_y] -orientation MY
 place_macro -macro_name [[lindex $rams 1] getName] -location [list [lbm::snap_down [expr {$core_right - $ram_width}] 0.054] $ram_y] -orientation R0
 lbm::log [format "halo macros %s MY and %s R0 at y %.3f" [[lindex $rams 0] getName] [[lindex $rams 1] getName] $ram_y]
+
+# Keep the placer out of the channels
+# Cells in the channels pull the north quarters' buses sideways over the south
+# quarters, where M7 runs vertical and no layer runs horizontal. Soft
+# blockages leave the channels to the routes, taps and late repair buffers.
+set west_right [expr {$west_x + $quarter_width}]
+set south_top [expr {$south_y + $quarter_height}]
+foreach {x0 y0 x1 y1} [list \
+    $west_right $south_y $east_x $core_top \
+    $west_x $south_top [expr {$east_x + $quarter_width}] $north_y] {
+  set blockage [odb::dbBlockage_create $block \
+    [lbm::to_dbu $x0] [lbm::to_dbu $y0] [lbm::to_dbu $x1] [lbm::to_dbu $y1]]
+  $blockage setSoft
+  lbm::log [format "soft placement blockage %.3f %.3f %.3f %.3f" $x0 $y0 $x1 $y1]
+}

@@ -84,6 +84,10 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
 export SKIP_LAST_GASP = 1
+# Let legalization move a cell far along the row
+# A repair buffer left over a quarter has its nearest free site in the strip
+# or a channel, further than the default displacement (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
 # Clock tree
 # The halo macros' clock pins and the quarters' root gates leave the tree
