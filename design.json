@@ -107,7 +107,8 @@
       "+test=core_reset",
       "+test=link",
       "+test=resets +verilator+rand+reset+2",
-      "+test=axi_error"
+      "+test=axi_error",
+      "+test=long_column"
     ],
     "timescale": "1ns/1ps"
   },

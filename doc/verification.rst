@@ -34,7 +34,7 @@ run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The eleven runs take about 24 seconds together.
+the run before the first clock. The twelve runs take about 20 seconds of simulation together.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,
@@ -224,6 +224,16 @@ Runs
        sides for at least 32 cycles, no request follows. A third sweep is
        exact and clears the error bit.
      - S3
+   * - ``long_column``
+     - small
+     - A sweep of 300 planes with every side linked and disabled and every
+       AXI read held, so that no frame runs. Each neighbor sends its whole
+       300-plane flit sequence (12,600 flits) at full rate, with planes past
+       the case's count repeating its planes. Every credit must come back in
+       its own pool, STATUS stays busy without error, and a core reset then
+       aborts the sweep with no new sweep and STATUS clear. The block
+       counters of the receivers pass 128.
+     - R7
 
 The entries of plusargs are the run names above, with
 ``+verilator+rand+reset+2`` added for ``resets``.

@@ -17,7 +17,8 @@ module lbm_halo_neighbor #(
 );
 
   localparam int MAX_PLANES = 16;
-  localparam int MAX_FLITS = 42 * MAX_PLANES;
+  localparam int MAX_SEQUENCE_PLANES = 320;
+  localparam int MAX_FLITS = 42 * MAX_SEQUENCE_PLANES;
   localparam int MAX_RECORDS = 1024 * MAX_PLANES;
   localparam int RING_RECORDS = 132 * MAX_PLANES;
   localparam int CELL = 0;
@@ -37,6 +38,7 @@ module lbm_halo_neighbor #(
   logic [303:0] lattice [MAX_RECORDS + 1];
   logic [303:0] ring [RING_RECORDS + 1];
   int           planes = 0;
+  int           sequence_planes = 0;
   logic [3:0]   enable = 4'hF;
 
   // Flits sent and expected
@@ -172,7 +174,10 @@ module lbm_halo_neighbor #(
     return 100 + x;
   endfunction
 
-  function automatic logic [303:0] record_at(input int x, input int y, input int plane);
+  // Repeat the case's planes in a stretched sequence
+  function automatic logic [303:0] record_at(input int x, input int y, input int sequence_plane);
+    int plane;
+    plane = sequence_plane % planes;
     if (x >= 0 && x < 32 && y >= 0 && y < 32) begin
       return lattice[1024 * plane + 32 * y + x];
     end
@@ -261,7 +266,7 @@ module lbm_halo_neighbor #(
     layout = from_tile ? SIDE : SIDE ^ 2;
     if (layout == 1 || layout == 3) begin
       // Rows by x
-      for (int n = 0; n < 42 * planes; n++) begin
+      for (int n = 0; n < 42 * sequence_planes; n++) begin
         plane = n / 42;
         step = n % 42;
         stream_time = 256 * plane + (layout == 3 ? 496 : 0);
@@ -279,16 +284,16 @@ module lbm_halo_neighbor #(
       end
     end else begin
       // Columns by y, two planes interleaved
-      for (int n = 0; n < 96 * (planes + 1); n++) begin
+      for (int n = 0; n < 96 * (sequence_planes + 1); n++) begin
         plane = n / 96;
         row = n / 6 % 16;
         slot = n % 6;
         stream_time = 256 * plane + 16 * row + (layout == 2 ? 31 : 0);
-        if (slot == 0 && plane < planes && row == 0) begin
+        if (slot == 0 && plane < sequence_planes && row == 0) begin
           append(from_tile, RELAY_LOW, plane, -1, stream_time);
-        end else if (slot == 1 && plane < planes) begin
+        end else if (slot == 1 && plane < sequence_planes) begin
           append(from_tile, CELL, plane, row, stream_time);
-        end else if (slot == 2 && plane < planes && row % 4 == 3) begin
+        end else if (slot == 2 && plane < sequence_planes && row % 4 == 3) begin
           append(from_tile, QUAD, plane, row, stream_time);
         end else if (slot == 3 && plane > 0) begin
           append(from_tile, CELL, plane - 1, 16 + row, stream_time);
@@ -329,6 +334,23 @@ module lbm_halo_neighbor #(
     end
   endtask
 
+  // List the flits of both directions and fill in their values
+  task automatic build_flits();
+    send_total = 0;
+    expect_total = 0;
+    build_sequence(1'b0);
+    build_sequence(1'b1);
+    for (int n = 0; n < send_total + expect_total; n++) begin
+      if (n < send_total) begin
+        send_data[n] = flit_value(1'b0, send_kind[n], send_plane[n], send_pos[n]);
+      end else begin
+        expect_data[n - send_total] = flit_value(1'b1, expect_kind[n - send_total],
+                                                 expect_plane[n - send_total],
+                                                 expect_pos[n - send_total]);
+      end
+    end
+  endtask
+
   task automatic load_case(input string name, input int plane_count, input logic [3:0] side_enable,
                            output bit ok);
     bit lattice_ok;
@@ -345,20 +367,24 @@ module lbm_halo_neighbor #(
     if (!lattice_ok || !ring_ok) begin
       return;
     end
-    send_total = 0;
-    expect_total = 0;
-    build_sequence(1'b0);
-    build_sequence(1'b1);
+    sequence_planes = planes;
+    build_flits();
+    ok = 1'b1;
+  endtask
 
-    // Fill in the values
-    for (int n = 0; n < send_total + expect_total; n++) begin
-      if (n < send_total) begin
-        send_data[n] = flit_value(1'b0, send_kind[n], send_plane[n], send_pos[n]);
-      end else begin
-        expect_data[n - send_total] = flit_value(1'b1, expect_kind[n - send_total],
-                                                 expect_plane[n - send_total],
-                                                 expect_pos[n - send_total]);
-      end
+  // Stretch the flit sequences over more planes than the case holds
+  task automatic stretch(input int plane_count, output bit ok);
+    ok = 1'b0;
+    if (plane_count < planes || plane_count > MAX_SEQUENCE_PLANES) begin
+      fail($sformatf("sequence of %0d planes outside %0d..%0d", plane_count, planes,
+                     MAX_SEQUENCE_PLANES));
+      return;
+    end
+    sequence_planes = plane_count;
+    build_flits();
+    if (verbose) begin
+      $display("halo %s: sequences stretched to %0d planes, %0d flits", side_name(),
+               sequence_planes, send_total);
     end
     ok = 1'b1;
   endtask

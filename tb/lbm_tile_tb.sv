@@ -20,6 +20,7 @@ module lbm_tile_tb;
   localparam int FAILURE_LIMIT = 40;
   localparam int SWEEP_TIMEOUT = 60000;
   localparam int HOLD_CYCLES = 1000000;
+  localparam int LONG_PLANES = 300;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -976,6 +977,66 @@ module lbm_tile_tb;
     run_single("AXI stall sweep");
   endtask
 
+  // Long column run
+  // Every read is held, so the sweep stays in its first slots while the four linked and
+  // disabled neighbours send a whole sequence of LONG_PLANES planes at full rate. The
+  // receivers then count planes and blocks past 255 within one sweep.
+  task automatic run_long_column();
+    bit     ok [4];
+    int     failures_before;
+    longint deadline;
+
+    // Link every side and disable it
+    link_all_sides();
+    halo_enable = 4'h0;
+    wait_links("long column");
+
+    // Stretch the neighbours' sequences
+    u_west.stretch(LONG_PLANES, ok[0]);
+    u_south.stretch(LONG_PLANES, ok[1]);
+    u_east.stretch(LONG_PLANES, ok[2]);
+    u_north.stretch(LONG_PLANES, ok[3]);
+    if (!ok[0] || !ok[1] || !ok[2] || !ok[3]) begin
+      fail("long column: neighbour sequences not stretched");
+      return;
+    end
+
+    // Start a sweep of LONG_PLANES planes with every read held
+    u_memory.latency_min = HOLD_CYCLES;
+    u_memory.latency_max = HOLD_CYCLES;
+    prepare_sweep(0);
+    configure(0);
+    write_register(PLANES, 32'(LONG_PLANES));
+    note($sformatf("long column: start a sweep of %0d planes, every side disabled", LONG_PLANES));
+    write_register(CONTROL, 32'h1);
+
+    // Wait for the four sequences
+    // Allow 100 cycles a plane, against 84 at one flit every two cycles.
+    deadline = core_cycle + longint'(100 * LONG_PLANES);
+    while (core_cycle < deadline && (u_west.sweeps_sent == 0 || u_south.sweeps_sent == 0 ||
+                                     u_east.sweeps_sent == 0 || u_north.sweeps_sent == 0)) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+
+    // Check that every flit was discarded and its credit returned
+    failures_before = total_failures();
+    u_west.check_sequences(0, 1);
+    u_south.check_sequences(0, 1);
+    u_east.check_sequences(0, 1);
+    u_north.check_sequences(0, 1);
+    expect_status(32'h0000_0007, 32'h1, "long column sweep after the neighbours' sequences");
+    if (total_failures() == failures_before) begin
+      note("long column: every neighbour sent its whole sequence and holds its full pools");
+    end
+
+    // Abort the sweep
+    core_reset(CORE_RESET_CYCLES, 1'b1);
+    stay_quiet(1000, "after aborting the long column sweep");
+    expect_status(32'h0000_0007, 32'h0, "after aborting the long column sweep");
+    write_register(CONTROL, 32'h0);
+  endtask
+
   // Ring run
   task automatic run_ring();
     logic [31:0] status;
@@ -1338,7 +1399,7 @@ module lbm_tile_tb;
     case (test_name)
       "workload", "solids", "disabled": case_name = test_name;
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
-      "axi_error": case_name = "small";
+      "axi_error", "long_column": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1379,6 +1440,7 @@ module lbm_tile_tb;
       "link": run_link();
       "resets": run_resets();
       "axi_error": run_axi_error();
+      "long_column": run_long_column();
       default: ;
     endcase
     wait_cycles(20);
