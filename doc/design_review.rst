@@ -195,6 +195,23 @@ Cases of the second review
        The original hang needs a neighbor that sends nothing in a sweep with
        its link up, which the specification now rules out, so no run
        repeats it
+   * - F2
+     - A sweep that ends in error while the collide lanes still hold cells
+       (every read returned, a late write error) closes the quarters' root
+       gates on those cells. The next sweep's ctl_start clears the lane's
+       cell count but not its valid pipeline, so the held cells come out,
+       the count underflows, and that sweep stays busy and writes wrong
+       records.
+     - serious
+     - None yet. An aborted sweep could wait for the lanes to empty, or
+       ctl_start could clear the lane's valid pipeline.
+     - none in the bench. A third sweep in ``axi_error`` with a write error
+       160 writes before the end and no read outstanding fails on this RTL
+       (busy after 60,000 cycles, then wrong records) and passes with the
+       gates forced open. It is not in the bench yet, because until the RTL
+       is fixed it fails the bench check and stops the mutation check
+     - open; found while judging the surviving mutant that forces the root
+       gates open, which changes the tile only in this case
 
 Differences from the plan
 -------------------------

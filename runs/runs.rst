@@ -25,11 +25,17 @@ quarter 10, columns      GRT          -235.9     -230.6       -41.6   none      
 quarter 11, columns      placement    -33.7      -0.55        n/a     n/a        n/a    n/a         quarter-macro-columns.rst
 quarter 11, clock tree   CTS          -0.7       -0.001       -10.0   n/a        n/a    15,418      quarter-macro-columns.rst
 quarter 11, routing      GRT          n/a        n/a          n/a     none       n/a    n/a         quarter-macro-columns.rst
+quarter 13, lane split   placement    -18.2      -0.03        n/a     n/a        n/a    14,104      quarter-route.rst
+quarter 13, clock tree   CTS          0.4        0.0          -12.1   n/a        n/a    15,515      quarter-route.rst
+quarter 13, routing      GRT          -18.3      -0.09        -30.1   none       n/a    15,526      quarter-route.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
 tile 11, room ahead      placement    -254.5     -10.1        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 12, clock tree      CTS          -1,546     -486         -304    yes        n/a    n/a         tile-clock-tree.rst
+tile 14, placed views    GRT judged   -613.5     -408.6       n/a     656,007    n/a    n/a         tile-views-and-channels.rst
+tile 15, M6 open         GRT judged   -355.5     -177.9       n/a     129,006    n/a    n/a         tile-views-and-channels.rst
+tile 15, clock tree      CTS          -381.6     n/a          -159.5  n/a        n/a    n/a         tile-views-and-channels.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

@@ -96,24 +96,47 @@ SS), the balance works. From lbm_figures.rpt::
    cts: core_clk slow insertion least 876.1 mean 942.4 most 1026.1 ps, spread 149.9 ps over 6805 registers
    cts before repair: slow setup WNS -862.6 ps TNS -359471.1 ps, hold WNS -159.5 ps TNS -87551.1 ps
 
-Setup repair reached -381.6 ps, with quarter 3's root clock gate the worst
-endpoint. The gate sits beside the quarter's clock pin, which is 330 ps ahead
-of the top's registers, so its enable (from a register on the top's tree,
-in the strip) has that much less of the cycle. Hold repair then found 7,145
-endpoints and stopped at the buffer limit::
+Setup repair reached -381.6 ps. Hold repair then found 7,145 endpoints and
+stopped at the buffer limit, and the stage wrote no database::
 
    [INFO RSZ-0032] Inserted 11885 hold buffers.
    [ERROR RSZ-0060] Max buffer count reached.
 
-The stage wrote no database, so the hold paths were not read.
+The stage was run again with ``HOLD_SLACK_MARGIN=-2000`` on the command line,
+so that hold repair had nothing to do (14 minutes), and its database was read
+in a session of its own with the SDC read again on the built tree (slow
+corner, placement parasitics). Setup: 1,559 endpoints; hold: 3,295::
+
+   SETUP     3   -381.7 u_sweep.quarter_clock_enable[] -> u_clock_reset.g_quarter_clock[].u_clock_gate.u_icg
+   SETUP     1   -211.9 u_quarter2/in_ready -> axi_rready
+   SETUP     1   -203.0 u_quarter2/ctl_ready -> u_quarter3/ctl_go
+   SETUP     1   -190.6 axi_awready -> (write grant logic)
+   SETUP     1   -188.5 u_halo.tx_ready_pin[] -> u_quarter3/in_valid
+   SETUP     3   -167.6 u_clock_reset.u_core_reset_sync.sync_rst_n -> u_clock_reset.g_quarter_clock[].u_clock_gate.u_icg
+   SETUP   800   -157.2 u_quarter2/in_ready -> u_halo.g_tx[].u_tx.g_queue.queue[][]
+   HOLD     64   -168.8 halo_s_rx_data[] -> u_halo.rx_data_pin[]
+   HOLD    128   -114.8 u_halo.g_tx[].u_tx.tx_data[] -> u_north_stage.pin_tx_data[]
+   HOLD     64   -109.1 halo_w_rx_data[] -> u_halo.rx_data_pin[]
+
+The root gates sit beside the quarters' clock pins, 330 ps ahead of the top's
+registers, so their enables and the reset force (both from registers on the
+top's tree, in the strip) lose that much of the cycle. The quarters' in_ready
+and ctl_ready still reach RREADY, the halo queues and ctl_go in one cycle
+across the tile, and the AXI ready inputs reach the new write grant. The
+top's register tree is 737 ps deep at SS before balancing (942 ps after), so
+the 5% derates alone part early and late arrivals by about 90 ps, and the
+port registers' hold misses follow.
 
 Open
 ----
 
 * The root gates' enable and force: the gate's clock leads the top's
-  registers by the quarter's insertion. The enable register can hang on the
-  quarter's branch ahead of its gate, so that it launches with the gate's
-  clock; the force from the core reset needs the same.
+  registers by the quarter's insertion. Registers of their own for each
+  gate, clocked from the quarter's branch ahead of the gate, would launch
+  with the gate's clock.
+* The quarters' in_ready and ctl_ready, used in the same cycle across the
+  tile, and the AXI ready inputs into the write grant.
+* The depth of the top's tree (737 ps at SS before balancing).
 * The hold repair of the tile's tree, which has not completed.
 * The north quarters' buses over the south quarters: they need to run down
   M7 to the strip rather than along M6.
