@@ -198,20 +198,19 @@ Cases of the second review
    * - F2
      - A sweep that ends in error while the collide lanes still hold cells
        (every read returned, a late write error) closes the quarters' root
-       gates on those cells. The next sweep's ctl_start clears the lane's
-       cell count but not its valid pipeline, so the held cells come out,
-       the count underflows, and that sweep stays busy and writes wrong
-       records.
+       gates on those cells. The next sweep's start cleared the quarter's
+       cell count but not the lane's valid pipeline, so the held cells came
+       out, the count underflowed, and that sweep stayed busy and wrote
+       wrong records.
      - serious
-     - None yet. An aborted sweep could wait for the lanes to empty, or
-       ctl_start could clear the lane's valid pipeline.
-     - none in the bench. A third sweep in ``axi_error`` with a write error
-       160 writes before the end and no read outstanding fails on this RTL
-       (busy after 60,000 cycles, then wrong records) and passes with the
-       gates forced open. It is not in the bench yet, because until the RTL
-       is fixed it fails the bench check and stops the mutation check
-     - open; found while judging the surviving mutant that forces the root
-       gates open, which changes the tile only in this case
+     - A sweep's start also clears the lane's valid pipeline
+       (``lbm_collide_lane``), so the cells of an aborted sweep never leave
+       the lane.
+     - ``axi_error`` (a third sweep with a write error 160 writes before the
+       end and no read outstanding, then an exact sweep)
+     - fixed in the RTL and passed at RTL; the earlier RTL fails the run
+       (busy after 60,000 cycles, then wrong records) and passes it only
+       with the root gates forced open. Quarter run 13 predates the fix
 
 Differences from the plan
 -------------------------

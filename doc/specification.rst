@@ -283,7 +283,8 @@ computes the moments, the equilibria and the relaxation. It has N = 5
 relaxation units, each of which takes one pair per two cycles and produces its
 two new distributions in one cycle, so a cell takes four cycles and a quad one
 frame. The lane's outputs are packed into 512-bit write beats inside the
-quarter.
+quarter. A sweep's start empties the lane, so that cells left by a sweep that
+ended in error never leave it.
 
 Record pack and unpack
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -221,9 +221,11 @@ Runs
      - small
      - SLVERR on read 700 and, in a second sweep, on write 300: the sweep ends
        with error after every outstanding transaction, rx_ready drops on all
-       sides for at least 32 cycles, no request follows. A third sweep is
-       exact and clears the error bit.
-     - S3
+       sides for at least 32 cycles, no request follows. A third sweep gets
+       SLVERR 160 writes before its end, with no read outstanding, so that
+       it ends with cells still in the lanes. A fourth sweep is exact and
+       clears the error bit.
+     - S3, F2
    * - ``long_column``
      - small
      - A sweep of 300 planes with every side linked and disabled and every

@@ -4,6 +4,7 @@ module lbm_collide_lane
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   start,
   input  logic                   cell_valid,
   input  logic                   cell_solid,
   input  logic [RECORD_BITS-1:0] cell_pulled,
@@ -20,8 +21,11 @@ module lbm_collide_lane
   logic [LATENCY:1]   stage_q;
   logic [LATENCY-1:1] solid_q;
 
+  // Drop cells left by an aborted sweep
+  // A sweep that ends in error can close the root gate on cells in flight,
+  // and the next sweep's start clears the quarter's cell count.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || start) begin
       stage_q <= '0;
     end else begin
       stage_q <= {stage_q[LATENCY-1:1], cell_valid};

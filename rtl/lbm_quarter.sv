@@ -117,6 +117,7 @@ module lbm_quarter
   lbm_collide_lane u_lane (
     .clk             (clk),
     .rst_n           (rst_n),
+    .start           (ctl_start),
     .cell_valid      (cell_valid),
     .cell_solid      (cell_solid),
     .cell_pulled     (cell_pulled),

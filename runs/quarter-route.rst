@@ -60,6 +60,13 @@ margin of 25 ps (on a copy of the placed database, four threads) inserted
 19,549 hold buffers, stopped at the buffer limit (RSZ-0060) and left that
 same scan input 17 ps short. A larger margin does not reach these paths.
 
+A trial on the global-route database, in a session of its own, put one
+BUFx2 ahead of each of the 1,488 scan inputs that missed hold
+(``insert_buffer -load_pins``), legalized and rerouted the changed nets
+incrementally. On global-route parasitics the misses fell from 1,755 to 345
+and the worst from -30.1 to -20.1 ps, with setup unchanged at -18.3 ps. That
+step is not in the flow yet.
+
 =============================  ==========  ==========  ==========
 Figure                         Placement   Tree        Global route
 =============================  ==========  ==========  ==========

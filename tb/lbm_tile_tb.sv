@@ -1241,6 +1241,7 @@ module lbm_tile_tb;
 
   // AXI error responses
   task automatic run_axi_error();
+    int late_write;
     wait_links("AXI error");
     prepare_sweep(0);
     configure(0);
@@ -1259,8 +1260,27 @@ module lbm_tile_tb;
     finish_error_sweep("write error end");
     u_memory.write_error_at = -1;
 
-    run_sweep(0, "sweep 3");
-    expect_status(32'h0000_0004, 32'h0, "error after sweep 3");
+    // End a sweep by an error among its last writes
+    // Every read has returned by then and writes are answered within 4 cycles, so the
+    // sweep ends right after the frame in flight, before the lanes have emptied.
+    late_write = 640 * planes - 160;
+    prepare_sweep(0);
+    u_memory.write_error_at = late_write;
+    longest_all_low = 0;
+    note($sformatf("sweep 3: write error at write %0d of %0d", late_write, 640 * planes));
+    write_register(CONTROL, 32'h1);
+
+    // Check that no read is left when the error comes
+    wait (u_memory.sweep_writes > late_write);
+    if (u_memory.reads_accepted != u_memory.reads_returned) begin
+      fail($sformatf("sweep 3: %0d reads outstanding at the late write error",
+                     u_memory.reads_accepted - u_memory.reads_returned));
+    end
+    finish_error_sweep("late write error end");
+    u_memory.write_error_at = -1;
+
+    run_sweep(0, "sweep 4");
+    expect_status(32'h0000_0004, 32'h0, "error after sweep 4");
   endtask
 
   // Ring reset against start

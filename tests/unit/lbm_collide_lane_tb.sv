@@ -18,6 +18,7 @@ module lbm_collide_lane_tb;
   lbm_collide_lane dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .start          (1'b0),
     .cell_valid     (cell_valid),
     .cell_solid     (cell_solid),
     .cell_pulled    (cell_pulled),

@@ -13,13 +13,13 @@ fakeram_256x64 macros and a collide lane), placed four times, and the top
 `lbm_tile` with the stream unit, halo unit (two macros), bank crossbar,
 register ring and sweep controller.
 
-![The quarter after placement: line macros green, flops red, other cells blue (quarter run 11, RTL of b76780d on the floorplan of 104d267, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
+![The quarter after global routing: line macros green, flops red, other cells blue (quarter run 13, commit c109fd2, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
-![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 11, commit 6f21fdf, on views of quarter run 11)](runs/lbm_tile_place.png)
+![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 15, commit e65148e with the flow of ff7458d, on the tree views of quarter run 13)](runs/lbm_tile_place.png)
 
-The design is **not signed off**. Both levels have been built through
-detailed placement at 1.0 GHz, and the quarter through its clock tree and
-global routing; nothing has been routed in detail or streamed to GDS. See
+The design is **not signed off**. The quarter has been built through its
+clock tree and global routing at 1.0 GHz, and the top through placement and a
+first clock tree; nothing has been routed in detail or streamed to GDS. See
 the tables below.
 
 ## Targets and results
@@ -31,22 +31,22 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every bench run passes | 11 of 11 runs pass; `signoff run --only lock,design,bench` passes (tile 19 of 19 items, quarter 14 of 14) | CI dry run, 7243737 | closed at RTL |
-| Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, CI dry run on 7243737 | met at RTL |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes | bench on the tree of the F2 fix | closed at RTL; F2 in the design review (a sweep that ended in error with cells in the lanes hung the next sweep) is fixed and covered by `axi_error` |
+| Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, bench on e65148e | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 (93%), control draw 18 of 20 (90%) | `signoff --only mutants`, CI dry run on 7243737 | met; the root gates' force during reset is now caught. Survivors: an unpack bit in the west-only half and a crossbar source_y bit (no behaviour change of the tile found), and two in the halo column receiver (position_block bit 7 at side reset, `running` stuck at 1 in the ready term), which still need better tests. Signoff's equivalence proof of the survivors ran out of memory, so none is proved harmless |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 (100%), control draw 19 of 20 (95%); signoff proved 2 more in each draw equivalent | `signoff --only mutants` on the tree of f480375 | met. The `long_column` run catches the receiver's block counter bit 7. The survivor forced the quarters' root gates open; it changed the tile only in the F2 case, which the RTL now handles, and its equivalence proof was not completed (yosys killed). Figures before the F2 fix |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels | `scripts/reset_x_sim.py`, CI dry run on 7243737 | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 quarter chains pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py`, CI dry run on 7243737 | met for the quarter |
-| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,319 cells, 16,109 flops, 16,581 um2 | quarter run 9, b76780d | open |
-| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,343 | quarter run 9, b76780d | open, listed; see the specification's scan capacity section |
-| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,618 cells, 6,990 flops after synthesis; chains of up to 873 on tile run 9 (9a75918, 6,982 flops) | synthesis of 6f21fdf; tile run 9 | open, listed |
-| Quarter utilization | 52% | 52% at the floorplan (cells and macros over the core, 17,941 um2); 57.2% of the rows after the clock tree and its repairs | quarter run 11 (runs/quarter-macro-columns.rst) | met at floorplan |
-| Top channels | at most 12 um | 12.024 and 12.030 um | tile run 9 | open (0.03 um over) |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -33.7 ps, TNS -0.55 ns; tile WNS -254 ps, TNS -10.1 ns (the write merge from the quarters' out_ready to the AXI write data, the crossbar's clock-gate enable and merge, and the north link pins) | quarter run 11 (RTL of b76780d, floorplan of 104d267); tile run 11, 6f21fdf (runs/tile-placement.rst) | met for the quarter, open for the tile |
-| SLVT share | at most 25% of cells | quarter 4.9% after the clock tree (run 11), tile 14.7% after synthesis (tile run 9) | quarter run 11, tile run 9 | met so far |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 100.4 ps at SS, hold cells 5.1% of cell area, setup -0.7 ps at SS, hold misses of up to 10 ps at FF on 123 endpoints (flow's own figures with estimated wires, not sign-off) | quarter run 11, clock tree (runs/quarter-macro-columns.rst) | open (skew 0.4 ps over) |
+| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,111 cells, 16,579 flops, 16,709 um2 | quarter run 13, c109fd2 | open |
+| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,382 | quarter run 13, c109fd2 | open, listed; see the specification's scan capacity section |
+| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,502 cells, 7,014 scan cells; chains of up to 877 | tile run 15, e65148e | open, listed |
+| Quarter utilization | 52% | 52.0% at the floorplan; 52.9% after placement, 57.0% of the rows after the tree and global routing | quarter run 13 (runs/quarter-route.rst) | met at floorplan |
+| Top channels | at most 12 um | 11.976 and 11.958 um | tile run 15, ff7458d | met |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -18.2 ps, TNS -0.03 ns; tile WNS -355.5 ps, TNS -178 ns, read with ideal clocks, which make the quarters' outputs late by their insertion (292 ps); the worst are the quarters' in_ready to RREADY and the halo queues | quarter run 13, c109fd2; tile run 15 (runs/tile-views-and-channels.rst) | met for the quarter, open for the tile |
+| SLVT share | at most 25% of cells | quarter 4.9% after global routing, tile 15.9% after synthesis | quarter run 13, tile run 15 | met so far |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter run 13 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow after the clock tree on the column floorplan (run 10, an earlier netlist); the macro pairs before overflowed by 2,743; nothing routed in detail | runs/quarter-macro-columns.rst | open |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked; nothing routed in detail | quarter run 13, tile runs 14 and 15 | open |
 | CI time | about 20 minutes | 24.5 minutes, on a machine that also ran flow runs on 15 threads | CI dry run, 7243737 | open (near) |
 
 A side that was disabled in one sweep while its link was up used to stall
@@ -97,25 +97,28 @@ Closed: the specification, the interface, the design review table, the
 reference model with mass-conserving arithmetic, the RTL of both levels at
 full size, and a testbench that checks every written record against the model
 in workload, solid-geometry, disabled-side and enable-change, AXI-stall and
-error, halo skew and stall, ring, reset and link runs. The workload meets the
-throughput goal and the mutation check passes at RTL. The quarter places
-within the setup target on its column floorplan (-33.7 ps), meets setup after
-its clock tree within a picosecond, and routes globally without overflow.
-The project's own checks (floorplan and scan, scan shift, reset from an
-unknown state, SLVT share, hold-buffer area, utilization, skew, idle power,
-IR and flat timing) exist and fail on bad inputs; those that need routed
-levels have not been run on a committed build.
+error (including an error end with cells in the lanes, F2), halo skew and
+stall, long-column, ring, reset and link runs. The
+workload meets the throughput goal and the mutation check passes at RTL. The
+quarter places within the setup target (-18.2 ps), meets setup after its
+clock tree, and routes globally without overflow. The top's channels are
+within 12 um. The project's own checks (floorplan and scan, scan shift, reset
+from an unknown state, SLVT share, hold-buffer area, utilization, skew, idle
+power, IR and flat timing) exist and fail on bad inputs; those that need
+routed levels have not been run on a committed build.
 
-Open: the quarter's size and flop count (the specification's scan capacity
-section shows why twelve chains of 700 cannot hold this architecture's
-storage), the top's flop count against its eight chains, the top's setup
-after placement, the quarter's register clock spread (0.4 ps over 100 ps)
-and its fast-corner hold misses after the tree, four mutants that survive,
-and everything from detailed routing on: GDS, views from a routed quarter,
-the top's clock tree and routing, the full sign-off in every mode, flat
-timing and the RTL freeze. The pending list in `signoff/pending` gives each
-open item that a check reports, with its figure. The suite behind
-`make test` took 24.5 minutes in its last dry run, against the twenty aimed
-at; the tile's mutation check (15 minutes) and the quarter's synthesis and
-placement run side by side, and CI places the quarter without the flow's
-timing-driven net weights, which the recorded runs keep.
+Open: the quarter's size and flop count (the specification's scan capacity section
+shows why twelve chains of 700 cannot hold this architecture's storage), the
+top's flop count against its eight chains, the quarter's hold at FF on
+global-route parasitics (up to 30 ps, mostly scan inputs, which neither a
+larger hold margin in the tree's repair nor the flow's hold repair at global
+routing reached in the time run), and at the top: the root gates' enables and
+reset force (their clock leads the top's registers by the quarter's
+insertion), the quarters' in_ready and ctl_ready used in the same cycle
+across the tile, the hold repair of the top's tree, and the routing of the
+north quarters' buses over the south quarters. Detailed routing, GDS, views
+from a routed quarter, the full sign-off in every mode, flat timing and the
+RTL freeze have not been reached. The pending list in `signoff/pending` gives
+each open item that a check reports, with its figure. The suite behind
+`make test` took 24.5 minutes in its last recorded dry run, against the
+twenty aimed at.
