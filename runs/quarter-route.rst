@@ -81,5 +81,15 @@ These are the flow's own figures with estimated parasitics, not sign-off.
 Detailed routing
 ----------------
 
-Detailed routing started from this database on eight threads. Its first
-iteration ended with 39,253 violations, and it held 36 GB of memory.
+Detailed routing started from this database on eight threads at 22:20 and
+held 35 to 36 GB of memory. It converges slowly::
+
+   iteration 0: 39,253 violations (about 35 minutes)
+   iteration 1: 11,089 violations (about 30 minutes)
+   iteration 2:  9,679 violations (about 35 minutes)
+
+It was still running when this record was written and has not finished, so
+there is no routed database, GDS, extraction or sign-off run of the quarter.
+At this rate detailed routing needs a session of its own. The quarter RTL has
+also changed since (the F2 fix empties the collide lane at a sweep's start),
+so the next routed quarter is a new run.

@@ -34,7 +34,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes | bench on the tree of the F2 fix | closed at RTL; F2 in the design review (a sweep that ended in error with cells in the lanes hung the next sweep) is fixed and covered by `axi_error` |
 | Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, bench on e65148e | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 (100%), control draw 19 of 20 (95%); signoff proved 2 more in each draw equivalent | `signoff --only mutants` on the tree of f480375 | met. The `long_column` run catches the receiver's block counter bit 7. The survivor forced the quarters' root gates open; it changed the tile only in the F2 case, which the RTL now handles, and its equivalence proof was not completed (yosys killed). Figures before the F2 fix |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 (90%), control draw 19 of 20 (95%) | `signoff --only mutants`, CI dry run on c8d5140 | met. Each run draws its own mutants. Survivors of this draw: a constant bit in the crossbar's `source == r` compare (new crossbar), the unpack bit 14 in quarter 3 (proved equivalent in an earlier draw), the inverted reset term of the root gates' force, and `symmetric_y_q` stuck at 1 in a relaxation unit's carry logic (control). They need better tests or an equivalence proof; signoff's proofs were killed for memory in this run, while detailed routing used 35 GB. An earlier draw on the tree of f480375 caught 30 of 30 and 19 of 20, with the `long_column` run catching the receiver's block counter bit 7 |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels | `scripts/reset_x_sim.py`, CI dry run on 7243737 | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 quarter chains pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py`, CI dry run on 7243737 | met for the quarter |
 | Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,111 cells, 16,579 flops, 16,709 um2 | quarter run 13, c109fd2 | open |
@@ -46,8 +46,8 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | SLVT share | at most 25% of cells | quarter 4.9% after global routing, tile 15.9% after synthesis | quarter run 13, tile run 15 | met so far |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter run 13 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked; nothing routed in detail | quarter run 13, tile runs 14 and 15 | open |
-| CI time | about 20 minutes | 24.5 minutes, on a machine that also ran flow runs on 15 threads | CI dry run, 7243737 | open (near) |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing started and did not finish in the session (9,679 violations after three iterations, 36 GB); tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
+| CI time | about 20 minutes | 23.5 minutes, all 20 steps passing, on a machine whose detailed routing held 8 threads and 35 GB | CI dry run on a clean checkout of c8d5140 | open (near) |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -120,5 +120,5 @@ north quarters' buses over the south quarters. Detailed routing, GDS, views
 from a routed quarter, the full sign-off in every mode, flat timing and the
 RTL freeze have not been reached. The pending list in `signoff/pending` gives
 each open item that a check reports, with its figure. The suite behind
-`make test` took 24.5 minutes in its last recorded dry run, against the
-twenty aimed at.
+`make test` took 23.5 minutes in its last dry run, against the twenty aimed
+at.
