@@ -64,8 +64,21 @@ A trial on the global-route database, in a session of its own, put one
 BUFx2 ahead of each of the 1,488 scan inputs that missed hold
 (``insert_buffer -load_pins``), legalized and rerouted the changed nets
 incrementally. On global-route parasitics the misses fell from 1,755 to 345
-and the worst from -30.1 to -20.1 ps, with setup unchanged at -18.3 ps. That
-step is not in the flow yet.
+and the worst from -30.1 to -20.1 ps, with setup unchanged at -18.3 ps.
+
+The global-route stage now ends with that step, in two passes
+(``LBM_SCAN_HOLD_BUFFER``, BUFx2 in RVT). Quarter run 14 ran the stage again
+from run 13's tree database, on four threads, in 35 minutes::
+
+   grt: scan hold pass 1: buffered 1488 scan inputs
+   grt: scan hold pass 2: buffered 30 scan inputs
+   grt: added 1518 lbm_scan_hold cells, 110.66 um2
+   grt: fast worst setup slack 162.4 ps, worst hold slack -20.1 ps
+   grt: min violations 218
+
+The hold misses at FF fell from 963 endpoints (TNS -8.3 ns) to 218
+(TNS -1.6 ns), and setup at SS stayed at -18.3 ps. The misses left are mostly
+functional D inputs. Run 14 was not routed in detail.
 
 =============================  ==========  ==========  ==========
 Figure                         Placement   Tree        Global route

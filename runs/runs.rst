@@ -30,6 +30,7 @@ quarter 13, lane split   placement    -18.2      -0.03        n/a     n/a       
 quarter 13, clock tree   CTS          0.4        0.0          -12.1   n/a        n/a    15,515      quarter-route.rst
 quarter 13, routing      GRT          -18.3      -0.09        -30.1   none       n/a    15,526      quarter-route.rst
 quarter 13, routing      DRT, partly  n/a        n/a          n/a     none       9,679  n/a         quarter-route.rst
+quarter 14, scan hold    GRT          -18.3      -0.09        -20.1   none       n/a    15,636      quarter-route.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst

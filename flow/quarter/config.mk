@@ -99,6 +99,7 @@ export LBM_MACRO_CLOCK_LEVELS = 1
 # lbm_figures.rpt.
 export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_global_route.tcl
 export LBM_ROUTE_HOLD_MARGIN = -30
+export LBM_SCAN_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_post_global_route.tcl
 
 # Fill every row

@@ -44,7 +44,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top channels | at most 12 um | 11.976 and 11.958 um | tile run 15, ff7458d | met |
 | Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -18.2 ps, TNS -0.03 ns; tile WNS -355.5 ps, TNS -178 ns, read with ideal clocks, which make the quarters' outputs late by their insertion (292 ps); the worst are the quarters' in_ready to RREADY and the halo queues | quarter run 13, c109fd2; tile run 15 (runs/tile-views-and-channels.rst) | met for the quarter, open for the tile |
 | SLVT share | at most 25% of cells | quarter 4.9% after global routing, tile 15.9% after synthesis | quarter run 13, tile run 15 | met so far |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter run 13 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs; with one buffer ahead of each failing scan input (run 14, 1,518 cells, 111 um2) up to 20 ps on 218 endpoints. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter runs 13 and 14 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
 | Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing started and did not finish in the session (9,679 violations after three iterations, 36 GB); tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
 | CI time | about 20 minutes | 23.5 minutes, all 20 steps passing, on a machine whose detailed routing held 8 threads and 35 GB | CI dry run on a clean checkout of c8d5140 | open (near) |
@@ -110,9 +110,8 @@ routed levels have not been run on a committed build.
 Open: the quarter's size and flop count (the specification's scan capacity section
 shows why twelve chains of 700 cannot hold this architecture's storage), the
 top's flop count against its eight chains, the quarter's hold at FF on
-global-route parasitics (up to 30 ps, mostly scan inputs, which neither a
-larger hold margin in the tree's repair nor the flow's hold repair at global
-routing reached in the time run), and at the top: the root gates' enables and
+global-route parasitics (up to 20 ps on 218 endpoints, mostly functional,
+after the global-route stage buffers the failing scan inputs), and at the top: the root gates' enables and
 reset force (their clock leads the top's registers by the quarter's
 insertion), the quarters' in_ready and ctl_ready used in the same cycle
 across the tile, the hold repair of the top's tree, and the routing of the
