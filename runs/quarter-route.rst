@@ -97,12 +97,17 @@ Detailed routing
 Detailed routing started from this database on eight threads at 22:20 and
 held 35 to 36 GB of memory. It converges slowly::
 
-   iteration 0: 39,253 violations (about 35 minutes)
-   iteration 1: 11,089 violations (about 30 minutes)
-   iteration 2:  9,679 violations (about 35 minutes)
+   [INFO DRT-0199]   Number of violations = 52409.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 11889.   (iteration 1)
+   [INFO DRT-0199]   Number of violations = 10391.   (iteration 2)
+   [INFO DRT-0199]   Number of violations = 606.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 50.      (iteration 4)
+   [INFO DRT-0199]   Number of violations = 4.       (iteration 7)
 
-It was still running when this record was written and has not finished, so
-there is no routed database, GDS, extraction or sign-off run of the quarter.
-At this rate detailed routing needs a session of its own. The quarter RTL has
+The first three iterations took about 35 minutes each, the later ones a few
+minutes. It stood at 4 violations in its eighth iteration, 2 h 20 min after
+the start, when this record was written, and had not finished, so there is
+no routed database, GDS, extraction or sign-off run of the quarter. Detailed
+routing of the quarter needs about two and a half hours on eight threads. The quarter RTL has
 also changed since (the F2 fix empties the collide lane at a sweep's start),
 so the next routed quarter is a new run.

@@ -6,7 +6,7 @@ the slow corner with estimated parasitics (ps), not sign-off. Area is the
 standard-cell area with buffers. Hold and overflow figures need a clock tree
 and global routing, and DRC figures detailed routing, which no run has
 finished yet; the DRC count of quarter run 13 is the detailed router's
-violation count after its third iteration.
+violation count in its eighth iteration.
 
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
 Run                      Stage        WNS (ps)   TNS (ns)     Hold    Overflow   DRC    Area (um2)  Record
@@ -29,7 +29,7 @@ quarter 11, routing      GRT          n/a        n/a          n/a     none      
 quarter 13, lane split   placement    -18.2      -0.03        n/a     n/a        n/a    14,104      quarter-route.rst
 quarter 13, clock tree   CTS          0.4        0.0          -12.1   n/a        n/a    15,515      quarter-route.rst
 quarter 13, routing      GRT          -18.3      -0.09        -30.1   none       n/a    15,526      quarter-route.rst
-quarter 13, routing      DRT, partly  n/a        n/a          n/a     none       9,679  n/a         quarter-route.rst
+quarter 13, routing      DRT, partly  n/a        n/a          n/a     none       4      n/a         quarter-route.rst
 quarter 14, scan hold    GRT          -18.3      -0.09        -20.1   none       n/a    15,636      quarter-route.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst

@@ -18,9 +18,9 @@ register ring and sweep controller.
 ![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 15, commit e65148e with the flow of ff7458d, on the tree views of quarter run 13)](runs/lbm_tile_place.png)
 
 The design is **not signed off**. The quarter has been built through its
-clock tree and global routing at 1.0 GHz, and the top through placement and a
-first clock tree; nothing has been routed in detail or streamed to GDS. See
-the tables below.
+clock tree and global routing at 1.0 GHz, and its detailed routing came down
+to 4 violations without finishing; the top has been placed and has a first
+clock tree. Nothing has been streamed to GDS. See the tables below.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | SLVT share | at most 25% of cells | quarter 4.9% after global routing, tile 15.9% after synthesis | quarter run 13, tile run 15 | met so far |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs; with one buffer ahead of each failing scan input (run 14, 1,518 cells, 111 um2) up to 20 ps on 218 endpoints. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter runs 13 and 14 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing started and did not finish in the session (9,679 violations after three iterations, 36 GB); tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing reached 4 violations in its eighth iteration (2 h 20 min, 36 GB) and had not finished at the end of the session; tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
 | CI time | about 20 minutes | 23.5 minutes, all 20 steps passing, on a machine whose detailed routing held 8 threads and 35 GB | CI dry run on a clean checkout of c8d5140 | open (near) |
 
 A side that was disabled in one sweep while its link was up used to stall
@@ -115,8 +115,8 @@ after the global-route stage buffers the failing scan inputs), and at the top: t
 reset force (their clock leads the top's registers by the quarter's
 insertion), the quarters' in_ready and ctl_ready used in the same cycle
 across the tile, the hold repair of the top's tree, and the routing of the
-north quarters' buses over the south quarters. Detailed routing, GDS, views
-from a routed quarter, the full sign-off in every mode, flat timing and the
+north quarters' buses over the south quarters. A finished detailed route, GDS,
+views from a routed quarter, the full sign-off in every mode, flat timing and the
 RTL freeze have not been reached. The pending list in `signoff/pending` gives
 each open item that a check reports, with its figure. The suite behind
 `make test` took 23.5 minutes in its last dry run, against the twenty aimed
