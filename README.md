@@ -47,7 +47,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs; with one buffer ahead of each failing scan input (run 14, 1,518 cells, 111 um2) up to 20 ps on 218 endpoints. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter runs 13 and 14 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
 | Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing reached 4 violations in its eighth iteration (2 h 20 min, 36 GB) and had not finished at the end of the session; tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
-| CI time | about 20 minutes | 23.5 minutes, all 20 steps passing, on a machine whose detailed routing held 8 threads and 35 GB | CI dry run on a clean checkout of c8d5140 | open (near) |
+| CI time | about 20 minutes | 15.5 minutes, all 20 steps passing, beside a detailed route on 8 threads; 23.5 minutes on c8d5140 while that route was in its long first iterations | CI dry runs on clean checkouts of b47d01d and c8d5140 | met in the last run |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -119,5 +119,5 @@ north quarters' buses over the south quarters. A finished detailed route, GDS,
 views from a routed quarter, the full sign-off in every mode, flat timing and the
 RTL freeze have not been reached. The pending list in `signoff/pending` gives
 each open item that a check reports, with its figure. The suite behind
-`make test` took 23.5 minutes in its last dry run, against the twenty aimed
-at.
+`make test` took 15.5 minutes in its last dry run (23.5 in the one
+before), against the twenty aimed at.
