@@ -42,7 +42,7 @@ axi_arready        in    1
 axi_rdata          in    512
 axi_rresp          in    2      Not OKAY ends the sweep with the error status
 axi_rvalid         in    1
-axi_rready         out   1
+axi_rready         out   1      From a register, low while a second beat waits
 axi_awaddr         out   40     Write address, 64-byte aligned
 axi_awvalid        out   1
 axi_awready        in    1
@@ -127,8 +127,9 @@ rst_n              in    1      Synchronous reset, active low
 scan_en            in    1
 scan_in            in    12
 scan_out           out   12     Tied low in the RTL, driven by the inserted chains
-in_valid           in    1      A read beat for this quarter is on in_data
-in_ready           out   1      The quarter's input buffer takes it
+in_valid           in    1      Registered. A read beat for this quarter is on in_data,
+                                and the top has judged that the quarter has room
+in_ready           out   1      The input buffer has room. The top registers it first
 in_data            in    512    Shared by all quarters
 out_valid          out   1      A write beat is on out_data
 out_ready          in    1      Registered, one cycle after the top copied the beat

@@ -318,19 +318,44 @@ quarter 1 beat 0, quarter 2 beat 0, quarter 3 beat 0, quarter 0 beat 1 and so
 on. A quarter with no real row in the slot is skipped. Every segment is 10
 beats, the seam beat being read once for each side.
 
-At most 128 reads are outstanding. The read data register runs on the ungated
-core clock and holds one beat. RREADY is high while that register is empty or
-is being emptied. A beat goes to the quarter it was read for, over the shared
-in_data bus with that quarter's in_valid and in_ready, and the halo unit takes
-the edge records it carries in the same cycle. The tile hides a read latency of
-up to 200 core cycles at full rate.
+At most 128 reads are outstanding. The read path holds up to two beats in
+registers on the ungated core clock, and drives RREADY, in_valid and in_data
+from registers.
+
+================  ====  ==========================================================
+Register          Bits  Content
+================  ====  ==========================================================
+Head beat         512   The next beat in read order, which the halo unit reads
+Input data        512   The beat that left the head in the previous cycle, or a
+                        second beat that arrived while the head waited
+RREADY            1     High while the input data register holds no waiting beat
+in_valid          4     The beat on in_data is for this quarter
+Quarter room      4     The quarter can take a beat in the next cycle
+================  ====  ==========================================================
+
+The head beat leaves when its quarter has room and every halo transmitter is
+ready. The halo unit takes the edge records of the head beat as it leaves, and
+the quarter receives the beat in the next cycle on the shared in_data bus with
+its in_valid. A beat therefore reaches its quarter two cycles after its R
+handshake. RREADY is low only while a second beat waits, so the tile takes one
+beat per cycle as long as the head leaves in every cycle, and it hides a read
+latency of up to 200 core cycles at full rate.
+
+The quarters' in_ready outputs load only the room flags. A quarter has room
+for a beat that leaves in cycle t if its in_ready was high in cycle t-1 and it
+receives no beat in cycles t-1 and t, so every beat that the top hands over is
+taken. A quarter can therefore receive at most one beat in three cycles. The
+read order takes the quarters in turn, so this limit holds back only slots
+with one or two real quarters.
 
 The halo transmitters decide one cycle ahead whether they have room for a
 beat, and hold the decision in a register. In each cycle they judge the beat
-that the read data register will hold in the next cycle, which is the next
-beat in read order if the current one leaves and the current one otherwise,
-against the queue count after this cycle's push and pop. RREADY therefore
-waits only on the quarters' in_ready and on registered room flags. A row
+that the head register will hold in the next cycle, which is the next beat in
+read order if the current one leaves and the current one otherwise, against
+the queue count after this cycle's push and pop. A side that sends nothing is
+always ready, and its register says so as well, because a side becomes active
+only in the cycle after a sweep start. The head beat's departure therefore
+waits on registers alone. A row
 transmitter (s and n) queues up to five edge cells, so a beat with edge cells
 leaves as soon as they fit. A column transmitter (w and e) sends its one edge
 cell straight from the held beat, and the beat leaves in the cycle after the
@@ -341,10 +366,16 @@ quarters' beats are merged under quarter 0 and the east quarters' under quarter
 1, and the two sides alternate when both have a beat. The top grants a beat one
 cycle before it copies it. A grant register, chosen among the beats that are
 neither granted nor being released, selects the beat's data, address and
-strobes. The top copies the granted beat into the write request registers when
-they are free, holds the grant until then, and raises that quarter's out_ready
-in the next cycle. Out_ready therefore comes from a register, and no AXI ready
-input reaches a quarter or the beat select. A quarter is taken at most every
+strobes. The top copies the granted beat while its write skid register is
+empty, holds the grant until then, and raises that quarter's out_ready in the
+next cycle. The copy goes into the AXI write registers when both channels are
+free and into the skid register otherwise, and a waiting skid beat moves to
+the AXI write registers as soon as both channels are free. The grant, the
+alternation and out_ready therefore depend on registers alone. AWREADY and
+WREADY reach only the AXI write registers and the skid flag, and each reaches
+the wide address or data enable through one gate. A free AXI write register
+follows the skid register or the granted beat while its valid is low. A
+quarter is taken at most every
 third cycle, and the other quarters fill the cycles between. The alternation
 between sides, and between north and south within a side, counts grants. Each
 accepted write gets its B response. At most 128 writes are outstanding. The
@@ -406,7 +437,8 @@ goes right before the first cell flit of plane p, and relay high right after
 the last. Since the east and west columns interleave the rows of two planes,
 their streams interleave planes as well. A transmitter sends at most one flit every two cycles. It waits for the
 credit of the pool of its next flit, and for a relay value that has not yet
-arrived.
+arrived. A relay value reaches the transmitter one cycle after its receiver
+takes the flit that carries it.
 
 Receiver
 ~~~~~~~~

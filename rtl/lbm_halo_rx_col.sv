@@ -156,7 +156,9 @@ module lbm_halo_rx_col #(
   // Pass the corner values on to the transmitters
   assign first_relay_valid = consume && !dead && step == STEP_SOUTH && row == 4'd0;
   assign last_relay_valid = consume && !dead && step == STEP_NORTH && row == 4'd15;
-  assign relay_value = first_relay_valid ? head[47:32] : head[63:48];
+
+  // Select the value by position alone, so that it waits on no flit decode
+  assign relay_value = (step == STEP_SOUTH) ? head[47:32] : head[63:48];
 
   // Choose the next flit of the block
   always_comb begin

@@ -197,7 +197,9 @@ module lbm_halo_rx_row #(
   // Pass the corner values on to the transmitters
   assign first_relay_valid = consume && !dead && is_cell && group == 3'd0 && member == 3'd0;
   assign last_relay_valid = consume && !dead && is_cell && group == 3'd7 && member == 3'd3;
-  assign relay_value = first_relay_valid ? value[2] : value[3];
+
+  // Select the value by position alone, so that it waits on no flit decode
+  assign relay_value = (group == 3'd0) ? value[2] : value[3];
 
   // Walk the flit order of a plane
   always_comb begin

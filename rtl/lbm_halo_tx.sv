@@ -17,6 +17,7 @@ module lbm_halo_tx #(
   input  logic         rst_n,
   input  logic         active,
   input  logic         start,
+  input  logic         start_next,
   input  logic [11:0]  planes,
   input  logic         beat_take,
   input  logic [1:0]   beat_quarter,
@@ -140,6 +141,7 @@ module lbm_halo_tx #(
   logic         next_relevant;
   logic [1:0]   next_cells;
   logic         ready_q;
+  logic         idle_next;
   logic         cell_available;
   logic         emit_cell;
 
@@ -156,6 +158,12 @@ module lbm_halo_tx #(
   logic         available;
   logic [15:0]  south_part [4];
   logic [63:0]  north_flit;
+
+  // Register the ready level of an idle side as well
+  // A side that sends nothing takes no beat and is always ready. It can only
+  // become active in the cycle after a sweep start, so a side that is idle
+  // now and sees no start stays idle in the next cycle.
+  assign idle_next = !active && !start_next;
 
   // Take the edge values of a beat
   if (ROW_SIDE != 0) begin : g_row
@@ -265,14 +273,16 @@ module lbm_halo_tx #(
     // leaves, so the room is judged for that beat and the queue count after
     // this cycle's push and pop, and the read handshake waits on no count.
     always_ff @(posedge clk) begin
-      if (beat_leave) begin
+      if (!rst_n || idle_next) begin
+        ready_q <= 1'b1;
+      end else if (beat_leave) begin
         ready_q <= !next_relevant || 32'(count_next) + 32'(next_cells) <= QUEUE_DEPTH;
       end else begin
         ready_q <= !relevant || 32'(count_next) + 32'(beat_cells) <= QUEUE_DEPTH;
       end
     end
 
-    assign ready = !active || ready_q;
+    assign ready = ready_q;
 
     always_ff @(posedge clk) begin
       if (rst_n && active) begin
@@ -320,14 +330,16 @@ module lbm_halo_tx #(
     assign sent_next = active && (cell_sent || emit_cell);
 
     always_ff @(posedge clk) begin
-      if (beat_leave) begin
+      if (!rst_n || idle_next) begin
+        ready_q <= 1'b1;
+      end else if (beat_leave) begin
         ready_q <= !next_relevant || 2'd0 >= next_cells;
       end else begin
         ready_q <= !relevant || 2'(sent_next) >= beat_cells;
       end
     end
 
-    assign ready = !active || ready_q;
+    assign ready = ready_q;
     assign cell_now = cell_entry[0];
     assign cell_available = beat_valid && relevant && 2'(cell_sent) < beat_cells;
 

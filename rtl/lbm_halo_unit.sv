@@ -847,6 +847,7 @@ module lbm_halo_unit (
       .rst_n            (rst_n),
       .active           (tx_active[s]),
       .start            (start_q),
+      .start_next       (sweep_start),
       .planes           (planes),
       .beat_valid       (beat_valid),
       .beat_take        (beat_take),

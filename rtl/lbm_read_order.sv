@@ -79,8 +79,8 @@ module lbm_read_order (
     assign following_plane = slot_plane[p] + 13'(slot_line[p] == LAST_LINE);
 
     // Prepare the step before the advance is known
-    // The return advance arrives late from the quarters' and the halo unit's
-    // ready outputs, so it only enables the registers.
+    // The return advance comes through the quarters' room flags and the halo
+    // unit's ready flags, so it only enables the registers.
     always_comb begin
       step_plane = slot_plane[p];
       step_line = slot_line[p];

@@ -71,8 +71,11 @@ module lbm_stream_unit (
 
   logic         read_take;
   logic         read_full;
+  logic         spare_full;
   logic         read_forward;
   logic         read_leave;
+  logic [3:0]   hand_next;
+  logic [3:0]   quarter_room;
 
   logic         write_error;
 
@@ -167,39 +170,74 @@ module lbm_stream_unit (
 
   assign below_limit = reads_outstanding < (issue_seen ? MAX_OUTSTANDING - 8'd1 : MAX_OUTSTANDING);
 
-  // Hold one read beat
-  // During an abort the beat is dropped, so that every outstanding read
-  // still completes.
-  assign read_forward = read_full & ~sweep_abort;
-  assign read_leave = read_full & (sweep_abort | (in_ready[beat_quarter] & beat_ready));
-  assign beat_leave = read_leave;
-  assign axi_rready = channel_enable & (~read_full | read_leave);
-  assign read_take = axi_rvalid & axi_rready;
+  // Judge each quarter's room from its registered in_ready
+  // The flag covers the next cycle, when a leaving beat reaches the quarter.
+  // A beat handed in this cycle or the next may fill the slot that in_ready
+  // showed, so the quarter counts as full until both have passed.
+  for (genvar q = 0; q < 4; q++) begin : g_hand
+    assign hand_next[q] = read_leave & ~sweep_abort & (beat_quarter == 2'(q));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_full <= 1'b0;
-    end else if (read_take) begin
-      read_full <= 1'b1;
-    end else if (read_leave) begin
-      read_full <= 1'b0;
+      quarter_room <= '0;
+    end else begin
+      quarter_room <= in_ready & ~in_valid & ~hand_next;
     end
   end
 
-  // Keep the beat data
-  // The return position names the held beat and advances as the beat leaves.
+  // Let the head beat leave on registered flags only
+  // During an abort the beat is dropped, so that every outstanding read
+  // still completes.
+  assign read_forward = read_full & ~sweep_abort;
+  assign read_leave = read_full & (sweep_abort | (quarter_room[beat_quarter] & beat_ready));
+  assign beat_valid = read_forward & quarter_room[beat_quarter];
+  assign beat_leave = read_leave;
+  assign read_take = axi_rvalid & axi_rready;
+
+  // Hold up to two read beats
+  // The beat register holds the head beat in read order. The input data
+  // register hands the leaving beat to its quarter in the next cycle, or
+  // holds a second beat while the head stays. It never needs both at once,
+  // because RREADY is low while it holds a second beat.
   always_ff @(posedge clk) begin
-    if (read_take) begin
-      beat_data <= axi_rdata;
+    if (!rst_n) begin
+      read_full <= 1'b0;
+      spare_full <= 1'b0;
+      axi_rready <= 1'b0;
+    end else if (spare_full) begin
+      spare_full <= ~read_leave;
+      axi_rready <= read_leave;
+    end else begin
+      read_full <= read_take | (read_full & ~read_leave);
+      spare_full <= read_take & read_full & ~read_leave;
+      axi_rready <= ~(read_take & read_full & ~read_leave);
     end
   end
 
-  // Hand the beat to its quarter and to the halo unit in one cycle
-  assign in_data = beat_data;
-  assign beat_valid = read_forward & in_ready[beat_quarter];
+  // Move the beat data
+  // The return position names the head beat and advances as the beat leaves.
+  always_ff @(posedge clk) begin
+    if (spare_full ? read_leave : read_take & (~read_full | read_leave)) begin
+      beat_data <= spare_full ? in_data : axi_rdata;
+    end
+  end
 
-  for (genvar q = 0; q < 4; q++) begin : g_in_valid
-    assign in_valid[q] = read_forward & beat_ready & (beat_quarter == 2'(q));
+  always_ff @(posedge clk) begin
+    if (read_leave) begin
+      in_data <= beat_data;
+    end else if (read_take & read_full) begin
+      in_data <= axi_rdata;
+    end
+  end
+
+  // Hand the leaving beat to its quarter from registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+    end else begin
+      in_valid <= hand_next;
+    end
   end
 
   // Merge and write the quarters' beats
@@ -229,7 +267,7 @@ module lbm_stream_unit (
   );
 
   // Report completion and response errors
-  assign transfers_idle = writes_done & ~read_full & ~issue_seen & (reads_outstanding == 8'd0);
+  assign transfers_idle = writes_done & ~read_full & ~spare_full & ~issue_seen & (reads_outstanding == 8'd0);
   assign response_error = (read_take & (axi_rresp != OKAY)) | write_error;
 
 endmodule

@@ -51,8 +51,14 @@ module lbm_write_merge (
   logic [1:0]   take_strobe;
 
   logic [1:0]   request_strobe;
-  logic         request_free;
+  logic         address_stall;
+  logic         data_stall;
   logic         request_load;
+  logic         request_fill;
+  logic         skid_full;
+  logic [39:6]  skid_address;
+  logic [511:0] skid_data;
+  logic [1:0]   skid_strobe;
   logic         response_take;
   logic         load_seen;
   logic         response_seen;
@@ -60,10 +66,10 @@ module lbm_write_merge (
   logic         below_limit;
 
   // Offer the beats not already taken
-  // A beat is copied into the request register in one cycle and released by
-  // the registered out_ready in the next, so that out_ready depends on no AXI
-  // input. In that cycle the quarter still shows the copied beat. The granted
-  // beat is left out as well, since it is either copied now or held.
+  // A beat is copied towards the AXI registers in one cycle and released by
+  // the registered out_ready in the next. In that cycle the quarter still
+  // shows the copied beat. The granted beat is left out as well, since it is
+  // either copied now or held.
   assign offered = out_valid & ~out_ready & ~grant;
 
   // Count a new grant in the alternation
@@ -109,7 +115,7 @@ module lbm_write_merge (
 
   // Grant a beat one cycle ahead of its copy
   // The grant register selects the beat data, so that the wide select starts
-  // at a flop. A grant that meets a busy request register is held, and its
+  // at a flop. A grant that meets a full skid register is held, and its
   // quarter keeps the beat because out_ready stays low.
   assign grant_advance = request_load | (grant == 4'b0000);
 
@@ -160,29 +166,58 @@ module lbm_write_merge (
     end
   end
 
-  // Load the request register when it is free
-  assign request_free = (~axi_awvalid | axi_awready) & (~axi_wvalid | axi_wready);
-  assign request_load = request_free & below_limit & take_enable & (grant != 4'b0000);
+  // Copy the granted beat while the skid register is empty
+  // The copy goes straight to the AXI registers when both channels are free,
+  // and to the skid register otherwise. Only the AXI registers and the skid
+  // flag see the AXI ready inputs, so the grant, the alternation and
+  // out_ready wait on registers alone.
+  assign address_stall = axi_awvalid & ~axi_awready;
+  assign data_stall = axi_wvalid & ~axi_wready;
+  assign request_load = ~skid_full & below_limit & take_enable & (grant != 4'b0000);
+  assign request_fill = skid_full | request_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_full <= 1'b0;
+    end else begin
+      skid_full <= request_fill & (address_stall | data_stall);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      skid_address <= take_address;
+      skid_data <= take_data;
+      skid_strobe <= take_strobe;
+    end
+  end
 
   // Offer address and data together, each held until its ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
       axi_wvalid <= 1'b0;
-    end else if (request_load) begin
-      axi_awvalid <= 1'b1;
-      axi_wvalid <= 1'b1;
     end else begin
-      axi_awvalid <= axi_awvalid & ~axi_awready;
-      axi_wvalid <= axi_wvalid & ~axi_wready;
+      axi_awvalid <= address_stall | (request_fill & ~data_stall);
+      axi_wvalid <= data_stall | (request_fill & ~address_stall);
+    end
+  end
+
+  // Load each channel's payload whenever that channel is free
+  // A free payload register follows the skid register or the granted beat,
+  // also while its valid is low, and the valids rise only with both channels
+  // free. Each wide enable then sees its ready through one gate, at the cost
+  // of a payload change between requests.
+  always_ff @(posedge clk) begin
+    if (!address_stall) begin
+      axi_awaddr <= {skid_full ? skid_address : take_address, 6'd0};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      axi_awaddr <= {take_address, 6'd0};
-      axi_wdata <= take_data;
-      request_strobe <= take_strobe;
+    if (!data_stall) begin
+      axi_wdata <= skid_full ? skid_data : take_data;
+      request_strobe <= skid_full ? skid_strobe : take_strobe;
     end
   end
 
