@@ -79,6 +79,8 @@ module lbm_sweep_controller (
   logic [3:0]            frame_cycle;
   logic                  frame_last_cycle;
   logic                  launch;
+  (* keep *) logic       launch_allowed;
+  (* keep *) logic       quarters_ready;
 
   // Add an offset to 64 Z frames
   function automatic logic [FRAME_BITS-1:0] frame_limit(input logic [11:0] planes,
@@ -169,8 +171,14 @@ module lbm_sweep_controller (
   // Start a frame when the last one has finished and every unit is ready
   assign frame_last_cycle = frame_running & (frame_cycle == LAST_CYCLE);
   assign ctl_launch = launch;
-  assign launch = sweep_active & ~sweep_abort & ~settling & frames_left &
-                  (~frame_running | frame_last_cycle) & (ctl_ready == 4'hF) & halo_ready;
+
+  // Meet the quarters' ready flags last
+  // They come from across the tile, so they meet the rest of the condition
+  // only in the last gate.
+  assign launch_allowed = sweep_active & ~sweep_abort & ~settling & frames_left &
+                          (~frame_running | frame_last_cycle) & halo_ready;
+  assign quarters_ready = &ctl_ready;
+  assign launch = launch_allowed & quarters_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

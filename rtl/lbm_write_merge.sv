@@ -37,6 +37,7 @@ module lbm_write_merge (
   logic [3:0]   offered;
   logic [3:0]   pick;
   logic [3:0]   grant;
+  logic [3:0]   grant_slice [8];
   logic         grant_advance;
   logic         grant_new;
   logic [1:0]   side_valid;
@@ -131,6 +132,21 @@ module lbm_write_merge (
     end
   end
 
+  // Copy the grant for each 64-bit slice of the beat select
+  // A single grant register drives 2,048 select gates through a deep buffer
+  // tree. Each copy equals the grant in every cycle, and synthesis would
+  // merge them with it, so each is kept.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (!rst_n || !take_enable) begin
+        grant_slice[s] <= '0;
+      end else if (grant_advance) begin
+        grant_slice[s] <= pick;
+      end
+    end
+  end
+
   // Release the copied beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,8 +174,12 @@ module lbm_write_merge (
     take_address = '0;
     take_strobe = '0;
     for (int q = 0; q < 4; q++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (grant_slice[s][q]) begin
+          take_data[64 * s +: 64] = take_data[64 * s +: 64] | out_data[512 * q + 64 * s +: 64];
+        end
+      end
       if (grant[q]) begin
-        take_data = take_data | out_data[512 * q +: 512];
         take_address = take_address | quarter_address[q];
         take_strobe = take_strobe | {~out_half[q] | (q % 2 == 1), ~out_half[q] | (q % 2 == 0)};
       end
