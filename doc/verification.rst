@@ -263,3 +263,112 @@ any of them changes the bench.
 * The halo link outputs are judged neither in the test modes nor in the first
   16 core cycles of a core reset. Those of the AXI port are not judged while
   the core reset holds, since the AXI slave is reset with the tile.
+
+Four-state reset simulation
+---------------------------
+
+Verilator has no unknown value, so the bench never starts from an unknown
+state. ``scripts/reset_x_sim.py`` does. It resets the tile
+and the quarter in Icarus with every flop and every data input at X, and
+checks that no control output is unknown after the reset. Run it from the
+project root::
+
+  python3 scripts/reset_x_sim.py --level both
+
+Icarus cannot read the RTL, so the script maps it with yosys to a flat
+word-level netlist and simulates that with the kit's models of the SRAM macro
+and the clock gate. The netlist is reused while the sources stay the same. A
+tile run that maps the tile takes about a minute and a half, most of it in
+yosys. ``--work`` sets the build folder (``build/reset_x`` by default), and
+``--level`` takes ``tile``, ``quarter`` or ``both``. The benches are
+``tests/unit/lbm_reset_x_tb.sv`` and ``tests/unit/lbm_quarter_reset_x_tb.sv``.
+Each holds the core reset for 16 core cycles (the tile also holds the ring
+reset for 4 ring cycles), watches 300 core cycles after the resets, and records
+the outputs at every falling core edge. The script judges each output by its
+class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Class
+     - Rule
+   * - control
+     - Never X or Z from the end of the core reset on.
+   * - lowered
+     - 0 at the end of the core reset.
+   * - zero
+     - 0 throughout the functional mode.
+   * - data
+     - Known whenever its valid is 1. Not judged when the valid never rises.
+
+At the tile, the script also judges the outputs of the four quarter instances
+``u_quarter0`` to ``u_quarter3`` inside the tile. Their ``in_ready``,
+``out_valid``, ``xb_out_valid``, ``ctl_ready`` and ``ctl_idle`` are control
+outputs, and ``out_valid`` and ``xb_out_valid`` are also lowered, as at the
+quarter level. The tile's ports cannot show a quarter that the core reset
+missed, because the top ignores the quarters' outputs until a sweep starts.
+The flat netlist keeps each of these outputs as an escaped identifier such as
+``\u_quarter0.ctl_idle``. The script keeps them through synthesis, also the
+``xb_out_valid`` that the tile never reads, looks them up in the netlist and
+writes their names to ``lbm_reset_x_probes.svh`` in the work folder, which the
+tile bench includes. If the netlist lacks one of them, the run fails.
+
+A run passes when its last line is ``reset x: PASS: every control output is
+known after reset``. Each judged output prints one line, and a failed one
+says ``FAIL`` with the first unknown sample. To see the check fail, run it with
+``--drop-reset FILE:SIGNAL``, which simulates a copy of the RTL without the
+first assignment to SIGNAL in FILE.
+
+The four-state reset simulation is a project test. It is not part of the
+sign-off mutation draw, whose runs are those of the bench only.
+
+Mutants that no run can catch
+-----------------------------
+
+The sign-off mutation draw on the tile leaves four mutants alive. The three
+below can never change an output, so you need no new test for them when a
+later draw shows them again. The fourth is caught by a project test outside
+the draw, as the end of this section explains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no run catches it
+   * - ``lbm_crossbar.sv:159``, the constant 3 of ``source == r`` changed
+       to 2 for quarter 3, element 3 of each pair's odd direction
+     - Element 3 can only step east, and east of quarter 3 is the tile
+       edge. The only quarter that element 3 of quarter 3 takes a value
+       from is therefore quarter 1, and neither ``source == 3`` nor
+       ``source == 2`` ever holds there.
+   * - ``lbm_record_unpack.sv:84``, bit 14 of the field of direction 4,
+       element 2 set after the west half's pick for quad 1, in quarter 3
+     - Quarter 3 registers its tied east position at every clock edge. With
+       east high, one of the four east-half picks that come later always
+       writes the whole field, whatever ``quad_index`` holds. Only at the
+       quarter's first edge after power-up can east still be low, and what
+       the quarter takes in then is power-up data.
+   * - ``lbm_relax_unit.sv:154``, ``a_high_carry_q`` loaded in every cycle,
+       in unit 2 of quarter 0's lane
+     - The register is read only when ``plus_q`` and ``minus_q`` load, one
+       cycle after ``symmetric_y_q`` was high. The design loads the register
+       at the end of that ``symmetric_y_q`` cycle too, so both hold the same
+       value whenever it is read.
+
+The fourth mutant is ``lbm_clock_reset.sv:61``, with ``core_rst_n`` no
+longer inverted in ``gate_force_open``. The root gates of the quarters and
+the crossbar then follow their enables during the core reset, so a quarter
+whose gate is closed is not reset. The bench cannot see that from the ports,
+because the next sweep's ``ctl_start`` clears every quarter register that
+decides an output. The four-state reset simulation catches it at the tile.
+There the enables are still unknown at the first core edge, and Icarus takes
+the unknown gated edge as a rising one, so each quarter takes one reset edge
+instead of one at every core edge of the reset. That is not enough, and ``ctl_ready`` of ``u_quarter0``
+is unknown from 19 ns on, at the first edge after the gates open. The catch
+rests on that single reset edge and on Icarus counting an edge from X as a
+rising one, so a change to the reset sequence could hide it. A stronger form
+would hold the enables at a known 0 before the functional reset. The
+sign-off draw will still list this mutant as surviving, since its runs are
+the bench's only.

@@ -41,6 +41,9 @@ LEVELS = {
                  "axi_wstrb": "axi_wvalid", "halo_n_tx_data": "halo_n_tx_valid",
                  "halo_e_tx_data": "halo_e_tx_valid", "halo_s_tx_data": "halo_s_tx_valid",
                  "halo_w_tx_data": "halo_w_tx_valid", "ring_out_data": "ring_out_valid"},
+        "instances": ["u_quarter0", "u_quarter1", "u_quarter2", "u_quarter3"],
+        "instance_level": "quarter",
+        "instance_array": "quarter",
     },
     "quarter": {
         "design": "lbm_quarter",
@@ -53,6 +56,12 @@ LEVELS = {
         "data": {"out_half": "out_valid", "out_data": "out_valid", "xb_out_data": "xb_out_valid"},
     },
 }
+
+# Instance outputs judged inside the tile
+# The quarter's scan_out is a constant in the RTL and reaches the tile's
+# scan_out, which is judged at the port.
+INSTANCE_OUTPUTS = ["in_ready", "out_valid", "xb_out_valid", "ctl_ready", "ctl_idle"]
+PROBE_FILE = "lbm_reset_x_probes.svh"
 
 # Black boxes for synthesis
 # Simulation takes the kit's models of both cells instead.
@@ -71,10 +80,13 @@ endmodule
 # in half an hour, so the RTL is mapped only to word-level cells. Enables,
 # synchronous resets and case selects stay explicit multiplexers, so an
 # unknown select gives X instead of holding a flop or taking a default.
+# The judged outputs of the quarter instances are kept, because the tile
+# leaves some of them unread (xb_out_valid) and opt would remove them. The
+# hardened quarters keep every port.
 SYNTH_SCRIPT = """read_verilog -lib {boxes}
 read_slang --ignore-assertions --top {top} {files}
 setattr -unset init
-hierarchy -top {top}
+{keep}hierarchy -top {top}
 proc
 flatten
 opt -nodffe -nosdff
@@ -171,7 +183,7 @@ def try_rtl(level, files, models, work, timeout):
     bench = need_file(os.path.join(ROOT, level["bench"]), "bench")
     binary = os.path.join(work, "rtl.vvp")
     log_path = os.path.join(work, "icarus_rtl.log")
-    code, _ = run(["iverilog", "-g2012", "-o", binary, "-s", level["bench_top"], bench] + files
+    code, _ = run(["iverilog", "-g2012", "-I", work, "-o", binary, "-s", level["bench_top"], bench] + files
                   + models, log_path, timeout, check=False)
     if code == 0:
         return binary
@@ -191,11 +203,54 @@ def try_rtl(level, files, models, work, timeout):
     return None
 
 
+def instance_probes(level):
+    # List the judged instance outputs as INSTANCE.OUTPUT
+    return [f"{instance}.{output}" for instance in level.get("instances", []) for output in INSTANCE_OUTPUTS]
+
+
+def keep_command(level):
+    # Keep the judged instance outputs through opt
+    probes = instance_probes(level)
+    if not probes:
+        return ""
+    return "setattr -set keep 1 " + " ".join(f"w:{probe}" for probe in probes) + "\n"
+
+
+def write_probes(level, work, netlist):
+    # Bind the bench's instance outputs to the names of the simulated form
+    # The RTL keeps the hierarchy. The flat netlist keeps each output as one
+    # escaped identifier, such as \u_quarter0.ctl_idle, which must end in a space.
+    probes = instance_probes(level)
+    path = os.path.join(work, PROBE_FILE)
+    names = {}
+    if netlist is None:
+        names = {probe: f"dut.{probe}" for probe in probes}
+    else:
+        with open(netlist) as handle:
+            text = handle.read()
+        for probe in probes:
+            declaration = re.search(r"^\s*(?:wire|reg)\s+\\" + re.escape(probe) + r" ;", text, re.MULTILINE)
+            if declaration is not None:
+                names[probe] = f"dut.\\{probe} "
+        missing = [probe for probe in probes if probe not in names]
+        if missing:
+            fail(f"netlist {netlist} keeps no one-bit net for {', '.join(missing)}")
+    with open(path, "w") as handle:
+        handle.write("// Instance outputs of the simulated form, written by scripts/reset_x_sim.py\n")
+        for probe in probes:
+            instance, _, output = probe.partition(".")
+            index = level["instances"].index(instance)
+            handle.write(f"assign {level['instance_array']}_{output}[{index}] = {names[probe]};\n")
+    form = "RTL hierarchy" if netlist is None else "netlist"
+    say(f"{len(probes)} outputs of {len(level['instances'])} instances bound to the {form} names")
+    return path
+
+
 def synthesize(level, files, work, timeout):
     # Map the RTL, reusing a netlist of the same sources
     need_tool("yosys")
     netlist = os.path.join(work, f"{level['design']}_netlist.v")
-    digest = hashlib.sha256((BOXES + SYNTH_SCRIPT).encode())
+    digest = hashlib.sha256((BOXES + SYNTH_SCRIPT + keep_command(level)).encode())
     for path in files:
         with open(path, "rb") as handle:
             digest.update(handle.read())
@@ -210,7 +265,8 @@ def synthesize(level, files, work, timeout):
         handle.write(BOXES)
     script = os.path.join(work, "synth.ys")
     with open(script, "w") as handle:
-        handle.write(SYNTH_SCRIPT.format(boxes=boxes, top=level["design"], files=" ".join(files), netlist=netlist))
+        handle.write(SYNTH_SCRIPT.format(boxes=boxes, top=level["design"], files=" ".join(files),
+                                         netlist=netlist, keep=keep_command(level)))
     say(f"mapping {level['design']} to a flat word-level netlist with yosys")
     _, elapsed = run(["yosys", "-q", "-l", os.path.join(work, "synth.log"), script],
                      os.path.join(work, "synth.out"), timeout)
@@ -219,6 +275,31 @@ def synthesize(level, files, work, timeout):
         handle.write(digest.hexdigest() + "\n")
     say(f"synthesized in {elapsed:.0f} s")
     return netlist
+
+
+def judge_control(name, samples, end_of_reset, lowered, zero, label):
+    # Judge one control output from the end of the core reset on
+    def unknown(value):
+        return re.search(r"[xXzZ]", value) is not None
+
+    problems = []
+    first_unknown = next((n for n in range(end_of_reset, len(samples)) if unknown(samples[n][name])), None)
+    if first_unknown is not None:
+        problems.append(f"unknown ({samples[first_unknown][name]}) at {samples[first_unknown]['time']} ns")
+    if lowered and samples[end_of_reset][name] != "0":
+        problems.append(f"{samples[end_of_reset][name]} at the end of the core reset, expected 0")
+    if zero:
+        nonzero = next((n for n in range(end_of_reset, len(samples)) if set(samples[n][name]) != {"0"}), None)
+        if nonzero is not None:
+            problems.append(f"not 0 at {samples[nonzero]['time']} ns in the functional mode")
+    end_value = samples[end_of_reset][name]
+    final = samples[-1][name]
+    summary = f"{name}: {label}, {end_value} at the end of reset, {final} at the end"
+    if problems:
+        say(f"{summary}, FAIL: {'; '.join(problems)}")
+        return 1
+    say(f"{summary}, known throughout, pass")
+    return 0
 
 
 def check_samples(level, path):
@@ -231,10 +312,18 @@ def check_samples(level, path):
     samples = [dict(zip(names, line.split())) for line in lines[1:]]
     if any(len(sample) != len(names) for sample in samples):
         fail(f"sample file {path} has a short line")
-    outputs = names[1 + len(level["resets"]):]
+
+    # Split the port columns from the instance columns
+    columns = names[1 + len(level["resets"]):]
+    outputs = [name for name in columns if "." not in name]
+    probes = [name for name in columns if "." in name]
     known = set(level["control"]) | set(level["data"])
     if set(outputs) != known:
         fail(f"bench records {sorted(set(outputs) ^ known)} differently from the port classes")
+    expected = set(instance_probes(level))
+    if set(probes) != expected:
+        fail(f"bench records {sorted(set(probes) ^ expected)} differently from the instance outputs")
+
     in_reset = [n for n, sample in enumerate(samples) if sample["rst_n"] == "0"]
     if not in_reset:
         fail("no sample inside the core reset")
@@ -251,24 +340,8 @@ def check_samples(level, path):
 
     failures = 0
     for name in level["control"]:
-        problems = []
-        first_unknown = next((n for n in range(end_of_reset, len(samples)) if unknown(samples[n][name])), None)
-        if first_unknown is not None:
-            problems.append(f"unknown ({samples[first_unknown][name]}) at {samples[first_unknown]['time']} ns")
-        if name in level["lowered"] and samples[end_of_reset][name] != "0":
-            problems.append(f"{samples[end_of_reset][name]} at the end of the core reset, expected 0")
-        if name in level["zero"]:
-            nonzero = next((n for n in range(end_of_reset, len(samples)) if set(samples[n][name]) != {"0"}), None)
-            if nonzero is not None:
-                problems.append(f"not 0 at {samples[nonzero]['time']} ns in the functional mode")
-        end_value = samples[end_of_reset][name]
-        final = samples[-1][name]
-        summary = f"{name}: control, {end_value} at the end of reset, {final} at the end"
-        if problems:
-            failures += 1
-            say(f"{summary}, FAIL: {'; '.join(problems)}")
-        else:
-            say(f"{summary}, known throughout, pass")
+        failures += judge_control(name, samples, end_of_reset, name in level["lowered"], name in level["zero"],
+                                  "control")
     for name, valid in level["data"].items():
         valid_samples = [n for n in range(end_of_reset, len(samples)) if samples[n][valid] == "1"]
         if not valid_samples:
@@ -281,6 +354,18 @@ def check_samples(level, path):
             say(f"{name}: data under {valid}, unknown while valid at {samples[bad[0]]['time']} ns, FAIL")
         else:
             say(f"{name}: data under {valid}, known in all {len(valid_samples)} valid samples, pass")
+
+    # Judge the instance outputs by the classes of their own level
+    if probes:
+        inner = LEVELS[level["instance_level"]]
+        say(f"{len(level['instances'])} {level['instance_level']} instances, outputs judged as at the "
+            f"{level['instance_level']} level from the end of the core reset")
+        for name in instance_probes(level):
+            output = name.partition(".")[2]
+            if output not in inner["control"]:
+                fail(f"{output} is no control output of the {level['instance_level']} level")
+            failures += judge_control(name, samples, end_of_reset, output in inner["lowered"],
+                                      output in inner["zero"], f"{level['instance_level']} control")
     return failures
 
 
@@ -310,14 +395,18 @@ def main():
         say(f"level {name}, work {level_work}")
 
         # Pick the form to simulate
+        if "instances" in level:
+            write_probes(level, level_work, None)
         binary = try_rtl(level, files, models, level_work, args.timeout)
         if binary is not None:
             say("simulating the RTL")
         else:
             netlist = synthesize(level, files, level_work, args.timeout)
+            if "instances" in level:
+                write_probes(level, level_work, netlist)
             say(f"simulating the word-level netlist {netlist}")
             binary = os.path.join(level_work, "netlist.vvp")
-            run(["iverilog", "-g2012", "-o", binary, "-s", level["bench_top"],
+            run(["iverilog", "-g2012", "-I", level_work, "-o", binary, "-s", level["bench_top"],
                  os.path.join(ROOT, level["bench"]), netlist] + models,
                 os.path.join(level_work, "icarus_netlist.log"), args.timeout)
 
@@ -333,11 +422,11 @@ def main():
                     print(line.rstrip())
         say(f"simulated in {elapsed:.0f} s")
         level_failures = check_samples(level, samples)
-        say(f"level {name}: {'PASS' if level_failures == 0 else f'FAIL, {level_failures} ports'}")
+        say(f"level {name}: {'PASS' if level_failures == 0 else f'FAIL, {level_failures} outputs'}")
         failures += level_failures
 
     if failures:
-        fail(f"{failures} ports failed")
+        fail(f"{failures} outputs failed")
     say("PASS: every control output is known after reset")
 
 

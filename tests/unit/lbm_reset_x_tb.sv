@@ -46,6 +46,13 @@ module lbm_reset_x_tb;
   logic          ring_out_valid;
   logic [31:0]   ring_out_data;
 
+  // Quarter outputs inside the tile, bit k from u_quarter<k>
+  logic [3:0]    quarter_in_ready;
+  logic [3:0]    quarter_out_valid;
+  logic [3:0]    quarter_xb_out_valid;
+  logic [3:0]    quarter_ctl_ready;
+  logic [3:0]    quarter_ctl_idle;
+
   integer        handle;
   string         path;
 
@@ -131,6 +138,11 @@ module lbm_reset_x_tb;
     .ring_out_data    (ring_out_data)
   );
 
+  // Bind the quarter outputs
+  // scripts/reset_x_sim.py writes the names of the simulated form here. The
+  // flat netlist keeps each port as an escaped identifier.
+  `include "lbm_reset_x_probes.svh"
+
   // Hold the core reset for its minimum length
   initial begin
     rst_n = 1'b0;
@@ -149,25 +161,35 @@ module lbm_reset_x_tb;
     $display("reset x: ring reset released at %0.2f ns", $realtime);
   end
 
-  // Record every output at each falling core edge
+  // Record every output and the quarter outputs at each falling core edge
   initial begin
     if (!$value$plusargs("samples=%s", path)) begin
       path = "reset_x_samples.txt";
     end
     handle = $fopen(path, "w");
-    $fdisplay(handle, "time rst_n ring_rst_n axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready",
-              " halo_n_tx_valid halo_n_rx_credit halo_n_rx_ready halo_e_tx_valid halo_e_rx_credit halo_e_rx_ready",
-              " halo_s_tx_valid halo_s_rx_credit halo_s_rx_ready halo_w_tx_valid halo_w_rx_credit halo_w_rx_ready",
-              " ring_out_valid scan_out axi_araddr axi_awaddr axi_wdata axi_wstrb",
-              " halo_n_tx_data halo_e_tx_data halo_s_tx_data halo_w_tx_data ring_out_data");
+    $fwrite(handle, "time rst_n ring_rst_n axi_arvalid axi_rready axi_awvalid axi_wvalid axi_bready",
+            " halo_n_tx_valid halo_n_rx_credit halo_n_rx_ready halo_e_tx_valid halo_e_rx_credit halo_e_rx_ready",
+            " halo_s_tx_valid halo_s_rx_credit halo_s_rx_ready halo_w_tx_valid halo_w_rx_credit halo_w_rx_ready",
+            " ring_out_valid scan_out axi_araddr axi_awaddr axi_wdata axi_wstrb",
+            " halo_n_tx_data halo_e_tx_data halo_s_tx_data halo_w_tx_data ring_out_data");
+    for (int k = 0; k < 4; k++) begin
+      $fwrite(handle, " u_quarter%0d.in_ready u_quarter%0d.out_valid u_quarter%0d.xb_out_valid", k, k, k);
+      $fwrite(handle, " u_quarter%0d.ctl_ready u_quarter%0d.ctl_idle", k, k);
+    end
+    $fwrite(handle, "\n");
     forever begin
       @(negedge clk);
-      $fdisplay(handle, "%0.2f %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b",
-                $realtime, rst_n, ring_rst_n, axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready,
-                halo_n_tx_valid, halo_n_rx_credit, halo_n_rx_ready, halo_e_tx_valid, halo_e_rx_credit, halo_e_rx_ready,
-                halo_s_tx_valid, halo_s_rx_credit, halo_s_rx_ready, halo_w_tx_valid, halo_w_rx_credit, halo_w_rx_ready,
-                ring_out_valid, scan_out, axi_araddr, axi_awaddr, axi_wdata, axi_wstrb,
-                halo_n_tx_data, halo_e_tx_data, halo_s_tx_data, halo_w_tx_data, ring_out_data);
+      $fwrite(handle, "%0.2f %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b %b",
+              $realtime, rst_n, ring_rst_n, axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready,
+              halo_n_tx_valid, halo_n_rx_credit, halo_n_rx_ready, halo_e_tx_valid, halo_e_rx_credit, halo_e_rx_ready,
+              halo_s_tx_valid, halo_s_rx_credit, halo_s_rx_ready, halo_w_tx_valid, halo_w_rx_credit, halo_w_rx_ready,
+              ring_out_valid, scan_out, axi_araddr, axi_awaddr, axi_wdata, axi_wstrb,
+              halo_n_tx_data, halo_e_tx_data, halo_s_tx_data, halo_w_tx_data, ring_out_data);
+      for (int k = 0; k < 4; k++) begin
+        $fwrite(handle, " %b %b %b %b %b", quarter_in_ready[k], quarter_out_valid[k], quarter_xb_out_valid[k],
+                quarter_ctl_ready[k], quarter_ctl_idle[k]);
+      end
+      $fwrite(handle, "\n");
     end
   end
 
