@@ -149,3 +149,83 @@ finish-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
 .PHONY: test
 test:
 	bash $(ROOT)/scripts/run_tests.sh
+
+# Sign-off
+# The sign-off configurations read the layout from build/, so these targets
+# take the default BUILD. Each level gets its own output folder, because a
+# run empties the folder that it writes.
+SIGNOFF_OUT := $(ROOT)/build/signoff
+SIGNOFF_JOBS ?= 8
+QUARTER_FINAL := $(ROOT)/build/flow_quarter/results/asap7/lbm_quarter/base
+TILE_FINAL := $(ROOT)/build/flow_tile/results/asap7/lbm_tile/base
+OPENROAD ?= openroad
+
+.PHONY: quarter tile signoff signoff-quarter signoff-tile checks-quarter checks-tile flat-timing
+quarter: synth-quarter floorplan-quarter place-quarter cts-quarter grt-quarter route-quarter finish-quarter
+
+tile: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile finish-tile
+
+signoff-quarter:
+	signoff run signoff/lbm_quarter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lbm_quarter
+
+signoff-tile:
+	signoff run signoff/lbm_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lbm_tile
+
+# Run the project's own checks on a routed level
+# Timing figures use the sign-off run's extracted parasitics, so each
+# level's checks follow its sign-off run. Every script runs even when one
+# before it fails, and the target fails if any did.
+MEASURE = MEASURE_DB=$(1)/6_final.odb MEASURE_LEVEL=$(2) $(OPENROAD) -exit -no_init $(ROOT)/scripts/$(3).tcl
+
+checks-quarter:
+	status=0; \
+	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_utilization) || status=1; \
+	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_slvt) || status=1; \
+	MEASURE_AFTER_CTS=1 $(call MEASURE,$(QUARTER_FINAL),quarter,measure_hold_buffers) || status=1; \
+	for mode in func shift; do \
+	  MEASURE_MODE=$$mode MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_quarter/parasitics \
+	    $(call MEASURE,$(QUARTER_FINAL),quarter,measure_skew) || status=1; \
+	  MEASURE_MODE=$$mode $(call MEASURE,$(QUARTER_FINAL),quarter,measure_ir) || status=1; \
+	done; \
+	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_idle_power) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --level quarter --results $(QUARTER_FINAL) --stage 6_final \
+	  --work $(ROOT)/build/scan_shift/quarter || status=1; \
+	exit $$status
+
+checks-tile:
+	status=0; \
+	$(call MEASURE,$(TILE_FINAL),tile,measure_utilization) || status=1; \
+	$(call MEASURE,$(TILE_FINAL),tile,measure_slvt) || status=1; \
+	MEASURE_AFTER_CTS=1 $(call MEASURE,$(TILE_FINAL),tile,measure_hold_buffers) || status=1; \
+	for mode in func shift; do \
+	  MEASURE_MODE=$$mode MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_tile/parasitics \
+	    $(call MEASURE,$(TILE_FINAL),tile,measure_skew) || status=1; \
+	  MEASURE_MODE=$$mode $(call MEASURE,$(TILE_FINAL),tile,measure_ir) || status=1; \
+	done; \
+	$(call MEASURE,$(TILE_FINAL),tile,measure_idle_power) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --level tile --results $(TILE_FINAL) --stage 6_final \
+	  --work $(ROOT)/build/scan_shift/tile || status=1; \
+	$(PYTHON) scripts/reset_x_sim.py --work $(ROOT)/build/reset_x || status=1; \
+	exit $$status
+
+flat-timing:
+	status=0; \
+	for mode in func shift capture; do \
+	  MEASURE_MODE=$$mode $(OPENROAD) -exit -no_init $(ROOT)/scripts/flat_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Rebuild and sign off every level
+# This takes hours and runs outside CI.
+signoff:
+	$(MAKE) --no-print-directory rtl-snapshot
+	$(MAKE) --no-print-directory LBM_RTL=$(ROOT)/build/rtl_snapshot quarter
+	$(MAKE) --no-print-directory LBM_RTL=$(ROOT)/build/rtl_snapshot views-quarter
+	$(MAKE) --no-print-directory LBM_RTL=$(ROOT)/build/rtl_snapshot tile
+	status=0; \
+	$(MAKE) --no-print-directory signoff-quarter || status=1; \
+	$(MAKE) --no-print-directory checks-quarter || status=1; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory checks-tile || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status

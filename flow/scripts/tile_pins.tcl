@@ -15,7 +15,16 @@ if {[llength $others]} {
 }
 
 # Constrain the edges
+# The north pins stay above the vertical channel, where their pin stage is
+# placed.
+source $::env(LBM_FLOW_SCRIPTS)/tile_north_stage.tcl
+lassign [lbm::north_channel] channel_left channel_right
+set channel_middle [expr {($channel_left + $channel_right) / 2}]
 dict for {side names} $sides {
-  set_io_pin_constraint -pin_names $names -region $side:*
-  lbm::log "pins: [llength $names] on the $side edge"
+  set region $side:*
+  if {$side eq "top"} {
+    set region [format "top:%.3f-%.3f" [expr {$channel_middle - 40}] [expr {$channel_middle + 40}]]
+  }
+  set_io_pin_constraint -pin_names $names -region $region
+  lbm::log "pins: [llength $names] on the $side edge ($region)"
 }

@@ -18,6 +18,12 @@ set scene $::env(LBM_BALANCE_CORNER)
 set clock_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set taps [lbm::build_quarter_branches $clock_buffer $::env(LBM_BRANCH_SPACING)]
 lbm::size_quarter_gates $::env(LBM_QUARTER_GATES) $::env(LBM_CLOCK_SLEW)
+
+# Buffer the gates' enable and test nets
+# The gates moved beside the quarters' clock pins after placement, so the
+# nets from their enable and reset registers in the strip are unbuffered.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 estimate_parasitics -placement
 lbm::report_quarter_clocks "cts unbalanced" core_clk

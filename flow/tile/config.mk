@@ -82,6 +82,7 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
 export SKIP_LAST_GASP = 1
 # Let legalization move a cell far along the row
