@@ -829,6 +829,25 @@ module lbm_halo_unit (
     localparam int LOW = (s == W) ? 0 : (s == E) ? 2 : (s == S) ? 4 : 6;
     localparam int LOW_SOURCE = (s == W || s == E) ? S : W;
     localparam int HIGH_SOURCE = (s == W || s == E) ? N : E;
+
+    // Keep the relay sources' solid flags beside the transmitter
+    // Each pair follows the captured enables exactly, loaded in the same
+    // cycle, so that the transmitter's emit logic starts at a register of its
+    // own. Synthesis would merge the copies, so each is kept.
+    logic low_solid;
+    logic high_solid;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        low_solid <= 1'b1;
+        high_solid <= 1'b1;
+      end else if (sweep_start) begin
+        low_solid <= !cfg_halo_enable[LOW_SOURCE];
+        high_solid <= !cfg_halo_enable[HIGH_SOURCE];
+      end
+    end
+
     lbm_halo_tx #(
       .ROW_SIDE       ((s == S || s == N) ? 1 : 0),
       .QUARTER_FIRST  ((s == W || s == S) ? 0 : (s == E) ? 1 : 2),
@@ -861,10 +880,10 @@ module lbm_halo_unit (
       .next_index       (beat_next_index),
       .ready            (tx_ready[s]),
       .relay_low_valid  (relay_valid[LOW]),
-      .relay_low_solid  (!enable[LOW_SOURCE]),
+      .relay_low_solid  (low_solid),
       .relay_low_value  (relay_head[LOW]),
       .relay_high_valid (relay_valid[LOW + 1]),
-      .relay_high_solid (!enable[HIGH_SOURCE]),
+      .relay_high_solid (high_solid),
       .relay_high_value (relay_head[LOW + 1]),
       .relay_low_pop    (relay_pop[LOW]),
       .relay_high_pop   (relay_pop[LOW + 1]),
