@@ -5,9 +5,9 @@ The plan was reviewed before design work by working concrete cases through it.
 Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it. A
 run named here is a run of the top-level testbench (``+test=NAME``) unless it
-says otherwise. The status column gives the state at commit c2cd79b: "passed
-at RTL" means the named runs pass on the RTL, with no netlist or layout run
-yet.
+says otherwise. The status column gives the state at commit b331747 unless
+a row names another: "passed at RTL" means the named runs pass on the RTL,
+with no netlist or layout run yet.
 
 Findings of the first review
 ----------------------------
@@ -40,7 +40,8 @@ Findings of the first review
        stops only new requests. The synchronized core reset forces every root
        gate open.
      - ``halo_stall``, four-state reset simulation
-     - bench passed; four-state run not written
+     - bench passed; the four-state reset simulation passes at both levels
+       and judges the quarters' control outputs inside the tile
    * - R3
      - A core reset alone leaves reads outstanding, whose stale beats would be
        taken as new data.
@@ -116,7 +117,8 @@ Findings of the first review
      - Throughput goal 995, cell ceilings at twice the estimates, own IR
        script at 1.5 mW per macro.
      - ``workload`` figure, own IR script
-     - throughput met at RTL (998.1); IR script not written
+     - throughput met at RTL (999.3); IR script written, not run on a
+       routed level
    * - R13
      - Write beats are 40 per slot, and the seam half beat's order was open.
      - minor
@@ -210,7 +212,7 @@ Cases of the second review
        end and no read outstanding, then an exact sweep)
      - fixed in the RTL and passed at RTL; the earlier RTL fails the run
        (busy after 60,000 cycles, then wrong records) and passes it only
-       with the root gates forced open. Quarter run 13 predates the fix
+       with the root gates forced open. Quarter run 16 includes the fix
 
 Differences from the plan
 -------------------------

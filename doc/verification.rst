@@ -326,10 +326,11 @@ sign-off mutation draw, whose runs are those of the bench only.
 Mutants that no run can catch
 -----------------------------
 
-The sign-off mutation draw on the tile leaves four mutants alive. The three
-below can never change an output, so you need no new test for them when a
-later draw shows them again. The fourth is caught by a project test outside
-the draw, as the end of this section explains.
+The sign-off mutation draws on the tile leave the mutants below alive. They
+can never change an output that AXI or the halo protocol defines, so you
+need no new test for them when a later draw shows them again. One more
+survivor is caught by a project test outside the draw, as the end of this
+section explains.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +351,12 @@ the draw, as the end of this section explains.
        writes the whole field, whatever ``quad_index`` holds. Only at the
        quarter's first edge after power-up can east still be low, and what
        the quarter takes in then is power-up data.
+   * - ``lbm_write_merge.sv:143``, bit 0 of a grant copy's clear value set,
+       so that each 64-bit slice selects quarter 0 while no sweep runs
+     - The copies select only what the AXI data register loads while its
+       channel is free. No write is requested while no sweep runs, so the
+       data goes out only under a low WVALID, where AXI gives it no meaning.
+       The first grant of a sweep loads every copy afresh.
    * - ``lbm_relax_unit.sv:154``, ``a_high_carry_q`` loaded in every cycle,
        in unit 2 of quarter 0's lane
      - The register is read only when ``plus_q`` and ``minus_q`` load, one
@@ -357,7 +364,7 @@ the draw, as the end of this section explains.
        at the end of that ``symmetric_y_q`` cycle too, so both hold the same
        value whenever it is read.
 
-The fourth mutant is ``lbm_clock_reset.sv:61``, with ``core_rst_n`` no
+That survivor is ``lbm_clock_reset.sv:61``, with ``core_rst_n`` no
 longer inverted in ``gate_force_open``. The root gates of the quarters and
 the crossbar then follow their enables during the core reset, so a quarter
 whose gate is closed is not reset. The bench cannot see that from the ports,

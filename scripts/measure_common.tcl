@@ -252,10 +252,15 @@ proc measure::read_parasitics {corners} {
     estimate_parasitics -placement
     return "estimated from placement"
   }
+  # Sign-off names its extractions SS, TT and FF
+  set signoff_names {slow SS typ TT fast FF}
   foreach corner $corners {
     set spef [file join $folder $corner.spef]
+    if {![file isfile $spef] && [dict exists $signoff_names $corner]} {
+      set spef [file join $folder [dict get $signoff_names $corner].spef]
+    }
     if {![file isfile $spef]} {
-      error "no parasitics $spef"
+      error "no parasitics [file join $folder $corner.spef] or $spef"
     }
     measure::progress "reading $spef"
     read_spef -corner $corner $spef

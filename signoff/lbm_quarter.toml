@@ -23,6 +23,19 @@ sdc = ["flow/constraints/lbm_quarter.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The quarter places its edge elements by its own position, so the
+# crossbar's valid bits are not needed inside it
+[[allow]]
+what = "unread_input"
+names = ["xb_in_valid"]
+reason = "the quarter takes the edge elements that its position marks and ignores the valid bits, as the specification's crossbar section says"
+
+# The tile ties each copy's position to constants
+[[crossing]]
+scheme = "static"
+from = ["cfg_position"]
+reason = "tied to constants in each quarter copy at the tile, so the east and north registers load the same value in every cycle"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
