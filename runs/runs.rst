@@ -4,9 +4,10 @@ Runs
 One row per run that decided something. Timing is the flow's own report at
 the slow corner with estimated parasitics (ps), not sign-off. Area is the
 standard-cell area with buffers. Hold and overflow figures need a clock tree
-and global routing, and DRC figures detailed routing, which no run has
-finished yet; the DRC count of quarter run 13 is the detailed router's
-violation count in its eighth iteration.
+and global routing, and DRC figures detailed routing. The DRC count is the
+detailed router's own (quarter run 13: in its eighth iteration; quarter run
+16: at its end), not sign-off's. The routed row of quarter run 16 is the
+flow's final report on extracted parasitics.
 
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
 Run                      Stage        WNS (ps)   TNS (ns)     Hold    Overflow   DRC    Area (um2)  Record
@@ -31,6 +32,10 @@ quarter 13, clock tree   CTS          0.4        0.0          -12.1   n/a       
 quarter 13, routing      GRT          -18.3      -0.09        -30.1   none       n/a    15,526      quarter-route.rst
 quarter 13, routing      DRT, partly  n/a        n/a          n/a     none       4      n/a         quarter-route.rst
 quarter 14, scan hold    GRT          -18.3      -0.09        -20.1   none       n/a    15,636      quarter-route.rst
+quarter 16, F2 fix       placement    -52.6      -0.10        n/a     n/a        n/a    n/a         quarter-route.rst
+quarter 16, clock tree   CTS          2.1        0.0          -1.5    n/a        n/a    15,652      quarter-route.rst
+quarter 16, routing      GRT          0.8        0.0          -8.1    none       n/a    15,710      quarter-route.rst
+quarter 16, routed       DRT, final   -61.6      -2.82        -8.4    none       4      n/a         quarter-route.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
@@ -39,6 +44,13 @@ tile 12, clock tree      CTS          -1,546     -486         -304    yes       
 tile 14, placed views    GRT judged   -613.5     -408.6       n/a     656,007    n/a    n/a         tile-views-and-channels.rst
 tile 15, M6 open         GRT judged   -355.5     -177.9       n/a     129,006    n/a    n/a         tile-views-and-channels.rst
 tile 15, clock tree      CTS          -381.6     n/a          -159.5  n/a        n/a    n/a         tile-views-and-channels.rst
+tile 16, old RTL         placement    -371.2     n/a          n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 18, handshakes      placement    -266.7     -19.1        n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 19, stage moved     placement    -599.7     -68.4        n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 21, stage buffers   placement    -608.6     -10.7        n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 22, stage again     placement    -242.5     -9.5         n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 23, solid flags     placement    -209.1     -1.2         n/a     n/a        n/a    n/a         tile-handshakes.rst
+tile 24, ready moved     placement    -386.7     -235.4       n/a     n/a        n/a    n/a         tile-handshakes.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

@@ -48,67 +48,12 @@ proc lbm::stack_in_channel {cells} {
 }
 
 # Find the stage's own cells
-# The halo unit's registers of the north ready levels go with the stage,
-# since those levels pass the stage without a register.
 proc lbm::north_stage_cells {} {
   set cells [lmap inst [[lbm::block] getInsts] {expr {[string match u_north_stage.* [$inst getName]] ? $inst : [continue]}}]
   if {[llength $cells] == 0} {
     error "no u_north_stage cells found"
   }
-  foreach name {halo_n_tx_ready halo_n_rx_ready} {
-    set register [lbm::port_register $name]
-    if {$register eq ""} {
-      error "no register found at the port $name"
-    }
-    if {$register ni $cells} {
-      lappend cells $register
-    }
-  }
   return $cells
-}
-
-# Find the register at a port
-# From an input, walks forward through single-load gates, a synchronous
-# reset's gate included. From an output, walks back through buffers and
-# inverters.
-proc lbm::port_register {name} {
-  set bterm [[lbm::block] findBTerm $name]
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {!$forward} {
-      set driver [lbm::driver_of $net]
-      if {$driver eq ""} {
-        return ""
-      }
-      set gate [$driver getInst]
-      if {[[$gate getMaster] isSequential]} {
-        return $gate
-      }
-      if {![string match BUF* [lbm::master_of $gate]] && ![string match INV* [lbm::master_of $gate]]} {
-        return ""
-      }
-      set net [[$gate findITerm A] getNet]
-    } else {
-      set loads [lbm::loads_of $net]
-      if {[llength $loads] != 1} {
-        return ""
-      }
-      set gate [[lindex $loads 0] getInst]
-      if {[[$gate getMaster] isSequential]} {
-        return $gate
-      }
-      set outputs [lmap iterm [$gate getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}]
-      if {[llength $outputs] != 1} {
-        return ""
-      }
-      set net [[lindex $outputs 0] getNet]
-    }
-    if {$net eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
 }
 
 # Add the companions to a cell list

@@ -13,14 +13,16 @@ fakeram_256x64 macros and a collide lane), placed four times, and the top
 `lbm_tile` with the stream unit, halo unit (two macros), bank crossbar,
 register ring and sweep controller.
 
-![The quarter after global routing: line macros green, flops red, other cells blue (quarter run 13, commit c109fd2, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
+![The routed quarter: line macros green, flops red, other cells blue (quarter run 16, commit c8ab886, drawn by scripts/draw_layout.py)](runs/lbm_quarter_place.png)
 
-![The tile after placement: quarters and halo macros green, flops red, other cells blue (tile run 15, commit e65148e with the flow of ff7458d, on the tree views of quarter run 13)](runs/lbm_tile_place.png)
+![The tile after placement, the north pin stage at the top of the vertical channel: quarters and halo macros green, flops red, other cells blue (tile run 23, commit ffc01dc, on the tree views of quarter run 13)](runs/lbm_tile_place.png)
 
-The design is **not signed off**. The quarter has been built through its
-clock tree and global routing at 1.0 GHz, and its detailed routing came down
-to 4 violations without finishing; the top has been placed and has a first
-clock tree. Nothing has been streamed to GDS. See the tables below.
+The design is **not signed off**. The quarter has been routed and streamed to
+GDS at 1.0 GHz (quarter run 16), and its full sign-off has run: it misses
+setup by 61.6 ps and hold by 8.4 ps on extracted parasitics, since no repair
+has run after routing yet, and the items listed in `signoff/pending`. The top
+has been placed on the quarter's tree views and misses the placed-timing
+target in the frame handshake between the quarters. See the tables below.
 
 ## Targets and results
 
@@ -31,23 +33,23 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes | bench on the tree of the F2 fix | closed at RTL; F2 in the design review (a sweep that ended in error with cells in the lanes hung the next sweep) is fixed and covered by `axi_error` |
-| Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, bench on e65148e | met at RTL |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22) | bench on ffc01dc; quarter sign-off of run 16 | closed at RTL |
+| Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, bench on ffc01dc | met at RTL |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 (90%), control draw 19 of 20 (95%) | `signoff --only mutants`, CI dry run on c8d5140 | met. Each run draws its own mutants. Survivors of this draw: a constant bit in the crossbar's `source == r` compare (new crossbar), the unpack bit 14 in quarter 3 (proved equivalent in an earlier draw), the inverted reset term of the root gates' force, and `symmetric_y_q` stuck at 1 in a relaxation unit's carry logic (control). They need better tests or an equivalence proof; signoff's proofs were killed for memory in this run, while detailed routing used 35 GB. An earlier draw on the tree of f480375 caught 30 of 30 and 19 of 20, with the `long_column` run catching the receiver's block counter bit 7 |
-| Reset from an unknown state | no control output unknown after reset | every control output known at both levels | `scripts/reset_x_sim.py`, CI dry run on 7243737 | met (word-level netlist, see the script) |
-| Scan shift | every chain shifts | 12 quarter chains pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py`, CI dry run on 7243737 | met for the quarter |
-| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 90,111 cells, 16,579 flops, 16,709 um2 | quarter run 13, c109fd2 | open |
-| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,382 | quarter run 13, c109fd2 | open, listed; see the specification's scan capacity section |
-| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 43,502 cells, 7,014 scan cells; chains of up to 877 | tile run 15, e65148e | open, listed |
-| Quarter utilization | 52% | 52.0% at the floorplan; 52.9% after placement, 57.0% of the rows after the tree and global routing | quarter run 13 (runs/quarter-route.rst) | met at floorplan |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants`, CI dry run on ffc01dc | met. Survivors of this draw: a grant copy's clear value (new), the crossbar's `source == r` constant bit, the unpack bit 14 and `symmetric_y_q` in a relaxation unit's carry logic, none of which can change a defined output (doc/verification.rst), and the root gates' force term, which the four-state reset simulation catches. Signoff's proofs were killed for memory in this run |
+| Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
+| Scan shift | every chain shifts | 12 chains of the routed quarter's final netlist pass; 56 tile chains pass on an earlier tile build | `scripts/scan_shift_sim.py` on quarter run 16 (`make checks-quarter`) | met for the quarter |
+| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 92,139 cells, 16,580 flops, 16,831 um2 at synthesis; sign-off counts 85,491 cells against 78,000 | quarter run 16, c8ab886 | open, listed |
+| Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,382 | quarter run 16, c8ab886 | open, listed; see the specification's scan capacity section |
+| Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 48,820 cells, 8,205 scan cells; chains of up to 1,026 | tile run 23, ffc01dc | open, listed |
+| Quarter utilization | 52% | 52.0% at the floorplan; 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
 | Top channels | at most 12 um | 11.976 and 11.958 um | tile run 15, ff7458d | met |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -18.2 ps, TNS -0.03 ns; tile WNS -355.5 ps, TNS -178 ns, read with ideal clocks, which make the quarters' outputs late by their insertion (292 ps); the worst are the quarters' in_ready to RREADY and the halo queues | quarter run 13, c109fd2; tile run 15 (runs/tile-views-and-channels.rst) | met for the quarter, open for the tile |
-| SLVT share | at most 25% of cells | quarter 4.9% after global routing, tile 15.9% after synthesis | quarter run 13, tile run 15 | met so far |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 74.6 ps at SS after the tree and 107.9 ps on global-route parasitics; hold cells 4.9% of cell area; setup +0.4 ps after the tree and -18.3 ps after global routing at SS; hold misses of up to 30 ps at FF on global-route parasitics, 1,488 of 1,755 on scan inputs; with one buffer ahead of each failing scan input (run 14, 1,518 cells, 111 um2) up to 20 ps on 218 endpoints. Tile: quarters' registers within 5 ps of the top's mean at SS, top registers spread 150 ps, setup -382 ps and hold repair stopped at the buffer limit (flow's own figures with estimated wires, not sign-off) | quarter runs 13 and 14 (runs/quarter-route.rst); tile run 15 (runs/tile-views-and-channels.rst) | open |
-| Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | scripts written (`scripts/measure_*.tcl`); not run on a routed level | | open |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter global routing without overflow (run 13); quarter detailed routing reached 4 violations in its eighth iteration (2 h 20 min, 36 GB) and had not finished at the end of the session; tile global routing judged on the placed top: 129,006 overflow units with M6 open in the quarter's view, 656,007 with it blocked | quarter run 13 (runs/quarter-route.rst), tile runs 14 and 15 | open |
-| CI time | about 20 minutes | 15.5 minutes, all 20 steps passing, beside a detailed route on 8 threads; 23.5 minutes on c8d5140 while that route was in its long first iterations | CI dry runs on clean checkouts of b47d01d and c8d5140 | met in the last run |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -209.1 ps, TNS -1.2 ns on 62 endpoints, the worst the quarters' ctl_ready to ctl_go through the frame launch (-209 ps) and the north tx_ready input (-140 ps) (tile run 15: -355.5 ps, TNS -178 ns) | quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 23, ffc01dc with the flow of 7bb4bee (runs/tile-handshakes.rst) | met for the quarter after its tree (+2.1 ps); open for the tile |
+| SLVT share | at most 25% of cells | quarter 5.5% after global routing, tile 13.8% after synthesis | quarter run 16, tile run 23 | met so far |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile: not rebuilt since run 15 (top registers spread 150 ps, hold repair stopped at the buffer limit) | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 15 | open |
+| Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%; its idle-power script gives 34.7%, with the quarter's clock taken as running, since the gate that stops an idle quarter is at the top | quarter run 16 | IR met for the quarter; idle power open (the tile's figure counts, and the tile is not routed) |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see), GDS written; full quarter sign-off: 19 checks pass (equiv, gatesim, coverage, LVS, DRC, power, IR, macros, grid, sdc, constrained, exceptions, corners, parasitics, placement, design, bench, mutants, lock); size, slack (setup -61.6 ps, hold -8.4 ps), electrical (slew), clocks (port skew 54.9 ps), routing (the four router violations) and rtl (unpartnered pull registers) fail and are listed; structure and crossings pass after an allowed unread input and a static crossing were entered; the record row is written by a run with --record; the top is not routed (global routing judged on tile run 15: 129,006 overflow units) | quarter run 16, c8ab886 (runs/quarter-route.rst) | open |
+| CI time | about 20 minutes | 18.7 minutes, all 14 steps passing, beside the routed quarter's sign-off | CI dry run on a clean checkout of ffc01dc | met |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -97,27 +99,28 @@ Closed: the specification, the interface, the design review table, the
 reference model with mass-conserving arithmetic, the RTL of both levels at
 full size, and a testbench that checks every written record against the model
 in workload, solid-geometry, disabled-side and enable-change, AXI-stall and
-error (including an error end with cells in the lanes, F2), halo skew and
-stall, long-column, ring, reset and link runs. The
+error, halo skew and stall, long-column, ring, reset and link runs. The
 workload meets the throughput goal and the mutation check passes at RTL. The
-quarter places within the setup target (-18.2 ps), meets setup after its
-clock tree, and routes globally without overflow. The top's channels are
-within 12 um. The project's own checks (floorplan and scan, scan shift, reset
-from an unknown state, SLVT share, hold-buffer area, utilization, skew, idle
-power, IR and flat timing) exist and fail on bad inputs; those that need
-routed levels have not been run on a committed build.
+quarter is routed and streamed to GDS, and its full sign-off has run
+(quarter run 16). Its equivalence, bench on the final netlist, coverage, LVS,
+DRC, power, IR, macro, grid, constraint and corner checks pass. The top's
+channels are within 12 um, the quarters' in_ready, the AXI ready inputs and
+the north halo pins no longer cross the tile in one cycle, and the north pin
+stage is placed at its pins.
 
-Open: the quarter's size and flop count (the specification's scan capacity section
-shows why twelve chains of 700 cannot hold this architecture's storage), the
-top's flop count against its eight chains, the quarter's hold at FF on
-global-route parasitics (up to 20 ps on 218 endpoints, mostly functional,
-after the global-route stage buffers the failing scan inputs), and at the top: the root gates' enables and
-reset force (their clock leads the top's registers by the quarter's
-insertion), the quarters' in_ready and ctl_ready used in the same cycle
-across the tile, the hold repair of the top's tree, and the routing of the
-north quarters' buses over the south quarters. A finished detailed route, GDS,
-views from a routed quarter, the full sign-off in every mode, flat timing and the
-RTL freeze have not been reached. The pending list in `signoff/pending` gives
-each open item that a check reports, with its figure. The suite behind
-`make test` took 15.5 minutes in its last dry run (23.5 in the one
-before), against the twenty aimed at.
+Open: the quarter's setup (-61.6 ps), hold (-8.4 ps), slew and port skew on
+extracted parasitics, which need a scripted repair on the routed database;
+sign-off's RTL comparison of the quarter, which finds registers of the pull
+array without a partner; the quarter's size and flop count (the
+specification's scan capacity section shows why twelve chains of 700 cannot
+hold this architecture's storage) and the top's flop count against its
+eight chains. At the top: the frame handshake from the quarters' ctl_ready
+to their ctl_go, which the quarters' pin positions keep about 200 ps over at
+placement, the hold repair of the top's tree, the routing of the north
+quarters' buses over the south quarters, and the top's own route, GDS and
+sign-off. Flat timing and the RTL freeze have not been reached. The pending
+list in `signoff/pending` gives each open item that a check reports, with
+its figure. `make signoff` rebuilds both levels and runs sign-off, the own
+checks and flat timing; it takes several hours and runs outside CI. The
+suite behind `make test` took 18.7 minutes in its last dry run, against the
+twenty aimed at.
