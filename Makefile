@@ -177,36 +177,29 @@ signoff-tile:
 # before it fails, and the target fails if any did.
 MEASURE = MEASURE_DB=$(1)/6_final.odb MEASURE_LEVEL=$(2) $(OPENROAD) -exit -no_init $(ROOT)/scripts/$(3).tcl
 
-checks-quarter:
+# The level's own checks; $(1) is the results folder, $(2) the level
+define run_checks
 	status=0; \
-	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_utilization) || status=1; \
-	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_slvt) || status=1; \
-	MEASURE_AFTER_CTS=1 $(call MEASURE,$(QUARTER_FINAL),quarter,measure_hold_buffers) || status=1; \
+	$(call MEASURE,$(1),$(2),measure_utilization) || status=1; \
+	$(call MEASURE,$(1),$(2),measure_slvt) || status=1; \
+	MEASURE_AFTER_CTS=1 $(call MEASURE,$(1),$(2),measure_hold_buffers) || status=1; \
 	for mode in func shift; do \
-	  MEASURE_MODE=$$mode MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_quarter/parasitics \
-	    $(call MEASURE,$(QUARTER_FINAL),quarter,measure_skew) || status=1; \
-	  MEASURE_MODE=$$mode $(call MEASURE,$(QUARTER_FINAL),quarter,measure_ir) || status=1; \
+	  MEASURE_MODE=$$mode MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_$(2)/parasitics \
+	    $(call MEASURE,$(1),$(2),measure_skew) || status=1; \
+	  MEASURE_MODE=$$mode $(call MEASURE,$(1),$(2),measure_ir) || status=1; \
 	done; \
-	$(call MEASURE,$(QUARTER_FINAL),quarter,measure_idle_power) || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py --level quarter --results $(QUARTER_FINAL) --stage 6_final \
-	  --work $(ROOT)/build/scan_shift/quarter || status=1; \
+	$(call MEASURE,$(1),$(2),measure_idle_power) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --level $(2) --results $(1) --stage 6_final \
+	  --work $(ROOT)/build/scan_shift/$(2) || status=1; \
+	$(if $(filter tile,$(2)),$(PYTHON) scripts/reset_x_sim.py --work $(ROOT)/build/reset_x || status=1;) \
 	exit $$status
+endef
+
+checks-quarter:
+	$(call run_checks,$(QUARTER_FINAL),quarter)
 
 checks-tile:
-	status=0; \
-	$(call MEASURE,$(TILE_FINAL),tile,measure_utilization) || status=1; \
-	$(call MEASURE,$(TILE_FINAL),tile,measure_slvt) || status=1; \
-	MEASURE_AFTER_CTS=1 $(call MEASURE,$(TILE_FINAL),tile,measure_hold_buffers) || status=1; \
-	for mode in func shift; do \
-	  MEASURE_MODE=$$mode MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_tile/parasitics \
-	    $(call MEASURE,$(TILE_FINAL),tile,measure_skew) || status=1; \
-	  MEASURE_MODE=$$mode $(call MEASURE,$(TILE_FINAL),tile,measure_ir) || status=1; \
-	done; \
-	$(call MEASURE,$(TILE_FINAL),tile,measure_idle_power) || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py --level tile --results $(TILE_FINAL) --stage 6_final \
-	  --work $(ROOT)/build/scan_shift/tile || status=1; \
-	$(PYTHON) scripts/reset_x_sim.py --work $(ROOT)/build/reset_x || status=1; \
-	exit $$status
+	$(call run_checks,$(TILE_FINAL),tile)
 
 flat-timing:
 	status=0; \
