@@ -48,8 +48,8 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | SLVT share | at most 25% of cells | quarter 5.5% after global routing, tile 13.8% after synthesis | quarter run 16, tile run 23 | met so far |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile: not rebuilt since run 15 (top registers spread 150 ps, hold repair stopped at the buffer limit) | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 15 | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%; its idle-power script gives 34.7%, with the quarter's clock taken as running, since the gate that stops an idle quarter is at the top | quarter run 16 | IR met for the quarter; idle power open (the tile's figure counts, and the tile is not routed) |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see), GDS written; full quarter sign-off: 19 checks pass (equiv, gatesim, coverage, LVS, DRC, power, IR, macros, grid, sdc, constrained, exceptions, corners, parasitics, placement, design, bench, mutants, lock); size, slack (setup -61.6 ps, hold -8.4 ps), electrical (slew), clocks (port skew 54.9 ps), routing (the four router violations) and rtl (unpartnered pull registers) fail and are listed; structure and crossings pass after an allowed unread input and a static crossing were entered; the record row is written by a run with --record; the top is not routed (global routing judged on tile run 15: 129,006 overflow units) | quarter run 16, c8ab886 (runs/quarter-route.rst) | open |
-| CI time | about 20 minutes | 18.7 minutes, all 14 steps passing, beside the routed quarter's sign-off | CI dry run on a clean checkout of ffc01dc | met |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see), GDS written; full quarter sign-off with `--record`: 21 checks pass (among them equiv, gatesim, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants); size, slack (setup -61.6 ps, hold -8.4 ps), electrical (slew), clocks (port skew 54.9 ps) and rtl (unpartnered pull registers) are open on the pending list, and routing (the four router violations) failed because its row was added after that run started; figures in runs/signoff.csv; the top is not routed (global routing judged on tile run 15: 129,006 overflow units) | quarter run 16, c8ab886 (runs/quarter-route.rst) | open |
+| CI time | about 20 minutes | 19.9 minutes (18.7 on ffc01dc), all 14 steps passing, beside the routed quarter's sign-off runs | CI dry run on a clean checkout of 021dbc0 | met |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -122,5 +122,5 @@ sign-off. Flat timing and the RTL freeze have not been reached. The pending
 list in `signoff/pending` gives each open item that a check reports, with
 its figure. `make signoff` rebuilds both levels and runs sign-off, the own
 checks and flat timing; it takes several hours and runs outside CI. The
-suite behind `make test` took 18.7 minutes in its last dry run, against the
+suite behind `make test` took 19.9 minutes in its last dry run, against the
 twenty aimed at.
