@@ -18,8 +18,15 @@ QUARTER_WORK := $(BUILD)/flow_quarter
 TILE_WORK := $(BUILD)/flow_tile
 QUARTER_RESULTS := $(QUARTER_WORK)/results/asap7/lbm_quarter/base
 TILE_RESULTS := $(TILE_WORK)/results/asap7/lbm_tile/base
-QUARTER_ECO_RESULTS := $(QUARTER_WORK)/results/asap7/lbm_quarter/eco
-TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/lbm_tile/eco
+# Repair rounds on the routed database
+# A round reads the variant LBM_ECO_FROM and writes LBM_ECO_VARIANT: base to
+# eco is the first round, eco to eco2 the second.
+LBM_ECO_FROM ?= base
+LBM_ECO_VARIANT ?= eco
+QUARTER_ECO_SOURCE := $(QUARTER_WORK)/results/asap7/lbm_quarter/$(LBM_ECO_FROM)
+TILE_ECO_SOURCE := $(TILE_WORK)/results/asap7/lbm_tile/$(LBM_ECO_FROM)
+QUARTER_ECO_RESULTS := $(QUARTER_WORK)/results/asap7/lbm_quarter/$(LBM_ECO_VARIANT)
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/lbm_tile/$(LBM_ECO_VARIANT)
 QUARTER_VIEWS := $(QUARTER_WORK)/views
 
 ORFS = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -109,10 +116,11 @@ finish-quarter:
 # 6_1_fill.odb; the flow's final report and GDS steps then run on it.
 # Its first round on quarter run 16 met hold but lengthened rerouted nets,
 # so views and sign-off still take the base run's 6_final.
-# $(1) is the level's flow, $(2) its base results, $(3) its ECO results.
+# $(1) is the level's flow, $(2) the results it starts from, $(3) its ECO
+# results.
 define route_eco
 	rm -f $(3)/6_0_eco_grt.odb $(3)/6_1_fill.odb $(3)/6_final.odb $(3)/6_final.gds
-	$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(1) FLOW_VARIANT=$(LBM_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  LBM_ECO_SOURCE=$(2)/6_final.odb LBM_ECO_SDC=$(2)/6_final.sdc LBM_ECO_SPEF=$(2)/6_final.spef
 	test -f $(3)/6_0_eco_grt.odb
 	$(call route_eco_drt,$(1),$(3))
@@ -123,20 +131,20 @@ endef
 # with that pin's net unrouted, up to three times; each attempt keeps its log.
 define route_eco_drt
 	for attempt in 1 2 3; do \
-	  $(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/flow/scripts/route_eco_drt.tcl \
+	  $(1) FLOW_VARIANT=$(LBM_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/scripts/route_eco_drt.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_drt_$$attempt; \
 	  test -f $(2)/6_1_fill.odb && break; \
 	done
 	test -f $(2)/6_1_fill.odb
 	cp $(2)/6_0_eco_grt.sdc $(2)/6_1_fill.sdc
 	cp $(2)/6_0_eco_grt.sdc $(2)/6_final.sdc
-	$(1) FLOW_VARIANT=eco do-6_report do-gds
+	$(1) FLOW_VARIANT=$(LBM_ECO_VARIANT) do-6_report do-gds
 	test -f $(2)/6_final.gds
 endef
 
 .PHONY: eco-quarter
 eco-quarter: $(QUARTER_RESULTS)/6_final.odb
-	$(call route_eco,$(QUARTER_LATE_FLOW),$(QUARTER_RESULTS),$(QUARTER_ECO_RESULTS))
+	$(call route_eco,$(QUARTER_LATE_FLOW),$(QUARTER_ECO_SOURCE),$(QUARTER_ECO_RESULTS))
 
 # Route the repaired quarter again from its saved repair
 .PHONY: eco-route-quarter
@@ -195,7 +203,7 @@ finish-tile: $(QUARTER_VIEWS)/lbm_quarter.lef
 
 .PHONY: eco-tile
 eco-tile: $(TILE_RESULTS)/6_final.odb
-	$(call route_eco,$(TILE_LATE_FLOW),$(TILE_RESULTS),$(TILE_ECO_RESULTS))
+	$(call route_eco,$(TILE_LATE_FLOW),$(TILE_ECO_SOURCE),$(TILE_ECO_RESULTS))
 
 $(TILE_RESULTS)/6_final.odb:
 	@echo "The routed tile is missing: run 'make finish-tile' first." >&2

@@ -66,22 +66,45 @@ repair_design -slew_margin $::env(LBM_ECO_SLEW_MARGIN) -cap_margin 10
 repair_timing -setup -setup_margin $::env(LBM_ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(LBM_ECO_HOLD_MARGIN) -max_buffer_percent 5
 
-# Legalize the changed cells only
+# Tell a threshold-voltage swap from a resize
+# The kit's flavors of one cell share its layout but for the implant, so a
+# swap keeps every pin shape and needs no new wire (the first round rerouted
+# the nets of 355 such swaps, a 111-load net among them, which came back
+# longer).
+proc lbm::vt_swap {old_name new_master} {
+  set pattern {_ASAP7_75t_(L|R|SL)$}
+  if {![regexp $pattern $old_name] || ![regexp $pattern [$new_master getName]]} {
+    return 0
+  }
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {$old_master eq "NULL" || [$old_master getWidth] != [$new_master getWidth]} {
+    return 0
+  }
+  return [expr {[regsub $pattern $old_name ""] eq [regsub $pattern [$new_master getName] ""]}]
+}
+
+# Legalize the new and resized cells only
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend changed $inst
     continue
   }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    continue
+  set old_master [lindex [dict get $before $name] 0]
+  if {$old_master ne [[$inst getMaster] getName]} {
+    if {![lbm::vt_swap $old_master [$inst getMaster]]} {
+      lappend changed $inst
+      continue
+    }
+    incr swapped
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
+lbm::figure eco "$swapped threshold-voltage swaps kept in place with their wires"
 detailed_placement
 set moved {}
 foreach inst [$block getInsts] {
