@@ -16,14 +16,19 @@ if {[llength $others]} {
 
 # Constrain the edges
 # The north pins stay above the vertical channel, where their pin stage is
-# placed.
+# placed. The side pins stay beside the strip, since their logic lies there
+# and above it the core's margin is all that runs beside the quarters.
 source $::env(LBM_FLOW_SCRIPTS)/tile_north_stage.tcl
+source $::env(LBM_FLOW_SCRIPTS)/tile_cross_nets.tcl
 lassign [lbm::north_channel] channel_left channel_right
 set channel_middle [expr {($channel_left + $channel_right) / 2}]
+set strip_top [expr {[lindex [lbm::south_band] 0] - 2.0}]
 dict for {side names} $sides {
   set region $side:*
   if {$side eq "top"} {
     set region [format "top:%.3f-%.3f" [expr {$channel_middle - 40}] [expr {$channel_middle + 40}]]
+  } elseif {$side in {left right}} {
+    set region [format "%s:0-%.3f" $side $strip_top]
   }
   set_io_pin_constraint -pin_names $names -region $region
   lbm::log "pins: [llength $names] on the $side edge ($region)"

@@ -83,6 +83,21 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LBM_FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_global_place.tcl
+export LBM_SIGNAL_RC_LAYERS = M4 M5 M6 M7
+
+# Buffer the north quarters' nets at the band's edges
+# The hook ahead of placement repair puts each net that crosses the south
+# quarters on a buffer in the horizontal channel or at the strip's top, 1.5 um
+# beyond the band, and keeps the wire across from repair. BUFx12f drives
+# spans over 300 um, and a second buffer carries loads more than 150 um above
+# the band. Nets that fan out to more than 16 loads across stay open to
+# repair.
+export PRE_RESIZE_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_resize.tcl
+export LBM_CROSS_GAP = 1.5
+export LBM_CROSS_REACH = 150
+export LBM_CROSS_FANOUT = 16
+export LBM_CROSS_STRONG_SPAN = 300
+export LBM_CROSS_VT = L
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
 export SKIP_LAST_GASP = 1
 # Let legalization move a cell far along the row
@@ -103,9 +118,17 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export PRE_CTS_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_cts.tcl
 export POST_CTS_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Leave commutative pins unswapped
+# The resizer's pin swap disconnects pins of nets that are kept from repair
+# and stops on it (ODB-0372, tile run 27).
+export SKIP_PIN_SWAP = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export LBM_MACRO_CLOCK_LEVELS = 1
-export LBM_BRANCH_SPACING = 60
+# Space the quarters' branch buffers 120 um apart
+# At 60 um each stage cost about 64 ps at SS (tile run 25: 6 buffers over
+# 392 um), most of it the buffer's own delay, so fewer and longer stages
+# reach the far quarters sooner.
+export LBM_BRANCH_SPACING = 120
 export LBM_BALANCE_CORNER = slow
 # Keep each quarter's clock pin within 60 ps of slew
 # The gate beside the pin takes the weakest of these that does.

@@ -1,0 +1,230 @@
+# Tile nets across the south quarters
+
+source $::env(LBM_FLOW_SCRIPTS)/lbm_flow.tcl
+
+# Find the band of the south quarters
+# Returns its bottom and top and the middle of the vertical channel, in
+# microns.
+proc lbm::south_band {} {
+  set boxes {}
+  foreach inst [[lbm::block] getInsts] {
+    if {[lbm::master_of $inst] eq "lbm_quarter"} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] != 4} {
+    error "found [llength $boxes] quarters, not 4"
+  }
+  set south [lsort -integer -index 0 [lrange [lsort -integer -index 2 $boxes] 0 1]]
+  set bottom [lbm::to_microns [lindex $south 0 2]]
+  set top [lbm::to_microns [lindex $south 0 3]]
+  set middle [lbm::to_microns [expr {([lindex $south 0 1] + [lindex $south 1 0]) / 2}]]
+  return [list $bottom $top $middle]
+}
+
+# Locate a pin in microns
+proc lbm::pin_point {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+    return [list [lbm::to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [lbm::to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set average [$term getAvgXY]
+  if {[llength $average] == 3 && [lindex $average 0]} {
+    return [list [lbm::to_microns [lindex $average 1]] [lbm::to_microns [lindex $average 2]]]
+  }
+  lassign [lbm::center_of [$term getInst]] x y
+  return [list [lbm::to_microns $x] [lbm::to_microns $y]]
+}
+
+proc lbm::side_of {y bottom top} {
+  if {$y > $top} {
+    return north
+  }
+  if {$y < $bottom} {
+    return south
+  }
+  return band
+}
+
+# Tell the side of a pin
+# A south quarter's pins count with the strip, since its crossbar pins stand
+# in the vertical channel just above it.
+proc lbm::term_side {term y bottom top} {
+  if {[string match *dbITerm* $term] && [lbm::master_of [$term getInst]] eq "lbm_quarter"} {
+    set box [[$term getInst] getBBox]
+    if {[lbm::to_microns [$box yMin]] < $bottom + 1.0} {
+      return south
+    }
+  }
+  return [lbm::side_of $y $bottom $top]
+}
+
+# Take out the repeaters in the band
+# Placement buffers long nets of the north quarters where the estimate
+# wants them, over the south quarters, and legalization then piles them
+# into the vertical channel beside those quarters, whose buses then turn
+# sideways where no layer runs horizontal (tile run 25).
+proc lbm::clear_band {bottom top} {
+  set names {}
+  foreach inst [[lbm::block] getInsts] {
+    if {![string match BUF* [lbm::master_of $inst]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set y [lbm::to_microns [lindex [lbm::center_of $inst] 1]]
+    if {$y >= $bottom && $y <= $top} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
+# Drive a group of loads from a new buffer
+proc lbm::split_loads {net loads master x y} {
+  variable cross_index
+  set block [lbm::block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "lbm_cross_buffer_$cross_index"]
+  set out [odb::dbNet_create $block "lbm_cross_net_$cross_index"]
+  incr cross_index
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [lbm::to_dbu $x] [lbm::to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $out]
+}
+
+# Pick the buffer for a span
+proc lbm::cross_master {span} {
+  set strength [expr {$span > $::env(LBM_CROSS_STRONG_SPAN) ? "BUFx12f" : "BUFx6f"}]
+  return "${strength}_ASAP7_75t_$::env(LBM_CROSS_VT)"
+}
+
+proc lbm::farthest {x y loads} {
+  set span 0.0
+  foreach load $loads {
+    lassign [lbm::pin_point $load] load_x load_y
+    set span [expr {max($span, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $span
+}
+
+# Buffer each net across the band at its edges
+# A net from the north gets one buffer in the horizontal channel below its
+# driver. A net from the strip gets one buffer a column at the strip's top,
+# below the column's loads, and a second in the horizontal channel when the
+# loads lie further up. The wire across the band is kept from later repair,
+# because any buffer on it would land in the vertical channel again. Groups
+# of more loads than LBM_CROSS_FANOUT, such as resets and test controls,
+# are left to repair.
+proc lbm::buffer_cross_nets {bottom top middle} {
+  variable cross_index 0
+  set gap $::env(LBM_CROSS_GAP)
+  set reach $::env(LBM_CROSS_REACH)
+  set fanout_limit $::env(LBM_CROSS_FANOUT)
+  set counts [dict create north 0 south 0 stacked 0 wide 0 band 0]
+  set nets [[lbm::block] getNets]
+  foreach net $nets {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk CLK} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      } else {
+        lappend loads $bterm
+      }
+    }
+    if {$clocked || $driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    if {[string match *dbITerm* $driver] && [string match TIE* [lbm::master_of [$driver getInst]]]} {
+      continue
+    }
+    lassign [lbm::pin_point $driver] driver_x driver_y
+    set driver_side [lbm::term_side $driver $driver_y $bottom $top]
+    set far [dict create]
+    foreach load $loads {
+      lassign [lbm::pin_point $load] x y
+      set side [lbm::term_side $load $y $bottom $top]
+      if {$side ne $driver_side && $side ne "band"} {
+        set column [expr {$x < $middle ? "west" : "east"}]
+        dict lappend far $column $load
+      }
+    }
+    if {[dict size $far] == 0} {
+      continue
+    }
+    if {$driver_side eq "band"} {
+      dict incr counts band
+      continue
+    }
+
+    # Buffer below a north driver
+    if {$driver_side eq "north"} {
+      set group [concat {*}[dict values $far]]
+      if {[llength $group] > $fanout_limit} {
+        dict incr counts wide
+        continue
+      }
+      set y [expr {$top + $gap}]
+      set master [lbm::cross_master [lbm::farthest $driver_x $y $group]]
+      lassign [lbm::split_loads $net $group $master $driver_x $y] buffer out
+      $out setDoNotTouch 1
+      dict incr counts north
+      continue
+    }
+
+    # Buffer each column of a strip driver's loads
+    dict for {column group} $far {
+      if {[llength $group] > $fanout_limit} {
+        dict incr counts wide
+        continue
+      }
+      set sum 0.0
+      set highest $top
+      foreach load $group {
+        lassign [lbm::pin_point $load] x y
+        set sum [expr {$sum + $x}]
+        set highest [expr {max($highest, $y)}]
+      }
+      set x [expr {$sum / [llength $group]}]
+      set y [expr {$bottom - $gap}]
+      if {$highest - $top > $reach} {
+        set upper_y [expr {$top + $gap}]
+        set master [lbm::cross_master [lbm::farthest $x $upper_y $group]]
+        lassign [lbm::split_loads $net $group $master $x $upper_y] upper upper_out
+        set master [lbm::cross_master [expr {$upper_y - $y}]]
+        lassign [lbm::split_loads $net [list [$upper findITerm A]] $master $x $y] buffer out
+        dict incr counts stacked
+      } else {
+        set master [lbm::cross_master [lbm::farthest $x $y $group]]
+        lassign [lbm::split_loads $net $group $master $x $y] buffer out
+      }
+      $out setDoNotTouch 1
+      dict incr counts south
+    }
+  }
+  global_connect
+  return $counts
+}
