@@ -56,62 +56,6 @@ proc lbm::north_stage_cells {} {
   return $cells
 }
 
-# Find the register behind a reset gate
-# Returns the register whose D is the gate's only load, or nothing.
-proc lbm::sole_register_after {gate} {
-  foreach iterm [$gate getITerms] {
-    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set loads [lbm::loads_of [$iterm getNet]]
-    if {[llength $loads] != 1} {
-      return ""
-    }
-    set load [lindex $loads 0]
-    if {[[[$load getInst] getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
-      return [$load getInst]
-    }
-  }
-  return ""
-}
-
-# Find the strip's registers on north halo inputs
-# halo_n_tx_ready goes straight to its pin register in the halo unit, which
-# placement leaves in the strip, 400 um from the port (-62.6 ps in tile run
-# 25). Such registers join the stage at the channel's north end.
-proc lbm::north_port_registers {} {
-  set found {}
-  foreach bterm [[lbm::block] getBTerms] {
-    if {![string match halo_n_* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set frontier [list [$bterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
-      set next {}
-      foreach net $frontier {
-        foreach load [lbm::loads_of $net] {
-          set inst [$load getInst]
-          if {[string match u_north_stage.* [$inst getName]]} {
-            continue
-          }
-          if {[[$inst getMaster] isSequential]} {
-            lappend found $inst
-          } elseif {[string match BUF* [lbm::master_of $inst]]} {
-            lappend next [[$inst findITerm Y] getNet]
-          } else {
-            set register [lbm::sole_register_after $inst]
-            if {$register ne ""} {
-              lappend found $register
-            }
-          }
-        }
-      }
-      set frontier $next
-    }
-  }
-  return [lmap inst $found {expr {[string match u_north_stage.* [$inst getName]] ? [continue] : $inst}}]
-}
-
 # Add the companions to a cell list
 proc lbm::with_companions {cells} {
   set found [dict create]

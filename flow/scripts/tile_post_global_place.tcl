@@ -7,9 +7,7 @@ source $::env(LBM_FLOW_SCRIPTS)/tile_north_stage.tcl
 # are dropped, and the resizer buffers the nets again. A dropped buffer can
 # hide a companion gate behind it, so the search runs again until no
 # buffer is left.
-set lbm_port_registers [lbm::north_port_registers]
-lbm::log "north stage: [llength $lbm_port_registers] pin registers of the halo unit join it"
-set lbm_stage_cells [concat [lbm::north_stage_cells] $lbm_port_registers]
+set lbm_stage_cells [lbm::north_stage_cells]
 for {set round 1} {$round <= 4} {incr round} {
   set lbm_stage_cells [lbm::with_companions $lbm_stage_cells]
   lbm::stack_in_channel $lbm_stage_cells
