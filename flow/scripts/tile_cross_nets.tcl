@@ -228,3 +228,59 @@ proc lbm::buffer_cross_nets {bottom top middle} {
   global_connect
   return $counts
 }
+
+# Spread the channel's cross buffers over the quarters' outer parts
+# The north quarters' crossbar pins and the north pin stage stand in the
+# vertical channel, so their buffers at the band's edges stood there too,
+# and their wires came down the channel beside the south quarters'
+# crossbar pins, where the inner halves' M7 tracks are full of the data
+# buses (tile run 27: 7,388 units of vertical overflow, most within 40 um
+# of the channel's foot). Each such buffer moves into the outer part of
+# its side, where M7 is free over the south quarters; the wire then turns
+# along the horizontal channel and the strip, which have tracks to spare.
+proc lbm::spread_channel_buffers {span} {
+  set block [lbm::block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[lbm::master_of $inst] eq "lbm_quarter"} {
+      set box [$inst getBBox]
+      lappend boxes [list [lbm::to_microns [$box xMin]] [lbm::to_microns [$box xMax]]]
+    }
+  }
+  set boxes [lsort -real -index 0 $boxes]
+  set outer_left [lindex $boxes 0 0]
+  set channel_left [lindex $boxes 1 1]
+  set channel_right [lindex $boxes 2 0]
+  set outer_right [lindex $boxes end 1]
+  set middle [expr {($channel_left + $channel_right) / 2}]
+  set moved [dict create west 0 east 0]
+  set nets [dict create]
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match lbm_cross_buffer_* [$inst getName]]} {
+      continue
+    }
+    lassign [lbm::center_of $inst] x y
+    set x [lbm::to_microns $x]
+    if {$x < $channel_left - 4.0 || $x > $channel_right + 4.0} {
+      continue
+    }
+
+    # Keep the buffers of one net in one column
+    set net [[$inst findITerm A] getNet]
+    set key [$net getName]
+    set driver [lbm::driver_of $net]
+    if {$driver ne "" && [string match lbm_cross_buffer_* [[$driver getInst] getName]]} {
+      set key [[[$driver getInst] findITerm A] getNet]
+      set key [$key getName]
+    }
+    if {![dict exists $nets $key]} {
+      set side [expr {$x < $middle ? "west" : "east"}]
+      set index [dict get $moved $side]
+      dict incr moved $side
+      set offset [expr {4.0 + fmod($index * 0.618034, 1.0) * $span}]
+      dict set nets $key [expr {$side eq "west" ? $outer_left + $offset : $outer_right - $offset}]
+    }
+    $inst setLocation [lbm::to_dbu [dict get $nets $key]] [lindex [$inst getLocation] 1]
+  }
+  return $moved
+}

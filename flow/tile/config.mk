@@ -98,12 +98,18 @@ export LBM_CROSS_REACH = 150
 export LBM_CROSS_FANOUT = 16
 export LBM_CROSS_STRONG_SPAN = 300
 export LBM_CROSS_VT = L
+# Spread the buffers of the nets from the vertical channel over the outer
+# 64 um of each side before global routing
+export LBM_CROSS_SPREAD = 64
 export PRE_IO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/tile_pins.tcl
 export SKIP_LAST_GASP = 1
 # Let legalization move a cell far along the row
 # A repair buffer left over a quarter has its nearest free site in the strip
 # or a channel, further than the default displacement (DPL-0036).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+# The flow clears DETAIL_PLACEMENT_ARGS after placement; the hook ahead of
+# global routing legalizes with the same arguments.
+export LBM_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # Clock tree
 # The halo macros' clock pins and the quarters' root gates leave the tree
