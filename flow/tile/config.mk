@@ -129,12 +129,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and stops on it (ODB-0372, tile run 27).
 export SKIP_PIN_SWAP = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Balance the levels of gated and free branches
-# The register tree's arrivals spread 330 ps over 7,996 registers (tile run
-# 27), most of it between branches behind clock gates and free ones, and
-# hold repair then reached the resizer's buffer limit. CTS_ARGS replaces the
-# flow's own arguments, so they are repeated.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -balance_levels
 export LBM_MACRO_CLOCK_LEVELS = 1
 # Space the quarters' branch buffers 120 um apart
 # At 60 um each stage cost about 64 ps at SS (tile run 25: 6 buffers over
