@@ -279,26 +279,8 @@ module lbm_halo_unit (
   // The sweep controller decodes its frame flags from this count as well.
   logic [18:0] frame_current;
   logic        frame_valid;
-  logic        frame_valid_next;
   logic [3:0]  frame_cycle;
-  logic [3:0]  frame_cycle_next;
   logic        go_q;
-
-  // Step the frame flag and cycle count
-  always_comb begin
-    frame_valid_next = frame_valid;
-    if (sweep_start) begin
-      frame_valid_next = 1'b0;
-    end else if (go) begin
-      frame_valid_next = 1'b1;
-    end
-    frame_cycle_next = frame_cycle;
-    if (go) begin
-      frame_cycle_next = 4'd1;
-    end else if (frame_cycle != 4'd15) begin
-      frame_cycle_next = frame_cycle + 4'd1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,12 +290,17 @@ module lbm_halo_unit (
       go_q <= 1'b0;
     end else begin
       go_q <= go;
-      frame_valid <= frame_valid_next;
-      frame_cycle <= frame_cycle_next;
       if (sweep_start) begin
         frame_next <= '0;
+        frame_valid <= 1'b0;
       end else if (go) begin
         frame_next <= frame_next + 19'd1;
+        frame_valid <= 1'b1;
+      end
+      if (go) begin
+        frame_cycle <= 4'd1;
+      end else if (frame_cycle != 4'd15) begin
+        frame_cycle <= frame_cycle + 4'd1;
       end
     end
   end
@@ -628,24 +615,19 @@ module lbm_halo_unit (
     end
   end
 
-  // Decode the next cycle's row reads
-  // Pairs 2, 4 and 5 come from each side's own macro, pairs 8 and 9 from the
-  // other. The row positions latched at the go are read in the cycle before
-  // the read; they still hold in it, since no read cycle follows a go or a
-  // start directly.
+  // Fixed read cycles: pairs 2, 4 and 5 from each side's own macro, pairs 8 and 9 from the other
   logic        row_cycle_own;
   logic        row_cycle_other;
   logic [1:0]  row_kind;
   logic        row_read [2];
   logic [7:0]  row_read_address [2];
-  logic        busy_next [2];
 
-  assign row_cycle_own = frame_valid_next && (frame_cycle_next == 4'd2 || frame_cycle_next == 4'd4 ||
-                                              frame_cycle_next == 4'd5);
-  assign row_cycle_other = frame_valid_next && (frame_cycle_next == 4'd8 || frame_cycle_next == 4'd9);
-  assign row_kind = (frame_cycle_next == 4'd2) ? 2'd0 : (frame_cycle_next == 4'd4) ? 2'd1 : 2'd2;
-  assign busy_next[1] = (row_active[0] && row_cycle_own) || (row_active[1] && row_cycle_other);
-  assign busy_next[0] = (row_active[1] && row_cycle_own) || (row_active[0] && row_cycle_other);
+  assign row_cycle_own = frame_valid && (frame_cycle == 4'd2 || frame_cycle == 4'd4 ||
+                                         frame_cycle == 4'd5);
+  assign row_cycle_other = frame_valid && (frame_cycle == 4'd8 || frame_cycle == 4'd9);
+  assign row_kind = (frame_cycle == 4'd2) ? 2'd0 : (frame_cycle == 4'd4) ? 2'd1 : 2'd2;
+  assign row_busy_1 = (row_active[0] && row_cycle_own) || (row_active[1] && row_cycle_other);
+  assign row_busy_0 = (row_active[1] && row_cycle_own) || (row_active[0] && row_cycle_other);
 
   // The n side reads its plus word in cycle 4 and its minus word in cycle 5
   for (genvar r = 0; r < 2; r++) begin : g_row_read
@@ -655,7 +637,7 @@ module lbm_halo_unit (
       if (row_cycle_own) begin
         row_read[r] = row_active[r] && !row_disabled[r];
         row_read_address[r] = 8'(row_slot[r]) * 8'd24 + 8'(kind) * 8'd8 + 8'(row_group[r]);
-      end else if ((r == 0) == (frame_cycle_next == 4'd8)) begin
+      end else if ((r == 0) == (frame_cycle == 4'd8)) begin
         row_read[r] = row_active[r] && !row_disabled[r] && !row_previous_solid[r];
         row_read_address[r] = 8'(OUT_PLANE_BASE) + 8'(slot_add(row_slot[r], 2'd2)) * 8'd16 + 8'd8 +
                               8'(row_group[r]);
@@ -670,52 +652,6 @@ module lbm_halo_unit (
     end
   end
 
-  // Register the busy flags for the write arbiter
-  // The arbiter and each macro's port take the flags from flops of their own,
-  // so that each flop can stand beside its loads and no frame-cycle decode
-  // crosses the strip to the far macro. Each port flag equals the arbiter's
-  // flag of its macro, and synthesis would merge the two, so both are kept.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_busy_0 <= 1'b0;
-      row_busy_1 <= 1'b0;
-    end else begin
-      row_busy_0 <= busy_next[0];
-      row_busy_1 <= busy_next[1];
-    end
-  end
-
-  // Register each macro's row read beside the macro
-  // The enable and address are loaded in every cycle and count only while
-  // the port is busy. The two addresses always share their two low bits,
-  // since the s and n row groups differ by four, so these flops are kept as
-  // well, or synthesis would feed both macros from one pair. The copies are
-  // packed vectors, because Yosys reads an unpacked array as a memory and
-  // drops its keep attribute.
-  logic [1:0]      port_busy;
-  logic [1:0]      port_read;
-  logic [1:0][7:0] port_address;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      if (!rst_n) begin
-        port_busy[m] <= 1'b0;
-      end else begin
-        port_busy[m] <= busy_next[m];
-      end
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
-      port_read[m] <= row_cycle_own ? row_read[1 - m] : row_read[m];
-      port_address[m] <= row_cycle_own ? row_read_address[1 - m] : row_read_address[m];
-    end
-  end
-
   // Drive the macro ports
   logic        ram_enable [2];
   logic        ram_write [2];
@@ -726,9 +662,9 @@ module lbm_halo_unit (
     ram_enable[0] = 1'b1;
     ram_write[0] = 1'b0;
     ram_data[0] = row_out_plane_data[0];
-    if (port_busy[0]) begin
-      ram_enable[0] = port_read[0];
-      ram_address[0] = port_address[0];
+    if (row_busy_0) begin
+      ram_enable[0] = row_cycle_own ? row_read[1] : row_read[0];
+      ram_address[0] = row_cycle_own ? row_read_address[1] : row_read_address[0];
     end else if (row_out_plane_write[0]) begin
       ram_write[0] = 1'b1;
       ram_address[0] = row_out_plane_address[0];
@@ -750,9 +686,9 @@ module lbm_halo_unit (
     ram_enable[1] = 1'b1;
     ram_write[1] = 1'b0;
     ram_data[1] = row_in_plane_data[0];
-    if (port_busy[1]) begin
-      ram_enable[1] = port_read[1];
-      ram_address[1] = port_address[1];
+    if (row_busy_1) begin
+      ram_enable[1] = row_cycle_own ? row_read[0] : row_read[1];
+      ram_address[1] = row_cycle_own ? row_read_address[0] : row_read_address[1];
     end else if (row_in_plane_write[0]) begin
       ram_write[1] = 1'b1;
       ram_address[1] = row_in_plane_address[0];
