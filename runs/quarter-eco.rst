@@ -113,3 +113,33 @@ sign-off take, and the pending list keeps its figures. The next round
 should repair on the routed extraction again after rerouting, keep the
 high-fanout nets off the reroute list where only a sink changed, and check
 slew on the new extraction before the result is taken.
+
+Second round
+------------
+
+The second round (``make eco-quarter LBM_ECO_FROM=eco LBM_ECO_VARIANT=eco2``,
+commit a5f8769) starts from the first round's routed database and its
+extraction. A cell whose master changed only in its threshold-voltage
+flavor keeps its place and wires, because the flavors share every pin
+shape, so only new, resized and moved cells send their nets to the
+router::
+
+   [LBM] eco_in: slow setup WNS -99.1 ps TNS -2275.6 ps, hold WNS 0.0 ps TNS 0.0 ps
+   [LBM] eco_in: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -1.7 ps TNS -1.7 ps
+   [INFO RSZ-0038] Inserted 20 buffers in 40 nets.
+   [INFO RSZ-0051] Resized 375 instances: 13 up, 0 up match, 0 down, 362 VT
+   [INFO RSZ-0032] Inserted 180 hold buffers.
+   [LBM] eco: 351 threshold-voltage swaps kept in place with their wires
+   [LBM] eco: 217 new or resized cells, 8 cells moved
+   [LBM] eco: 429 nets rerouted
+   [LBM] eco_grt: slow worst setup slack 1.5 ps, worst hold slack 4.5 ps
+   [LBM] eco_grt: fast worst setup slack 163.5 ps, worst hold slack -8.1 ps
+
+The round reroutes 429 nets, against 7,228 in the first. Its global-route
+estimate, which replaces the extraction for every net, meets setup and
+misses hold at FF by 8.1 ps on 7 endpoints. The detailed router's first
+attempt was ended by the machine's memory limit while two tile runs shared
+it (exit 137), and the second stopped on a pin without access, as in the
+first round::
+
+   [ERROR DRT-1231] Pin u_pack.history\[3\]\[160\]$_DFFE_PP_/SE does not have access point

@@ -147,6 +147,17 @@ export LBM_QUARTER_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
 # lbm_figures.rpt.
 export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_global_route.tcl
+# Leave repair after global routing to the routed ECO
+# The flow's repair there buffered long wires over the quarters, and its
+# detailed placement could not legalize the buffers (DPL-0036, tile run 27,
+# after 80 minutes of global routing). Overflow left after the extra
+# iterations is reported and passed to the detailed router.
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Bound detailed routing at 24 iterations
+# What the router leaves then stands in its report and in sign-off's
+# routing and DRC checks.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # Repair on the routed tile (ECO)
 # As in the quarter: 10 ps in hand for setup, since the rerouted nets are
