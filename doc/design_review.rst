@@ -106,7 +106,11 @@ Findings of the first review
      - global routing of the top with its congestion map
      - open: tile run 25 did not converge in global routing, with the
        overflow over the south quarters beside the vertical channel, where
-       placement had put the north quarters' repeaters (record of tile run 25)
+       placement had put the north quarters' repeaters (record of tile run
+       25). Tile run 27 buffers those nets at the edges of the south
+       quarters and spreads the vertical channel's nets outward, and its
+       global routing converged after about 21 extra iterations; the top
+       has no detailed route yet (record of tile runs 27 and 28)
    * - R11
      - Halo and ring port budgets of 350 ps and 4 ns do not compose between
        two tiles.

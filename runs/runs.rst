@@ -22,7 +22,7 @@ quarter 6, frame flags   placement    -65.3      -5.0         n/a     n/a       
 quarter 7, out_ready     placement    -70.8      -7.9         n/a     n/a        n/a    16,563      quarter-frame-flags.rst
 quarter 8, lane selects  placement    -97.6      -1.6         n/a     n/a        n/a    16,518      quarter-frame-flags.rst
 quarter 9, cycle count   placement    -104.2     -2.0         n/a     n/a        n/a    16,581      quarter-frame-flags.rst
-quarter 5, clock tree     CTS          -85.1      -23.2        -57.2   yes        n/a    15,680      quarter-clock-tree.rst
+quarter 5, clock tree    CTS          -85.1      -23.2        -57.2   yes        n/a    15,680      quarter-clock-tree.rst
 quarter 10, columns      GRT          -235.9     -230.6       -41.6   none       n/a    15,242      quarter-macro-columns.rst
 quarter 11, columns      placement    -33.7      -0.55        n/a     n/a        n/a    n/a         quarter-macro-columns.rst
 quarter 11, clock tree   CTS          -0.7       -0.001       -10.0   n/a        n/a    15,418      quarter-macro-columns.rst
@@ -37,6 +37,7 @@ quarter 16, clock tree   CTS          2.1        0.0          -1.5    n/a       
 quarter 16, routing      GRT          0.8        0.0          -8.1    none       n/a    15,710      quarter-route.rst
 quarter 16, routed       DRT, final   -61.6      -2.82        -8.4    none       4      n/a         quarter-route.rst
 quarter 16, ECO round 1  ECO, final   -99.1      -2.28        -1.7    none       4      n/a         quarter-eco.rst
+quarter 16, ECO round 2  ECO, GRT     1.5        0.0          -8.1    none       n/a    n/a         quarter-eco.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
@@ -54,8 +55,14 @@ tile 23, solid flags     placement    -209.1     -1.2         n/a     n/a       
 tile 24, ready moved     placement    -386.7     -235.4       n/a     n/a        n/a    n/a         tile-handshakes.rst
 tile 25, routed views    placement    -70.1      -3.7         n/a     n/a        n/a    n/a         tile-route.rst
 tile 25, clock tree      CTS          -208.6     -5.0         -67.9   n/a        n/a    9,707       tile-route.rst
-tile 25, routing         GRT, stopped n/a        n/a          n/a     58,583     n/a    n/a         tile-route.rst
+tile 25, routing         GRT, halted  n/a        n/a          n/a     58,583     n/a    n/a         tile-route.rst
 tile 26, hard channel    DPL, failed  n/a        n/a          n/a     n/a        n/a    n/a         tile-route.rst
+tile 27, band buffers    placement    -5.0       -0.007       n/a     n/a        n/a    n/a         tile-band.rst
+tile 27, clock tree      CTS          -174.6     -4.1         -119.2  n/a        n/a    9,352       tile-band.rst
+tile 27, routing         GRT, failed  n/a        n/a          n/a     0 at 21    n/a    n/a         tile-band.rst
+tile 28, pin register    placement    -88.6      n/a          n/a     n/a        n/a    n/a         tile-band.rst
+tile 28, halo registers  placement    -29.4      -1.19        n/a     n/a        n/a    n/a         tile-band.rst
+tile 28, clock tree      CTS          -113.4     -5.4         -96.8   n/a        n/a    9,278       tile-band.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

@@ -68,7 +68,7 @@ Setup WNS at SS after tree     -174.6       -113.4
 Setup endpoints after tree     338          486
 Hold WNS at FF after tree      -119.2       -96.8
 Hold endpoints after tree      1,404        1,209
-Hold cells (um2)               934         987
+Hold cells (um2)               934          987
 Cell area (um2)                9,352        9,278
 =============================  ===========  ===========
 
