@@ -143,3 +143,37 @@ it (exit 137), and the second stopped on a pin without access, as in the
 first round::
 
    [ERROR DRT-1231] Pin u_pack.history\[3\]\[160\]$_DFFE_PP_/SE does not have access point
+
+The third attempt ran with that net unrouted and finished with 4 router
+violations, as in the base run. The final report of the second round::
+
+   final: slow worst setup slack -67.8 ps, 30 endpoints, total -0.40 ns
+   final: fast worst hold slack 7.9 ps
+
+A sign-off run of the slack and electrical checks on this database (a
+configuration copy that pointed at the ECO variant, not committed) gave
+setup at SS -67.8 ps on 24 endpoints (0.388 ns in all), every hold item
+passing, and 47 pins over the slew limit at SS, worst 0.564 ns (the base
+database has 102 pins over, worst 0.391 ns). Its clock and routing checks
+had not finished when the machine that held the run was replaced, and
+their results were lost with the build folder.
+
+=============================  ==========  ==========  ==========
+Figure                         Routed      Round 1     Round 2
+=============================  ==========  ==========  ==========
+Setup WNS at SS (ps)           -61.6       -99.1       -67.8
+Setup TNS at SS (ns)           -2.82       -2.28       -0.40
+Setup endpoints                192         95          30
+Hold WNS at FF (ps)            -8.4        -1.7        +7.9
+Router violations              4           4           4
+Slew pins over at SS           102         110         47
+Worst slew at SS (ns)          0.391       0.764       0.564
+=============================  ==========  ==========  ==========
+
+The second round meets hold and cuts the setup and slew misses to a
+quarter to a half of the base run's, but its worst slew is longer than
+the base run's, and it has not had the full sign-off. The base database
+therefore still provides the views and sign-off, and the pending list keeps
+the base figures. A third round should start from the second round's
+extraction and take the two worst slew pins first (``place17460/A`` and
+``_127824_/B2``), whose drivers the second round did not resize.

@@ -37,7 +37,7 @@ quarter 16, clock tree   CTS          2.1        0.0          -1.5    n/a       
 quarter 16, routing      GRT          0.8        0.0          -8.1    none       n/a    15,710      quarter-route.rst
 quarter 16, routed       DRT, final   -61.6      -2.82        -8.4    none       4      n/a         quarter-route.rst
 quarter 16, ECO round 1  ECO, final   -99.1      -2.28        -1.7    none       4      n/a         quarter-eco.rst
-quarter 16, ECO round 2  ECO, GRT     1.5        0.0          -8.1    none       n/a    n/a         quarter-eco.rst
+quarter 16, ECO round 2  ECO, final   -67.8      -0.40        7.9     none       4      n/a         quarter-eco.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
