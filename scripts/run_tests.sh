@@ -91,9 +91,11 @@ join_part() {
   fi
 }
 
+# The RTL is frozen, so the tile's bench also measures line and branch
+# coverage of the whole RTL.
 tile_function_steps() {
   step signoff_tile_function signoff_step "$build/tests/signoff_tile.txt" \
-    run signoff/lbm_tile.toml --only lock,design,bench,mutants -j "$jobs" --out "$build/signoff/ci_tile"
+    run signoff/lbm_tile.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out "$build/signoff/ci_tile"
 }
 
 function_steps() {

@@ -40,6 +40,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | --- | --- | --- | --- | --- |
 | Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22) | bench on ffc01dc; quarter sign-off of run 16 | closed at RTL |
 | Throughput | at least 995 cells per 1000 cycles | 999.3 | `+test=workload`, bench on ffc01dc | met at RTL |
+| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines 100% (1,936), branches 100% (898) | `signoff --only coverage` on the tile, RTL of ffc01dc at a428b57 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants`, CI dry run on ffc01dc | met. Survivors of this draw: a grant copy's clear value (new), the crossbar's `source == r` constant bit, the unpack bit 14 and `symmetric_y_q` in a relaxation unit's carry logic, none of which can change a defined output (doc/verification.rst), and the root gates' force term, which the four-state reset simulation catches. Signoff's proofs were killed for memory in this run |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
@@ -91,7 +92,7 @@ Run the test suite with
 
 It runs the model tests, the unit benches of the lane, the ring, the halo
 unit and the quarter, the four-state reset simulation of both levels,
-`signoff run --only lock,design,bench,mutants` for the tile and
+`signoff run --only lock,design,bench,mutants,coverage` for the tile and
 `--only lock,design,bench` for the quarter, the quarter's flow through global
 placement with the floorplan and scan check and the scan shift simulation,
 the tile's synthesis, and `signoff run --early` on the placed quarter and on
@@ -125,7 +126,7 @@ hold this architecture's storage) and the top's flop count against its
 eight chains. At the top: the tree's spread between clock-gate groups (330 ps)
 with the hold repair that follows from it, setup after the tree at the AXI
 inputs and clock-gate enables (-174.6 ps), and the top's detailed route,
-GDS and sign-off. Flat timing and the RTL freeze have not been reached. The pending
+GDS and sign-off. Flat timing has not been reached. The RTL is frozen at ffc01dc (the specification's RTL freeze section). The pending
 list in `signoff/pending` gives each open item that a check reports, with
 its figure. `make signoff` rebuilds both levels and runs sign-off, the own
 checks and flat timing; it takes several hours and runs outside CI. The
