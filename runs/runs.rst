@@ -38,6 +38,9 @@ quarter 16, routing      GRT          0.8        0.0          -8.1    none      
 quarter 16, routed       DRT, final   -61.6      -2.82        -8.4    none       4      n/a         quarter-route.rst
 quarter 16, ECO round 1  ECO, final   -99.1      -2.28        -1.7    none       4      n/a         quarter-eco.rst
 quarter 16, ECO round 2  ECO, final   -67.8      -0.40        7.9     none       4      n/a         quarter-eco.rst
+quarter 17, rebuild      placement    -52.6      -0.10        n/a     n/a        n/a    n/a         rebuild.rst
+quarter 17, clock tree   CTS          2.1        0.0          -1.5    n/a        n/a    15,652      rebuild.rst
+quarter 17, routing      GRT          0.8        0.0          -8.1    none       n/a    15,710      rebuild.rst
 tile 8, quarter run 6    placement    -261       -28.8        n/a     n/a        n/a    n/a         tile-placement.rst
 tile 9, north stage      placement    -218.1     -26.3        n/a     n/a        n/a    6,826       tile-placement.rst
 tile 10, stage fence     placement    -946.6     -926         n/a     n/a        n/a    6,826       tile-placement.rst
@@ -63,6 +66,9 @@ tile 27, routing         GRT, failed  n/a        n/a          n/a     0 at 21   
 tile 28, pin register    placement    -88.6      n/a          n/a     n/a        n/a    n/a         tile-band.rst
 tile 28, halo registers  placement    -29.4      -1.19        n/a     n/a        n/a    n/a         tile-band.rst
 tile 28, clock tree      CTS          -113.4     -5.4         -96.8   n/a        n/a    9,278       tile-band.rst
+tile 29, grt views       GPL failed   n/a        n/a          n/a     n/a        n/a    n/a         rebuild.rst
+tile 29, no routability  placement    -334.8     -40.9        n/a     n/a        n/a    n/a         rebuild.rst
+tile 29, target 1.45     placement    -375.8     -3.1         n/a     n/a        n/a    n/a         rebuild.rst
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst

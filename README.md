@@ -21,13 +21,19 @@ The design is **not signed off**. The quarter has been routed and streamed to
 GDS at 1.0 GHz (quarter run 16), and its full sign-off has run: it misses
 setup by 61.6 ps and hold by 8.4 ps on extracted parasitics, and the items
 listed in `signoff/pending`. A first scripted repair of the routed quarter
-met hold but lost setup and slew, and is not taken; a second round was
-under way in this session. The top has been placed and given its clock
+met hold but lost setup and slew, and is not taken; a second round met
+hold and cut the setup misses to 30 endpoints (-67.8 ps), but its worst
+slew is longer than the base run's and it has not had the full sign-off,
+so the base database still stands (runs/quarter-eco.rst). The top has been placed and given its clock
 tree on the routed quarter's views (tile run 27), and its global routing
 converged once the north quarters' buses were buffered at the edges of the
 south quarters and the buffers of the vertical channel's nets spread
 outward. The flow's repair after global routing then failed, so the top
-still has no route, GDS or sign-off. See the tables below.
+still has no route, GDS or sign-off. The build was then repeated from the
+committed files (runs/rebuild.rst): quarter run 17 matched run 16 in every
+figure through global routing, while the top's global placement on views
+written from the quarter's global-routing database diverged, and the
+routed quarter needed for the repeat was not reached. See the tables below.
 
 ## Targets and results
 
@@ -50,12 +56,12 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 48,820 cells, 8,205 scan cells; chains of up to 1,026 | tile runs 23 and 25, ffc01dc | open, listed |
 | Quarter utilization | 52% | 52.0% at the floorplan; 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
 | Top channels | at most 12 um | 11.976 and 11.958 um | tile run 15, ff7458d | met |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28) | quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst) | met for the quarter after its tree (+2.1 ps) and for the tile at placement |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst) | quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst) | met for the quarter after its tree (+2.1 ps) and for the tile at placement |
 | SLVT share | at most 25% of cells | quarter 5.5% after global routing, tile 13.8% after synthesis | quarter run 16, tile run 23 | met so far |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree: register arrivals spread 330 ps at SS (892 to 1,222 ps), between clock-gate groups; setup -174.6 ps and hold -119.2 ps at FF after repair, 12,808 hold cells (10.0% of cell area) when hold repair stopped at the resizer's buffer limit; the quarters' clock pins see the clock 748 ps after the port with branch buffers 120 um apart | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 27 (runs/tile-band.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%; its idle-power script gives 34.7%, with the quarter's clock taken as running, since the gate that stops an idle quarter is at the top | quarter run 16 | IR met for the quarter; idle power open (the tile's figure counts, and the tile is not routed) |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see), GDS written; full quarter sign-off with `--record`: 21 checks pass (among them equiv, gatesim, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants); size, slack (setup -61.6 ps, hold -8.4 ps), electrical (slew), clocks (port skew 54.9 ps) and rtl (unpartnered pull registers) are open on the pending list, and routing (the four router violations) failed because its row was added after that run started; figures in runs/signoff.csv; the top is not routed: global routing of tile run 27 converged after about 21 extra iterations (tile run 25: 58,583 overflow units after 10), but the flow's repair that follows could not legalize the buffers it put over the quarters (DPL-0036), and the stage left no database; it runs again with that repair skipped. A first repair round on the routed quarter (ECO variant, `make eco-quarter`) met hold (-1.7 ps, one endpoint) but reached setup -99.1 ps and slew 0.764 ns, so the base database stands | quarter run 16, c8ab886 (runs/quarter-route.rst, runs/quarter-eco.rst); tile runs 25 and 27 (runs/tile-route.rst, runs/tile-band.rst) | open |
-| CI time | about 20 minutes | 16.2 minutes, all 14 steps passing, beside the quarter's detailed routing (19.9 minutes on 021dbc0) | CI dry run on a clean checkout of 2a8d850 | met |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | quarter routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see), GDS written; full quarter sign-off with `--record`: 21 checks pass (among them equiv, gatesim, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants); size, slack (setup -61.6 ps, hold -8.4 ps), electrical (slew), clocks (port skew 54.9 ps) and rtl (unpartnered pull registers) are open on the pending list, and routing (the four router violations) failed because its row was added after that run started; figures in runs/signoff.csv; the top is not routed: global routing of tile run 27 converged after about 21 extra iterations (tile run 25: 58,583 overflow units after 10), but the flow's repair that follows could not legalize the buffers it put over the quarters (DPL-0036), and the stage left no database; it runs again with that repair skipped. A first repair round on the routed quarter (ECO variant, `make eco-quarter`) met hold (-1.7 ps, one endpoint) but reached setup -99.1 ps and slew 0.764 ns; a second round met hold (+7.9 ps) with setup -67.8 ps on 30 endpoints and 47 slew pins over (worst 0.564 ns against the base run's 0.391), without a full sign-off, so the base database stands. Quarter run 17 repeated run 16 from the committed files and matched it through global routing; its detailed routing did not end in this session | quarter run 16, c8ab886 (runs/quarter-route.rst, runs/quarter-eco.rst); quarter run 17 on the RTL of ffc01dc at 7c3196e (runs/rebuild.rst); tile runs 25 and 27 (runs/tile-route.rst, runs/tile-band.rst) | open |
+| CI time | about 20 minutes | 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 7c3196e, a428b57 and a7c3279 | not measured alone since coverage joined; expected near 18 minutes |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -114,7 +120,9 @@ channels are within 12 um, the quarters' in_ready, the AXI ready inputs and
 the north halo pins no longer cross the tile in one cycle, the north pin
 stage is placed at its pins, the top places at a WNS of -5.0 ps on the
 routed quarter's views, and its global routing converges. The tile's scan chain and phase map is
-delivered in `handoff/`.
+delivered in `handoff/`. The RTL is frozen at ffc01dc with 100% line and
+branch coverage and the mutation check passing, and the suite measures
+coverage.
 
 Open: the quarter's setup (-61.6 ps), hold (-8.4 ps), slew and port skew on
 extracted parasitics (the first scripted repair on the routed database met
@@ -126,9 +134,14 @@ hold this architecture's storage) and the top's flop count against its
 eight chains. At the top: the tree's spread between clock-gate groups (330 ps)
 with the hold repair that follows from it, setup after the tree at the AXI
 inputs and clock-gate enables (-174.6 ps), and the top's detailed route,
-GDS and sign-off. Flat timing has not been reached. The RTL is frozen at ffc01dc (the specification's RTL freeze section). The pending
+GDS and sign-off, and a top placement that the committed flow repeats: on
+views from the quarter's global-routing database its global placement
+diverged after the routability rounds returned to their best round, and
+the repeat on the routed quarter's views has not run. Flat timing has not
+been reached. The RTL is frozen at ffc01dc (the specification's RTL freeze section). The pending
 list in `signoff/pending` gives each open item that a check reports, with
 its figure. `make signoff` rebuilds both levels and runs sign-off, the own
 checks and flat timing; it takes several hours and runs outside CI. The
-suite behind `make test` took 16.2 minutes in its last dry run, against the
+suite behind `make test` took 13.7 minutes in its last dry run alone, before
+coverage joined it (about 4 minutes more), against the
 twenty aimed at.
