@@ -233,11 +233,35 @@ setup reads -1,260.7 ps and hold -824.9 ps at SS::
    grt: slow setup WNS -1260.7 ps TNS -1325617.1 ps, hold WNS -824.9 ps TNS -1009566.3 ps
    grt: core_clk slow insertion least 918.8 mean 1858.3 most 2038.5 ps, spread 1119.6 ps over 7996 registers
 
-Which change moved the clock arrivals (the repair on placement estimates,
-run without propagated clocks, or the legalization after it, which moved
-cells up to 88.2 um) was not traced. The pinning is therefore off by
-default (``LBM_CROSS_PIN ?= 0``), and whether it takes the band buffers'
-nets off M2 and M3 was not read from the guides.
+The cause was traced in the next session, on run 35's global-route
+database with ``report_checks -format full_clock_expanded`` (global-route
+and placement parasitics, SS) and the router's guides read by odb. The
+clock does not reach the top's root gate through the tree alone: the
+trunk from the ``clk`` port to the root gate ``_84269_`` (an AO21 at
+(176.4, 37.0) um in the strip) passes the tree's ``clkbuf_0_clk`` and
+``clkbuf_1_1_1_clk`` in the horizontal channel and then three wire
+buffers that placement's repair put in (``wire24966`` to ``wire24968``).
+Those buffers' nets are of signal type, not clock, in runs 30 and 35 alike
+(13 of the 1,855 nets that a walk from the clock ports finds), so the
+router may take them down to M2, where the tree's own nets stay on M4 to
+M7. ``wire24968`` stands at (204.0, 113.7) um, in the vertical channel at
+the hot spot of run 35's congestion, and its net to the root gate grew
+from 310 um of guides on M4 to M7 in run 30 to 705 um in run 35, 122 um of
+it on M2 and M3. Its load rose from 47.9 fF (placement estimate) to
+118.1 fF, the slew at the root gate's input to 2,026 ps, and the wire and
+the gate took 922 ps where the placement estimate gives 113 ps; every
+register behind the root gate moved by as much::
+
+   wire24968/Y (BUFx16f_ASAP7_75t_SL)   118.06 fF   38.02 ps   381.20
+   _84269_/A2 (AO21x1_ASAP7_75t_R)    2026.48 ps  673.43 ps  1054.63
+   _84269_/Y (AO21x1_ASAP7_75t_R)       73.95 ps  248.81 ps  1303.44
+
+So the arrivals moved with the congestion, not with the repair or the
+legalization. The fix that follows, not yet run: give the trunk's nets the
+clock type ahead of global routing, so that they keep to the clock layers
+(M4 to M7), and keep the congestion off the vertical channel at y 108 um.
+The pinning stays off by default (``LBM_CROSS_PIN ?= 0``), and whether it
+takes the band buffers' nets off M2 and M3 was not read from the guides.
 
 Seen and left alone
 -------------------

@@ -340,3 +340,68 @@ proc lbm::pin_band_crossings {buffers bottom top} {
   global_connect
   return $pinned
 }
+
+# Find the nets of the clock networks
+# Walks forward from the clock ports through every cell up to the clock pins
+# of registers, latches, memories and quarters; a clock gate (ICG*) passes
+# its clock on through its CLK pin. Returns dbNets.
+proc lbm::clock_network_nets {port_patterns} {
+  set queue {}
+  foreach bterm [[lbm::block] getBTerms] {
+    foreach pattern $port_patterns {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  if {![llength $queue]} {
+    error "no port matches $port_patterns"
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lbm::is_macro $inst]} {
+        continue
+      }
+      set gate [string match ICG* [lbm::master_of $inst]]
+      set pin [[$iterm getMTerm] getName]
+      if {[$inst findITerm CLK] ne "NULL" && !($gate && $pin eq "CLK")} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+# Give the clock trunk's nets the clock type
+# Placement's repair buffers the trunk from the clock ports to the root
+# gates as data, so those nets keep the signal type and the router may take
+# them down to M2 and M3, where the tree's nets keep to the clock layers. In
+# tile run 35 one of them ran 705 um through the vertical channel's
+# congestion, 122 um of it on M2 and M3, and moved every register behind the
+# top's root gate by about 900 ps at SS. Returns the number of nets changed.
+proc lbm::mark_clock_trunk {port_patterns} {
+  set changed 0
+  foreach net [lbm::clock_network_nets $port_patterns] {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr changed
+    }
+  }
+  return $changed
+}

@@ -16,6 +16,10 @@ set ::lbm_cells_before_route [lbm::instance_names]
 set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M5 0.15
 
+# Keep the clock trunk on the clock layers
+set trunk [lbm::mark_clock_trunk {clk ring_clk scan_clk*}]
+lbm::log [format "clock trunk: %d nets given the clock type" $trunk]
+
 # Move the channel's cross buffers outward
 set moved [lbm::spread_channel_buffers $::env(LBM_CROSS_SPREAD)]
 lbm::log [format "cross nets: the buffers of %d nets moved west and of %d east of the vertical channel" \
