@@ -1,5 +1,5 @@
-Tile runs 30 to 35: the tree, the clock-gate groups and global routing
-======================================================================
+Tile runs 30 to 36: the tree, the clock-gate groups, global and detailed routing
+================================================================================
 
 Tile runs 30 to 33 go on from the placed database of tile run 29's third
 variant (runs/rebuild.rst): the RTL of ffc01dc, quarter views written from
@@ -181,15 +181,66 @@ The hold cells take 14.3% of the cell area. The quarters' registers sit
 within 3 ps of the top's mean at SS (within 50 ps at FF). Run 34 was not
 routed in this session.
 
-Tile run 30: detailed routing started
--------------------------------------
+Tile run 30: detailed routing
+-----------------------------
 
 Detailed routing of tile run 30's converged global routing (the tree
-before the groups were balanced) started on seven threads and again on
-fourteen. On fourteen its first iteration had reached 70% with 27,904
-violations after 39 minutes and 22.5 GB; the router's later iterations
-could not have ended within the session, and the router writes nothing
-before its end, so it was stopped and its cores given to runs 34 and 35.
+before the groups were balanced) was first started on seven threads and
+on fourteen, and stopped in its first iteration because it could not have
+ended within that session. It ran again in the next session from the same
+database, on fourteen threads (``make route-tile`` with
+``MAX_REPAIR_ANTENNAS_ITER_DRT=1``, the committed bound of 24 iterations,
+flow of 3cde93e; the global-routing database was dated forward first, as
+the pre-global-routing hook had changed only in code that is off). The
+violations after each iteration, read from the router's log, against
+quarter run 17's (eight threads)::
+
+   iteration                 0       1       2      3     4    5    6    7    8
+   tile run 30          45,400  11,075   8,809    755    88   35   21   21    1
+   elapsed (h:min)        1:05    1:26    0:57   0:32  0:16 0:15 0:06 0:05 0:16
+   quarter run 17       48,720  10,115   8,485    485    68   42    4    4    4
+
+The first iteration took 65 minutes and 21.5 GB (peak 28.6 GB over the
+run). One violation stayed from the 8th iteration to the 20th, and the
+21st left none; the router ended after 5 h 10 min, 0 antenna violations
+were found, and fill cells followed::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 2097633 um.
+   Total number of vias = 1043024.
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+So the top routes clean on its converged global routing, in about the
+quarter's time on fourteen threads. The chain that ran it then called
+``make finish-tile``, which started global routing again, because the
+pre-global-routing hook had changed (3cde93e) after the run's global
+routing; it was stopped before it wrote anything, the routing databases
+were dated forward again, and the final report and GDS ran from the
+routed database.
+
+The final report (``make finish-tile``, 14 minutes, on the flow's
+extracted parasitics) and the GDS followed; the GDS holds the routed
+quarter's GDS (quarter run 17) in each of the four places. On the final
+parasitics setup misses by 1,998.4 ps at SS on the band buffers' nets, as
+at global routing (-1,961.3 ps), and hold by 86.1 ps at SS and 104.2 ps at
+FF; the top's registers spread 448.8 ps at SS (384.8 ps at global
+routing), and the quarters' registers sit from 77.1 ps before to 25.3 ps
+after the top's mean::
+
+   final: slow setup WNS -1998.4 ps TNS -465318.7 ps, hold WNS -86.1 ps TNS -3016.5 ps
+   final: fast setup WNS -1661.8 ps TNS -136885.3 ps, hold WNS -104.2 ps TNS -19133.7 ps
+   final: core_clk slow insertion least 822.6 mean 1129.2 most 1271.4 ps, spread 448.8 ps over 7996 registers
+   final: core_clk fast insertion least 521.5 mean 745.6 most 866.5 ps, spread 345.1 ps over 7996 registers
+
+Its sign-off, the own checks and flat timing were not run in that session:
+the whole sign-off of the quarter took 87 minutes on eight cores, and the
+session ended first. The database is tile run 30's tree, from before the
+clock-gate groups were balanced and before the trunk's nets got the clock
+type, so the committed flow does not rebuild it (tile run 36 is the
+committed flow's global routing). The picture ``runs/lbm_tile_route.png``
+(``scripts/draw_layout.py`` on its 6_final.odb) shows its cells.
 
 Tile run 35: crossings pinned to their columns
 ----------------------------------------------
@@ -266,7 +317,8 @@ takes the band buffers' nets off M2 and M3 was not read from the guides.
 Seen and left alone
 -------------------
 
-- Detailed routing of tile run 30 was not started: its global-route
+- Detailed routing of tile run 30 was not started in the session of its
+  global routing: its global-route
   parasitics miss setup by 2 ns, and the quarter's detailed routing held
   most of the machine's memory (40 GB of 47).
 - The frame handshake's placement (``u_quarter3/ctl_go``) and the band

@@ -15,7 +15,7 @@ register ring and sweep controller.
 
 ![The routed quarter after its repair: line macros green, flops red, other cells blue (quarter run 16, commit c8ab886, repaired by the flow of cb740c3, drawn by scripts/draw_layout.py)](runs/lbm_quarter_route.png)
 
-![The tile after its tree, the north pin stage at the top of the vertical channel and the buffers of the north quarters' buses in the horizontal channel, with the channel beside the south quarters empty: quarters and halo macros green, flops red, other cells blue (tile run 27, commit b23e04a with the RTL of ffc01dc, on the routed views of quarter run 16)](runs/lbm_tile_cts.png)
+![The routed tile: quarters and halo macros green, flops red, other cells blue; the top's logic sits in the strip below the south quarters and in the channels (tile run 30: detailed routing, fill and GDS with the flow of 3cde93e on the tree and global routing recorded in runs/tile-first-pass.rst, on the views of quarter run 17; drawn by scripts/draw_layout.py)](runs/lbm_tile_route.png)
 
 The design is **not signed off**. The quarter has been routed and streamed
 to GDS at 1.0 GHz twice, the second time from the committed files (quarter
@@ -36,11 +36,13 @@ minutes (tile run 33) and is not used. The top's placement with the
 committed settings diverges after its routability rounds and ends on the
 placer's snapshot (tile run 34), and misses setup by about 300 ps on the
 frame handshake across the tile. A second buffer that pins each moved crossing to its column, with repair of
-the lengthened nets, slowed the convergence of global routing and moved the
-clock arrivals on its parasitics by about 800 ps for a cause not yet
-traced (tile run 35); it is off by default. The top has no detailed route, GDS or sign-off:
-detailed routing of tile run 30 could not have ended within the session
-and was stopped in its first iteration. See the tables below.
+the lengthened nets, slowed the convergence of global routing (tile run
+35); it is off by default. Its clock arrivals moved by about 900 ps because
+the clock trunk's nets ahead of the root gate had the signal type and one
+of them was routed through the congestion on M2 and M3; the trunk's nets
+now get the clock type, and the committed flow's global routing with that
+change kept the tree's arrivals (tile run 36) but still misses setup by
+1.69 ns on the band buffers' nets. The top is now routed: detailed routing of tile run 30 (its older tree) ended with no violations after 21 iterations (5 h 10 min on fourteen threads), and its final report and GDS were written; on extracted parasitics it misses setup by 1,998.4 ps and hold by 104.2 ps at FF in the flow's own report. Its sign-off, the own checks and flat timing have not run. See the tables below.
 
 ## Targets and results
 
@@ -65,10 +67,10 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top channels | at most 12 um | 11.976 and 11.958 um | tile run 15, ff7458d | met |
 | Setup at SS after placement | within about 5% of the period (-50 ps) | quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | met for the quarter after its tree (+2.1 ps) and for the tile at placement |
 | SLVT share | at most 25% of cells | quarter 5.5% after global routing, tile 13.8% after synthesis | quarter run 16, tile run 23 | met so far |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views | open |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%; its idle-power script gives 34.7%, with the quarter's clock taken as running, since the gate that stops an idle quarter is at the top | quarter run 16 | IR met for the quarter; idle power open (the tile's figure counts, and the tile is not routed) |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter: routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list; figures in runs/signoff.csv. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer and repairing the lengthened nets left 85 congested places after 20 extra iterations, against 2, converged in the 26th, and moved the clock arrivals (mean 1,858 ps, spread 1,120 ps; setup -1,260.7 ps, hold -824.9 ps at SS) for a cause not traced (tile run 35, off by default); detailed routing of tile run 30 was started and stopped in its first iteration (27,904 violations at 70%) because it could not end within the session. The top has no detailed route, GDS or sign-off | quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33 and 35 (runs/tile-first-pass.rst) | open |
-| CI time | about 20 minutes | 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979 and 271c448 passed in 29.9 and 30.6 minutes (1,791 and 1,834 s) | about 30 minutes with coverage, over the 20 aimed at; not met |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter: routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list; figures in runs/signoff.csv. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the committed flow's global routing (tile run 36, the clock trunk on the clock layers) converged in its 26th extra iteration and reads setup -1,694.7 ps on the same kind of net; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer slowed convergence (tile run 35, off by default). detailed routing of tile run 30 ended with no router violations and 0 antenna violations (2,097,633 um of wire, 1,043,024 vias), and its GDS holds the routed quarter in all four places; the flow's final report reads setup -1,998.4 ps at SS and hold -104.2 ps at FF; the top's sign-off has not run | quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33, 35 and 36 (runs/tile-first-pass.rst) | open |
+| CI time | about 20 minutes | 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448 and b7ac83a passed in 29.9, 30.6 and 30.4 minutes (1,791, 1,834 and 1,826 s) | about 30 minutes with coverage, over the 20 aimed at; not met |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
@@ -127,7 +129,9 @@ DRC, power, IR, macro, grid, constraint and corner checks pass. The top's
 channels are within 12 um, the quarters' in_ready, the AXI ready inputs and
 the north halo pins no longer cross the tile in one cycle, the north pin
 stage is placed at its pins, the top placed at a WNS of -5.0 ps on the
-routed quarter's views in tile run 27, and its global routing converges. The tile's scan chain and phase map is
+routed quarter's views in tile run 27, its global routing converges, and
+its detailed routing ends without router or antenna violations and is
+streamed to GDS with the routed quarter in its four places (tile run 30). The tile's scan chain and phase map is
 delivered in `handoff/`. The RTL is frozen at ffc01dc with 100% line and
 branch coverage and the mutation check passing, and the suite measures
 coverage.
@@ -141,13 +145,14 @@ shows why twelve chains of 700 cannot hold this architecture's storage)
 and the top's flop count against its eight chains. At the top: the tree's
 register spread (242 to 267 ps at SS) with the hold cells it costs (12.3%
 to 14.3% of the cell area), setup after the tree (-96.4 to -125.4 ps), the
-frame handshake across the tile, the band buffers' nets in global routing,
+frame handshake across the tile, the band buffers' nets in global routing
+(setup -1.96 and -1.69 ns on global-route parasitics, tile runs 30 and 36),
 a top placement that converges with the committed settings (it ends on
-the placer's snapshot), and the top's detailed route, GDS and sign-off.
-Flat timing has not been reached. The RTL is frozen at ffc01dc (the specification's RTL freeze section). The pending
+the placer's snapshot), and the top's sign-off, own checks and flat timing,
+which have not run on the routed top (tile run 30). The RTL is frozen at ffc01dc (the specification's RTL freeze section). The pending
 list in `signoff/pending` gives each open item that a check reports, with
 its figure. `make signoff` rebuilds both levels and runs sign-off, the own
 checks and flat timing; it takes several hours and runs outside CI. The
-suite behind `make test` took 30.6 minutes in CI's run on
-271c448, with coverage, against the twenty aimed at (13.7 minutes alone
+suite behind `make test` took 30.4 minutes in CI's run on
+b7ac83a (1,826 s), with coverage, against the twenty aimed at (13.7 minutes alone
 before coverage joined it).
