@@ -234,7 +234,25 @@ after the top's mean::
    final: core_clk slow insertion least 822.6 mean 1129.2 most 1271.4 ps, spread 448.8 ps over 7996 registers
    final: core_clk fast insertion least 521.5 mean 745.6 most 866.5 ps, spread 345.1 ps over 7996 registers
 
-Its sign-off, the own checks and flat timing were not run in that session:
+A partial sign-off on it (``signoff run signoff/lbm_tile.toml --only
+lock,design,size,structure,placement,antenna,grid,macros``, its own output
+folder, fourteen cores, about four minutes) passed lock, size (48,814
+cells at synthesis, the quarters' cells not counted), design, placement,
+grid and macros; antenna is not applicable (the kit has no antenna rules);
+structure failed on two lists that the configuration lacked::
+
+   fail latch: 1 latches not listed under [[allow]] what = "latch": lbm_scan_lockup_0
+   fail constant_output: 12 constant outputs not listed under [[allow]] what = "constant_output": axi_araddr[0], ...
+
+The latch is the stitching's lockup latch where a top chain passes from one
+clock root to another, and the twelve outputs are bits 5 to 0 of both AXI
+addresses, which are 0 because every access is one beat at a beat-aligned
+address. Both are now listed in the tile's configuration with their
+reasons, and ``--only structure`` then passed (7 of 7 items); ``--only
+lock,design`` and ``--early`` on the synthesis netlist, as CI runs them,
+still pass.
+
+Its whole sign-off, the own checks and flat timing were not run in that session:
 the whole sign-off of the quarter took 87 minutes on eight cores, and the
 session ended first. The database is tile run 30's tree, from before the
 clock-gate groups were balanced and before the trunk's nets got the clock

@@ -60,3 +60,16 @@ hold = { test_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The lockup latch where a top chain passes from one clock root to another
+[[allow]]
+what = "latch"
+names = ["lbm_scan_lockup_0"]
+reason = "scan lockup latch (DLLx1) that the stitching puts where a chain passes from one clock root to another; it holds the shifted bit for half a cycle on the earlier root's clock"
+
+# Beat-aligned AXI addresses
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every AXI access is one 64-byte beat at a beat-aligned address (the specification's memory layout and stream unit sections), so address bits 5 to 0 are always 0"

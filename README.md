@@ -42,7 +42,7 @@ the clock trunk's nets ahead of the root gate had the signal type and one
 of them was routed through the congestion on M2 and M3; the trunk's nets
 now get the clock type, and the committed flow's global routing with that
 change kept the tree's arrivals (tile run 36) but still misses setup by
-1.69 ns on the band buffers' nets. The top is now routed: detailed routing of tile run 30 (its older tree) ended with no violations after 21 iterations (5 h 10 min on fourteen threads), and its final report and GDS were written; on extracted parasitics it misses setup by 1,998.4 ps and hold by 104.2 ps at FF in the flow's own report. Its sign-off, the own checks and flat timing have not run. See the tables below.
+1.69 ns on the band buffers' nets. The top is now routed: detailed routing of tile run 30 (its older tree) ended with no violations after 21 iterations (5 h 10 min on fourteen threads), and its final report and GDS were written; on extracted parasitics it misses setup by 1,998.4 ps and hold by 104.2 ps at FF in the flow's own report. Its whole sign-off, the own checks and flat timing have not run; a partial sign-off (lock, size, design, structure, placement, grid, macros) passes once the lockup latch and the beat-aligned AXI address bits are listed. See the tables below.
 
 ## Targets and results
 
