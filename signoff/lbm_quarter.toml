@@ -49,9 +49,19 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
-name = ["in_ready", "ctl_ready", "ctl_idle"]
+name = ["in_ready", "ctl_idle"]
 modes = ["func"]
 output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["ctl_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["ctl_go"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -65,9 +75,19 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.15]
 
 [[timing.port]]
-name = ["in_ready", "ctl_ready", "ctl_idle"]
+name = ["in_ready", "ctl_idle"]
 modes = ["shift", "capture"]
 output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["ctl_ready"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ctl_go"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["*"]

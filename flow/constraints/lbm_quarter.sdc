@@ -49,10 +49,12 @@ if {$lbm_mode eq "shift"} {
 # Port groups
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set data_inputs [get_ports {in_valid in_data[*] xb_in_valid[*] xb_in_data[*] out_ready ctl_start ctl_go ctl_in_real ctl_out_real cfg_position[*] cfg_omega_plus[*] cfg_omega_minus[*]}]
+set data_inputs [get_ports {in_valid in_data[*] xb_in_valid[*] xb_in_data[*] out_ready ctl_start ctl_in_real ctl_out_real cfg_position[*] cfg_omega_plus[*] cfg_omega_minus[*]}]
 set reset_inputs [get_ports {rst_n}]
 set data_outputs [get_ports {out_valid out_data[*] out_half xb_out_valid xb_out_data[*]}]
-set early_outputs [get_ports {in_ready ctl_ready ctl_idle}]
+set early_outputs [get_ports {in_ready ctl_idle}]
+set handshake_input [get_ports ctl_go]
+set handshake_output [get_ports ctl_ready]
 
 # Drive and load
 # Views for the top are written with LBM_VIEWS set, without a driving cell,
@@ -83,6 +85,13 @@ set func_reset 400
 set func_output 500
 set func_early_output 600
 
+# Split the frame handshake
+# ctl_ready leaves a quarter register, passes the launch gate at the top and
+# returns as ctl_go to all four quarters in one cycle. The quarter takes 250
+# ps at each end and leaves the top 500 ps for the two routes and the gate.
+set handshake_output_delay 750
+set handshake_input_delay 750
+
 # Set the scan budget
 # The tile gives its test ports 2000 ps of the 5000 ps scan cycle, and the
 # route from the tile's west edge and the test_mode gate take 500 more.
@@ -107,6 +116,10 @@ set_input_delay {*}$outside -min 0 [concat $data_inputs $reset_inputs]
 set_output_delay {*}$outside -max [expr {$func_output + $shift_by}] $data_outputs
 set_output_delay {*}$outside -max [expr {$func_early_output + $shift_by}] $early_outputs
 set_output_delay {*}$outside -min 0 [concat $data_outputs $early_outputs]
+set_input_delay {*}$outside -max [expr {$handshake_input_delay + $shift_by}] $handshake_input
+set_input_delay {*}$outside -min 0 $handshake_input
+set_output_delay {*}$outside -max [expr {$handshake_output_delay + $shift_by}] $handshake_output
+set_output_delay {*}$outside -min 0 $handshake_output
 
 # Relax the tied position
 # The top ties cfg_position to constants in each copy, so a path from it
