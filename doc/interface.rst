@@ -91,7 +91,8 @@ Ring registers
 
 Registers are 32 bits wide and indexed by bits 7 to 0 of the header. A ring
 reset returns each to its default. Writes to read-only registers and accesses
-to unused indices are ignored, and a read of an unused index returns 0.
+to unused indices are ignored, and a read of an unused index returns 0. Bits
+outside the fields are ignored on write and read as 0.
 
 =====  ===========  ======  ========  ==============================================
 Index  Name         Access  Default   Fields
@@ -164,12 +165,21 @@ Order of reads and writes                      Free. Reads return in order (one 
                                                are only counted.
 Seam beat written by both sides                Two writes of one address with disjoint strobes, in either
                                                order.
-Ring write during a sweep                      Stored. The sweep uses the configuration captured at start.
+Ring write during a sweep                      Stored, and the running sweep keeps the configuration that
+                                               it captured when it was accepted. The host writes the
+                                               configuration only while start is cleared.
 Ring read during a sweep                       Returns the register. STATUS shows busy.
 Start set while a sweep runs                   Held as a pending request, accepted when the sweep ends,
                                                with the configuration at that moment. Done stays low for
                                                the old sweep.
 Start cleared before a request is accepted     The request is withdrawn.
+Start set during a core reset                  Starts no sweep. Set start again after the reset. A start
+                                               that rises less than two core cycles before rst_n rises may
+                                               start one.
+Enabled side down when a sweep starts          The sweep stops at once and ends with STATUS.error set
+                                               before any write, when the reads already issued have
+                                               returned. The tile then drops rx_ready on every side for
+                                               32 cycles.
 Ring reset during a sweep                      Registers and start return to defaults. The sweep
                                                completes with its captured configuration, and its done is
                                                not shown if start has risen again meanwhile.

@@ -95,7 +95,9 @@ scratch folder, the tests check properties that any correct sweep has:
 * In a closed box the total of all fluid values changes by at most 9 units
   per fluid cell and sweep. The 19 equilibria of a cell sum to rho exactly, so
   only the rounding of the 19 relaxation terms remains.
-* A uniform fluid at rest is a fixed point for every density.
+* A uniform fluid whose records hold the equilibrium of their density at zero
+  velocity (ep in both members of each pair, e0 in the rest value) is a fixed
+  point for every density.
 * A single fluid cell between solids comes out with its values reversed at
   zero rates, and as the collision of the reversed record otherwise.
 * Mirroring the lattice in x mirrors the result exactly when wm = 0. Otherwise

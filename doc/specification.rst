@@ -773,7 +773,11 @@ Link state
 A side's link is up while its rx_ready output and tx_ready input are both high.
 Its receiver raises rx_ready only with empty stores. At every rise of link-up
 the transmitter's credits restart from zero and the receiver returns the full
-credit count of each pool, one pulse per cycle on each credit bit. While the
+credit count of each pool, one pulse per cycle on each credit bit. A receiver
+starts to return its pools within 170 cycles of the rise, the w and e sides
+first and the s and n sides 80 cycles later. The bound holds while no other
+side rises twice in that time, because the return grant serves the w and e
+pair ahead of the s and n pair and spaces its grants by 80 cycles. While the
 link is down the transmitter sends nothing and the receiver ignores rx_valid.
 
 The north pins are a quarter's height away from the halo unit in the strip, so
