@@ -173,9 +173,9 @@ Start set while a sweep runs                   Held as a pending request, accept
                                                with the configuration at that moment. Done stays low for
                                                the old sweep.
 Start cleared before a request is accepted     The request is withdrawn.
-Start set during a core reset                  Starts no sweep. Set start again after the reset. A start
-                                               that rises less than two core cycles before rst_n rises may
-                                               start one.
+Start set during a core reset                  Starts no sweep. Clear start and set it again after the
+                                               reset. A start that rises less than two core cycles before
+                                               rst_n rises may start one.
 Enabled side down when a sweep starts          The sweep stops at once and ends with STATUS.error set
                                                before any write, when the reads already issued have
                                                returned. The tile then drops rx_ready on every side for
