@@ -1092,6 +1092,34 @@ and the quarters' M6 pins, and 0.6% inside a quarter. Since static drop
 scales with the current, this is the 3% at 1.25 times peak that the
 requirements give.
 
+Port budgets
+~~~~~~~~~~~~
+
+The quarter is timed alone against budgets that leave the top its share of
+the 1000 ps cycle at each port, measured from the mean clock arrival at the
+registers.
+
+==========================================================  =========  =============
+Quarter ports                                               Top        Quarter
+==========================================================  =========  =============
+in_valid, in_data, xb_in_*, out_ready, ctl_start,           450 ps     550 ps
+ctl_in_real, ctl_out_real, cfg_omega_*
+rst_n                                                       400 ps     600 ps
+out_valid, out_data, out_half, xb_out_*                     500 ps     500 ps
+in_ready, ctl_idle                                          600 ps     400 ps
+ctl_ready, ctl_go                                           see below  250 ps each
+==========================================================  =========  =============
+
+The frame handshake is one path through both levels. It leaves a quarter's
+ctl_ready register, crosses to the launch gate in the strip, and returns as
+ctl_go to all four quarters, whose frame registers take it at the next edge.
+Both quarter ends are short (one register behind ctl_ready, and eight flops
+and their enables behind ctl_go), so each gets 250 ps. The top keeps 500 ps,
+less 30 ps of clock uncertainty, for the gate and about 400 um of wire from a
+north quarter's south edge to the strip and back. In the test modes every
+budget moves by 3,750 ps, so both levels keep their shares of the 1,250 ps
+between scan phases.
+
 RTL freeze
 ----------
 
