@@ -43,7 +43,9 @@ prints ``FIGURE cells_per_kcycle``, ``FIGURE steady_start_ns`` and
 ``FIGURE steady_end_ns``. The figure counts the bytes written between the first
 write of the last quarter to start writing and the last write of the first
 quarter to finish, each moved in by 256 cycles, and divides by 38 bytes per
-cell.
+cell. Its second sweep prints ``FIGURE credit_cells_per_kcycle``, 1024 cells
+per plane over the core cycles from the last write of plane 2 to the last
+write of plane 14, and fails below 995.
 
 Models
 ------
@@ -112,10 +114,17 @@ Runs
      - What it checks
      - Review case
    * - ``workload``
-     - workload
+     - workload, rate
      - One sweep of eight planes with the memory at full bandwidth and a read
-       latency of 150 cycles, neighbors sending as soon as credits allow. The
-       whole output lattice, all flits both ways, and the throughput figure.
+       latency of 150 cycles, neighbors sending as soon as credits allow from
+       the tile's first read. The whole output lattice, all flits both ways,
+       and the throughput figure. Then the ``rate`` case, 18 planes of
+       near-equilibrium flow with 5% solid cells, with a read latency of 200
+       cycles and write responses after 60. Every neighbor starts its
+       sequence 300 cycles before the tile's start, sends whenever it holds
+       a credit and returns each credit in the cycle after the tile's flit.
+       The rate between planes 2 and 14 must be at least 995 cells per 1000
+       cycles, and the sweep is checked in full.
      - R12, R13, R8
    * - ``solids``
      - solids
@@ -238,7 +247,9 @@ Runs
      - R7
 
 The entries of plusargs are the run names above, with
-``+verilator+rand+reset+2`` added for ``resets``.
+``+verilator+rand+reset+2`` added for ``resets``. ``+test=credit_rate`` runs
+the second sweep of ``workload`` alone. It has no entry of its own, because
+sign-off takes at most twelve runs.
 
 Readings of the specification
 -----------------------------

@@ -188,6 +188,26 @@ def workload_case():
     }
 
 
+# Near-equilibrium flow over 18 planes with 5% solid cells, for the rate under eager neighbors
+def rate_case():
+    rng = random.Random(1007)
+    planes = 18
+    lattice = {}
+    for (x, y, z) in all_positions(planes):
+        if is_cap(z, planes) or rng.random() < 0.05:
+            lattice[(x, y, z)] = model.solid_record()
+        else:
+            lattice[(x, y, z)] = flow_record(x, y, z, rng, 20)
+    return {
+        "name": "rate",
+        "planes": planes,
+        "omega_plus": OMEGA_PLUS,
+        "omega_minus": OMEGA_MINUS,
+        "halo_enable": model.ALL_SIDES,
+        "lattice": lattice,
+    }
+
+
 # Solid and forced fluid cells of the solids case, by fluid plane
 def solids_features():
     solid = {1: set(), 2: set(), 3: set()}
@@ -343,7 +363,7 @@ def enables_case():
 
 
 CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case,
-                 enables_case]
+                 enables_case, rate_case]
 
 
 # Bounce-back coverage

@@ -22,7 +22,7 @@ module lbm_axi_memory (
   output logic         read_sequence_start
 );
 
-  localparam int MAX_PLANES = 16;
+  localparam int MAX_PLANES = 18;
   localparam int ROW_BEATS = 19;
   localparam int PLANE_BEATS = 32 * ROW_BEATS;
   localparam int MAX_BEATS = MAX_PLANES * PLANE_BEATS;
@@ -104,6 +104,7 @@ module lbm_axi_memory (
   int write_row [2][4];
   int write_beat [2][4];
   int plane_bytes [2][MAX_PLANES];
+  longint plane_cycle [2][MAX_PLANES];
   int order_failures [2] = '{default: 0};
 
   // Write log
@@ -236,6 +237,7 @@ module lbm_axi_memory (
     end
     for (int z = 0; z < MAX_PLANES; z++) begin
       plane_bytes[window][z] = 0;
+      plane_cycle[window][z] = -1;
     end
     log_cycle.delete();
     log_time.delete();
@@ -407,8 +409,11 @@ module lbm_axi_memory (
     // Report finished planes
     plane = row / 32;
     plane_bytes[window][plane] += bytes;
-    if (plane_bytes[window][plane] == 64 * PLANE_BEATS && verbose) begin
-      $display("plane %0d written", plane);
+    if (plane_bytes[window][plane] == 64 * PLANE_BEATS) begin
+      plane_cycle[window][plane] = cycle;
+      if (verbose) begin
+        $display("plane %0d written", plane);
+      end
     end
   endtask
 

@@ -16,7 +16,7 @@ module lbm_halo_neighbor #(
   input  logic        tile_test_mode
 );
 
-  localparam int MAX_PLANES = 16;
+  localparam int MAX_PLANES = 18;
   localparam int MAX_SEQUENCE_PLANES = 320;
   localparam int MAX_FLITS = 42 * MAX_SEQUENCE_PLANES;
   localparam int MAX_RECORDS = 1024 * MAX_PLANES;

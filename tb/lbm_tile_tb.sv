@@ -21,6 +21,9 @@ module lbm_tile_tb;
   localparam int SWEEP_TIMEOUT = 60000;
   localparam int HOLD_CYCLES = 1000000;
   localparam int LONG_PLANES = 300;
+  localparam int RATE_FIRST_PLANE = 2;
+  localparam int RATE_LAST_PLANE = 14;
+  localparam real RATE_MIN = 995.0;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -765,6 +768,62 @@ module lbm_tile_tb;
                    u_memory.max_reads_outstanding, u_memory.max_writes_outstanding));
   endtask
 
+  // Rate under eager neighbors
+  // Every neighbor sends from link-up on whenever it holds a credit, one flit every two
+  // cycles, and returns each credit in the cycle after the tile's flit. The rate is taken
+  // between the ends of two planes, clear of the sweep's first and last planes.
+  task automatic run_credit_rate();
+    longint cycles;
+    real    rate;
+    u_memory.latency_min = 200;
+    u_memory.latency_max = 200;
+    u_memory.response_min = 60;
+    u_memory.response_max = 60;
+    u_west.start_on_read = 1'b0;
+    u_south.start_on_read = 1'b0;
+    u_east.start_on_read = 1'b0;
+    u_north.start_on_read = 1'b0;
+    u_west.credit_delay_min = 0;
+    u_west.credit_delay_max = 0;
+    u_south.credit_delay_min = 0;
+    u_south.credit_delay_max = 0;
+    u_east.credit_delay_min = 0;
+    u_east.credit_delay_max = 0;
+    u_north.credit_delay_min = 0;
+    u_north.credit_delay_max = 0;
+    wait_links("credit rate");
+
+    // Let the neighbors use their pools before the start
+    prepare_sweep(0);
+    configure(0);
+    u_west.begin_sweep();
+    u_south.begin_sweep();
+    u_east.begin_sweep();
+    u_north.begin_sweep();
+    wait_cycles(300);
+    note("credit rate sweep: start with the neighbors' flits waiting");
+    write_register(CONTROL, 32'h1);
+    finish_sweep(0, "credit rate sweep");
+    release_start("credit rate sweep");
+
+    // Report the rate
+    if (planes <= RATE_LAST_PLANE || u_memory.plane_cycle[0][RATE_FIRST_PLANE] < 0 ||
+        u_memory.plane_cycle[0][RATE_LAST_PLANE] < 0) begin
+      fail($sformatf("credit rate: planes %0d and %0d not both written", RATE_FIRST_PLANE,
+                     RATE_LAST_PLANE));
+      return;
+    end
+    cycles = u_memory.plane_cycle[0][RATE_LAST_PLANE] - u_memory.plane_cycle[0][RATE_FIRST_PLANE];
+    rate = 1024.0 * real'(RATE_LAST_PLANE - RATE_FIRST_PLANE) * 1000.0 / real'(cycles);
+    $display("FIGURE credit_cells_per_kcycle %0.1f", rate);
+    note($sformatf("credit rate: planes %0d to %0d written in %0d core cycles, %0.1f cycles a plane",
+                   RATE_FIRST_PLANE, RATE_LAST_PLANE, cycles,
+                   real'(cycles) / real'(RATE_LAST_PLANE - RATE_FIRST_PLANE)));
+    if (rate < RATE_MIN) begin
+      fail($sformatf("credit rate: %0.1f cells per 1000 cycles, below %0.1f", rate, RATE_MIN));
+    end
+  endtask
+
   // Finish a sweep of the enable changes
   // Every link is up, so the tile sends one flit sequence on each side, enabled or not.
   task automatic finish_enable_sweep(input string what, input int west_sent, input int north_sent);
@@ -1418,6 +1477,7 @@ module lbm_tile_tb;
     dest_base[1] = 40'h01_0000_8000;
     case (test_name)
       "workload", "solids", "disabled": case_name = test_name;
+      "credit_rate": case_name = "rate";
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
       default: begin
@@ -1449,7 +1509,12 @@ module lbm_tile_tb;
     end
 
     case (test_name)
-      "workload": run_workload();
+      "workload": begin
+        run_workload();
+        switch_case("rate");
+        run_credit_rate();
+      end
+      "credit_rate": run_credit_rate();
       "solids": run_single("solids sweep");
       "disabled": run_disabled();
       "axi_stalls": run_axi_stalls();
