@@ -262,9 +262,11 @@ storage. The review worked the cases with a cycle model of its own.
        its second read beat.
      - ``workload``: 995.0 with the four-cell row queue, 985.6 with that and
        one read beat in the stream unit, 995.7 on main with the relay offered
-       a cycle earlier (1eb0ba1)
-     - open: the stream unit keeps its second read beat,
-       and the workload reads 995.7
+       a cycle earlier (1eb0ba1); its second sweep, with neighbors that send
+       as soon as credits allow, read 994.2 until the column receivers freed
+       cell flits and returned their credits earlier
+     - passed at RTL: the stream unit keeps its second read beat, and both
+       sweeps of the workload read 1000.0
    * - B2
      - The stream unit's text lets a column transmitter's beat leave in the
        second cycle after its cell went out, the halo text in the cycle in

@@ -648,9 +648,11 @@ the queue after this cycle's send, decided a cycle ahead as the Stream unit
 section gives. The stream unit reads a row's two halves in consecutive slots,
 and each half's 21 flits take the transmitter about as long as the slot's
 reads. The queue fills mostly at the start of a row, while the transmitter
-waits for the plane's relay low, which the neighbor sends only as its credits
-allow, and its depth sets how long the head beat then waits. The workload
-keeps 995.7 cells per 1000 cycles with four cells.
+waits for the plane's relay low. A neighbor that sends as soon as credits
+allow has its pool in use, so it sends that relay only against a credit that
+the tile returns for a freed flit (see Receiver and Link state). The queue's
+depth and the timing of those credits set how long the head beat then waits.
+With four cells, no frame of either workload sweep waits for the head beat.
 
 A column transmitter (w, e) queues no cell. It decides to send its edge cell
 in a cycle in which the stream unit offers the beat (beat_valid), and in the
@@ -743,11 +745,15 @@ its values is left for the next sweep.
 Receiver
 ~~~~~~~~
 
-The receiver keeps each pool in its own circular store and frees a flit when
-the last target that uses it has been computed. The halo unit serves every
-tile-edge source of the crossbar from these stores, one frame ahead. Sources in
-plane -1 or Z, and every source of a disabled side, read as solid. If a needed
-flit has not arrived, the next frame waits.
+The receiver keeps each pool in its own circular store and frees a flit once
+the halo unit has read it for the last target that uses it. A row receiver
+frees the flits whose last row target is in the running frame after that
+frame's row reads. A column receiver frees a cell flit as soon as the
+prefetch has read it for its last column target, before the rest of that
+target's values, and a quad flit once the prefetch stage is full. The halo
+unit serves every tile-edge source of the crossbar from these stores, one
+frame ahead. Sources in plane -1 or Z, and every source of a disabled side,
+read as solid. If a needed flit has not arrived, the next frame waits.
 
 A flit waits behind the pin register in a spill queue (two flits on the s and
 n sides, three on the w and e sides) until the store's write port is free. A
@@ -775,6 +781,10 @@ Its receiver raises rx_ready only with empty stores. At every rise of link-up
 the transmitter's credits restart from zero and the receiver returns the full
 credit count of each pool, one pulse per cycle on each credit bit. While the
 link is down the transmitter sends nothing and the receiver ignores rx_valid.
+
+Credits of freed flits go out at most every second cycle, on one of the two
+bits at a time and cell credits first, and a credit can go out in the cycle
+after its flit is freed.
 
 The north pins are a quarter's height away from the halo unit in the strip, so
 the north link's flits and credits pass one more register on the way, in both
@@ -1132,3 +1142,17 @@ Changes after the freeze:
   written. Reason: a quarter unit run at 95% write stall (``quarter_sw``,
   seed 3) queued an eighth beat and lost it, in the design before the
   storage budget as well.
+- A column receiver frees a cell flit as soon as the prefetch has read it
+  for its last target, rather than when the prefetch stage is full, and a
+  freed flit's credit can go out in the next cycle rather than the one after.
+  Reason: the workload run's sweep with neighbors that send as soon as
+  credits allow read 994.2 cells per 1000 cycles (1,030 cycles a plane),
+  below the full rate that the Link state section gives. At the start of
+  each plane the s transmitter waited for its relay low, which the west
+  neighbor could send only against a credit freed at the end of a prefetch
+  fill, and its full queue held the first beats of row 0 at the head for
+  nine cycles, so the next frame waited five cycles for the quarters'
+  arrival quads. Once a plane, a flit that waited for a macro's write port
+  also held halo_ready low for one cycle. With the earlier credits the same
+  sweep reads 1000.0 and no frame waits, and the workload's first sweep
+  reads 1000.0 as well.

@@ -271,21 +271,29 @@ module lbm_halo_fetch #(
   end
 
   // Release flits whose last column target is staged
+  // Only the minus items (1 and 6) read cell flits below the new limit, so
+  // the cell limit moves once item 6 is done. Item 8 may wait for a flit of
+  // the next block, which a neighbour with its pool in use sends only
+  // against these credits.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       cell_limit_block <= '0;
       cell_limit_offset <= '0;
       quad_limit_block <= '0;
       quad_limit_rank <= '0;
-    end else if (state == STATE_FILL && item == 4'd10 && !pending) begin
-      cell_limit_block <= plane;
-      cell_limit_offset <= (row == 4'd0) ? 6'd1 : {1'b0, row, 1'b1};
-      if (plane == 12'd1) begin
-        quad_limit_block <= '0;
-        quad_limit_rank <= 4'((5'(row) + 5'd1) >> 2);
-      end else if (plane != '0) begin
-        quad_limit_block <= plane - 12'd1;
-        quad_limit_rank <= 4'(((5'(row) + 5'd1) >> 2) << 1);
+    end else if (state == STATE_FILL) begin
+      if (item >= 4'd7) begin
+        cell_limit_block <= plane;
+        cell_limit_offset <= (row == 4'd0) ? 6'd1 : {1'b0, row, 1'b1};
+      end
+      if (item == 4'd10 && !pending) begin
+        if (plane == 12'd1) begin
+          quad_limit_block <= '0;
+          quad_limit_rank <= 4'((5'(row) + 5'd1) >> 2);
+        end else if (plane != '0) begin
+          quad_limit_block <= plane - 12'd1;
+          quad_limit_rank <= 4'(((5'(row) + 5'd1) >> 2) << 1);
+        end
       end
     end
   end

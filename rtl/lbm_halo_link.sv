@@ -33,6 +33,8 @@ module lbm_halo_link #(
   logic       cell_pulse;
   logic       quad_pulse;
   logic       owed_turn;
+  logic       cell_due;
+  logic       quad_due;
 
   assign link_up = rx_ready & tx_ready_pin;
   // The status synchronizer takes link-up from a register: the AND of two
@@ -79,10 +81,15 @@ module lbm_halo_link #(
   // Return the full pool at one credit per cycle and pool, freed flits at half that rate
   // A neighbour that waits for credits then sends at most one flit every two
   // cycles, which the spill queues absorb across the row reads of a frame.
+  // A flit freed in this cycle takes the turn at once. A neighbour with its
+  // pool in use sends the relay that a row transmitter waits for at each
+  // plane's start only against these credits.
   assign owed_turn = !rx_credit[0] && !rx_credit[1];
-  assign cell_pulse = cell_return_left != '0 || (cell_owed != '0 && owed_turn);
+  assign cell_due = cell_owed != '0 || freed_cell;
+  assign quad_due = quad_owed != '0 || freed_quad;
+  assign cell_pulse = cell_return_left != '0 || (cell_due && owed_turn);
   assign quad_pulse = quad_return_left != '0 ||
-                      (quad_owed != '0 && owed_turn && (cell_owed == '0 || cell_return_left != '0));
+                      (quad_due && owed_turn && (!cell_due || cell_return_left != '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin

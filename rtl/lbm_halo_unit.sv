@@ -835,7 +835,6 @@ module lbm_halo_unit (
   // Queue four cells on each row side
   // The queue takes a row's first beats while the transmitter waits for the
   // plane's relay low, which the neighbour sends only as its credits allow.
-  // The workload run keeps 995.7 cells per 1000 cycles with four cells.
   for (genvar s = 0; s < 4; s++) begin : g_tx
     localparam int LOW = (s == W) ? 0 : (s == E) ? 2 : (s == S) ? 4 : 6;
     localparam int LOW_SOURCE = (s == W || s == E) ? S : W;

@@ -95,5 +95,6 @@ tile 38, clock tree      CTS          -123.6     -3.22        -48.5   n/a       
 bench, first build       RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         bench-first-integration.rst
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
+credit rate              RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         credit-rate.rst
 mutation check           RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         mutants-first.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================

@@ -69,8 +69,8 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
 | Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass; `signoff run --only lock,design,bench` passes; the quarter unit bench passes its 13 runs, eight of them at 90% and 95% write stall, and the halo unit bench its runs; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22, quarter runs 16 and 17, before the storage budget's first step) | bench on 49c2a8b and later; quarter sign-off of runs 16 and 17 | closed at RTL |
-| Throughput | at least 995 cells per 1000 cycles | 995.7 (999.3 before the halo row queues went from five cells to four) | `+test=workload`, bench on 49c2a8b (runs/storage-budget-step1.rst) | met at RTL, with 0.7 to spare |
-| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains) and the room rule's fix for a beat lost under write back-pressure; coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile, RTL of ffc01dc at a428b57 and of 4454620 | closed; CI measures coverage from the freeze on |
+| Throughput | at least 995 cells per 1000 cycles | 1000.0 over the workload's steady window, and 1000.0 over planes 2 to 14 of its second sweep, whose neighbors send as soon as credits allow (18 planes, reads after 200 cycles); before the column receivers freed cell flits and returned credits earlier, 995.7 and 994.2 | `+test=workload`, both sweeps (runs/credit-rate.rst; runs/storage-budget-step1.rst for the earlier steps) | met at RTL, with 5.0 to spare |
+| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure and the column receivers' earlier credits (the rate with eager neighbors); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile, RTL of ffc01dc at a428b57 and of 4454620 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
 | Mutants | 85% of 30 and 70% of 20 caught | after the storage budget's first step 28 of 30 and 18 of 20 (4454620, run stopped while it tried the survivors for equivalence), and in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants`, CI dry runs on ffc01dc and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. The three new survivors owe a test or an argument (doc/verification.rst). Survivors of the freeze's draw: a grant copy's clear value (new), the crossbar's `source == r` constant bit, the unpack bit 14 and `symmetric_y_q` in a relaxation unit's carry logic, none of which can change a defined output (doc/verification.rst), and the root gates' force term, which the four-state reset simulation catches. Signoff's proofs were killed for memory in this run |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
