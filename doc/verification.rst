@@ -34,7 +34,7 @@ run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The twelve runs take about 20 seconds of simulation together.
+the run before the first clock. The twelve runs take about 35 seconds of simulation together, 5 of them for ``workload``.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,

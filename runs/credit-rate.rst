@@ -76,10 +76,43 @@ sweep read 1000.0 also with credit delays of 1 and 4 cycles, read latencies
 of 2, 20 and 100 cycles, write responses after 4 cycles and neighbors that
 start at the tile's first read.
 
+Sign-off's bench on the committed RTL (``signoff run signoff/lbm_tile.toml
+--only lock,design,bench``)::
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        20 of 20 items passed, 146 s
+   figures: bench_cells_per_kcycle=1000 ... bench_credit_cells_per_kcycle=1000
+
+The twelve runs simulated for 34.9 s together, 5.2 s of them in
+``workload`` (about 2 s with one sweep), against sign-off's 40 s.
+
+Margin
+------
+
+The bench's neighbor sends in the cycle after it sees a credit. A neighbor
+tile of this design takes two cycles more, through its credit pin register
+and its credit count, and the north link's pin stage adds two. A local copy
+of the neighbor model that counts each credit some cycles late gives, in
+cycles a plane over planes 2 to 14:
+
+========================================  =======  =======  =======  =======
+Credit counted late by                    0        2        4        6
+========================================  =======  =======  =======  =======
+Before                                    1030.0   1030.9   1033.8   n/a
+Committed (credit at the free, limit)     1024.0   1029.0   1028.9   1031.9
+Committed and five-cell row queues        1024.0   1028.0   1025.9   1026.9
+Five-cell row queues alone                1025.0   1025.9   1027.8   1029.8
+========================================  =======  =======  =======  =======
+
+At 1,029 cycles a plane the rate is 995.1, so against a neighbor tile the
+committed design meets 995 with almost nothing to spare, and the fifth row
+cell would keep about 2 cells per 1000 cycles in hand.
+
 Not checked
 -----------
 
-Timing of the credit path: a free now reaches the rx_credit pin register
-through the receiver's limit comparison. A real neighbor tile takes a few
-cycles more than the bench's model from credit to flit, so the rate against
-an array of tiles has not been measured.
+Timing of the credit path: a free now reaches the rx_credit register
+through the receiver's limit comparison in the same cycle. No synthesis,
+placement, coverage, mutation or gate-level run has been made on the changed
+RTL. A real neighbor tile takes a few cycles more than the bench's model from
+credit to flit, so the rate against an array of tiles has not been measured.
