@@ -103,11 +103,11 @@
       "+test=axi_stalls",
       "+test=halo_skew",
       "+test=halo_stall",
-      "+test=ring",
+      "+test=ring +then=ring_release,status_word",
       "+test=core_reset",
       "+test=link",
       "+test=resets +verilator+rand+reset+2",
-      "+test=axi_error",
+      "+test=axi_error +then=held_error",
       "+test=long_column"
     ],
     "timescale": "1ns/1ps"

@@ -98,7 +98,10 @@ a queue, and checks each echo: the header with the hop count decremented, the
 data word unchanged for writes and for packets to other tiles, and the register
 value for reads, exactly two ring cycles after the tile took each word. It
 reports any other word on ``ring_out``. After a ring reset it sends nothing for
-four ring cycles and ignores the words of packets that the reset cut.
+four ring cycles and ignores the words of packets that the reset cut. For raw
+traffic the bench drives words cycle by cycle through the host, which then
+logs every returned word with its ring cycle instead of checking it. Reads in
+back-to-back packets sample a register in every other ring cycle.
 
 Runs
 ----
@@ -226,6 +229,32 @@ Runs
        it ends with cells still in the lanes. A fourth sweep is exact and
        clears the error bit.
      - S3, F2
+   * - ``ring_release``
+     - small
+     - Raw words around the release of a six-cycle ring reset. A read of
+       CONTROL with its header at the second ring edge after the release,
+       then packets back to back from edge 0 and from edge -3: packets that
+       start before edge 3 are dropped whole, with no word passed on and no
+       register written, and the later ones are taken and passed on in their
+       cycles. No sweep starts. Runs after ``ring``.
+     - R4
+   * - ``held_error``
+     - small
+     - Links down and every side disabled. Sweep B is held while sweep A runs,
+       then A gets SLVERR on a read and, in a second round, on a write. A
+       must end with STATUS done and error, B must never run, no request
+       follows while start stays set, and error stays set after start falls.
+       A sweep with the case's links then clears it. Runs after
+       ``axi_error``.
+     - none
+   * - ``status_word``
+     - small
+     - STATUS read in back-to-back packets across the ends of two good sweeps
+       and of 20 error sweeps with the links down, whose memory latency and
+       error index move the end by one or two core cycles at a time. Every
+       word must be idle, busy or the end state, in that order. Runs after
+       ``ring``.
+     - none
    * - ``long_column``
      - small
      - A sweep of 300 planes with every side linked and disabled and every
@@ -238,7 +267,10 @@ Runs
      - R7
 
 The entries of plusargs are the run names above, with
-``+verilator+rand+reset+2`` added for ``resets``.
+``+verilator+rand+reset+2`` added for ``resets``. Sign-off allows twelve runs,
+so ``+then=NAME,NAME`` runs further tests after the named one in the same
+simulation: ``ring_release`` and ``status_word`` after ``ring``, ``held_error``
+after ``axi_error``. Each of them also runs alone as ``+test=NAME``.
 
 Readings of the specification
 -----------------------------

@@ -28,6 +28,11 @@ module lbm_ring_host (
   logic [31:0] captured_word = '0;
   echo_t       echoes [$];
 
+  // Log of returned words, kept instead of the echo checks while logging is set
+  bit          logging = 1'b0;
+  longint      log_edge [$];
+  logic [31:0] log_word [$];
+
   initial begin
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -44,6 +49,11 @@ module lbm_ring_host (
     if (!ring_rst_n) begin
       quiet_until = edge_count + longint'(RESET_QUIET);
       echoes.delete();
+    end else if (logging) begin
+      if (ring_out_valid) begin
+        log_edge.push_back(edge_count);
+        log_word.push_back(ring_out_data);
+      end
     end else begin
       if (echoes.size() > 0 && echoes[0].due < edge_count) begin
         fail($sformatf("no echo of %h", echoes[0].word));
@@ -209,6 +219,66 @@ module lbm_ring_host (
     ring_in_data = '0;
     next_ticket++;
     wait_echoes();
+  endtask
+
+  // Log raw traffic
+  // The caller drives words with put_word between edges. A word driven while edge_count
+  // reads N is taken at the edge that the log records as N, and returns at N + LATENCY.
+  task automatic start_log();
+    wait (requests_done == requests_posted);
+    log_edge.delete();
+    log_word.delete();
+    logging = 1'b1;
+  endtask
+
+  task automatic put_word(input logic valid, input logic [31:0] data);
+    ring_in_valid = valid;
+    ring_in_data = valid ? data : '0;
+  endtask
+
+  task automatic stop_log();
+    put_word(1'b0, '0);
+    repeat (LATENCY + 2) @(posedge ring_clk);
+    quiet_until = edge_count + 1;
+    logging = 1'b0;
+  endtask
+
+  // Read one register in back-to-back packets
+  task automatic read_burst(input logic [7:0] index, input int count, output logic [31:0] values [$]);
+    logic [31:0] header;
+    longint      first_edge;
+    header = {1'b0, 7'd0, 8'd0, 8'd0, index};
+    values.delete();
+    start_log();
+    @(posedge ring_clk);
+    #1ns;
+    first_edge = edge_count;
+    for (int n = 0; n < count; n++) begin
+      put_word(1'b1, header);
+      @(posedge ring_clk);
+      #1ns;
+      put_word(1'b1, 32'hBAD0_0000 | 32'(index));
+      @(posedge ring_clk);
+      #1ns;
+    end
+    stop_log();
+
+    // Check the framing of the returned words
+    for (int n = 0; n < 2 * count; n++) begin
+      if (n >= log_edge.size() || log_edge[n] != first_edge + longint'(n + LATENCY)) begin
+        fail($sformatf("read burst: word %0d of %0d did not return in its cycle", n, 2 * count));
+        return;
+      end
+      if (n % 2 == 0 && log_word[n] != {header[31:24], 8'hFF, header[15:0]}) begin
+        fail($sformatf("read burst: header returned as %h", log_word[n]));
+      end
+      if (n % 2 == 1) begin
+        values.push_back(log_word[n]);
+      end
+    end
+    if (log_edge.size() != 2 * count) begin
+      fail($sformatf("read burst: %0d words returned for %0d packets", log_edge.size(), count));
+    end
   endtask
 
 endmodule

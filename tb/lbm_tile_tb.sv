@@ -1407,9 +1407,348 @@ module lbm_tile_tb;
     run_sweep(0, "sweep 4");
   endtask
 
+  // Ring reset release run
+  // Each trial drives raw words around the release of a six-cycle ring reset. Word j is
+  // taken at ring edge j - 4, counted from the first ring edge after ring_rst_n rises.
+  // The endpoint frames the words through the reset and takes the packets whose header
+  // comes at edge 3 or later. Every packet that starts earlier is dropped whole.
+  localparam int RELEASE_WORDS = 12;
+  localparam int RELEASE_FIRST_EDGE = -4;
+  localparam int RELEASE_TAKEN_EDGE = 3;
+  localparam int RELEASE_RESET_CYCLES = 6;
+
+  task automatic release_trial(input string what, input logic [32:0] words [RELEASE_WORDS]);
+    longint      edge_zero;
+    longint      expected_edge [$];
+    logic [31:0] expected_word [$];
+    bit          data_next;
+    bit          taken;
+    int          word_edge;
+    int          errors;
+
+    // Drive the words around the release
+    u_ring.start_log();
+    @(posedge ring_clk);
+    #2ns;
+    ring_rst_n = 1'b0;
+    edge_zero = u_ring.edge_count + longint'(RELEASE_RESET_CYCLES - 1);
+    for (int j = 0; j < RELEASE_WORDS; j++) begin
+      @(posedge ring_clk);
+      #1ns;
+      u_ring.put_word(words[j][32], words[j][31:0]);
+      if (j == RELEASE_RESET_CYCLES - 1) begin
+        #1ns;
+        ring_rst_n = 1'b1;
+      end
+    end
+    @(posedge ring_clk);
+    #1ns;
+    u_ring.stop_log();
+
+    // Frame the words as a later tile would
+    data_next = 1'b0;
+    taken = 1'b0;
+    for (int j = 0; j < RELEASE_WORDS; j++) begin
+      word_edge = j + RELEASE_FIRST_EDGE;
+      if (!words[j][32]) begin
+        data_next = 1'b0;
+      end else if (!data_next) begin
+        data_next = 1'b1;
+        taken = word_edge >= RELEASE_TAKEN_EDGE;
+        if (taken) begin
+          expected_edge.push_back(edge_zero + longint'(word_edge + 2));
+          expected_word.push_back({words[j][31:24], words[j][23:16] - 8'd1, words[j][15:0]});
+        end
+      end else begin
+        data_next = 1'b0;
+        if (taken) begin
+          expected_edge.push_back(edge_zero + longint'(word_edge + 2));
+          expected_word.push_back(words[j][31:0]);
+        end
+      end
+    end
+
+    // Compare the words that left the tile
+    errors = 0;
+    for (int n = 0; n < u_ring.log_word.size() || n < expected_word.size(); n++) begin
+      if (n >= u_ring.log_word.size()) begin
+        fail($sformatf("%s: word %h missing at ring edge %0d after the release", what,
+                       expected_word[n], expected_edge[n] - edge_zero));
+        errors++;
+      end else if (n >= expected_word.size() || u_ring.log_edge[n] != expected_edge[n] ||
+                   u_ring.log_word[n] != expected_word[n]) begin
+        fail($sformatf("%s: ring_out word %h at ring edge %0d after the release, expected %s", what,
+                       u_ring.log_word[n], u_ring.log_edge[n] - edge_zero,
+                       n < expected_word.size() ?
+                       $sformatf("%h at edge %0d", expected_word[n], expected_edge[n] - edge_zero) :
+                       "none"));
+        errors++;
+      end
+      if (errors >= 4) begin
+        break;
+      end
+    end
+    if (errors == 0) begin
+      note($sformatf("%s: %0d words passed on as expected", what, expected_word.size()));
+    end
+  endtask
+
+  task automatic run_ring_release();
+    logic [32:0] words [RELEASE_WORDS];
+    logic [31:0] value;
+    wait_cycles(100);
+    u_memory.request_seen = 1'b0;
+
+    // Send a read of CONTROL whose header comes at edge 2
+    words = '{default: '0};
+    words[6] = {1'b1, 1'b0, 7'h00, 8'd0, 8'h00, CONTROL};
+    words[7] = {1'b1, 1'b1, 7'h00, 8'd0, 8'h00, CONTROL};
+    release_trial("header at edge 2", words);
+    check_defaults("after a packet cut by the release");
+
+    // Send packets back to back from edge 0
+    // The data word of the packet at edge 2 looks like a write of CONTROL with start set,
+    // and the header of the next packet like its data word.
+    words = '{default: '0};
+    words[4] = {1'b1, 1'b1, 15'h0, 8'h00, PLANES};
+    words[5] = {1'b1, 32'h0000_0111};
+    words[6] = {1'b1, 1'b1, 15'h0, 8'h00, OMEGA};
+    words[7] = {1'b1, 1'b1, 15'h0, 8'h00, CONTROL};
+    words[8] = {1'b1, 1'b1, 15'h0, 8'h00, PLANES};
+    words[9] = {1'b1, 32'h0000_0A5A};
+    words[10] = {1'b1, 1'b1, 15'h0, 8'h00, HALO_ENABLE};
+    words[11] = {1'b1, 32'h0000_0005};
+    release_trial("packets back to back from edge 0", words);
+    expect_register(CONTROL, 32'h1, 32'h0, "CONTROL after packets back to back from edge 0");
+    expect_register(OMEGA, 32'hFFFF_FFFF, 32'h0, "OMEGA from the packet at edge 2");
+    expect_register(PLANES, 32'hFFF, 32'hA5A, "PLANES from the packet at edge 4");
+    expect_register(HALO_ENABLE, 32'hF, 32'h5, "HALO_ENABLE from the packet at edge 6");
+
+    // Send packets back to back from edge -3
+    // The packet at edge 5 is a read for another tile and passes unchanged.
+    words = '{default: '0};
+    words[1] = {1'b1, 1'b1, 15'h0, 8'h00, CONTROL};
+    words[2] = {1'b1, 32'h0000_0001};
+    words[3] = {1'b1, 1'b1, 15'h0, 8'h00, PLANES};
+    words[4] = {1'b1, 32'h0000_0007};
+    words[5] = {1'b1, 1'b1, 15'h0, 8'h00, OMEGA};
+    words[6] = {1'b1, 32'h1234_5678};
+    words[7] = {1'b1, 1'b1, 15'h0, 8'h00, DST_HI};
+    words[8] = {1'b1, 32'h0000_00C3};
+    words[9] = {1'b1, 1'b0, 7'h00, 8'd2, 8'h00, ID};
+    words[10] = {1'b1, 32'hCAFE_F00D};
+    release_trial("packets back to back from edge -3", words);
+    expect_register(CONTROL, 32'h1, 32'h0, "CONTROL after packets back to back from edge -3");
+    expect_register(PLANES, 32'hFFF, 32'h0, "PLANES from the packet at edge -1");
+    expect_register(OMEGA, 32'hFFFF_FFFF, 32'h0, "OMEGA from the packet at edge 1");
+    expect_register(DST_HI, 32'hFF, 32'hC3, "DST_HI from the packet at edge 3");
+
+    // Check that no sweep started
+    wait_cycles(300);
+    if (u_memory.request_seen) begin
+      fail("a sweep started from words sent at the ring reset's release");
+      write_register(CONTROL, 32'h0);
+      core_reset(CORE_RESET_CYCLES, 1'b1);
+      wait_links("after the release trials");
+    end
+    read_register(CONTROL, value);
+    note($sformatf("ring reset release: CONTROL %h after the trials", value));
+    ring_reset(RING_RESET_CYCLES);
+  endtask
+
+  // Held request run
+  // A sweep that a held request follows ends in error. The core must withdraw the request
+  // and show done with error until start falls, and keep error until the next sweep.
+  task automatic held_error_round(input bit write_error);
+    logic [31:0] status;
+    int          error_index;
+    int          returned_before;
+    string       what;
+    what = write_error ? "write error before a held request" : "read error before a held request";
+
+    // Start sweep A
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    returned_before = write_error ? u_memory.writes_responded : u_memory.reads_returned;
+    note($sformatf("%s: sweep A starts", what));
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 20);
+
+    // Hold sweep B
+    write_register(CONTROL, 32'h0);
+    write_register(DST_LO, {dest_base[1][31:6], 6'h0});
+    write_register(DST_HI, {24'h0, dest_base[1][39:32]});
+    write_register(CONTROL, 32'h1);
+    expect_status(32'h0000_0007, 32'h1, {what, ", sweep B held"});
+
+    // Fail sweep A
+    // Restart the read order once A has drained, so that a sweep B that runs anyway
+    // reads in order.
+    if (write_error) begin
+      error_index = u_memory.sweep_writes + 8;
+      u_memory.write_error_at = error_index;
+    end else begin
+      error_index = u_memory.read_index + 8;
+      u_memory.read_error_at = error_index;
+    end
+    note($sformatf("%s: error response at transaction %0d of sweep A", what, error_index));
+    while ((write_error ? u_memory.writes_responded : u_memory.reads_returned) <=
+           returned_before + error_index || u_memory.outstanding() != 0) begin
+      @(posedge clk);
+    end
+    u_memory.restart_sweep();
+    u_memory.read_error_at = -1;
+    u_memory.write_error_at = -1;
+
+    // Expect done with error and no sweep B
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[2:0] != 3'b110) begin
+      fail($sformatf("%s: STATUS %h at the end, expected done and error", what, status));
+    end
+    if (u_memory.window_writes[1] != 0) begin
+      fail($sformatf("%s: held sweep B ran after the error end (%0d writes)", what,
+                     u_memory.window_writes[1]));
+    end
+    stay_quiet(500, {what, ", start held"});
+    expect_status(32'h0000_0007, 32'h6, {what, ", start held"});
+
+    // Clear start and keep error
+    release_start(what);
+    expect_status(32'h0000_0007, 32'h4, {what, ", start cleared"});
+  endtask
+
+  task automatic run_held_error();
+    // Take every link down and disable the sides
+    halo_enable = 4'h0;
+    u_west.present = 1'b0;
+    u_south.present = 1'b0;
+    u_east.present = 1'b0;
+    u_north.present = 1'b0;
+    wait_cycles(200);
+    held_error_round(1'b0);
+    held_error_round(1'b1);
+
+    // Run a sweep with the case's links
+    // The next accepted request clears error.
+    switch_case("small");
+    wait_links("after the held-request errors");
+    run_sweep(0, "sweep after the held-request errors");
+    expect_status(32'h0000_0007, 32'h0, "after the sweep that followed the errors");
+  endtask
+
+  // STATUS word run
+  // Read STATUS in back-to-back packets across sweep ends, and check that every word is a
+  // state of the core, in the order in which the core passes through them: idle, a
+  // request pending with the last sweep's error still set, busy, then the end state. The
+  // trials move the end by single core cycles against the ring edges.
+  localparam int STATUS_READS = 40;
+  localparam int STATUS_ERROR_TRIALS = 20;
+
+  task automatic check_status_words(input logic [31:0] values [$], input bit last_error,
+                                    input logic [2:0] end_state, input string what);
+    int stage;
+    int next;
+    stage = 0;
+    foreach (values[n]) begin
+      case (values[n][2:0])
+        {last_error, 2'b00}: next = 0;
+        3'b101: next = last_error ? 1 : -1;
+        3'b001: next = 2;
+        end_state: next = 3;
+        default: next = -1;
+      endcase
+      if (next < stage) begin
+        fail($sformatf("%s: STATUS read %0d of %0d is %h after %h", what, n, values.size(),
+                       values[n], n > 0 ? values[n - 1] : 32'h0));
+        return;
+      end
+      stage = next;
+    end
+    if (stage != 3) begin
+      fail($sformatf("%s: the burst of %0d reads ended before the sweep (last %h)", what,
+                     values.size(), values[values.size() - 1]));
+    end
+  endtask
+
+  task automatic run_status_word();
+    logic [31:0] values [$];
+    string       what;
+
+    // Read across the ends of good sweeps
+    wait_links("status word");
+    for (int trial = 0; trial < 2; trial++) begin
+      what = $sformatf("good sweep %0d", trial);
+      prepare_sweep(0);
+      configure(0);
+      u_memory.last_response_delay = 100 + 7 * trial;
+      write_register(CONTROL, 32'h1);
+      wait_writes(0, 640 * planes - 8);
+      u_ring.read_burst(STATUS, STATUS_READS, values);
+      check_status_words(values, 1'b0, 3'b010, what);
+      finish_sweep(0, what);
+      release_start(what);
+    end
+    u_memory.last_response_delay = 0;
+
+    // Read across error ends with the links down
+    // An error end comes a fixed time after the error response, so each latency step
+    // moves it by one or two core cycles, and the error index moves it further.
+    halo_enable = 4'h0;
+    u_west.present = 1'b0;
+    u_south.present = 1'b0;
+    u_east.present = 1'b0;
+    u_north.present = 1'b0;
+    wait_cycles(200);
+    configure(0);
+    for (int trial = 0; trial < STATUS_ERROR_TRIALS; trial++) begin
+      what = $sformatf("error sweep %0d", trial);
+      prepare_sweep(0);
+      u_memory.latency_min = 60 + trial / 2;
+      u_memory.latency_max = 60 + trial / 2;
+      u_memory.read_error_at = 12 + trial % 2;
+      write_register(CONTROL, 32'h1);
+      u_ring.read_burst(STATUS, STATUS_READS, values);
+      check_status_words(values, trial > 0, 3'b110, what);
+      write_register(CONTROL, 32'h0);
+      wait_status(DONE, 1'b0, 200, what);
+    end
+    u_memory.read_error_at = -1;
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 150;
+    note($sformatf("status word: %0d error ends and 2 good ends read in every other ring cycle",
+                   STATUS_ERROR_TRIALS));
+
+    // Restore the case's links
+    switch_case("small");
+    wait_links("after the status word trials");
+  endtask
+
+  // Run further tests after the named one
+  task automatic run_further(input string names);
+    string name;
+    int    start;
+    start = 0;
+    for (int n = 0; n <= names.len(); n++) begin
+      if (n == names.len() || names[n] == ",") begin
+        name = names.substr(start, n - 1);
+        start = n + 1;
+        note($sformatf("then test %s", name));
+        case (name)
+          "ring_release": run_ring_release();
+          "held_error": run_held_error();
+          "status_word": run_status_word();
+          default: fail($sformatf("unknown test %s after %s", name, test_name));
+        endcase
+      end
+    end
+  endtask
+
   // Test selection
   initial begin
-    bit ok;
+    bit    ok;
+    string further_names;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -1420,6 +1759,7 @@ module lbm_tile_tb;
       "workload", "solids", "disabled": case_name = test_name;
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
+      "ring_release", "held_error", "status_word": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1461,8 +1801,14 @@ module lbm_tile_tb;
       "resets": run_resets();
       "axi_error": run_axi_error();
       "long_column": run_long_column();
+      "ring_release": run_ring_release();
+      "held_error": run_held_error();
+      "status_word": run_status_word();
       default: ;
     endcase
+    if ($value$plusargs("then=%s", further_names)) begin
+      run_further(further_names);
+    end
     wait_cycles(20);
     finish_run();
   end
