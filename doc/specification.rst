@@ -834,6 +834,21 @@ executes the packet: a write stores the data word, and a read replaces the data
 word with the register's value. Packets for other tiles pass unchanged apart
 from the hop count. The registers are listed in the interface document.
 
+A header is the first valid word after an idle cycle or after a data word. A
+header followed by an idle cycle passes on without effect, and the next valid
+word starts a new packet. The idle cycles travel with the packets, so every
+tile frames the same words.
+
+The endpoint keeps framing the words during a ring reset. It takes a packet
+whose header arrives at the third rising edge of ring_clk after ring_rst_n
+rises, or at any later edge, counting the first edge after the rise as the
+first. A packet that starts earlier is dropped whole, and neither of its words
+is passed on. Because ring_rst_n is asynchronous, a rise close to a ring_clk
+edge can cost one more edge, so the host should send its first packet at the
+fourth edge. A ring reset asserted after a header has been taken lets the
+header out without its data word, and the next tile ignores it as a header
+followed by an idle cycle.
+
 Sweep sequencing
 ----------------
 

@@ -33,11 +33,13 @@ module lbm_register_ring (
   localparam logic [7:0] INDEX_OMEGA = 8'd8;
   localparam logic [7:0] INDEX_HALO_ENABLE = 8'd9;
 
+  logic        in_present;
   logic        in_valid;
   logic [31:0] in_data;
   logic        expect_data;
   logic        header_word;
   logic        data_word;
+  logic        packet_taken;
   logic        packet_here;
   logic        packet_write;
   logic [7:0]  packet_index;
@@ -55,6 +57,8 @@ module lbm_register_ring (
   logic [31:0] status_value;
 
   // Register the input pins
+  // in_present follows the pins through a ring reset as well, and in_valid
+  // marks only the words taken after it.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       in_valid <= 1'b0;
@@ -64,22 +68,31 @@ module lbm_register_ring (
   end
 
   always_ff @(posedge ring_clk) begin
+    in_present <= ring_in_valid;
     in_data <= ring_in_data;
   end
 
   // Frame packets
-  // A header is the first valid word after a reset, an idle cycle or a data
-  // word. A header followed by an idle cycle passes on without effect, and
-  // the next valid word starts a new packet. Every tile frames the same words
-  // this way because the idle cycles travel with the packets.
-  assign header_word = in_valid & ~expect_data;
-  assign data_word = in_valid & expect_data;
+  // A header is the first valid word after an idle cycle or a data word. A
+  // header followed by an idle cycle passes on without effect, and the next
+  // valid word starts a new packet. Every tile frames the same words this way
+  // because the idle cycles travel with the packets. The framing runs through
+  // a ring reset, so that the data word of a packet cut by the reset is never
+  // taken for a header.
+  assign header_word = in_present & ~expect_data;
+  assign data_word = in_present & expect_data;
 
   always_ff @(posedge ring_clk) begin
+    expect_data <= header_word;
+  end
+
+  // Take a packet only if its header came after the reset
+  // A packet that starts earlier is dropped whole, its data word included.
+  always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      expect_data <= 1'b0;
-    end else begin
-      expect_data <= header_word;
+      packet_taken <= 1'b0;
+    end else if (header_word) begin
+      packet_taken <= in_valid;
     end
   end
 
@@ -92,8 +105,8 @@ module lbm_register_ring (
     end
   end
 
-  assign write_strobe = data_word & packet_here & packet_write;
-  assign read_strobe = data_word & packet_here & ~packet_write;
+  assign write_strobe = data_word & packet_taken & packet_here & packet_write;
+  assign read_strobe = data_word & packet_taken & packet_here & ~packet_write;
 
   // Store register writes
   always_ff @(posedge ring_clk) begin
@@ -159,12 +172,12 @@ module lbm_register_ring (
     endcase
   end
 
-  // Pass every word on
+  // Pass every word of a taken packet on
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= in_valid;
+      ring_out_valid <= in_valid & (header_word | packet_taken);
     end
   end
 

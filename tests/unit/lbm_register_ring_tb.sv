@@ -63,15 +63,17 @@ module lbm_register_ring_tb;
   // Reference model state
   logic [31:0] model_register [10];
   logic        model_pending_valid;
+  logic        model_pending_taken;
   logic [31:0] model_pending_data;
   logic        model_expect_data;
+  logic        model_packet_taken;
   logic        model_here;
   logic        model_write;
   logic [7:0]  model_index;
-  logic [6:0]  model_status_first;
-  logic [6:0]  model_status_second;
   logic        expected_valid;
   logic [31:0] expected_data;
+  logic [6:0]  model_status_first;
+  logic [6:0]  model_status_second;
 
   function automatic logic [31:0] writable_mask(input logic [7:0] index);
     case (index)
@@ -112,6 +114,8 @@ module lbm_register_ring_tb;
   endtask
 
   // Step the model on every edge
+  // The framing follows the words through a ring reset, and a packet is taken
+  // only if its header came after the reset.
   task automatic step_model();
     edge_count++;
     if (!ring_rst_n) begin
@@ -119,34 +123,40 @@ module lbm_register_ring_tb;
       for (int i = 0; i < 10; i++) begin
         model_register[i] = 32'd0;
       end
-      model_pending_valid = 1'b0;
-      model_expect_data = 1'b0;
+      model_expect_data = model_pending_valid && !model_expect_data;
+      model_packet_taken = 1'b0;
+      expected_valid = 1'b0;
       model_status_first = 7'd0;
       model_status_second = 7'd0;
-      expected_valid = 1'b0;
     end else begin
-      expected_valid = model_pending_valid;
+      expected_valid = 1'b0;
       expected_data = model_pending_data;
       if (model_pending_valid && !model_expect_data) begin
+        expected_valid = model_pending_taken;
         expected_data[23:16] = model_pending_data[23:16] - 8'd1;
         model_here = model_pending_data[23:16] == 8'd0;
         model_write = model_pending_data[31];
         model_index = model_pending_data[7:0];
+        model_packet_taken = model_pending_taken;
         model_expect_data = 1'b1;
       end else begin
-        if (model_pending_valid && model_here && model_write && model_index < 8'd10) begin
-          model_register[model_index[3:0]] = model_pending_data & writable_mask(model_index);
-        end
-        if (model_pending_valid && model_here && !model_write) begin
-          expected_data = model_read(model_index);
+        if (model_pending_valid && model_packet_taken) begin
+          expected_valid = model_pending_taken;
+          if (model_here && model_write && model_index < 8'd10) begin
+            model_register[model_index[3:0]] = model_pending_data & writable_mask(model_index);
+          end
+          if (model_here && !model_write) begin
+            expected_data = model_read(model_index);
+          end
         end
         model_expect_data = 1'b0;
       end
       model_status_second = model_status_first;
       model_status_first = {status_link_up, status_error, status_done, status_busy};
-      model_pending_valid = ring_in_valid;
-      model_pending_data = ring_in_data;
     end
+    model_pending_valid = ring_in_valid;
+    model_pending_taken = ring_in_valid && ring_rst_n;
+    model_pending_data = ring_in_data;
   endtask
 
   always @(posedge ring_clk) begin
@@ -232,9 +242,9 @@ module lbm_register_ring_tb;
   endtask
 
   // Reset the endpoint while words keep arriving
-  task automatic reset_ring(input int cycles);
+  task automatic reset_ring(input int cycles, input int valid_percent);
     for (int i = 0; i < cycles; i++) begin
-      drive_reset(1'b1, $urandom);
+      drive_reset($urandom_range(0, 99) < valid_percent, $urandom);
     end
   endtask
 
@@ -258,7 +268,7 @@ module lbm_register_ring_tb;
     status_done = 1'b0;
     status_error = 1'b0;
     status_link_up = 4'd0;
-    reset_ring(4);
+    reset_ring(4, 100);
     idle(2);
 
     $display("ring: reset defaults");
@@ -403,7 +413,7 @@ module lbm_register_ring_tb;
     $display("ring: reset in the middle of a packet");
     send_packet(1'b1, 8'd0, 8'd1, 32'h0000_0001);
     drive(1'b1, header(1'b1, 8'd0, 8'd3));
-    reset_ring(4);
+    reset_ring(4, 100);
     drive(1'b1, 32'h0000_0ABC);
     idle(1);
     settle();
@@ -414,15 +424,28 @@ module lbm_register_ring_tb;
     send_packet(1'b1, 8'd0, 8'd1, 32'h0000_0001);
     drive(1'b1, header(1'b1, 8'd0, 8'd9));
     drive(1'b1, 32'h0000_000C);
-    reset_ring(1);
+    reset_ring(1, 0);
     send_packet(1'b1, 8'd0, 8'd9, 32'h0000_0006);
     settle();
     check(start_level === 1'b0 && cfg_halo_enable === 4'h6, "packet right after a one-cycle reset");
 
+    $display("ring: packet cut by the end of a reset");
+    idle(1);
+    drive_reset(1'b1, header(1'b0, 8'd0, 8'd1));
+    drive(1'b1, header(1'b1, 8'd0, 8'd1));
+    word_edge = last_sample_edge;
+    drive(1'b1, 32'h0000_0001);
+    idle(1);
+    settle();
+    check(start_level === 1'b0, "data word of a packet cut by the reset taken as a header");
+    check(out_log_valid[word_edge + 1] === 1'b0, "data word of a packet cut by the reset passed on");
+    check(out_log_valid[word_edge + 2] === 1'b1 && out_log_data[word_edge + 2] === 32'h00FF_0001,
+          "word after the cut packet not passed on as a header");
+
     $display("ring: random traffic");
     for (int i = 0; i < 3000; i++) begin
       if ($urandom_range(0, 99) < 2) begin
-        reset_ring($urandom_range(1, 4));
+        reset_ring($urandom_range(1, 4), 85);
       end else if ($urandom_range(0, 99) < 10) begin
         {status_link_up, status_error, status_done, status_busy} = 7'($urandom);
       end
