@@ -168,7 +168,12 @@ Ring write during a sweep                      Stored. The sweep uses the config
 Ring read during a sweep                       Returns the register. STATUS shows busy.
 Start set while a sweep runs                   Held as a pending request, accepted when the sweep ends,
                                                with the configuration at that moment. Done stays low for
-                                               the old sweep.
+                                               the old sweep. If the old sweep ends in error, the request
+                                               is withdrawn and STATUS shows done and error until start
+                                               falls.
+Sweep ends in error                            STATUS.error is set with done. It stays set after start
+                                               falls, until the next request is accepted. A core reset
+                                               clears it, a ring reset does not.
 Start cleared before a request is accepted     The request is withdrawn.
 Ring reset during a sweep                      Registers and start return to defaults. The sweep
                                                completes with its captured configuration, and its done is

@@ -859,11 +859,19 @@ configuration from the ring registers (the host must not change them while
 start is set), clears the request and runs a sweep. STATUS.busy is high while a
 request is pending or a sweep runs.
 
-At the end of a sweep the core sets its done flag, unless a newer request is
-pending, and clears it when start falls or a new request is accepted. The host
-waits for STATUS.done, then clears start, and waits for STATUS.done to fall
-before the next start. STATUS.error reports whether the last sweep ended in
-error.
+At the normal end of a sweep the core sets its done flag, unless a newer
+request is pending. When a sweep ends in error (an error response or a link
+drop), the core withdraws a pending request and sets done together with its
+error flag, so the host learns of the error before another sweep runs. Done
+clears when start falls or a new request is accepted. The host waits for
+STATUS.done, then clears start, and waits for STATUS.done to fall before the
+next start. A request withdrawn by an error end is lost, and the host sets
+start again to repeat it.
+
+STATUS.error reports whether the last sweep ended in error. It stays set after
+start falls and clears only when the next request is accepted. A core reset
+clears done and error. A ring reset clears start, and with it done, but leaves
+error unchanged.
 
 A sweep ends when every quarter has written its last real quad, every write
 response has returned and every halo transmitter has sent the sweep's flits.

@@ -72,6 +72,7 @@ module lbm_sweep_controller (
   logic                  settling;
   logic                  error_event;
   logic                  finish;
+  logic                  error_end;
 
   logic [FRAME_BITS-1:0] frame_seen;
   logic                  frames_left;
@@ -106,12 +107,14 @@ module lbm_sweep_controller (
   assign start_fall = ~start_sync & start_previous;
 
   // Hold a request until it is accepted or withdrawn
+  // An error end withdraws it as well, so that the host learns of the error
+  // before another sweep runs.
   assign accept = pending & start_sync & ~sweep_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (accept) begin
+    end else if (accept || error_end) begin
       pending <= 1'b0;
     end else if (start_rise) begin
       pending <= 1'b1;
@@ -224,12 +227,13 @@ module lbm_sweep_controller (
   assign finish = sweep_active & ~settling & ~frame_running &
                   (sweep_abort ? transfers_idle :
                    ~frames_left & (ctl_idle == 4'hF) & writes_done & transmit_idle);
+  assign error_end = finish & (sweep_abort | error_event);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_drop <= 1'b0;
     end else begin
-      abort_drop <= finish & (sweep_abort | error_event);
+      abort_drop <= error_end;
     end
   end
 
@@ -268,8 +272,9 @@ module lbm_sweep_controller (
   end
 
   // Keep the status flags
-  // Done is not set for a sweep that a newer request follows, and it clears
-  // when start falls or the next request is accepted.
+  // Done is not set for a normal end that a newer request follows. An error
+  // end has withdrawn that request and sets done. Done clears when start
+  // falls or the next request is accepted, error only at that accept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_done <= 1'b0;
@@ -281,8 +286,8 @@ module lbm_sweep_controller (
         status_done <= 1'b0;
         status_error <= 1'b0;
       end else if (finish) begin
-        status_done <= ~pending & ~start_fall;
-        status_error <= sweep_abort | error_event;
+        status_done <= (error_end | ~pending) & ~start_fall;
+        status_error <= error_end;
       end else if (start_fall) begin
         status_done <= 1'b0;
       end
