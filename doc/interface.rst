@@ -110,8 +110,18 @@ Index  Name         Access  Default   Fields
 9      HALO_ENABLE  RW      0         bit 0 w, bit 1 s, bit 2 e, bit 3 n
 =====  ===========  ======  ========  ==============================================
 
-STATUS reads the core's state through two-flop synchronizers, so it lags the
-core by up to three ring cycles.
+STATUS shows busy, done, error and link up as they stood in one core cycle.
+The word crosses to the ring clock under a toggle handshake. The core side
+loads the whole word and inverts a toggle. The ring side takes the word two
+ring edges after the synchronized toggle changes and returns the toggle as the
+acknowledge, and only then does the core side load the next word. A word
+reaches the ring side at most three ring cycles after it was loaded, and the
+next load follows at most three core cycles after that. A change that just
+misses a load therefore shows in STATUS at most six ring cycles and three core
+cycles later, so STATUS lags the core by up to seven ring cycles. A ring reset
+clears STATUS, and the ring side discards the first word after it, so STATUS
+reads 0 for up to seven ring cycles after the reset ends. Busy is never set
+together with done.
 
 Quarter ports
 -------------

@@ -1,5 +1,6 @@
 // Register ring endpoint
 module lbm_register_ring (
+  input  logic        clk,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        ring_in_valid,
@@ -53,6 +54,12 @@ module lbm_register_ring (
   logic [7:0]  dst_base_high;
 
   logic [6:0]  status_core;
+  logic [6:0]  status_held;
+  logic        status_toggle;
+  logic        status_toggle_ring;
+  logic        status_ack;
+  logic        status_ack_core;
+  logic        status_fresh;
   logic [6:0]  status_ring;
   logic [31:0] status_value;
 
@@ -141,16 +148,49 @@ module lbm_register_ring (
   assign cfg_src_base = {src_base_high, src_base_low, 6'd0};
   assign cfg_dst_base = {dst_base_high, dst_base_low, 6'd0};
 
-  // Synchronize core status
+  // Pass the status word under a toggle handshake
+  // The core side loads the whole word and inverts the toggle in one cycle,
+  // and loads again only once the acknowledge shows that the ring side has
+  // taken it. The ring side takes the word when the synchronized toggle
+  // changes, two ring edges after it, so the word has settled by then. The
+  // core side has no reset, so the status follows the core through a core
+  // reset. Its word may be stale or unknown across a ring reset, so the ring
+  // side acknowledges the first word after its reset without taking it.
   assign status_core = {status_link_up, status_error, status_done, status_busy};
 
-  for (genvar b = 0; b < 7; b++) begin : g_status_sync
-    lbm_sync u_sync (
-      .clk      (ring_clk),
-      .rst_n    (ring_rst_n),
-      .data_in  (status_core[b]),
-      .data_out (status_ring[b])
-    );
+  lbm_sync u_status_ack_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (status_ack),
+    .data_out (status_ack_core)
+  );
+
+  always_ff @(posedge clk) begin
+    status_toggle <= ~status_ack_core;
+    if (status_ack_core == status_toggle) begin
+      status_held <= status_core;
+    end
+  end
+
+  lbm_sync u_status_toggle_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (status_toggle),
+    .data_out (status_toggle_ring)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      status_ack <= 1'b0;
+      status_fresh <= 1'b0;
+      status_ring <= '0;
+    end else if (status_toggle_ring != status_ack) begin
+      status_ack <= status_toggle_ring;
+      status_fresh <= 1'b1;
+      if (status_fresh) begin
+        status_ring <= status_held;
+      end
+    end
   end
 
   assign status_value = {24'd0, status_ring[6:3], 1'b0, status_ring[2:0]};

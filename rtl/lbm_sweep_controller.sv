@@ -274,14 +274,16 @@ module lbm_sweep_controller (
   // Keep the status flags
   // Done is not set for a normal end that a newer request follows. An error
   // end has withdrawn that request and sets done. Done clears when start
-  // falls or the next request is accepted, error only at that accept.
+  // falls or the next request is accepted, error only at that accept. Busy
+  // is taken from the flags themselves, so that it falls in the cycle in
+  // which done rises.
+  assign status_busy = pending | sweep_active;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_done <= 1'b0;
       status_error <= 1'b0;
-      status_busy <= 1'b0;
     end else begin
-      status_busy <= pending | sweep_active;
       if (accept) begin
         status_done <= 1'b0;
         status_error <= 1'b0;

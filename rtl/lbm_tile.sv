@@ -187,6 +187,7 @@ module lbm_tile (
 
   // Register ring
   lbm_register_ring u_ring (
+    .clk             (core_clk),
     .ring_clk        (ring_clock),
     .ring_rst_n      (ring_rst_sync_n),
     .ring_in_valid   (ring_in_valid),

@@ -53,12 +53,17 @@ modes = ["capture"]
 reason = "asynchronous resets, each released through its own two-flop synchronizer, which the clock mux runs on scan_clk0 in capture"
 
 # Sign-off reads the netlist flat, so each entry names the registers that
-# drive the crossing: the sweep controller's status registers and the links'
-# link-up registers, not the register ring's status inputs.
+# drive the crossing. The status word reaches the ring through the register
+# ring's own handshake registers, not from the sweep controller or the links.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.start_level", "u_sweep.status_*", "u_halo.g_link*.u_link.link_up_held"]
-reason = "start level toward the core, and status and link-up levels toward the ring, each through lbm_sync"
+from = ["u_ring.start_level", "u_ring.status_toggle", "u_ring.status_ack"]
+reason = "start level toward the core, and the status handshake's toggle toward the ring and its acknowledge toward the core, each through lbm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held"]
+reason = "status word held in the core domain from the toggle's change until the acknowledge returns, and taken in the ring domain only when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"

@@ -82,8 +82,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 if {!$lbm_test} {
   # Bound the crossings
   # The ring registers reach the core through synchronizers and static
-  # configuration, and the status returns through synchronizers; the bound
-  # keeps each crossing within one core cycle.
+  # configuration. The status word returns under a toggle handshake whose
+  # toggle and acknowledge pass through synchronizers, and the ring side takes
+  # the held word two ring edges after the synchronized toggle changes, so the
+  # word needs only to arrive within two ring cycles. The bound keeps every
+  # crossing, the held word included, within one core cycle.
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
   # The two clocks are asynchronous, so a crossing has no hold relation.

@@ -5,8 +5,10 @@ module lbm_register_ring_tb;
 
   localparam int LOG_DEPTH = 8192;
   localparam int REPORT_LIMIT = 20;
+  localparam int STATUS_LAG = 7;
   localparam logic [31:0] ID_VALUE = 32'h4C42_4D31;
 
+  logic        clk;
   logic        ring_clk;
   logic        ring_rst_n;
   logic        ring_in_valid;
@@ -26,6 +28,7 @@ module lbm_register_ring_tb;
   logic [3:0]  status_link_up;
 
   lbm_register_ring dut (
+    .clk             (clk),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_n),
     .ring_in_valid   (ring_in_valid),
@@ -45,10 +48,16 @@ module lbm_register_ring_tb;
     .status_link_up  (status_link_up)
   );
 
-  // Clock
+  // Clocks
   initial begin
     ring_clk = 1'b0;
     forever #5 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    clk = 1'b0;
+    #0.3;
+    forever #0.5 clk = ~clk;
   end
 
   int edge_count = 0;
@@ -72,8 +81,11 @@ module lbm_register_ring_tb;
   logic [7:0]  model_index;
   logic        expected_valid;
   logic [31:0] expected_data;
-  logic [6:0]  model_status_first;
-  logic [6:0]  model_status_second;
+  logic        expected_status;
+
+  // Status inputs of the last ring cycles, a read may return any of them
+  logic [6:0]  status_history [$];
+  int          status_edge [$];
 
   function automatic logic [31:0] writable_mask(input logic [7:0] index);
     case (index)
@@ -89,12 +101,13 @@ module lbm_register_ring_tb;
     endcase
   endfunction
 
+  function automatic logic [31:0] status_word(input logic [6:0] status);
+    return {24'd0, status[6:3], 1'b0, status[2:0]};
+  endfunction
+
   function automatic logic [31:0] model_read(input logic [7:0] index);
     if (index == 8'd0) begin
       return ID_VALUE;
-    end
-    if (index == 8'd2) begin
-      return {24'd0, model_status_second[6:3], 1'b0, model_status_second[2:0]};
     end
     if (index < 8'd10) begin
       return model_register[index[3:0]];
@@ -113,11 +126,23 @@ module lbm_register_ring_tb;
     end
   endtask
 
+  // Check a STATUS read against the recent status inputs
+  function automatic bit status_seen(input logic [31:0] value);
+    foreach (status_history[n]) begin
+      if (value === status_word(status_history[n])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Step the model on every edge
   // The framing follows the words through a ring reset, and a packet is taken
   // only if its header came after the reset.
   task automatic step_model();
+    logic [6:0] status;
     edge_count++;
+    expected_status = 1'b0;
     if (!ring_rst_n) begin
       checking = 1'b1;
       for (int i = 0; i < 10; i++) begin
@@ -126,8 +151,10 @@ module lbm_register_ring_tb;
       model_expect_data = model_pending_valid && !model_expect_data;
       model_packet_taken = 1'b0;
       expected_valid = 1'b0;
-      model_status_first = 7'd0;
-      model_status_second = 7'd0;
+      status_history.delete();
+      status_edge.delete();
+      status_history.push_back(7'd0);
+      status_edge.push_back(edge_count);
     end else begin
       expected_valid = 1'b0;
       expected_data = model_pending_data;
@@ -147,12 +174,22 @@ module lbm_register_ring_tb;
           end
           if (model_here && !model_write) begin
             expected_data = model_read(model_index);
+            expected_status = model_index == 8'd2;
           end
         end
         model_expect_data = 1'b0;
       end
-      model_status_second = model_status_first;
-      model_status_first = {status_link_up, status_error, status_done, status_busy};
+    end
+
+    // Keep the inputs of the last STATUS_LAG ring cycles
+    status = {status_link_up, status_error, status_done, status_busy};
+    if (ring_rst_n && status !== status_history[status_history.size() - 1]) begin
+      status_history.push_back(status);
+      status_edge.push_back(edge_count);
+    end
+    while (status_edge.size() > 1 && status_edge[1] <= edge_count - STATUS_LAG - 1) begin
+      void'(status_history.pop_front());
+      void'(status_edge.pop_front());
     end
     model_pending_valid = ring_in_valid;
     model_pending_taken = ring_in_valid && ring_rst_n;
@@ -171,7 +208,9 @@ module lbm_register_ring_tb;
     end
     if (checking) begin
       check(ring_out_valid === expected_valid, $sformatf("ring_out_valid %b, expected %b", ring_out_valid, expected_valid));
-      if (expected_valid) begin
+      if (expected_valid && expected_status) begin
+        check(status_seen(ring_out_data), $sformatf("STATUS read %h, not a status of the last %0d ring cycles", ring_out_data, STATUS_LAG));
+      end else if (expected_valid) begin
         check(ring_out_data === expected_data, $sformatf("ring_out_data %h, expected %h", ring_out_data, expected_data));
       end
       check(start_level === model_register[1][0], $sformatf("start_level %b", start_level));
@@ -370,25 +409,35 @@ module lbm_register_ring_tb;
 
     $display("ring: status bits");
     status_busy = 1'b1;
-    idle(3);
+    idle(STATUS_LAG);
     read_register(8'd2, 32'h0000_0001, "STATUS busy");
     status_busy = 1'b0;
     status_done = 1'b1;
-    idle(3);
+    idle(STATUS_LAG);
     read_register(8'd2, 32'h0000_0002, "STATUS done");
     status_done = 1'b0;
     status_error = 1'b1;
-    idle(3);
+    idle(STATUS_LAG);
     read_register(8'd2, 32'h0000_0004, "STATUS error");
     status_error = 1'b0;
     status_link_up = 4'b1010;
-    idle(3);
+    idle(STATUS_LAG);
     read_register(8'd2, 32'h0000_00A0, "STATUS link up");
     status_link_up = 4'b0101;
     status_busy = 1'b1;
-    read_register(8'd2, 32'h0000_0051, "STATUS three cycles after a change");
+    idle(STATUS_LAG - 2);
+    read_register(8'd2, 32'h0000_0051, "STATUS seven cycles after a change");
+
+    // Change busy, done and error together and read in every other cycle
+    // Each read must return the old word or the new one, never a mix.
+    for (int i = 0; i < 40; i++) begin
+      if (i == 5) begin
+        {status_error, status_done, status_busy} = 3'b110;
+      end
+      send_packet(1'b0, 8'd0, 8'd2, 32'h0);
+    end
     status_link_up = 4'b0000;
-    status_busy = 1'b0;
+    {status_error, status_done, status_busy} = 3'b000;
     settle();
 
     $display("ring: header without data");
