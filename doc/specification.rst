@@ -1155,3 +1155,18 @@ Changes after the freeze:
   written. Reason: a quarter unit run at 95% write stall (``quarter_sw``,
   seed 3) queued an eighth beat and lost it, in the design before the
   storage budget as well.
+- The register ring frames its input words through a ring reset and takes a
+  packet only if its header came after the reset, so a packet cut by the
+  release is dropped whole. Reason: the bench test ``ring_release``, where the
+  data word of a read of CONTROL whose header came at the second ring edge
+  after the release left the tile as the header of a write of CONTROL, and
+  packets sent back to back across the release set start.
+- A sweep that ends in error withdraws a pending request and sets done with
+  error, and error stays set until the next request is accepted. Reason: the
+  bench test ``held_error``, where the held sweep ran after the error end and
+  STATUS read 0x02.
+- STATUS crosses to the ring clock as one word under a toggle handshake, and
+  busy is formed from the request and sweep flags. Reason: the bench test
+  ``status_word``, where a read at an error end returned busy, done and error
+  together (0x07), and the bitwise synchronizers, which can split bits that
+  change in one core cycle.
