@@ -848,6 +848,21 @@ executes the packet: a write stores the data word, and a read replaces the data
 word with the register's value. Packets for other tiles pass unchanged apart
 from the hop count. The registers are listed in the interface document.
 
+A header is the first valid word after an idle cycle or after a data word. A
+header followed by an idle cycle passes on without effect, and the next valid
+word starts a new packet. The idle cycles travel with the packets, so every
+tile frames the same words.
+
+The endpoint keeps framing the words during a ring reset. It takes a packet
+whose header arrives at the third rising edge of ring_clk after ring_rst_n
+rises, or at any later edge, counting the first edge after the rise as the
+first. A packet that starts earlier is dropped whole, and neither of its words
+is passed on. Because ring_rst_n is asynchronous, a rise close to a ring_clk
+edge can cost one more edge, so the host should send its first packet at the
+fourth edge. A ring reset asserted after a header has been taken lets the
+header out without its data word, and the next tile ignores it as a header
+followed by an idle cycle.
+
 Sweep sequencing
 ----------------
 
@@ -858,11 +873,19 @@ configuration from the ring registers (the host must not change them while
 start is set), clears the request and runs a sweep. STATUS.busy is high while a
 request is pending or a sweep runs.
 
-At the end of a sweep the core sets its done flag, unless a newer request is
-pending, and clears it when start falls or a new request is accepted. The host
-waits for STATUS.done, then clears start, and waits for STATUS.done to fall
-before the next start. STATUS.error reports whether the last sweep ended in
-error.
+At the normal end of a sweep the core sets its done flag, unless a newer
+request is pending. When a sweep ends in error (an error response or a link
+drop), the core withdraws a pending request and sets done together with its
+error flag, so the host learns of the error before another sweep runs. Done
+clears when start falls or a new request is accepted. The host waits for
+STATUS.done, then clears start, and waits for STATUS.done to fall before the
+next start. A request withdrawn by an error end is lost, and the host sets
+start again to repeat it.
+
+STATUS.error reports whether the last sweep ended in error. It stays set after
+start falls and clears only when the next request is accepted. A core reset
+clears done and error. A ring reset clears start, and with it done, but leaves
+error unchanged.
 
 A sweep ends when every quarter has written its last real quad, every write
 response has returned and every halo transmitter has sent the sweep's flits.
@@ -1188,3 +1211,18 @@ Changes after the freeze:
   also held halo_ready low for one cycle. With the earlier credits the same
   sweep reads 1000.0 and no frame waits, and the workload's first sweep
   reads 1000.0 as well.
+- The register ring frames its input words through a ring reset and takes a
+  packet only if its header came after the reset, so a packet cut by the
+  release is dropped whole. Reason: the bench test ``ring_release``, where the
+  data word of a read of CONTROL whose header came at the second ring edge
+  after the release left the tile as the header of a write of CONTROL, and
+  packets sent back to back across the release set start.
+- A sweep that ends in error withdraws a pending request and sets done with
+  error, and error stays set until the next request is accepted. Reason: the
+  bench test ``held_error``, where the held sweep ran after the error end and
+  STATUS read 0x02.
+- STATUS crosses to the ring clock as one word under a toggle handshake, and
+  busy is formed from the request and sweep flags. Reason: the bench test
+  ``status_word``, where a read at an error end returned busy, done and error
+  together (0x07), and the bitwise synchronizers, which can split bits that
+  change in one core cycle.
