@@ -257,6 +257,18 @@ define quarter_power
 
 endef
 
+# Take a quarter's idle and full-load power for the tile's idle share
+# Both are the quarter's standard cells as its own idle-power run gives
+# them; without them the tile's run stops unmeasured.
+define quarter_idle_power
+	quarter_idle=$$(MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_quarter/parasitics \
+	  $(call MEASURE,$(QUARTER_FINAL),quarter,measure_idle_power) \
+	  | sed -n 's/^NOTE idle_power: quarter cells idle \([0-9.]*\) mW, full load \([0-9.]*\) mW.*/\1 \2/p'); \
+	echo "quarter idle and full-load power: $${quarter_idle:-none} mW"; \
+	export MEASURE_QUARTER_IDLE_MW=$${quarter_idle% *} MEASURE_QUARTER_FULL_MW=$${quarter_idle#* }; \
+
+endef
+
 # The level's own checks; $(1) is the results folder, $(2) the level
 define run_checks
 	status=0; \
@@ -269,7 +281,8 @@ define run_checks
 	  $(if $(filter tile,$(2)),$(call quarter_power,$$mode)) \
 	  MEASURE_MODE=$$mode $(call MEASURE,$(1),$(2),measure_ir) || status=1; \
 	done; \
-	$(call MEASURE,$(1),$(2),measure_idle_power) || status=1; \
+	$(if $(filter tile,$(2)),$(call quarter_idle_power)) \
+	MEASURE_SPEF_DIR=$(SIGNOFF_OUT)/lbm_$(2)/parasitics $(call MEASURE,$(1),$(2),measure_idle_power) || status=1; \
 	$(PYTHON) scripts/scan_shift_sim.py --level $(2) --results $(1) --stage 6_final \
 	  --work $(ROOT)/build/scan_shift/$(2) || status=1; \
 	$(if $(filter tile,$(2)),$(PYTHON) scripts/reset_x_sim.py --work $(ROOT)/build/reset_x || status=1;) \

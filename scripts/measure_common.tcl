@@ -20,10 +20,12 @@ proc measure::note {text} {
 
 # Read a setting
 # Settings come from the environment as MEASURE_<NAME>: DB (the database),
-# LEVEL (quarter or tile), MODE (func or shift), LIMIT (replaces each
-# figure's limit), CORNERS, POWER_CORNER, SPEF_DIR, SDC, ACTIVITY,
+# NETLIST (a netlist instead, for OpenSTA), LEVEL (quarter or tile), MODE
+# (func or shift), LIMIT (replaces each figure's limit), CORNERS,
+# POWER_CORNER, SPEF_DIR, SDC, ACTIVITY, ACTIVITY_FILE, ACTIVITY_SCOPE,
 # IDLE_CLOSED, AFTER_CTS, POWER_SCALE, POWER_FILE, MACRO_MW, QUARTER_MW,
-# CLOCKS, TILE_OUT, QUARTER_OUT and VOLTAGE_DIR. Each script names the ones it reads and their defaults.
+# QUARTER_IDLE_MW, QUARTER_FULL_MW, CLOCKS, TILE_OUT, QUARTER_OUT and
+# VOLTAGE_DIR. Each script names the ones it reads and their defaults.
 proc measure::setting {name {default ""}} {
   set key "MEASURE_$name"
   if {[info exists ::env($key)] && [string trim $::env($key)] ne ""} {
@@ -181,6 +183,26 @@ proc measure::read_database {} {
     error "$path holds [$block getName], not [measure::design]"
   }
   return $block
+}
+
+# Link a netlist without a database
+# The netlist is linked in OpenSTA with the Liberty already read; a cell
+# that no Liberty holds, such as a quarter before its views exist, becomes
+# a black box.
+proc measure::read_netlist {} {
+  set path [measure::required_setting NETLIST]
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "no netlist $path"
+  }
+  measure::progress "reading $path"
+  read_verilog $path
+  link_design [measure::design]
+  foreach macro {lbm_quarter fakeram_256x64} {
+    set cells [get_cells -quiet -filter "ref_name == $macro"]
+    if {[llength $cells] && ![llength [get_lib_cells -quiet */$macro]]} {
+      measure::note "[llength $cells] cells of $macro have no Liberty and are black boxes"
+    }
+  }
 }
 
 # Read the Liberty of some corners
@@ -577,7 +599,8 @@ proc measure::set_activity {share closed} {
 
 # Sum power by group
 # Returns total, sequential, combinational, clock and macro power in watts,
-# and the standard-cell power, which is the total less macros and pads.
+# the standard-cell power, which is the total less macros and pads, and the
+# standard cells' leakage.
 proc measure::power_groups {corner} {
   set values [sta::design_power [sta::find_scene $corner]]
   if {[llength $values] != 24} {
@@ -587,7 +610,8 @@ proc measure::power_groups {corner} {
   set macro [lindex $values 19]
   set pad [lindex $values 23]
   return [dict create total $total sequential [lindex $values 7] combinational [lindex $values 11] \
-    clock [lindex $values 15] macro $macro leakage [lindex $values 2] cells [expr {$total - $macro - $pad}]]
+    clock [lindex $values 15] macro $macro leakage [lindex $values 2] cells [expr {$total - $macro - $pad}] \
+    cell_leakage [expr {[lindex $values 2] - [lindex $values 18] - [lindex $values 22]}]]
 }
 
 proc measure::milliwatts {watts} {
@@ -652,8 +676,15 @@ proc measure::read_instance_power {path} {
   set total 0.0
   set cells 0.0
   while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
     set fields [split $line \t]
     set value [lindex $fields end]
+    if {[llength $fields] < 3 || ![string is double -strict $value]} {
+      close $file
+      error "unread line in $path: $line"
+    }
     dict set watts [lindex $fields 0] $value
     set total [expr {$total + $value}]
     if {![regexp {^(fakeram|lbm_quarter)} [lindex $fields 1]]} {
@@ -732,4 +763,175 @@ proc measure::read_level_spef {spef corner path} {
     measure::progress "reading $spef for corner $corner under $path"
     read_spef -corner $corner -path $path $spef
   }
+}
+
+# Read a workload activity table
+# scripts/workload_activity.py writes it from the workload run: a comment
+# whose first word is rtl or gates and which names the run and window, a
+# header, then each signal bit (for gates, each net) with its transitions
+# per ns and its duty. Returns {kind, source text, dict of bit to {density
+# duty}}.
+proc measure::read_activity_table {path} {
+  if {![file isfile $path]} {
+    error "no activity table $path; run scripts/workload_activity.py first"
+  }
+  measure::progress "reading $path"
+  set file [open $path]
+  set source [string trimleft [gets $file] "# "]
+  set kind [lindex $source 0]
+  set header [gets $file]
+  if {$kind ni {rtl gates} || $header ne "signal\ttransitions_per_ns\tduty"} {
+    close $file
+    error "$path is not an activity table"
+  }
+  set bits [dict create]
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    lassign $fields name density duty
+    if {[llength $fields] != 3 || ![string is double -strict $density] || ![string is double -strict $duty]} {
+      close $file
+      error "unread line in $path: $line"
+    }
+    dict set bits $name [list $density $duty]
+  }
+  close $file
+  if {![dict size $bits]} {
+    error "$path holds no signal"
+  }
+  return [list $kind $source $bits]
+}
+
+# Set the workload's activity
+# Input ports, nets, register outputs and macro outputs take the activity
+# of the table's bit of the same name under scope, and OpenSTA carries it
+# through the rest of the logic and the clock gates. A net's activity goes
+# on its driver. A register whose output net has none takes its RTL bit by
+# its name, which is the bit with the mapper's suffix ($_DFFE_PP_ and the
+# like), and its QN output the complement's duty. A register named by its
+# place in a flattened array takes the array's mean, and one without an RTL
+# array, such as a lockup latch, the mean of all others. Returns a dict of
+# counts.
+proc measure::set_workload_activity {bits scope} {
+  set prefix [expr {$scope eq "" ? "" : "$scope."}]
+  set unit [expr {1e9 * [sta::time_ui_sta 1.0]}]
+  set counts [dict create ports 0 nets 0 driven_nets 0 registers 0 by_net 0 by_bit 0 by_array 0 by_mean 0 macro_pins 0]
+
+  # Annotate the input ports
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set missing {}
+  foreach port [all_inputs] {
+    set name [string map {\\ {}} [get_full_name $port]]
+    if {$name in $clock_ports} {
+      continue
+    }
+    if {![dict exists $bits $prefix$name]} {
+      lappend missing $name
+      continue
+    }
+    lassign [dict get $bits $prefix$name] density duty
+    set_power_activity -input_ports $port -density [expr {$density * $unit}] -duty $duty
+    dict incr counts ports
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] input ports have no bit under '$scope' in the activity table, such as [join [lrange $missing 0 2] {, }]"
+  }
+
+  # Annotate the nets
+  set annotated [dict create]
+  foreach net [get_nets -quiet *] {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      continue
+    }
+    dict incr counts driven_nets
+    set name [string map {\\ {}} [get_full_name $net]]
+    if {![dict exists $bits $prefix$name]} {
+      continue
+    }
+    lassign [dict get $bits $prefix$name] density duty
+    foreach pin $drivers {
+      set_power_activity -pins $pin -density [expr {$density * $unit}] -duty $duty
+      dict set annotated [get_full_name $pin] 1
+    }
+    dict incr counts nets
+  }
+
+  # Annotate the register outputs
+  set unmatched {}
+  set density_sum 0.0
+  foreach cell [all_registers -cells] {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    dict incr counts registers
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set open {}
+    foreach pin $outputs {
+      if {![dict exists $annotated [get_full_name $pin]]} {
+        lappend open $pin
+      }
+    }
+    if {![llength $open]} {
+      dict incr counts by_net
+      continue
+    }
+    set name [regsub {\$_.*$} [string map {\\ {}} [get_full_name $cell]] {}]
+    set array "$prefix[regsub {(\[[0-9]+\])+$} $name {}]\[*\]"
+    if {[dict exists $bits $prefix$name]} {
+      lassign [dict get $bits $prefix$name] density duty
+      dict incr counts by_bit
+    } elseif {[dict exists $bits $array]} {
+      lassign [dict get $bits $array] density duty
+      dict incr counts by_array
+    } else {
+      lappend unmatched $open
+      continue
+    }
+    foreach pin $open {
+      set pin_duty [expr {[get_property $pin lib_pin_name] eq "QN" ? 1.0 - $duty : $duty}]
+      set_power_activity -pins $pin -density [expr {$density * $unit}] -duty $pin_duty
+    }
+    set density_sum [expr {$density_sum + $density}]
+  }
+  set total [dict get $counts registers]
+  set found [expr {$total - [llength $unmatched]}]
+  if {$total == 0} {
+    error "the design has no registers"
+  }
+  if {$found < 0.95 * $total} {
+    error "only $found of $total registers have a net, a bit or an array under '$scope' in the activity table"
+  }
+  set mean [expr {$found > [dict get $counts by_net] ? $density_sum / ($found - [dict get $counts by_net]) : 0.0}]
+  foreach outputs $unmatched {
+    foreach pin $outputs {
+      set_power_activity -pins $pin -density [expr {$mean * $unit}] -duty 0.5
+    }
+    dict incr counts by_mean
+  }
+
+  # Annotate the macro outputs
+  foreach cell [get_cells -quiet -filter "ref_name =~ fakeram* || ref_name == lbm_quarter"] {
+    set cell_name [string map {\\ {}} [get_full_name $cell]]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[dict exists $annotated [get_full_name $pin]]} {
+        continue
+      }
+      set key "$prefix$cell_name.[string map {\\ {}} [get_property $pin lib_pin_name]]"
+      if {![dict exists $bits $key]} {
+        error "macro output [get_full_name $pin] has neither a net nor a bit $key in the activity table"
+      }
+      lassign [dict get $bits $key] density duty
+      set_power_activity -pins $pin -density [expr {$density * $unit}] -duty $duty
+      dict incr counts macro_pins
+    }
+  }
+  return $counts
 }
