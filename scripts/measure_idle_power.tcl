@@ -22,7 +22,7 @@ measure::run measure_idle_power [list idle_power_pct [measure::setting LIMIT 15]
     set table [measure::read_instance_power $power_file]
   } else {
     lassign [measure::read_activity_table $activity_file] activity_kind activity_source bits
-    set scope [measure::setting ACTIVITY_SCOPE [expr {$level eq "quarter" ? "u_quarter0" : ""}]]
+    set scope [measure::setting ACTIVITY_SCOPE [expr {$level eq "quarter" && $activity_kind eq "rtl" ? "u_quarter0" : ""}]]
   }
 
   # Pick the gates an idle tile shuts
@@ -117,10 +117,15 @@ measure::run measure_idle_power [list idle_power_pct [measure::setting LIMIT 15]
     dict with counts {
       measure::note "idle_power_pct: full load takes the activity of $activity_source at $ports input ports, $nets of $driven_nets driven nets and $macro_pins macro outputs; of $registers registers $by_net by their net, $by_bit by their RTL bit, $by_array by their array's mean and $by_mean by the mean of all"
     }
+
+    # Accept 85% of a gate-level table's nets
+    # The floorplan removes synthesis' buffers (9,426 in the quarter), whose
+    # nets a database then lacks.
+    if {$activity_kind eq "gates" && [dict get $counts nets] < 0.85 * [dict size $bits]} {
+      error "the design has only [dict get $counts nets] of the [dict size $bits] nets in $activity_file, so it is of another netlist"
+    }
     if {$activity_kind eq "rtl"} {
       lappend estimates "RTL activity carried through the logic, which overstates full load"
-    } elseif {[dict get $counts nets] < 0.9 * [dict get $counts driven_nets]} {
-      error "only [dict get $counts nets] of [dict get $counts driven_nets] driven nets have activity in $activity_file, so it is of another netlist"
     } else {
       lappend estimates "gate-level activity on the netlist that the table names"
     }

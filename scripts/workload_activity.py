@@ -302,12 +302,12 @@ def main():
             fail(f"{name} counts less at the window's end than at its start, so the runs differ")
         rows.append((name, (toggles - start_toggles) / (seconds * 1e9), (high - start_high) / window_units))
 
-    # Average each array
+    # Average each RTL array
     # Synthesis names some array flops by their place in the flattened array
     # (u_crossbar.merged[37] for a bit of merged[q][s]), so such a flop takes
     # the mean of its array, written as the array's name with [*].
     arrays = {}
-    for name, density, duty in rows:
+    for name, density, duty in rows if not args.netlist else []:
         base = re.sub(r"(\[\d+\])+$", "", name)
         if base != name:
             total = arrays.setdefault(base, [0, 0.0, 0.0])
