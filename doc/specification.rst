@@ -1088,6 +1088,12 @@ and the quarters' M6 pins, and 0.6% inside a quarter. Since static drop
 scales with the current, this is the 3% at 1.25 times peak that the
 requirements give.
 
+The tile is idle when its clocks run and no sweep does. The core then holds
+the root gates of the quarters and the crossbar shut, so a quarter's cells
+draw only leakage, and no data moves. Idle power is at most 15% of the
+standard-cell power at peak. Both are taken over both levels, as the top's
+standard cells plus those of the four quarters, and macros are not counted.
+
 RTL freeze
 ----------
 

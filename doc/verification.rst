@@ -323,6 +323,100 @@ first assignment to SIGNAL in FILE.
 The four-state reset simulation is a project test. It is not part of the
 sign-off mutation draw, whose runs are those of the bench only.
 
+Idle power share
+----------------
+
+``scripts/measure_idle_power.tcl`` judges idle power against the 15% of
+peak that the specification's Floorplan and power section allows. Each
+level's run gives its own standard cells at idle and at full load, and the
+tile's run adds four quarters to the top's cells before it takes the share.
+``make checks-quarter`` and ``make checks-tile`` run it after each level's
+sign-off, and the tile's target first runs the quarter's script and passes
+its two figures on as ``MEASURE_QUARTER_IDLE_MW`` and
+``MEASURE_QUARTER_FULL_MW``.
+
+At idle the clocks run, no input or register output toggles, and at the tile
+the root gates of the quarters and the crossbar are shut. Synthesis' own
+fine-grained gates are held open, which overstates idle. A quarter sits
+behind its shut root gate, so its idle figure is its cells' leakage.
+
+Full load comes from one of two sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Source
+     - Use
+   * - Sign-off's power table
+     - The default. ``power/instances.tsv`` of the level's sign-off run
+       gives each instance's power on the workload run, on the final
+       netlist with extracted parasitics at the typical corner. The standard
+       cells' sum is the full load. ``MEASURE_POWER_FILE`` names another
+       table. The design's cells must draw 95% of the table's standard-cell
+       power, else the table is taken to be of another netlist.
+   * - Workload activity table
+     - An estimate before sign-off, set with ``MEASURE_ACTIVITY_FILE``.
+       OpenSTA takes the table's activity at the input ports, the nets,
+       the register outputs and the macro outputs and carries it through
+       the rest of the logic. ``MEASURE_ACTIVITY_SCOPE`` is the design's
+       instance in the table: ``u_quarter0`` for the quarter in an RTL
+       table, as in sign-off's quarter configuration, and the design itself
+       otherwise.
+
+``scripts/workload_activity.py`` writes the activity table. It builds the
+top-level bench with SAIF tracing, runs the workload as sign-off's power
+check does, reads the steady window from the run's ``FIGURE`` lines, and
+counts each signal's transitions and time high over that window.
+Verilator's SAIF writer counts from time 0, so the script runs the workload
+twice more, stopping at each end of the window, and takes the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Table
+     - Contents
+   * - RTL (default)
+     - Every RTL bit under ``dut``. A register takes the bit of its name, or
+       the mean of its array where synthesis names the flop by its place in
+       the flattened array, and at least 95% of the registers must be found
+       either way. OpenSTA's propagation from the registers overstates the
+       combinational activity several times over, so full load is too high
+       and the share too low. Use it only to try the script.
+   * - Gates (``--level`` and ``--netlist``)
+     - Every net of the level's netlist, simulated in the RTL's place with
+       the cell models of the scan shift simulation (at the quarter, in
+       ``u_quarter0`` only). At least 85% of the table's nets must be in
+       the design, so that a table of the synthesized netlist serves its
+       placed database too. The floorplan removes synthesis' buffers, and
+       OpenSTA carries the activity through the buffers and the tree that
+       the flow adds later.
+
+For example, for the quarter with its clock tree::
+
+  python3 scripts/workload_activity.py --level quarter \
+    --netlist build/flow_quarter/results/asap7/lbm_quarter/base/1_2_yosys.v \
+    --work build/activity_quarter
+  MEASURE_LEVEL=quarter MEASURE_DB=build/flow_quarter/results/asap7/lbm_quarter/base/4_cts.odb \
+    MEASURE_ACTIVITY_FILE=build/activity_quarter/activity.tsv \
+    openroad -exit -no_init scripts/measure_idle_power.tcl
+
+On two CPUs the RTL build takes about 13 minutes, the gate-level build 15
+minutes for the top and 27 for the quarter, and the three runs less than a
+minute. ``MEASURE_NETLIST`` reads a netlist in OpenSTA (``sta`` instead
+of ``openroad``) before a database exists, and cells without Liberty, such
+as the quarters before their views, become black boxes. Without a clock
+tree the clocks are taken as ideal.
+
+The check prints ``FIGURE idle_power_pct`` with its limit and verdict, and
+names what makes the figure an estimate: the activity table, wires
+estimated from placement or missing, or no clock tree. It exits with 1 when
+the share is over the limit and with 2 when the figure cannot be measured,
+for example without a power or activity table, with a line of a table that
+cannot be read, with a table of another netlist, or at the tile without
+the quarters' figures.
+
 Mutants that no run can catch
 -----------------------------
 

@@ -96,4 +96,5 @@ bench, first build       RTL sim      n/a        n/a          n/a     n/a       
 workload throughput      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-throughput.rst
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
 mutation check           RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         mutants-first.rst
+idle power, both levels  power (own)  n/a        n/a          n/a     n/a        n/a    n/a         idle-power.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
