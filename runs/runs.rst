@@ -97,4 +97,5 @@ workload throughput      RTL sim      n/a        n/a          n/a     n/a       
 halo transmit queue      RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         workload-halo-queue.rst
 credit rate              RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         credit-rate.rst
 mutation check           RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         mutants-first.rst
+idle power, both levels  power (own)  n/a        n/a          n/a     n/a        n/a    n/a         idle-power.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
