@@ -342,8 +342,37 @@ def enables_case():
     return case
 
 
+# Fluid cells in plane 1 alone, so that the first three planes are a case of three planes with
+# the same result, for sweeps that change the plane count
+def held_case():
+    rng = random.Random(1007)
+    planes = 4
+    lattice = {}
+    for (x, y, z) in all_positions(planes):
+        if z != 1 or rng.random() < 0.1:
+            lattice[(x, y, z)] = model.solid_record()
+        else:
+            lattice[(x, y, z)] = [rng.randint(-3000, 3000) for _ in range(model.DIRECTIONS)]
+    return {
+        "name": "held",
+        "planes": planes,
+        "omega_plus": SMALL_OMEGA_PLUS,
+        "omega_minus": SMALL_OMEGA_MINUS,
+        "halo_enable": model.ALL_SIDES,
+        "lattice": lattice,
+    }
+
+
+# The held lattice with the e and n sides disabled
+def held_off_case():
+    case = held_case()
+    case["name"] = "held_off"
+    case["halo_enable"] = model.WEST | model.SOUTH
+    return case
+
+
 CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case,
-                 enables_case]
+                 enables_case, held_case, held_off_case]
 
 
 # Bounce-back coverage

@@ -34,6 +34,10 @@ module lbm_halo_neighbor #(
   localparam int SHIFT_X = SIDE == 0 ? -32 : (SIDE == 2 ? 32 : 0);
   localparam int SHIFT_Y = SIDE == 1 ? -32 : (SIDE == 3 ? 32 : 0);
 
+  // Send policies
+  localparam int SEND_ON_READ = 0;
+  localparam int SEND_AHEAD = 1;
+
   // Case data
   logic [303:0] lattice [MAX_RECORDS + 1];
   logic [303:0] ring [RING_RECORDS + 1];
@@ -70,6 +74,22 @@ module lbm_halo_neighbor #(
   int     credit_cap_hold = 0;
   bit     verbose = 1'b1;
 
+  // Send policy
+  // SEND_ON_READ begins each sweep's flits at the tile's first read of that sweep, or when the
+  // bench calls begin_sweep, after the flits of the sweep before. SEND_AHEAD begins them as soon
+  // as the sweep before has been sent, at most one sweep ahead of the tile's first reads, as a
+  // neighbor that runs ahead would, and begins at most send_limit sequences (-1 for no limit).
+  int     send_policy = SEND_ON_READ;
+  int     send_limit = -1;
+
+  // Bursts
+  // With burst_off_max above 0 the neighbor sends only in bursts of burst_on_min to
+  // burst_on_max cycles, separated by gaps of burst_off_min to burst_off_max cycles.
+  int     burst_on_min = 1;
+  int     burst_on_max = 1;
+  int     burst_off_min = 0;
+  int     burst_off_max = 0;
+
   // State
   int     errors = 0;
   longint cycle = 0;
@@ -96,6 +116,17 @@ module lbm_halo_neighbor #(
   int     granted [2] = '{0, 0};
   int     received [2] = '{0, 0};
   longint credit_due [2][$];
+  int     tile_sweeps = 0;
+  int     sequences_begun = 0;
+  bit     burst_open = 1'b1;
+  longint burst_switch = 0;
+
+  // Sweep taken up at the next sequence boundary
+  bit         send_queued = 1'b0;
+  int         send_queued_planes = 0;
+  bit         expect_queued = 1'b0;
+  int         expect_queued_planes = 0;
+  logic [3:0] expect_queued_enable = 4'hF;
 
   initial begin
     rx_valid = 1'b0;
@@ -190,7 +221,7 @@ module lbm_halo_neighbor #(
 
   // Build the value of one flit
   function automatic logic [63:0] flit_value(input bit from_tile, input int kind, input int plane,
-                                             input int position);
+                                             input int position, input logic [3:0] side_enable);
     int           layout;
     int           dx;
     int           dy;
@@ -226,7 +257,7 @@ module lbm_halo_neighbor #(
         end else begin
           relay_side = kind == RELAY_LOW ? 0 : 2;
         end
-        if (from_tile && !enable[relay_side]) begin
+        if (from_tile && !side_enable[relay_side]) begin
           relayed = 16'h8000;
         end
         if (kind == RELAY_LOW) begin
@@ -256,7 +287,7 @@ module lbm_halo_neighbor #(
   endtask
 
   // List flits in stream order
-  task automatic build_sequence(input bit from_tile);
+  task automatic build_sequence(input bit from_tile, input int plane_count);
     int layout;
     int plane;
     int step;
@@ -266,7 +297,7 @@ module lbm_halo_neighbor #(
     layout = from_tile ? SIDE : SIDE ^ 2;
     if (layout == 1 || layout == 3) begin
       // Rows by x
-      for (int n = 0; n < 42 * sequence_planes; n++) begin
+      for (int n = 0; n < 42 * plane_count; n++) begin
         plane = n / 42;
         step = n % 42;
         stream_time = 256 * plane + (layout == 3 ? 496 : 0);
@@ -284,16 +315,16 @@ module lbm_halo_neighbor #(
       end
     end else begin
       // Columns by y, two planes interleaved
-      for (int n = 0; n < 96 * (sequence_planes + 1); n++) begin
+      for (int n = 0; n < 96 * (plane_count + 1); n++) begin
         plane = n / 96;
         row = n / 6 % 16;
         slot = n % 6;
         stream_time = 256 * plane + 16 * row + (layout == 2 ? 31 : 0);
-        if (slot == 0 && plane < sequence_planes && row == 0) begin
+        if (slot == 0 && plane < plane_count && row == 0) begin
           append(from_tile, RELAY_LOW, plane, -1, stream_time);
-        end else if (slot == 1 && plane < sequence_planes) begin
+        end else if (slot == 1 && plane < plane_count) begin
           append(from_tile, CELL, plane, row, stream_time);
-        end else if (slot == 2 && plane < sequence_planes && row % 4 == 3) begin
+        end else if (slot == 2 && plane < plane_count && row % 4 == 3) begin
           append(from_tile, QUAD, plane, row, stream_time);
         end else if (slot == 3 && plane > 0) begin
           append(from_tile, CELL, plane - 1, 16 + row, stream_time);
@@ -334,21 +365,26 @@ module lbm_halo_neighbor #(
     end
   endtask
 
-  // List the flits of both directions and fill in their values
-  task automatic build_flits();
+  // List the flits of one direction and fill in their values
+  task automatic build_send(input int plane_count);
     send_total = 0;
-    expect_total = 0;
-    build_sequence(1'b0);
-    build_sequence(1'b1);
-    for (int n = 0; n < send_total + expect_total; n++) begin
-      if (n < send_total) begin
-        send_data[n] = flit_value(1'b0, send_kind[n], send_plane[n], send_pos[n]);
-      end else begin
-        expect_data[n - send_total] = flit_value(1'b1, expect_kind[n - send_total],
-                                                 expect_plane[n - send_total],
-                                                 expect_pos[n - send_total]);
-      end
+    build_sequence(1'b0, plane_count);
+    for (int n = 0; n < send_total; n++) begin
+      send_data[n] = flit_value(1'b0, send_kind[n], send_plane[n], send_pos[n], enable);
     end
+  endtask
+
+  task automatic build_expect(input int plane_count, input logic [3:0] side_enable);
+    expect_total = 0;
+    build_sequence(1'b1, plane_count);
+    for (int n = 0; n < expect_total; n++) begin
+      expect_data[n] = flit_value(1'b1, expect_kind[n], expect_plane[n], expect_pos[n], side_enable);
+    end
+  endtask
+
+  task automatic build_flits();
+    build_send(sequence_planes);
+    build_expect(sequence_planes, enable);
   endtask
 
   task automatic load_case(input string name, input int plane_count, input logic [3:0] side_enable,
@@ -389,11 +425,86 @@ module lbm_halo_neighbor #(
     ok = 1'b1;
   endtask
 
+  // Take up a sweep of another plane count or other enables at the next sequence boundary
+  // The plane count is at most the case's, whose planes repeat beyond it. The flits that this
+  // neighbor sends change with its next sequence, and those it expects once the tile's sequence
+  // in progress is complete, so call this while the tile runs the sweep before.
+  task automatic queue_sweep(input int plane_count, input logic [3:0] side_enable, output bit ok);
+    ok = 1'b0;
+    if (plane_count < 3 || plane_count > planes) begin
+      fail($sformatf("queued sweep of %0d planes outside 3..%0d", plane_count, planes));
+      return;
+    end
+    send_queued = 1'b1;
+    send_queued_planes = plane_count;
+    expect_queued = 1'b1;
+    expect_queued_planes = plane_count;
+    expect_queued_enable = side_enable;
+    ok = 1'b1;
+  endtask
+
+  // Change the plane count and enables of the flits at once, between sequences
+  task automatic use_sweep(input int plane_count, input logic [3:0] side_enable, output bit ok);
+    ok = 1'b0;
+    if (plane_count < 3 || plane_count > planes || send_active || expect_index != 0) begin
+      fail($sformatf("sweep of %0d planes not taken up (%0d flits sent, %0d received)", plane_count,
+                     send_index, expect_index));
+      return;
+    end
+    enable = side_enable;
+    sequence_planes = plane_count;
+    build_flits();
+    ok = 1'b1;
+  endtask
+
   // Start sending this sweep's flits
   task automatic begin_sweep();
+    if (send_queued) begin
+      send_queued = 1'b0;
+      sequence_planes = send_queued_planes;
+      build_send(sequence_planes);
+    end
     send_active = 1'b1;
     send_index = 0;
     send_origin = cycle;
+    sequences_begun++;
+  endtask
+
+  // Return to the default behaviour
+  task automatic restore_defaults();
+    start_on_read = 1'b1;
+    late_start = 1'b0;
+    lag = -1000000;
+    send_percent = 100;
+    pause_after = -1;
+    pause_until = 0;
+    credit_delay_min = 4;
+    credit_delay_max = 4;
+    credit_stall = 0;
+    credit_cap = -1;
+    send_policy = SEND_ON_READ;
+    send_limit = -1;
+    burst_off_max = 0;
+    burst_open = 1'b1;
+  endtask
+
+  // Send each sweep as soon as the one before is out
+  task automatic send_ahead(input int sequences);
+    send_policy = SEND_AHEAD;
+    send_limit = sequences;
+    sequences_begun = 0;
+    tile_sweeps = 0;
+  endtask
+
+  // Send in bursts between gaps
+  task automatic send_in_bursts(input int on_min, input int on_max, input int off_min,
+                                input int off_max);
+    burst_on_min = on_min;
+    burst_on_max = on_max;
+    burst_off_min = off_min;
+    burst_off_max = off_max;
+    burst_open = 1'b0;
+    burst_switch = cycle;
   endtask
 
   function automatic int random_between(input int low, input int high);
@@ -457,6 +568,11 @@ module lbm_halo_neighbor #(
       if (verbose) begin
         $display("halo %s: all %0d flits of the tile received at %0.1f ns", side_name(),
                  expect_total, $realtime / 1ns);
+      end
+      if (expect_queued) begin
+        expect_queued = 1'b0;
+        enable = expect_queued_enable;
+        build_expect(expect_queued_planes, enable);
       end
     end
   endtask
@@ -553,7 +669,10 @@ module lbm_halo_neighbor #(
 
     // Start sending a sweep, after the last flit of the previous one if that is still going
     // A late start sends the previous sweep's flits first, from the tile's first read on.
-    if (sweep_begin && start_on_read && up) begin
+    if (sweep_begin && up) begin
+      tile_sweeps++;
+    end
+    if (send_policy == SEND_ON_READ && sweep_begin && start_on_read && up) begin
       if (send_active || late_start) begin
         begin_pending = 1'b1;
       end
@@ -562,9 +681,22 @@ module lbm_halo_neighbor #(
       end
       late_start = 1'b0;
     end
+    if (send_policy == SEND_AHEAD && up && !send_active && sequences_begun <= tile_sweeps &&
+        (send_limit < 0 || sequences_begun < send_limit)) begin
+      begin_sweep();
+    end
+
+    // Open and close the bursts
+    if (burst_off_max > 0 && cycle >= burst_switch) begin
+      burst_open = !burst_open;
+      burst_switch = cycle + longint'(burst_open ? random_between(burst_on_min, burst_on_max) :
+                                                   random_between(burst_off_min, burst_off_max));
+    end
+
     // Send at most one flit every two cycles
     rx_valid <= 1'b0;
-    if (up && send_active && send_index < send_total && cycle >= pause_until && !rx_valid) begin
+    if (up && send_active && send_index < send_total && cycle >= pause_until && !rx_valid &&
+        (burst_off_max == 0 || burst_open)) begin
       pool = pool_of(send_kind[send_index]);
       if (credit[pool] > 0 &&
           cycle >= send_origin + longint'(send_time[send_index]) + longint'(lag) &&

@@ -21,6 +21,8 @@ module lbm_tile_tb;
   localparam int SWEEP_TIMEOUT = 60000;
   localparam int HOLD_CYCLES = 1000000;
   localparam int LONG_PLANES = 300;
+  localparam int HELD_READS = 100;
+  localparam int EAGER_SWEEPS = 3;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -1407,6 +1409,210 @@ module lbm_tile_tb;
     run_sweep(0, "sweep 4");
   endtask
 
+  // Set the memory to a case and plane count for the next sweep
+  // Call it between a sweep's last write response and the next sweep's first read. The held
+  // cases have fluid cells in plane 1 alone, so a sweep over their first three planes has the
+  // result of their first three planes.
+  task automatic memory_sweep(input string name, input int plane_count);
+    bit ok;
+    u_memory.load_case(name, 4, ok);
+    if (!ok) begin
+      fail($sformatf("memory: case %s not loaded", name));
+    end
+    u_memory.planes = plane_count;
+    u_memory.build_read_order();
+    planes = plane_count;
+  endtask
+
+  task automatic queue_neighbour_sweeps(input int plane_count, input logic [3:0] side_enable);
+    bit ok [4];
+    u_west.queue_sweep(plane_count, side_enable, ok[0]);
+    u_south.queue_sweep(plane_count, side_enable, ok[1]);
+    u_east.queue_sweep(plane_count, side_enable, ok[2]);
+    u_north.queue_sweep(plane_count, side_enable, ok[3]);
+    if (!ok[0] || !ok[1] || !ok[2] || !ok[3]) begin
+      fail("next sweep not queued in the neighbours");
+    end
+  endtask
+
+  task automatic restore_neighbours();
+    u_west.restore_defaults();
+    u_south.restore_defaults();
+    u_east.restore_defaults();
+    u_north.restore_defaults();
+  endtask
+
+  // Set start again for a sweep of another plane count while the sweep runs
+  task automatic hold_sweep(input int plane_count, input logic [3:0] side_enable, input int window,
+                            input string what);
+    write_register(CONTROL, 32'h0);
+    write_register(PLANES, 32'(plane_count));
+    write_register(HALO_ENABLE, {28'h0, side_enable});
+    write_register(DST_LO, {dest_base[window][31:6], 6'h0});
+    write_register(DST_HI, {24'h0, dest_base[window][39:32]});
+    write_register(CONTROL, 32'h1);
+    if (u_memory.window_complete(0)) begin
+      fail($sformatf("%s: the running sweep ended before start was set again", what));
+    end
+    note($sformatf("%s: start set again with %0d planes while the sweep runs", what, plane_count));
+  endtask
+
+  // Check a sweep that a held start follows, as its last write is answered
+  task automatic finish_held_sweep(input int window, input int reads_end, input string what);
+    longint deadline;
+    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+    while (!(u_memory.window_complete(window) && u_memory.outstanding() == 0) &&
+           core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    check_window(window, what);
+    if (u_memory.reads_accepted != reads_end) begin
+      fail($sformatf("%s: %0d reads before the held sweep's memory was set, expected %0d", what,
+                     u_memory.reads_accepted, reads_end));
+    end
+  endtask
+
+  // Finish the held sweep and check two sequences on every side
+  task automatic finish_second_sweep(input int window, input string what);
+    logic [31:0] status;
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[ERROR] || status[BUSY]) begin
+      fail($sformatf("%s: done with STATUS %h", what, status));
+    end
+    check_window(window, what);
+    wait_cycles(200);
+    u_west.check_sequences(2, 2);
+    u_south.check_sequences(2, 2);
+    u_east.check_sequences(2, 2);
+    u_north.check_sequences(2, 2);
+    release_start(what);
+  endtask
+
+  // Held start with another plane count
+  // Sweep A of four planes runs with every neighbor sending as its credits allow. After A's
+  // 100th read the host sets up sweep B of three planes and sets start again, so that B is
+  // held and starts as A ends, while the receivers still hold flits of A.
+  task automatic run_planes_held();
+    int reads_before;
+    restore_neighbours();
+    switch_case("held");
+    wait_links("held start");
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    reads_before = u_memory.reads_accepted;
+    note("sweep A of four planes: start");
+    write_register(CONTROL, 32'h1);
+    wait (u_memory.reads_accepted >= reads_before + HELD_READS);
+    hold_sweep(3, halo_enable, 1, "sweep B of three planes");
+    queue_neighbour_sweeps(3, halo_enable);
+    finish_held_sweep(0, reads_before + 640 * planes, "sweep A of four planes");
+    memory_sweep("held", 3);
+    finish_second_sweep(1, "sweep B of three planes");
+  endtask
+
+  // Late flits with another plane count
+  // In sweep A of four planes the e and n sides are disabled with their links up, and their
+  // neighbors stop after 30 flits. Sweep B of three planes, with every side enabled, is held
+  // during A. The two neighbors go on from B's first read in a random 5% of the cycles, so
+  // that the rest of A's flits arrive while B runs, to be discarded, and B's flits follow.
+  task automatic run_planes_late();
+    int reads_before;
+    restore_neighbours();
+    switch_case("held_off");
+    link_all_sides();
+    u_east.pause_after = 30;
+    u_east.pause_cycles = HOLD_CYCLES;
+    u_east.send_percent = 5;
+    u_north.pause_after = 30;
+    u_north.pause_cycles = HOLD_CYCLES;
+    u_north.send_percent = 5;
+    void'($urandom(32'd2));
+    wait_links("late flits");
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    reads_before = u_memory.reads_accepted;
+    note("sweep A of four planes, e and n disabled: start");
+    write_register(CONTROL, 32'h1);
+    wait (u_memory.reads_accepted >= reads_before + HELD_READS);
+    hold_sweep(3, 4'hF, 1, "sweep B of three planes, every side enabled");
+    queue_neighbour_sweeps(3, 4'hF);
+    finish_held_sweep(0, reads_before + 640 * planes, "sweep A of four planes, e and n disabled");
+    memory_sweep("held", 3);
+
+    // Let the e and n neighbors go on at B's first read
+    wait (u_memory.reads_accepted > reads_before + 640 * 4);
+    if (!u_east.send_active || u_east.sweeps_sent != 0 || !u_north.send_active ||
+        u_north.sweeps_sent != 0) begin
+      fail("the e and n neighbours finished sweep A before sweep B started");
+    end
+    u_east.resume();
+    u_north.resume();
+    note("e and n neighbours send the rest of sweep A's flits and then sweep B's");
+    finish_second_sweep(1, "sweep B of three planes, every side enabled");
+  endtask
+
+  // Neighbors that run ahead
+  // Every neighbor sends each sweep's flits as soon as its credits allow, the next sweep's
+  // while the tile still runs the current one, and the south only in a random 30% of the
+  // cycles, so that several receivers take a flit every two cycles in the same frames. Sweeps
+  // of three planes follow each other by the host procedure. The random draw restarts from a
+  // set seed, so that the run does not depend on what ran before.
+  task automatic run_halo_eager();
+    bit          ok [4];
+    logic [31:0] status;
+    longint      deadline;
+    string       what;
+    restore_neighbours();
+    switch_case("held");
+    memory_sweep("held", 3);
+    u_west.use_sweep(3, halo_enable, ok[0]);
+    u_south.use_sweep(3, halo_enable, ok[1]);
+    u_east.use_sweep(3, halo_enable, ok[2]);
+    u_north.use_sweep(3, halo_enable, ok[3]);
+    if (!ok[0] || !ok[1] || !ok[2] || !ok[3]) begin
+      fail("neighbour sequences not set to three planes");
+      return;
+    end
+    reset_neighbour_counts();
+    u_west.send_ahead(EAGER_SWEEPS);
+    u_east.send_ahead(EAGER_SWEEPS);
+    u_north.send_ahead(EAGER_SWEEPS);
+    u_south.send_ahead(EAGER_SWEEPS);
+    u_south.send_percent = 30;
+    void'($urandom(32'd2));
+    wait_links("eager neighbours");
+    for (int sweep = 1; sweep <= EAGER_SWEEPS; sweep++) begin
+      what = $sformatf("eager sweep %0d", sweep);
+      u_memory.clear_window(0, dest_base[0]);
+      u_memory.restart_sweep();
+      configure(0);
+      note($sformatf("%s: start", what));
+      write_register(CONTROL, 32'h1);
+      wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+      read_status(status);
+      if (status[ERROR] || status[BUSY]) begin
+        fail($sformatf("%s: done with STATUS %h", what, status));
+      end
+      check_window(0, what);
+      release_start(what);
+    end
+
+    // Check that every neighbor sent its last sequence and holds its full pools
+    deadline = core_cycle + 2000;
+    while ((u_west.send_active || u_south.send_active || u_east.send_active ||
+            u_north.send_active) && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    u_west.check_sequences(EAGER_SWEEPS, EAGER_SWEEPS);
+    u_south.check_sequences(EAGER_SWEEPS, EAGER_SWEEPS);
+    u_east.check_sequences(EAGER_SWEEPS, EAGER_SWEEPS);
+    u_north.check_sequences(EAGER_SWEEPS, EAGER_SWEEPS);
+  endtask
+
   // Test selection
   initial begin
     bit ok;
@@ -1419,7 +1625,7 @@ module lbm_tile_tb;
     case (test_name)
       "workload", "solids", "disabled": case_name = test_name;
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
-      "axi_error", "long_column": case_name = "small";
+      "axi_error", "long_column", "planes_held", "planes_late", "halo_eager": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1451,16 +1657,28 @@ module lbm_tile_tb;
     case (test_name)
       "workload": run_workload();
       "solids": run_single("solids sweep");
-      "disabled": run_disabled();
+      "disabled": begin
+        run_disabled();
+        run_planes_late();
+      end
       "axi_stalls": run_axi_stalls();
-      "halo_skew": run_halo_skew();
+      "halo_skew": begin
+        run_halo_skew();
+        run_halo_eager();
+      end
       "halo_stall": run_halo_stall();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        run_planes_held();
+      end
       "core_reset": run_core_reset();
       "link": run_link();
       "resets": run_resets();
       "axi_error": run_axi_error();
       "long_column": run_long_column();
+      "planes_held": run_planes_held();
+      "planes_late": run_planes_late();
+      "halo_eager": run_halo_eager();
       default: ;
     endcase
     wait_cycles(20);
