@@ -816,6 +816,14 @@ others are stored for the sweep they belong to. A sweep ends only after every
 transmitter has sent its sequence, so no transmitter sends an old sweep's flits
 under the next sweep's enables.
 
+Each sequence is walked, stored and freed with the plane count of its own
+sweep, which can differ from the next sweep's when a start is held. A start
+therefore keeps the previous sweep's count for that sweep's flits that still
+arrive or are not yet freed. Flits of the next sweep that arrive before it
+starts are walked with the running count. That gives the same walk, because
+the cell pool ends them before the end of plane 2 (of block 1 on the w and e
+sides), the first place where the count matters.
+
 Tiles whose link is up must therefore run the same sweeps. A tile that sweeps
 alone needs its neighbors' links down, for example with the neighbors held in
 reset. A neighbor that is up but does not sweep stores the tile's flits as its

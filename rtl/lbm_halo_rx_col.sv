@@ -10,6 +10,7 @@ module lbm_halo_rx_col #(
   input  logic        flit_valid,
   input  logic [63:0] flit_data,
   input  logic [11:0] planes,
+  input  logic [11:0] planes_previous,
   input  logic        enable,
   input  logic [1:0]  sweep,
   input  logic        running,
@@ -86,6 +87,24 @@ module lbm_halo_rx_col #(
   logic [5:0]  free_offset_next;
   logic        free_offset_wrap;
   logic [3:0]  quad_rank_count;
+  logic [11:0] position_planes;
+  logic [11:0] cell_free_planes;
+  logic [11:0] quad_free_planes;
+
+  // Give each walk the plane count of the sweep that it is in
+  // A walk can still be in the previous sweep's sequence after a start has
+  // loaded the new count. One in the next sweep's sequence uses the running
+  // count, which is safe because the cell pool ends that walk in block 1, before
+  // the first place where the count matters.
+  function automatic logic [11:0] walk_planes(input logic [1:0] walk_sweep);
+    logic [1:0] distance;
+    distance = walk_sweep - sweep;
+    return distance[1] ? planes_previous : planes;
+  endfunction
+
+  assign position_planes = walk_planes(position_sweep);
+  assign cell_free_planes = walk_planes(cell_free_sweep);
+  assign quad_free_planes = walk_planes(quad_free_sweep);
 
   assign side_reset = !rst_n || !link_up;
 
@@ -121,9 +140,9 @@ module lbm_halo_rx_col #(
   end
 
   // Block 0 carries only south-quarter cells, block Z only north-quarter cells
-  assign has_south = position_block != planes;
+  assign has_south = position_block != position_planes;
   assign has_north = position_block != '0;
-  assign block_last = position_block == planes;
+  assign block_last = position_block == position_planes;
   assign is_quad = step == STEP_SOUTH_QUAD || step == STEP_NORTH_QUAD;
   assign sweep_distance = position_sweep - sweep;
   assign dead = sweep_distance[1] || (sweep_distance == 2'd0 && (!running || !enable));
@@ -242,16 +261,16 @@ module lbm_halo_rx_col #(
           end
         end else begin
           position_block <= position_block + 12'd1;
-          step <= (position_block + 12'd1 == planes) ? STEP_NORTH : STEP_FIRST;
+          step <= (position_block + 12'd1 == position_planes) ? STEP_NORTH : STEP_FIRST;
         end
       end
     end
   end
 
   // Free cell-pool flits in order once their last target has been read
-  assign free_has_south = cell_free_block != planes;
+  assign free_has_south = cell_free_block != cell_free_planes;
   assign free_has_north = cell_free_block != '0;
-  assign free_block_last = cell_free_block == planes;
+  assign free_block_last = cell_free_block == cell_free_planes;
 
   always_comb begin
     free_offset_next = cell_free_offset + 6'd1;
@@ -294,14 +313,15 @@ module lbm_halo_rx_col #(
           cell_free_offset <= '0;
         end else begin
           cell_free_block <= cell_free_block + 12'd1;
-          cell_free_offset <= (cell_free_block + 12'd1 == planes) ? 6'd2 : 6'd0;
+          cell_free_offset <= (cell_free_block + 12'd1 == cell_free_planes) ? 6'd2 : 6'd0;
         end
       end
     end
   end
 
   // Free quad flits likewise, four per end block and eight per middle block
-  assign quad_rank_count = (quad_free_block == '0 || quad_free_block == planes) ? 4'd4 : 4'd8;
+  assign quad_rank_count = (quad_free_block == '0 || quad_free_block == quad_free_planes) ? 4'd4 :
+                                                                                          4'd8;
   assign quad_free_distance = quad_free_sweep - sweep;
   assign quad_dead = quad_free_distance[1] ||
                      (quad_free_distance == 2'd0 &&
@@ -324,7 +344,7 @@ module lbm_halo_rx_col #(
           quad_free_rank <= quad_free_rank + 4'd1;
         end else begin
           quad_free_rank <= '0;
-          if (quad_free_block == planes) begin
+          if (quad_free_block == quad_free_planes) begin
             quad_free_block <= '0;
             quad_free_sweep <= quad_free_sweep + 2'd1;
           end else begin

@@ -9,6 +9,7 @@ module lbm_halo_rx_row #(
   input  logic        flit_valid,
   input  logic [63:0] flit_data,
   input  logic [11:0] planes,
+  input  logic [11:0] planes_previous,
   input  logic        enable,
   input  logic [1:0]  sweep,
   input  logic        running,
@@ -75,6 +76,24 @@ module lbm_halo_rx_row #(
   logic [1:0]  quad_free_distance;
   logic        cell_dead;
   logic        quad_dead;
+  logic [11:0] position_planes;
+  logic [11:0] cell_free_planes;
+  logic [11:0] quad_free_planes;
+
+  // Give each walk the plane count of the sweep that it is in
+  // A walk can still be in the previous sweep's sequence after a start has
+  // loaded the new count. One in the next sweep's sequence uses the running
+  // count, which is safe because the cell pool ends that walk in plane 2, before
+  // the first place where the count matters.
+  function automatic logic [11:0] walk_planes(input logic [1:0] walk_sweep);
+    logic [1:0] distance;
+    distance = walk_sweep - sweep;
+    return distance[1] ? planes_previous : planes;
+  endfunction
+
+  assign position_planes = walk_planes(position_sweep);
+  assign cell_free_planes = walk_planes(cell_free_sweep);
+  assign quad_free_planes = walk_planes(quad_free_sweep);
 
   assign side_reset = !rst_n || !link_up;
 
@@ -258,7 +277,7 @@ module lbm_halo_rx_row #(
         default: begin
           step <= STEP_FIRST;
           slot <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-          if (position_plane == planes - 12'd1) begin
+          if (position_plane == position_planes - 12'd1) begin
             position_plane <= '0;
             position_sweep <= position_sweep + 2'd1;
             if (position_sweep[0]) begin
@@ -298,7 +317,7 @@ module lbm_halo_rx_row #(
           cell_free_index <= cell_free_index + 6'd1;
         end else begin
           cell_free_index <= '0;
-          if (cell_free_plane == planes - 12'd1) begin
+          if (cell_free_plane == cell_free_planes - 12'd1) begin
             cell_free_plane <= '0;
             cell_free_sweep <= cell_free_sweep + 2'd1;
           end else begin
@@ -331,7 +350,7 @@ module lbm_halo_rx_row #(
         quads_freed <= quads_freed + 5'd1;
         quad_free_index <= quad_free_index + 3'd1;
         if (quad_free_index == 3'd7) begin
-          if (quad_free_plane == planes - 12'd1) begin
+          if (quad_free_plane == quad_free_planes - 12'd1) begin
             quad_free_plane <= '0;
             quad_free_sweep <= quad_free_sweep + 2'd1;
           end else begin

@@ -140,7 +140,10 @@ module lbm_halo_unit (
   // Reset the plane count to its maximum and load it only at the start. The
   // captured count is unknown before the first sweep, and a neighbour that
   // starts first must not have its first blocks taken for the end of a sweep.
+  // The receivers walk the previous sweep's flits with that sweep's count,
+  // which is kept after the start.
   logic [11:0] planes;
+  logic [11:0] planes_previous;
   logic [3:0]  enable;
   logic        start_q;
   logic [1:0]  sweep;
@@ -151,6 +154,7 @@ module lbm_halo_unit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       planes <= '1;
+      planes_previous <= '1;
       enable <= '0;
       start_q <= 1'b0;
       sweep <= '0;
@@ -158,6 +162,7 @@ module lbm_halo_unit (
       start_q <= sweep_start;
       if (sweep_start) begin
         planes <= cfg_planes;
+        planes_previous <= planes;
         enable <= cfg_halo_enable;
         sweep <= sweep + 2'd1;
       end
@@ -403,6 +408,7 @@ module lbm_halo_unit (
       .flit_valid        (rx_valid_pin[SIDE]),
       .flit_data         (rx_data_pin[SIDE]),
       .planes            (planes),
+      .planes_previous   (planes_previous),
       .enable            (enable[SIDE]),
       .sweep             (sweep),
       .running           (running),
@@ -446,6 +452,7 @@ module lbm_halo_unit (
       .flit_valid        (rx_valid_pin[SIDE]),
       .flit_data         (rx_data_pin[SIDE]),
       .planes            (planes),
+      .planes_previous   (planes_previous),
       .enable            (enable[SIDE]),
       .sweep             (sweep),
       .running           (running),
