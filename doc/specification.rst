@@ -749,9 +749,9 @@ tile-edge source of the crossbar from these stores, one frame ahead. Sources in
 plane -1 or Z, and every source of a disabled side, read as solid. If a needed
 flit has not arrived, the next frame waits.
 
-A flit waits behind the pin register in a spill queue (two flits on the s and
-n sides, three on the w and e sides) until the store's write port is free. A
-column receiver writes each flit to its store as it arrives.
+A flit waits behind the pin register in a spill queue of four flits until the
+store's write ports are free. A column receiver writes each flit to its store
+as it arrives.
 
 A row receiver builds the store words of a group of four cells from the cell
 flits as they are taken. A word holds one element of four consecutive cells.
@@ -766,6 +766,37 @@ fourth cell flit of a group, 4, 8, 8 and 4 values therefore wait for their
 words, however the flits are timed. The receiver keeps them in eight 16-bit
 registers, each of which takes a new value in the cycle that writes its old
 one out.
+
+The stores of all four sides lie in the two halo macros, m0 and m1, whose
+single ports also serve the row reads and the halo fetch. The w receiver
+writes to m0 and the e receiver to m1. The s receiver writes its in-plane
+words to m1 and its next-plane and quad words to m0, the n receiver the other
+way round, and a flit that completes words in both macros is taken only when
+both ports are free. In each cycle the ports that the row reads leave go to
+the spill queues with the most flits waiting (s, n, w, e among equals), and
+the halo fetch takes what is left.
+
+The spill queues are sized for neighbors that send one flit every two cycles,
+the most that the link allows, on all four sides at once. A plane's flits then
+take 84 cycles and need these writes on each port:
+
+=====  ===========  ===============  =========================  ======
+Port   Column side  In-plane words   Next-plane and quad words  Writes
+=====  ===========  ===============  =========================  ======
+m0     w, 42        n, 24            s, 16                      82
+m1     e, 42        s, 24            n, 16                      82
+=====  ===========  ===============  =========================  ======
+
+Outside the row reads, and between sweeps, the ports therefore keep up. The
+row reads of a frame hold both ports in frame cycles 2, 4, 5, 8 and 9, and a
+frame starts only if every spill queue was empty two cycles before its go.
+In the 12 cycles from then to cycle 9 each side brings at most six flits,
+which need up to 13 writes on one port against the 7 cycles that the reads
+leave. The flits left over are written after cycle 9, and the next frame
+starts only when the queues are empty again. A search of every arrival
+pattern at this rate, from every place in the flit order, with every frame
+timing and either, both or no row read, finds at most four flits waiting in
+any spill queue.
 
 Link state
 ~~~~~~~~~~
@@ -1014,9 +1045,13 @@ Halo transmitters           1,700   1,286   1,286   Each flit goes out from the 
                                                     hold its values, with no flit register. The
                                                     row queues hold four cells, because three
                                                     cost the workload 1.5 cells per 1000 cycles.
-Halo receivers              1,428   1,300   1,300   The spill queues ahead of the stores' write
+Halo receivers              1,428   1,300   1,700   The spill queues ahead of the stores' write
                                                     ports, and the values of a row group's open
-                                                    words, which share eight registers.
+                                                    words, which share eight registers. Four
+                                                    flits on every side, for four sides at full
+                                                    rate (see Receiver), add 384 and their
+                                                    counts 4, and the previous sweep's plane
+                                                    count 12.
 Relay values                432     432     432     A low and a high queue per side, of three
                                                     values on the w and e sides and two on the s
                                                     and n sides, which a neighbor that starts
@@ -1036,7 +1071,7 @@ Write path                  1,293   743     743     The AXI write registers and 
 Crossbar                    672     672     672     Merge registers and the second set that drives
                                                     xb_in_data across the channel.
 Ring, sweep and control     453     455     455
-Total                       8,205   7,115   6,603
+Total                       8,205   7,115   7,003
 ==========================  ======  ======  ======  ==============================================
 
 What sets the quarter's floor. As long as a line word holds one direction of
@@ -1049,7 +1084,7 @@ the queue three beats. Every change identified reaches about 9,200, above the
 in the sign-off pending list with the count at synthesis, until a design below
 8,400 is found. The top's halo transmitters and receivers keep their queues
 and spill words for the link protocol's pools and the workload's rate, and
-with one read beat the top would still hold about 6,600 flops, above the
+with one read beat the top would still hold about 7,000 flops, above the
 5,600 of eight chains, so its chain length stays listed as well.
 
 Floorplan and power

@@ -78,7 +78,8 @@ module lbm_halo_link #(
 
   // Return the full pool at one credit per cycle and pool, freed flits at half that rate
   // A neighbour that waits for credits then sends at most one flit every two
-  // cycles, which the spill queues absorb across the row reads of a frame.
+  // cycles. The spill queues take that rate on all four sides at once,
+  // across the row reads of a frame and between sweeps.
   assign owed_turn = !rx_credit[0] && !rx_credit[1];
   assign cell_pulse = cell_return_left != '0 || (cell_owed != '0 && owed_turn);
   assign quad_pulse = quad_return_left != '0 ||

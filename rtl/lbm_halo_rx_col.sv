@@ -2,7 +2,7 @@
 module lbm_halo_rx_col #(
   parameter int CELL_BASE = 120,
   parameter int QUAD_BASE = 222,
-  parameter int SPILL_DEPTH = 3
+  parameter int SPILL_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,7 +35,7 @@ module lbm_halo_rx_col #(
   output logic        cell_freed,
   output logic        quad_freed,
   output logic        backlog,
-  output logic [1:0]  backlog_level
+  output logic [2:0]  backlog_level
 );
 
   // Flit order within one stream time of a block
@@ -48,7 +48,7 @@ module lbm_halo_rx_col #(
 
   logic        side_reset;
   logic [63:0] spill [SPILL_DEPTH];
-  logic [1:0]  spill_count;
+  logic [2:0]  spill_count;
   logic        head_valid;
   logic [63:0] head;
   logic        consume;
@@ -109,22 +109,22 @@ module lbm_halo_rx_col #(
   assign side_reset = !rst_n || !link_up;
 
   // Input queue behind the pin register
-  assign head_valid = spill_count != 2'd0 || flit_valid;
-  assign head = (spill_count != 2'd0) ? spill[0] : flit_data;
-  assign backlog = spill_count != 2'd0;
+  assign head_valid = spill_count != '0 || flit_valid;
+  assign head = (spill_count != '0) ? spill[0] : flit_data;
+  assign backlog = spill_count != '0;
   assign backlog_level = spill_count;
 
   always_ff @(posedge clk) begin
     if (side_reset) begin
-      spill_count <= 2'd0;
+      spill_count <= '0;
     end else begin
-      spill_count <= spill_count + 2'(flit_valid) - 2'(consume);
+      spill_count <= spill_count + 3'(flit_valid) - 3'(consume);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < SPILL_DEPTH; n++) begin
-      if (consume && spill_count != 2'd0 && n + 1 < SPILL_DEPTH) begin
+      if (consume && spill_count != '0 && n + 1 < SPILL_DEPTH) begin
         spill[n] <= spill[n + 1];
       end
       if (flit_valid && 32'(spill_count) - 32'(consume) == n) begin

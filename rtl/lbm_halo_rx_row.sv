@@ -1,7 +1,7 @@
 // Halo receiver for a row side (s or n)
 module lbm_halo_rx_row #(
   parameter int OUT_PLANE_BASE = 72,
-  parameter int SPILL_DEPTH = 2
+  parameter int SPILL_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,7 +36,7 @@ module lbm_halo_rx_row #(
   output logic        cell_freed,
   output logic        quad_freed,
   output logic        backlog,
-  output logic [1:0]  backlog_level
+  output logic [2:0]  backlog_level
 );
 
   localparam logic [1:0] STEP_FIRST = 2'd0;
@@ -45,7 +45,7 @@ module lbm_halo_rx_row #(
 
   logic        side_reset;
   logic [63:0] spill [SPILL_DEPTH];
-  logic [1:0]  spill_count;
+  logic [2:0]  spill_count;
   logic        head_valid;
   logic [63:0] head;
   logic        consume;
@@ -98,22 +98,22 @@ module lbm_halo_rx_row #(
   assign side_reset = !rst_n || !link_up;
 
   // Input queue behind the pin register
-  assign head_valid = spill_count != 2'd0 || flit_valid;
-  assign head = (spill_count != 2'd0) ? spill[0] : flit_data;
-  assign backlog = spill_count != 2'd0;
+  assign head_valid = spill_count != '0 || flit_valid;
+  assign head = (spill_count != '0) ? spill[0] : flit_data;
+  assign backlog = spill_count != '0;
   assign backlog_level = spill_count;
 
   always_ff @(posedge clk) begin
     if (side_reset) begin
-      spill_count <= 2'd0;
+      spill_count <= '0;
     end else begin
-      spill_count <= spill_count + 2'(flit_valid) - 2'(consume);
+      spill_count <= spill_count + 3'(flit_valid) - 3'(consume);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < SPILL_DEPTH; n++) begin
-      if (consume && spill_count != 2'd0 && n + 1 < SPILL_DEPTH) begin
+      if (consume && spill_count != '0 && n + 1 < SPILL_DEPTH) begin
         spill[n] <= spill[n + 1];
       end
       if (flit_valid && 32'(spill_count) - 32'(consume) == n) begin

@@ -77,6 +77,7 @@ module lbm_halo_unit (
   localparam int CELL_BASE = 120;
   localparam int QUAD_BASE = 222;
   localparam int RETURN_SPACING = 80;
+  localparam int SPILL_DEPTH = 4;
 
   function automatic logic [1:0] modulo3(input logic [11:0] number);
     logic [4:0] digits;
@@ -352,7 +353,7 @@ module lbm_halo_unit (
   logic        row_busy_1;
   logic        need_0 [4];
   logic        need_1 [4];
-  logic [1:0]  queue_level [4];
+  logic [2:0]  queue_level [4];
   logic [3:0]  write_grant;
   logic        left_0;
   logic        left_1;
@@ -400,7 +401,8 @@ module lbm_halo_unit (
   for (genvar r = 0; r < 2; r++) begin : g_row_rx
     localparam int SIDE = (r == 0) ? S : N;
     lbm_halo_rx_row #(
-      .OUT_PLANE_BASE (OUT_PLANE_BASE)
+      .OUT_PLANE_BASE (OUT_PLANE_BASE),
+      .SPILL_DEPTH    (SPILL_DEPTH)
     ) u_rx (
       .clk               (clk),
       .rst_n             (rst_n),
@@ -443,8 +445,9 @@ module lbm_halo_unit (
   for (genvar c = 0; c < 2; c++) begin : g_column_rx
     localparam int SIDE = (c == 0) ? W : E;
     lbm_halo_rx_col #(
-      .CELL_BASE (CELL_BASE),
-      .QUAD_BASE (QUAD_BASE)
+      .CELL_BASE   (CELL_BASE),
+      .QUAD_BASE   (QUAD_BASE),
+      .SPILL_DEPTH (SPILL_DEPTH)
     ) u_rx (
       .clk               (clk),
       .rst_n             (rst_n),
@@ -500,7 +503,7 @@ module lbm_halo_unit (
     free_0 = !row_busy_0;
     free_1 = !row_busy_1;
     write_grant = 4'b0000;
-    for (int level = 3; level >= 0; level--) begin
+    for (int level = SPILL_DEPTH; level >= 0; level--) begin
       for (int r = 0; r < 4; r++) begin
         if (!write_grant[r] && 32'(queue_level[r]) == level && (need_0[r] || need_1[r]) &&
             (!need_0[r] || free_0) && (!need_1[r] || free_1)) begin

@@ -1,10 +1,10 @@
 #!/bin/bash
 # Project test suite
-# Runs the model tests, the unit benches, the four-state reset simulation, the
-# sign-off function checks of both levels, the quarter's flow through global
-# placement with its floorplan, early constraint and scan shift checks, and
-# the tile's early checks on its netlist. A step that cannot run counts as
-# failed.
+# Runs the model tests, the unit benches, the halo spill queue search, the
+# four-state reset simulation, the sign-off function checks of both levels,
+# the quarter's flow through global placement with its floorplan, early
+# constraint and scan shift checks, and the tile's early checks on its
+# netlist. A step that cannot run counts as failed.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -64,6 +64,17 @@ ring_unit() {
     grep -q '^RING PASS' "$out/run.log" && ! grep -q 'RING FAIL' "$out/run.log"
 }
 
+# Search the halo write ports for the spill queue depth of the RTL
+halo_spill() {
+  local out=$build/tests/halo_spill
+  local depth
+  depth=$(sed -n 's/^ *localparam int SPILL_DEPTH = \([0-9]*\);.*/\1/p' rtl/lbm_halo_unit.sv)
+  mkdir -p "$out"
+  [ -n "$depth" ] &&
+    g++ -O2 -o "$out/halo_spill_search" scripts/halo_spill_search.cpp &&
+    "$out/halo_spill_search" "$depth"
+}
+
 # Place the quarter without timing-driven net weights
 # The weights' trial repairs run on one thread and take three quarters of
 # the placement's 27 minutes; the recorded runs keep them. The floorplan,
@@ -108,6 +119,7 @@ function_steps() {
   step lane_unit lane_unit
   step ring_unit ring_unit
   step halo_unit env HALO_BUILD="$build/tests/halo" bash tests/unit/run_halo_unit.sh
+  step halo_spill halo_spill
   step quarter_unit env QUARTER_BUILD="$build/tests/quarter" bash tests/unit/run_quarter_unit.sh
   step reset_x python3 scripts/reset_x_sim.py --work "$build/reset_x"
 
