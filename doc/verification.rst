@@ -34,7 +34,7 @@ run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The twelve runs take about 20 seconds of simulation together.
+the run before the first clock. The twelve runs take about 30 seconds of simulation together.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,
@@ -68,11 +68,17 @@ SLVERR. It resets with the tile's ``rst_n``. It checks that:
 edge, built from the ring cells of the case, in the order of the specification,
 at most one every two cycles and only against the credits the tile returns. It
 can lag or lead the tile's stream by a number of cycles, send with a set
-probability, pause once for a long time, and start either with the tile's first
-read or at once. It takes the tile's flits, compares each with the value built
-from the source lattice (and, for relays, from the ring cells of the adjoining
-side, or the solid code where that side is disabled), and returns credits after
-a set or random delay, with random stalls. It checks that the tile never sends
+probability or in bursts between gaps, pause once for a long time, and start
+either with the tile's first read or at once. Under the send-ahead policy it
+begins each sweep's flits as soon as the sweep before is sent, at most one
+sweep ahead of the tile's first reads, as a neighbor that runs ahead would.
+The bench can queue a sweep of another plane count or other enables, which
+the neighbor takes up for the flits it sends at its next sequence and for
+those it expects once the tile's sequence in progress is complete. It takes
+the tile's flits, compares each with the value built from the source lattice
+(and, for relays, from the ring cells of the adjoining side, or the solid code
+where that side is disabled), and returns credits after a set or random delay,
+with random stalls. It checks that the tile never sends
 without a credit, while the link is down or in two consecutive cycles, never
 returns more credits than a pool holds, returns the full pools within 300
 cycles of every link-up rise, and holds no flit after a sweep ends. Clearing
@@ -124,7 +130,7 @@ Runs
        bounce-back path, inside a quarter, across seams and over the links.
      - R6, R8
    * - ``disabled``
-     - disabled, enables, small
+     - disabled, enables, small, held_off, held
      - Disabled sides held in reset with their inputs low: they read as solid,
        the tile sends nothing on them, and relays taken from them carry the
        solid code. Then four sweeps with every link up that change the
@@ -137,7 +143,12 @@ Runs
        before the tile starts it. Every sweep is checked bit for bit, the
        tile must send one whole flit sequence per sweep on each side,
        enabled or not, and after each sweep every flit that a neighbor sent
-       must be freed.
+       must be freed. Then ``planes_late`` (cases ``held_off`` and
+       ``held``): a four-plane sweep with e and n disabled and linked, whose
+       neighbors stop after 30 flits, and a held three-plane sweep with
+       every side enabled. The two neighbors go on from its first read in a
+       random 5% of the cycles, so that most of the first sweep's flits
+       arrive while the second runs and must be discarded.
      - R8, F1
    * - ``axi_stalls``
      - small
@@ -147,7 +158,7 @@ Runs
        and done must wait for it.
      - S1
    * - ``halo_skew``
-     - small
+     - small, held
      - The west neighbor starts sending before the tile has taken its start
        (the run fails if no flit went out before the tile's first read), the
        east one lags 300 cycles with random gaps and credit stalls, the north
@@ -155,7 +166,12 @@ Runs
        south one runs level with slow credits. A second sweep's north
        neighbor holds back cell credits after its 102nd (the end of plane 2)
        until 2000 cycles after the tile's 102nd flit, so the tile waits at a
-       relay with no credit.
+       relay with no credit. Then ``halo_eager`` (case ``held``): three
+       three-plane sweeps by the host procedure, with every neighbor sending
+       ahead, the next sweep's flits while the tile runs the current one,
+       and the south only in a random 30% of the cycles. Several receivers
+       then take a flit every two cycles in the same frames. Every sweep is
+       checked bit for bit.
      - R7
    * - ``halo_stall``
      - small
@@ -170,13 +186,18 @@ Runs
        up has its flits discarded and its credits freed.
      - R2, R7, S1
    * - ``ring``
-     - small
+     - small, held
      - Register defaults, read-only and unused indices, packets for other
        tiles, back-to-back packets. Three sweeps: a start set again while
        sweep A runs is held and starts sweep B with the new destination, done
        staying low; a ring reset during sweep B with a new start; a start set
        and withdrawn during sweep C, then a ring reset; done after C and no
-       further sweep.
+       further sweep. Then ``planes_held`` (case ``held``): a four-plane
+       sweep with the neighbors sending as their credits allow, and after
+       its 100th read start set again with PLANES = 3, so that the held
+       sweep starts while the receivers still hold flits of the first. Both
+       sweeps are checked bit for bit, and every side must send and receive
+       two sequences and hold no flit.
      - R4, S4
    * - ``core_reset``
      - small
@@ -238,7 +259,11 @@ Runs
      - R7
 
 The entries of plusargs are the run names above, with
-``+verilator+rand+reset+2`` added for ``resets``.
+``+verilator+rand+reset+2`` added for ``resets``. Sign-off allows twelve runs,
+so ``planes_held``, ``planes_late`` and ``halo_eager`` run at the end of the
+runs named, and each also runs alone as ``+test=NAME``. The two that draw at
+random set the seed at their start, so that they run the same way alone as
+within their runs.
 
 Readings of the specification
 -----------------------------
@@ -263,6 +288,29 @@ any of them changes the bench.
 * The halo link outputs are judged neither in the test modes nor in the first
   16 core cycles of a core reset. Those of the AXI port are not judged while
   the core reset holds, since the AXI slave is reset with the tile.
+
+Halo spill queue search
+-----------------------
+
+The depth of the halo receivers' spill queues rests on a search rather than on
+a run, because no bench run can try every timing of four neighbors.
+``scripts/halo_spill_search.cpp`` models the two halo macros' ports as the
+Receiver section of the specification describes them: the row reads, the
+write needs of each row flit by its place in the flit order, the grant to the
+fullest queues and the frame start that waits for empty queues. It visits
+every state that four neighbors reach at one flit every two cycles or less,
+from every place in the flit order, with every frame timing and every choice
+of row reads, and prints the most flits that wait on each side. Build and run
+it with the depth to check::
+
+  g++ -O2 -o halo_spill_search scripts/halo_spill_search.cpp
+  ./halo_spill_search 4
+
+It visits about 38 million states in about two minutes and needs about
+1.6 GB. With depth 4 it ends with ``halo spill search: PASS``, and with depth 3
+it reports ``FAIL``, since four flits can wait on every side. The project test
+suite runs it with the depth that the halo unit's RTL sets. Flits that a
+receiver discards need no write and are not modelled.
 
 Four-state reset simulation
 ---------------------------
