@@ -99,11 +99,11 @@
     "plusargs": [
       "+test=workload",
       "+test=solids",
-      "+test=disabled",
+      "+test=disabled +then=planes_late",
       "+test=axi_stalls",
-      "+test=halo_skew",
+      "+test=halo_skew +then=halo_eager",
       "+test=halo_stall",
-      "+test=ring +then=ring_release,status_word",
+      "+test=ring +then=ring_release,status_word,planes_held",
       "+test=core_reset",
       "+test=link",
       "+test=resets +verilator+rand+reset+2",

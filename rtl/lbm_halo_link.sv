@@ -80,10 +80,11 @@ module lbm_halo_link #(
 
   // Return the full pool at one credit per cycle and pool, freed flits at half that rate
   // A neighbour that waits for credits then sends at most one flit every two
-  // cycles, which the spill queues absorb across the row reads of a frame.
-  // A flit freed in this cycle takes the turn at once. A neighbour with its
-  // pool in use sends the relay that a row transmitter waits for at each
-  // plane's start only against these credits.
+  // cycles. The spill queues take that rate on all four sides at once,
+  // across the row reads of a frame and between sweeps. A flit freed in
+  // this cycle takes the turn at once. A neighbour with its pool in use
+  // sends the relay that a row transmitter waits for at each plane's start
+  // only against these credits.
   assign owed_turn = !rx_credit[0] && !rx_credit[1];
   assign cell_due = cell_owed != '0 || freed_cell;
   assign quad_due = quad_owed != '0 || freed_quad;
