@@ -15,7 +15,8 @@ import lbm_model as model  # noqa: E402
 import make_cases  # noqa: E402
 
 SOLID = collision.SOLID_CODE
-CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows", "enables"]
+CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows", "enables", "rate", "held",
+              "held_off"]
 
 
 # Lattice builders
