@@ -583,10 +583,18 @@ test or an argument:
        arrival value is taken from inverted, in quarter 1
      - Not analysed. The value may be taken again from the right beat
        before the quad is complete.
-   * - ``lbm_record_pack.sv:212``, the forming beat written into every
+   * - ``lbm_record_pack.sv:215``, the forming beat written into every
        queue entry's tail lanes, in quarter 2
      - The top-level bench never fills the write queue, so an entry behind
        the tail is popped before the wrong bytes matter. The quarter unit
        bench's runs at 90% and 95% write stall fill the queue, but the
        mutation draw runs the top-level bench only.
+
+The test suite's run at 74ace72, after the mends of the faults found at the
+tile's ports, caught 27 of 30 and 18 of 20. Its survivors are the crossbar's
+``source == r`` constant bit and the root gates' force term, both explained
+above, and the three mutants of this table. Sign-off's search of the
+survivors for differences that no output uses did not finish in that run,
+because its Yosys was stopped by the machine's memory beside a detailed
+routing.
 

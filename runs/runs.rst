@@ -98,4 +98,9 @@ halo transmit queue      RTL sim      n/a        n/a          n/a     n/a       
 credit rate              RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         credit-rate.rst
 mutation check           RTL sim      n/a        n/a          n/a     n/a        n/a    n/a         mutants-first.rst
 idle power, both levels  power (own)  n/a        n/a          n/a     n/a        n/a    n/a         idle-power.rst
+quarter 19, budgets      placement    -225.5     -345.0       n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
+quarter 19, tree         CTS          -180.4     -489.6       0.0     n/a        n/a    15,316      rebuild-port-budgets.rst
+quarter 19, routes       GRT          -186.6     -532.8       -2.6    none       n/a    n/a         rebuild-port-budgets.rst
+tile 39, split budgets   placement    -360.5     -123.7       n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
+tile 40, port faults     placement    -144.3     -48.7        n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================

@@ -1,0 +1,74 @@
+Rebuild on the split frame handshake
+====================================
+
+The quarter's budgets for ctl_ready and ctl_go left the top 50 ps for the
+frame handshake, a path that crosses from a north quarter to the launch gate
+in the strip and back. They now give the quarter 250 ps at each end and the
+top 500 ps (the specification's Port budgets section, 27e021a). Quarter run
+19 took the quarter RTL of e9b21c3, which the later mends do not touch,
+through placement, the tree and global routing on four threads with those
+budgets. Tile run 39 placed the top of 029a994 (before the halo and ring
+mends) on views written from quarter run 19's tree database, and tile run
+40 the top of fbb0b8b (with the mends) on the same views.
+
+Quarter run 19
+--------------
+
+Synthesis gave 95,746 cells and 14,289 flops (16,799 um2). The quarter
+placed at -225.5 ps, TNS -345.0 ns, on the same path as quarter run 18: the
+in_valid port through the unpack's beat select into the arrival quad,
+thirteen cells after the port's 450 ps::
+
+   450.00  450.00 ^ input external delay
+    28.88  478.88 ^ in_valid (in)
+   ...
+    26.39 1162.19 ^ place15810/Y (BUFx6f_ASAP7_75t_L)
+     3.83 1166.02 ^ u_unpack.arrival_word[50]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+  -225.47   slack (VIOLATED)
+
+The tree and its repair left the same paths, and global routing converged
+in its sixth extra iteration without overflow::
+
+   [LBM] cts: slow setup WNS -180.4 ps TNS -489627.2 ps, hold WNS 0.0 ps TNS 0.0 ps
+   [LBM] cts: added 8717 hold cells, 635.47 um2
+   [LBM] cts: 111492 instances, cell area 15315.6 um2, utilization 56.6%, SLVT 11.8%
+   [LBM] grt: slow setup WNS -186.6 ps TNS -532796.8 ps, hold WNS 0.0 ps TNS 0.0 ps
+   [LBM] grt: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -2.6 ps TNS -24.2 ps
+   [INFO GRT-0018] Total wirelength: 1071764 um
+
+The register arrivals spread 105.2 ps at SS after global routing. The
+frame handshake's ends, read on the global-routing database with
+propagated clocks, are uneven: ctl_ready leaves with 56.5 ps to spare, while
+ctl_go misses by 60.7 ps into frame_out_real, through the input buffer, two
+repair buffers and the enable's mux, with that register clocked 46 ps ahead
+of the mean. The next quarter run should give ctl_ready 200 ps and ctl_go
+300 ps, which keeps the top's 500 ps; the committed budgets are those that
+run 19 was built with.
+
+Detailed routing on four threads was stopped by the machine's memory at 80%
+of its first iteration (32.2 GB, with a mutation run beside it), and ran
+again from global routing on twelve threads.
+
+Tile runs 39 and 40
+-------------------
+
+=======================================  ==============  ==============
+Figure                                   Tile run 39     Tile run 40
+=======================================  ==============  ==============
+Top RTL                                  029a994         fbb0b8b
+Flops at synthesis                       n/a             7,523
+Placed WNS at SS (ps)                    -360.5          -144.3
+Placed TNS at SS (ns)                    -123.7          -48.7
+Worst frame handshake slack (ps)         +47.7           +121.5
+=======================================  ==============  ==============
+
+With the new budgets the frame handshake meets timing at placement in both
+runs (tile run 34 missed it by 305.7 ps on the old budgets), worst from
+quarter 3's ctl_ready back to its own ctl_go. Run 39's worst path is the
+write data copy into the AXI registers across the strip
+(``u_stream.u_write.take_data[353]``, 240 ps of wire on one net), and run
+40's the in_data bus into quarter 2. Both are ideal-clock figures on the
+quarter's tree views, not routed ones. Tile run 40's synthesis holds 7,523
+flops, 408 more than the top's synthesis at 49c2a8b: the spill queues of
+four flits a side, the previous sweep's plane count and the status word's
+handshake.
