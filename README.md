@@ -144,6 +144,12 @@ the tile's synthesis, and `signoff run --early` on the placed quarter and on
 the tile's netlist. The flow stages are separate targets
 (`make help` lists them), and each keeps its database under `build/`.
 
+The repair rounds on a routed database (`make eco-quarter` and `make eco-tile`,
+`flow/scripts/route_eco.tcl` and `route_eco_drt.tcl`) are outside CI and
+outside the rebuilt runs, and no run after quarter run 16 has used them. They
+last ran on quarter run 16 at cb740c3 (first round) and a5f8769 (second
+round), runs/quarter-eco.rst.
+
 ## Status
 
 Closed: the specification, the interface, the design review table, the
