@@ -72,3 +72,10 @@ quarter's tree views, not routed ones. Tile run 40's synthesis holds 7,523
 flops, 408 more than the top's synthesis at 49c2a8b: the spill queues of
 four flits a side, the previous sweep's plane count and the status word's
 handshake.
+
+Sign-off's crossings check, run on tile run 40's placed database through a
+scratch copy of the configuration whose ``files.odb`` names that database,
+passes 9 of 9 items with the status word's toggle handshake and the links'
+link-up registers (``--only crossings``, 117 s). It reads structure only, as
+its note says, so the held word's stability rests on the handshake's design
+and the ring unit bench.
