@@ -73,6 +73,28 @@ flops, 408 more than the top's synthesis at 49c2a8b: the spill queues of
 four flits a side, the previous sweep's plane count and the status word's
 handshake.
 
+Tile run 40 then built its tree (``make cts-tile``, three threads, 47
+minutes). The quarters' clock pins see the clock about 1,350 ps after the
+port at SS, and with the 380 ps of insertion in the views the quarters'
+registers are clocked at about 1,736 ps. The top's register tree, 1,020 ps
+deep on its own, was delayed to meet them, but its registers still spread
+over 1,024 ps::
+
+   [LBM] balance at slow: register tree 1019.9 ps, target 1736.3 ps
+   [LBM] cts: core_clk slow insertion least 1015.4 mean 1744.1 most 2039.5 ps, spread 1024.1 ps over 7315 registers
+   [LBM] cts before repair: slow setup WNS -889.1 ps TNS -238961.7 ps, hold WNS -649.5 ps TNS -362280.6 ps
+   [LBM] cts before repair: fast setup WNS -151.9 ps TNS -16199.1 ps, hold WNS -406.0 ps TNS -262633.9 ps
+   [INFO RSZ-0032] Inserted 7694 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 51 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The worst setup paths after the setup repair end at the north pin stage's
+registers (``u_north_stage.pin_tx_data``, -524 ps). The stage stopped when
+detailed placement could not legalize 51 of the 7,694 hold buffers, so tile
+run 40 has no tree database. Tile run 25 saw the quarters' pins at 770 to
+800 ps; why they now see the clock some 550 ps later, and which registers
+the balancing left at 1,015 ps, has not been traced.
+
 Sign-off's crossings check, run on tile run 40's placed database through a
 scratch copy of the configuration whose ``files.odb`` names that database,
 passes 9 of 9 items with the status word's toggle handshake and the links'

@@ -93,7 +93,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 7,523 flops in 8 chains of up to 941 and 47,063 cells at synthesis; 7,115 at 49c2a8b, before the spill queues of four flits a side and the status word's handshake; 8,205 scan cells and chains of up to 1,026 before the storage budget's first step (48,820 cells) | tile run 40, fbb0b8b; top synthesis at 49c2a8b; tile runs 23 and 25, ffc01dc | open, listed; floor about 7,000 |
 | Quarter utilization | 52% | 52.0% at the floorplan; 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
 | Top channels | at most 12 um | 11.976 and 11.958 um; 11.976 and 11.964 um on the routed top's placement | tile run 15, ff7458d; tile run 30 (`scripts/check_floorplan.py` at 6ee0557) | met |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter run 19 at 27e021a, tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends), whose tree stage then stopped when detailed placement could not legalize 51 of 7,694 hold buffers, after the tree left the top's registers spread over 1,024 ps (setup -889.1 ps and hold -649.5 ps at SS before repair) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter run 19 at 27e021a, tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
 | SLVT share | at most 25% of cells | quarter 5.7% routed, tile 6.0% routed (4,335 of 72,659 cells) | quarter run 16, tile run 30 (`scripts/measure_slvt.tcl`) | met |
 | Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst). Routed top, sign-off: hold -104.2 ps at FF (1,013 endpoints) in func and -639.4 ps at SS in shift, port skew 306.6 ps against 50 ps; hold cells 13.2% of the top's cell area; flat timing across both levels (OpenSTA, both final netlists and every copy's extraction): the registers of both levels spread 448.8 ps at SS and 345.1 ps at FF in func; scan_clk0 spreads 897.4 ps at SS over quarter 0, the top and the ring, and scan_clk1 to 3 109.5 ps at SS (75.3 ps at FF, within 100); setup misses by 1,998.4 ps (func), 651.8 ps (shift) and 2,572.3 ps (capture) at SS, hold by 132.4 ps at FF in func and by 638.1 to 704.1 ps at SS in shift and capture (tile run 30, `make flat-timing` at 6ee0557) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%. Routed top: sign-off's IR check fails (5.1% VDD, 7.5% VSS, each quarter at the 50.85 mW of its own run); peak is now one figure, sign-off's workload power, for sign-off and the own script, which on the routed top reads 4.76% (VDD) and 6.93% (VSS) at peak and 2.2% and 3.2% in shift; the reworked grid (M8 and M9 at the deck's widest, 72 bumps a rail, M7 pairs over the quarters' middles), built again on that database, reads 0.97% and 1.01% at peak and 0.37% and 0.31% in shift (runs/tile-grid.rst), and no routed top has it yet; idle power, now against the workload's full load and over both levels, is estimated at 1.9% for the RTL of e9b21c3 (before the mends of the port faults, whose status handshake toggles a few flops of the top while idle and whose spill queues add 388 flops): each quarter 0.198 mW at idle (its leakage behind the shut root gate) and 31.3 mW at full load (its database with the tree, wires from placement, gate-level workload activity), the top's cells 1.66 and 6.91 mW (synthesized netlist without tree or wires); with tile run 30's routed top instead (7.195 mW at idle, sign-off's 34.8 mW at full load, 20.7% alone) both levels come to 5.0% (runs/idle-power.rst) | quarter run 16; tile run 30 (own scripts at 6ee0557 and the grid's at adfaeb6, sign-off at 3fd0381); idle power: the quarter's flow at RTL e9b21c3 and the top's synthesis at 27e021a, own scripts at d6911eb | quarter IR met; top IR open until a routed top has the new grid; idle power met by estimate over both levels, not yet measured on routed levels |
