@@ -47,7 +47,23 @@ run 19 was built with.
 
 Detailed routing on four threads was stopped by the machine's memory at 80%
 of its first iteration (32.2 GB, with a mutation run beside it), and ran
-again from global routing on twelve threads.
+again from global routing on twelve threads, where it took up to 36.7 GB.
+Its violations fell as in quarter run 16::
+
+   [INFO DRT-0199]   Number of violations = 51735.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 12126.   (iteration 1)
+   [INFO DRT-0199]   Number of violations = 10711.   (iteration 2)
+   [INFO DRT-0199]   Number of violations = 887.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 151.     (iteration 4)
+   [INFO DRT-0199]   Number of violations = 58.      (iteration 5)
+   [INFO DRT-0199]   Number of violations = 27.      (iteration 6)
+   [INFO DRT-0199]   Number of violations = 21.      (iteration 7)
+
+It was still running in its eighth iteration, 2 h 16 min after it started again, when this record was written, so quarter run 19 has no final report, GDS or sign-off run. The layout below is
+quarter run 19's global-routing database (``openroad -python
+scripts/draw_layout.py``): line macros green, flops red, other cells blue.
+
+.. image:: lbm_quarter_run19_grt.png
 
 Tile runs 39 and 40
 -------------------

@@ -101,6 +101,7 @@ idle power, both levels  power (own)  n/a        n/a          n/a     n/a       
 quarter 19, budgets      placement    -225.5     -345.0       n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 quarter 19, tree         CTS          -180.4     -489.6       0.0     n/a        n/a    15,316      rebuild-port-budgets.rst
 quarter 19, routes       GRT          -186.6     -532.8       -2.6    none       n/a    n/a         rebuild-port-budgets.rst
+quarter 19, detailed     DRT (open)   n/a        n/a          n/a     none       21     n/a         rebuild-port-budgets.rst
 tile 39, split budgets   placement    -360.5     -123.7       n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 tile 40, port faults     placement    -144.3     -48.7        n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 tile 40, tree (failed)   CTS          -889.1     -239.0       -649.5  n/a        n/a    n/a         rebuild-port-budgets.rst
