@@ -390,6 +390,83 @@ proc lbm::detach_quarter_gates {} {
   }
 }
 
+# Detach the quarters' clock muxes
+# Each quarter's gate is fed by its clock mux, whose functional input the
+# tree builder would count as a sink of the clock port's tree. With the gates
+# detached that sink has no latency below it, so the builder balanced it as
+# the shortest branch: in tile run 40 it put one mux behind 26 delay buffers
+# meant for a neighboring sink, and routed all four from a buffer 190 um
+# away, so the quarters' pins saw the clock 465 to 1,355 ps late and the
+# quarter balance then delayed the whole register tree to the latest one.
+# The mux input that traces back to the port through buffers leaves the net
+# here; the post-tree hook hangs it on the port's first buffered net, and
+# the quarter balance then adds only the delay that each quarter needs.
+# The inputs are kept in ::lbm_quarter_mux_inputs as instance and pin names.
+proc lbm::detach_quarter_muxes {port} {
+  set ::lbm_quarter_mux_inputs {}
+  dict for {quarter_name record} $::lbm_quarter_gates {
+    lassign $record gate_name feed_name
+    set net [[lbm::block] findNet $feed_name]
+    set mux ""
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [lbm::driver_of $net]
+      if {$driver eq ""} {
+        error "the clock of $quarter_name ends at [$net getName] without a clock mux"
+      }
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [lbm::master_of $inst]]} {
+        set mux $inst
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$mux eq ""} {
+      error "no clock mux found ahead of $gate_name"
+    }
+    set found {}
+    foreach iterm [$mux getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"
+          && [lbm::clock_root $iterm] eq "port:$port"} {
+        lappend found $iterm
+      }
+    }
+    if {[llength $found] != 1} {
+      error "the clock mux [$mux getName] of $quarter_name has [llength $found] inputs from the port $port, not 1"
+    }
+    set iterm [lindex $found 0]
+    lbm::log "detached [$mux getName]/[[$iterm getMTerm] getName] of $quarter_name from [[$iterm getNet] getName]"
+    dict set ::lbm_quarter_mux_inputs $quarter_name [list [$mux getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+
+# Hang the quarters' clock muxes on the port
+# The port's net, or the output of its buffer when one buffer is its only
+# load, takes each detached mux input.
+proc lbm::hang_quarter_muxes {port} {
+  if {![info exists ::lbm_quarter_mux_inputs] || [dict size $::lbm_quarter_mux_inputs] != 4} {
+    error "the quarters' clock muxes were not detached before the tree"
+  }
+  set bterm [[lbm::block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on the clock port $port"
+  }
+  set net [$bterm getNet]
+  set loads [lbm::loads_of $net]
+  if {[llength $loads] == 1 && [regexp {^BUF} [lbm::master_of [[lindex $loads 0] getInst]]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  dict for {quarter_name record} $::lbm_quarter_mux_inputs {
+    lassign $record mux_name pin_name
+    set mux [[lbm::block] findInst $mux_name]
+    if {$mux eq "NULL"} {
+      error "the clock mux $mux_name of $quarter_name is gone after the tree"
+    }
+    [$mux findITerm $pin_name] connect $net
+    lbm::log "$quarter_name: $mux_name/$pin_name on [$net getName]"
+  }
+}
+
 # Build the quarter branches
 # Each gate moves beside its quarter's clock pin and takes its clock from
 # the net it left through a chain of buffers, spacing microns apart, on a

@@ -3,7 +3,8 @@
 source $::env(LBM_FLOW_SCRIPTS)/tile_clock.tcl
 
 # Hang the halo macros back
-if {![info exists ::lbm_macro_clock_nets] || ![info exists ::lbm_quarter_gates]} {
+if {![info exists ::lbm_macro_clock_nets] || ![info exists ::lbm_quarter_gates]
+    || ![info exists ::lbm_quarter_mux_inputs]} {
   error "the clock pins were not detached before the tree"
 }
 lbm::hang_macro_clocks $::lbm_macro_clock_nets $::env(LBM_MACRO_CLOCK_LEVELS)
@@ -12,6 +13,9 @@ lbm::hang_macro_clocks $::lbm_macro_clock_nets $::env(LBM_MACRO_CLOCK_LEVELS)
 lbm::figure cts "removed [lbm::strip_dead_clock_buffers] clock buffers that reached no sink"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hang the quarters' clock muxes on the port
+lbm::hang_quarter_muxes clk
 
 # Build the quarter branches
 set scene $::env(LBM_BALANCE_CORNER)

@@ -22,3 +22,6 @@ lbm::log "detached the clock pins of [dict size $::lbm_macro_clock_nets] halo ma
 
 # Detach the quarters' root gates
 lbm::detach_quarter_gates
+
+# Detach their clock muxes from the port's tree
+lbm::detach_quarter_muxes clk
