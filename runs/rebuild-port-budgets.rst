@@ -108,8 +108,7 @@ The worst setup paths after the setup repair end at the north pin stage's
 registers (``u_north_stage.pin_tx_data``, -524 ps). The stage stopped when
 detailed placement could not legalize 51 of the 7,694 hold buffers, so tile
 run 40 has no tree database. Tile run 25 saw the quarters' pins at 770 to
-800 ps; why they now see the clock some 550 ps later, and which registers
-the balancing left at 1,015 ps, has not been traced.
+800 ps; the cause is traced under tile run 41.
 
 Sign-off's crossings check, run on tile run 40's placed database through a
 scratch copy of the configuration whose ``files.odb`` names that database,
@@ -117,3 +116,51 @@ passes 9 of 9 items with the status word's toggle handshake and the links'
 link-up registers (``--only crossings``, 117 s). It reads structure only, as
 its note says, so the held word's stability rests on the handshake's design
 and the ring unit bench.
+
+Tile run 41
+-----------
+
+A trace of tile run 40's tree (the stage run again on its placement with a
+probe after the tree) showed why the quarters' clock came late. The tree
+builder took the four quarter clock muxes as sinks of the clock port's tree.
+With the root gates detached they had no latency below them, so the builder
+fed them from branch buffers near the middle of the strip, about 190 um from
+the muxes beside the port, and quarter 1's mux shared a leaf net with the
+clone of the core clock mux that placement's repair had made. The 26 delay
+buffers that balance that clone's 134 sinks against the register tree
+therefore sat ahead of quarter 1 too::
+
+   clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)                     206.6
+   delaybuf_90_core_clk ... delaybuf_115_core_clk           822.9
+   clkbuf_1_1_1_clk/Y (BUFx12_ASAP7_75t_L)                  912.4
+   u_clock_reset.g_quarter_clock[1].u_clock_mux/_4_/A1     1095.8
+   u_quarter1/clk                                          1433.0
+
+The quarter balance then delayed the whole register tree to quarter 1,
+behind 33 buffers, and left the clone's registers where they were, which
+gave the 1,024 ps spread. The tile's tree hooks now detach each quarter
+mux's input from the port as they detach the root gates, and hang it after
+the tree on the port's first buffered net, beside the muxes
+(``flow/scripts/tile_clock.tcl``, 2f279de). Tile run 41 is tile run 40's
+placement with that tree stage (``make cts-tile``, three threads, 47
+minutes, the same quarter views):
+
+=======================================  ==============  ==============
+Figure at SS unless named                Tile run 40     Tile run 41
+=======================================  ==============  ==============
+Quarter clock pins before balancing (ps) 465 to 1,355    177 to 507
+Balance target (ps)                      1,736.3         907.6
+Delay buffers ahead of the top's tree    33              0
+Register spread, SS and FF (ps)          1,024.1, 581.0  117.4, 64.5
+Setup and hold before repair (ps)        -889.1, -649.5  -246.3, -107.3
+Setup after repair (ps)                  n/a             -91.7
+Hold after repair, SS and FF (ps)        n/a             -27.5, -30.6
+Hold cells after repair                  n/a             15,173, 1,106 um2
+Stage result                             DPL-0036        tree database
+=======================================  ==============  ==============
+
+The quarters' registers are within 5 ps of the top's mean at SS after
+balancing, and within 41 ps after repair, which moved the top's mean. The
+spread is still over the 100 ps aimed at, and the hold cells are 11.5% of
+the top's cell area (9,650.7 um2, utilization 84.2%, SLVT 7.4%), over the 10%
+aimed at. Setup after repair ends on 224 endpoints and hold on 201.
