@@ -100,7 +100,7 @@
       "+test=workload",
       "+test=solids",
       "+test=disabled +then=planes_late",
-      "+test=axi_stalls",
+      "+test=axi_stalls +then=write_stall",
       "+test=halo_skew +then=halo_eager",
       "+test=halo_stall",
       "+test=ring +then=ring_release,status_word,planes_held",

@@ -90,6 +90,7 @@ module lbm_axi_memory (
   int     writes_responded = 0;
   int     sweep_writes = 0;
   int     window_writes [2] = '{default: 0};
+  int     quarter_writes [4] = '{default: 0};
   int     max_reads_outstanding = 0;
   int     max_writes_outstanding = 0;
   longint last_read_cycle = 0;
@@ -234,6 +235,7 @@ module lbm_axi_memory (
     for (int q = 0; q < 4; q++) begin
       write_row[window][q] = 0;
       write_beat[window][q] = 0;
+      quarter_writes[q] = 0;
     end
     for (int z = 0; z < MAX_PLANES; z++) begin
       plane_bytes[window][z] = 0;
@@ -379,6 +381,7 @@ module lbm_axi_memory (
       end
     end
     write_beat[window][q]++;
+    quarter_writes[q]++;
     if (write_beat[window][q] == 10) begin
       write_beat[window][q] = 0;
       write_row[window][q]++;

@@ -26,6 +26,11 @@ module lbm_tile_tb;
   localparam real RATE_MIN = 995.0;
   localparam int HELD_READS = 100;
   localparam int EAGER_SWEEPS = 3;
+  localparam int WRITE_STALL_WINDOWS = 6;
+  localparam int WRITE_STALL_CYCLES = 300;
+  localparam int WRITE_STALL_GAP = 100;
+  localparam int WRITE_STALL_PERCENT = 90;
+  localparam int WRITE_STALL_SEED = 3;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -1038,6 +1043,53 @@ module lbm_tile_tb;
     run_single("AXI stall sweep");
   endtask
 
+  // Write queues filled by WREADY stalls
+  // WREADY stalls in most cycles of a few windows, the first from the first write of
+  // quarter 2 on. The frames then wait for room, and the write queues fill to their
+  // last entry while the next beat forms.
+  task automatic run_write_stall();
+    longint deadline;
+
+    // Return the memory to its defaults
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 150;
+    u_memory.response_min = 4;
+    u_memory.response_max = 4;
+    u_memory.arready_stall = 0;
+    u_memory.rvalid_stall = 0;
+    u_memory.awready_stall = 0;
+    u_memory.wready_stall = 0;
+    u_memory.bvalid_stall = 0;
+    u_memory.last_response_delay = 0;
+    void'($urandom(WRITE_STALL_SEED));
+    wait_links("write stall");
+    prepare_sweep(0);
+    configure(0);
+    note("write stall sweep: start");
+    write_register(CONTROL, 32'h1);
+
+    // Wait for quarter 2 to write
+    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+    while (u_memory.quarter_writes[2] == 0 && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (u_memory.quarter_writes[2] == 0) begin
+      fail("write stall sweep: no write from quarter 2");
+    end
+
+    // Stall the write channel
+    for (int window = 1; window <= WRITE_STALL_WINDOWS; window++) begin
+      note($sformatf("write stall sweep: WREADY low in %0d%% of %0d cycles, window %0d of %0d",
+                     WRITE_STALL_PERCENT, WRITE_STALL_CYCLES, window, WRITE_STALL_WINDOWS));
+      u_memory.wready_stall = WRITE_STALL_PERCENT;
+      wait_cycles(WRITE_STALL_CYCLES);
+      u_memory.wready_stall = 0;
+      wait_cycles(WRITE_STALL_GAP);
+    end
+    finish_sweep(0, "write stall sweep");
+    release_start("write stall sweep");
+  endtask
+
   // Long column run
   // Every read is held, so the sweep stays in its first slots while the four linked and
   // disabled neighbours send a whole sequence of LONG_PLANES planes at full rate. The
@@ -1803,6 +1855,7 @@ module lbm_tile_tb;
           "planes_held": run_planes_held();
           "planes_late": run_planes_late();
           "halo_eager": run_halo_eager();
+          "write_stall": run_write_stall();
           default: fail($sformatf("unknown test %s after %s", name, test_name));
         endcase
       end
@@ -2029,7 +2082,7 @@ module lbm_tile_tb;
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
       "ring_release", "held_error", "status_word", "planes_held", "planes_late",
-      "halo_eager": case_name = "small";
+      "halo_eager", "write_stall": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2082,6 +2135,7 @@ module lbm_tile_tb;
       "planes_held": run_planes_held();
       "planes_late": run_planes_late();
       "halo_eager": run_halo_eager();
+      "write_stall": run_write_stall();
       default: ;
     endcase
     if ($value$plusargs("then=%s", further_names)) begin
