@@ -159,7 +159,8 @@ Cases of the second review
      - Every asserted VALID holds with its payload until READY. RREADY stays
        high while the ungated read register has room, and a stall stops only
        new requests.
-     - ``axi_stalls``, ``halo_stall``, memory model protocol checks
+     - ``axi_stalls``, ``write_stall``, ``halo_stall``, memory model protocol
+       checks
      - passed at RTL
    * - S2
      - After a reset of one tile its transmitter never gets credits back,

@@ -34,7 +34,7 @@ run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The twelve runs take about 50 seconds of simulation together (sign-off's bench check at 0e95460 read 49 s before the halo scenarios were added).
+the run before the first clock. The twelve runs take about 60 seconds of simulation together (sign-off's bench check at 359d7dc read 60 s), against the 40 seconds that sign-off advises.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,
@@ -166,8 +166,12 @@ Runs
      - small
      - Random stalls on all five AXI channels and read latencies of 20 to 200
        cycles. Every request holds until its handshake and the result is
-       exact. A second sweep's last write response comes 1500 cycles late,
-       and done must wait for it.
+       exact. The sweep's last write response comes 1500 cycles late, and
+       done must wait for it. Then ``write_stall``: a sweep whose WREADY is
+       low in a random 90% of the cycles of six windows of 300 cycles,
+       100 cycles apart, the first from quarter 2's first write. The frames
+       wait for room, the quarters' write queues fill to their last entry
+       while the next beat forms, and the result must be exact.
      - S1
    * - ``halo_skew``
      - small, held
@@ -301,9 +305,10 @@ The entries of plusargs are the run names above, with
 so ``+then=NAME,NAME`` runs further tests after the named one in the same
 simulation: ``ring_release``, ``status_word`` and ``planes_held`` after
 ``ring``, ``held_error`` after ``axi_error``, ``planes_late`` after
-``disabled`` and ``halo_eager`` after ``halo_skew``. Each of them also runs
+``disabled``, ``halo_eager`` after ``halo_skew`` and ``write_stall`` after
+``axi_stalls``. Each of them also runs
 alone as ``+test=NAME``, and ``+test=credit_rate`` runs the second sweep of
-``workload`` alone. The two that draw at random set the seed at their start,
+``workload`` alone. The three that draw at random set the seed at their start,
 so that they run the same way alone as within their runs.
 
 Readings of the specification
@@ -546,6 +551,21 @@ section explains.
        cycle after ``symmetric_y_q`` was high. The design loads the register
        at the end of that ``symmetric_y_q`` cycle too, so both hold the same
        value whenever it is read.
+   * - ``lbm_record_pack.sv:80``, bit 4 of ``record_bytes`` set as the term
+       that places record 14 of a west segment reads it, in quarter 3
+     - The mutated term reaches ``record_bytes`` only while bit 28 of
+       ``record_select`` is high, and that bit is registered from
+       ``next_count == 14`` and a low ``east``. Quarter 3 registers its tied
+       east position high at every clock edge, so the bit is low from the
+       quarter's second edge after power-up on, long before the first
+       record leaves the lane.
+   * - ``lbm_record_unpack.sv:134``, bit 0 of the beat number inverted in
+       the west-half term of direction 10, element 2, quad 0 (byte 32 of
+       beat 1), so that it compares with beat 0, in quarter 1
+     - The term writes ``arrival_word`` only with east low, whatever beat it
+       compares with. Quarter 1 registers its tied east position high at
+       every clock edge, so only its first edge after power-up could take a
+       value through the term, and that value is power-up data.
 
 That survivor is ``lbm_clock_reset.sv:61``, with ``core_rst_n`` no
 longer inverted in ``gate_force_open``. The root gates of the quarters and
@@ -565,35 +585,33 @@ the bench's only.
 
 The storage budget's first step changed the draw. A run of design, bench,
 coverage and mutants on the tile at 4454620, stopped while it tried the
-survivors for equivalence, caught 28 of 30 and 18 of 20, and left three
-survivors that are not yet explained or caught. Each still owes a
-test or an argument:
+survivors for equivalence, caught 28 of 30 and 18 of 20. Two of its three
+survivors, ``lbm_record_pack.sv:80`` in quarter 3 and
+``lbm_record_unpack.sv:134`` in quarter 1, are west-half terms of east
+quarters and stand in the table above. The third is now caught:
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Mutant
-     - State
-   * - ``lbm_record_pack.sv:80``, bit 4 of a record byte set while the
-       record is packed, in quarter 3
-     - Not analysed. The byte lanes that the side and record select pick in
-       an east quarter may never reach bit 4 of this term.
-   * - ``lbm_record_unpack.sv:134``, bit 0 of the beat number that an
-       arrival value is taken from inverted, in quarter 1
-     - Not analysed. The value may be taken again from the right beat
-       before the quad is complete.
-   * - ``lbm_record_pack.sv:215``, the forming beat written into every
-       queue entry's tail lanes, in quarter 2
-     - The top-level bench never fills the write queue, so an entry behind
-       the tail is popped before the wrong bytes matter. The quarter unit
-       bench's runs at 90% and 95% write stall fill the queue, but the
-       mutation draw runs the top-level bench only.
+     - Caught by
+   * - ``lbm_record_pack.sv:215``, ``tail_lanes[lane] && write_index ==
+       4'(entry)`` stuck at 1 for byte lane 17 of queue entry 6, so that
+       the lane takes ``tail_data`` in every cycle, in quarter 2
+     - ``write_stall``, run after ``axi_stalls``. The lane goes wrong only
+       when entry 6 holds a beat through a cycle with no pop, which needs
+       the queue filled to its last entry. With the mutant made in
+       quarter 2, two records of plane 0 come out wrong (``cell (3, 23, 0)
+       d_15 is 0000, expected 8000``). ``axi_stalls`` alone fills the
+       queues of quarters 0, 1 and 3 far enough to catch the same mutant
+       there, but not that of quarter 2.
 
 The test suite's run at 74ace72, after the mends of the faults found at the
 tile's ports, caught 27 of 30 and 18 of 20. Its survivors are the crossbar's
 ``source == r`` constant bit and the root gates' force term, both explained
-above, and the three mutants of this table. Sign-off's search of the
+above, and the three survivors of the 4454620 draw, since ``write_stall``
+was not yet in the bench. Sign-off's search of the
 survivors for differences that no output uses did not finish in that run,
 because its Yosys was stopped by the machine's memory beside a detailed
 routing.
