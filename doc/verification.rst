@@ -605,7 +605,12 @@ quarters and stand in the table above. The third is now caught:
        quarter 2, two records of plane 0 come out wrong (``cell (3, 23, 0)
        d_15 is 0000, expected 8000``). ``axi_stalls`` alone fills the
        queues of quarters 0, 1 and 3 far enough to catch the same mutant
-       there, but not that of quarter 2.
+       there, but not that of quarter 2. The catch rests on the random
+       stall pattern of seed 3: over seeds 1 to 16 every run failed with
+       the mutant and passed without it, but three windows 200 cycles
+       apart missed it with 2 of 8 seeds, and the bench cannot see from
+       the ports how full a queue became, so a change of the RTL's timing
+       could lose the catch unnoticed.
 
 The test suite's run at 74ace72, after the mends of the faults found at the
 tile's ports, caught 27 of 30 and 18 of 20. Its survivors are the crossbar's

@@ -87,7 +87,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Throughput | at least 995 cells per 1000 cycles | 1000.0 over the workload's steady window, and 1000.0 over planes 2 to 14 of its second sweep, whose neighbors send as soon as credits allow (18 planes, reads after 200 cycles); before the column receivers freed cell flits and returned credits earlier, 995.7 and 994.2. Against a neighbor that counts credits two cycles later, as a neighbor tile of this design does, a local copy of the bench read 995.1, and four cycles later 995.2, so the margin there is about 0.1 (runs/credit-rate.rst) | `+test=workload`, both sweeps, at fbb0b8b (runs/credit-rate.rst; runs/storage-budget-step1.rst for the earlier steps) | met at RTL against the bench neighbor; thin against a neighbor tile of this design |
 | RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. The three survivors after the storage budget's first step (pack:80, unpack:134, pack:215) owe a test or an argument (doc/verification.rst); the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 chains of the routed quarter's final netlist pass; all 56 chains of the routed top's final netlist pass, the quarters' chains through the top's scan ports included (tile run 30, `scripts/scan_shift_sim.py` at 6ee0557); the chain and phase map of all 56 chains is in `handoff/lbm_tile_scan_map.csv` (`make scan-map`, tile run 25 on quarter run 16) | `scripts/scan_shift_sim.py` on quarter runs 16 and 17 (`make checks-quarter`) and on tile run 30 | met at both levels |
 | Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 95,746 cells, 14,289 flops, 16,799 um2 at synthesis (quarter run 19); at quarter run 18 93,677 cells (79,254 neither buffers, inverters nor ties), 14,241 flops, 16,673 um2; die 195.48 x 179.28 um (35,045 um2, goal 35,700) at 52%; before the storage budget's first step 92,139 cells and 16,580 flops, and sign-off counted 85,491 cells against 78,000 | quarter run 19, RTL of e9b21c3 (runs/rebuild-port-budgets.rst); quarter run 18, 0603d47 (runs/storage-budget-step1.rst); quarter run 16, c8ab886 | open, listed |
