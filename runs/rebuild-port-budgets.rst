@@ -46,9 +46,11 @@ of the mean. The next quarter run should give ctl_ready 200 ps and ctl_go
 run 19 was built with.
 
 Detailed routing on four threads was stopped by the machine's memory at 80%
-of its first iteration (32.2 GB, with a mutation run beside it), and ran
-again from global routing on twelve threads, where it took up to 36.7 GB.
-Its violations fell as in quarter run 16::
+of its first iteration (32.2 GB, with a mutation run beside it). It ran
+again from global routing on twelve threads and was ended by the machine's
+stop in its ninth iteration, and a third start from the same global routing,
+on twelve threads alone, ran its 24 iterations in 3 h 7 min (38.7 GB at
+most)::
 
    [INFO DRT-0199]   Number of violations = 51735.   (iteration 0)
    [INFO DRT-0199]   Number of violations = 12126.   (iteration 1)
@@ -56,14 +58,30 @@ Its violations fell as in quarter run 16::
    [INFO DRT-0199]   Number of violations = 887.     (iteration 3)
    [INFO DRT-0199]   Number of violations = 151.     (iteration 4)
    [INFO DRT-0199]   Number of violations = 58.      (iteration 5)
-   [INFO DRT-0199]   Number of violations = 27.      (iteration 6)
    [INFO DRT-0199]   Number of violations = 21.      (iteration 7)
+   [INFO DRT-0199]   Number of violations = 4.       (iterations 9 to 24)
+   Total wire length = 888033 um.
+   Total number of vias = 1332563.
 
-It was still running in its eighth iteration, 2 h 16 min after it started again, when this record was written, so quarter run 19 has no final report, GDS or sign-off run. The layout below is
-quarter run 19's global-routing database (``openroad -python
-scripts/draw_layout.py``): line macros green, flops red, other cells blue.
+The four left are the M4 spacing violations that quarter runs 16 and 17
+kept, between each of the four edge line macros and the wire to its topmost
+data pin (``u_buffer.aligned_word[0]``, ``[192]``, ``[464]`` and
+``[1104]``); there are no antenna violations. Fill, the flow's final report
+(11 min) and the GDS followed. The final report, on the router's extracted
+parasitics::
 
-.. image:: lbm_quarter_run19_grt.png
+   [LBM] final: slow setup WNS -212.4 ps TNS -462977.5 ps, hold WNS -1.8 ps TNS -1.8 ps
+   [LBM] final: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -200.2 ps
+   [LBM] final: core_clk slow insertion least 343.2 mean 387.6 most 437.0 ps, spread 93.8 ps over 14289 registers
+   [LBM] final: 425572 instances, cell area 29966.4 um2, utilization 99.1%, SLVT 7.8%
+
+Setup is missed on the input unpack as at global routing, 26 ps worse, with
+a total of 463 ns over the quarter. The instance count and utilization
+include the fill cells. The layout below is the routed quarter
+(``openroad -python scripts/draw_layout.py`` on its 6_final.odb): line
+macros green, flops red, other cells blue.
+
+.. image:: lbm_quarter_run19_route.png
 
 Tile runs 39 and 40
 -------------------

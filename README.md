@@ -17,7 +17,7 @@ register ring and sweep controller.
 
 ![The routed tile: quarters and halo macros green, flops red, other cells blue; the top's logic sits in the strip below the south quarters and in the channels (tile run 30: detailed routing, fill and GDS with the flow of 3cde93e on the tree and global routing recorded in runs/tile-first-pass.rst, on the views of quarter run 17; drawn by scripts/draw_layout.py)](runs/lbm_tile_route.png)
 
-![Quarter run 19 after global routing, the quarter rebuilt for the split frame handshake: line macros green, flops red, other cells blue (commit 27e021a, quarter RTL of e9b21c3, drawn by scripts/draw_layout.py from its global-routing database)](runs/lbm_quarter_run19_grt.png)
+![Quarter run 19 routed, the quarter rebuilt for the split frame handshake: line macros green, flops red, other cells blue (commit 27e021a, quarter RTL of e9b21c3, drawn by scripts/draw_layout.py from its 6_final.odb)](runs/lbm_quarter_run19_route.png)
 
 The design is **not signed off**. Simulation at the tile's ports found five
 faults in the RTL, each now mended with a bench scenario that fails before
