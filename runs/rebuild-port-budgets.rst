@@ -83,6 +83,35 @@ macros green, flops red, other cells blue.
 
 .. image:: lbm_quarter_run19_route.png
 
+Sign-off of quarter run 19 (``make signoff-quarter``, eight jobs, 95
+minutes, configuration of a952221) ends::
+
+   SIGNOFF FAIL lbm_quarter (not signed off): 22 passed; failed: slack, clocks, record; open: size, rtl, routing, electrical
+
+=====================  ====================================================
+Check                  Quarter run 19
+=====================  ====================================================
+size                   86,312 cells against 78,000, buffers and ties aside
+slack, setup           -213.2 ps at SS in func (5,278 endpoints), -49.4 ps
+                       at TT, -83.2 ps at SS in shift, all from in_valid
+slack, hold            -7.5 ps at FF on 39 endpoints, -3.5 ps at TT on one,
+                       worst in_data[320] into u_unpack.waiting_data
+electrical             29 slew pins over 0.32 ns at SS, worst 0.343 ns
+clocks                 one clock pin's slew 66.5 ps at TT against 60;
+                       port skew passes
+rtl                    1,011 of 14,134 registers differ, 4 macro inputs
+                       undecided
+routing                the 4 M4 spacings at the edge line macros
+record                 runs/signoff.csv held quarter run 16's figures
+=====================  ====================================================
+
+Lock, design, placement, structure, grid, macros, equiv, LVS, bench (14 of
+14), coverage, crossings, parasitics, corners, power, gatesim (22 of 22),
+DRC, mutants, IR, exceptions, constrained, sdc and goals pass. Slack and
+clocks failed rather than stayed open because the pending list named only
+the func setup at SS and hold at FF, and the port skew, which now passes;
+its rows now give quarter run 19's figures for every mode and corner.
+
 Tile runs 39 and 40
 -------------------
 
@@ -182,3 +211,25 @@ balancing, and within 41 ps after repair, which moved the top's mean. The
 spread is still over the 100 ps aimed at, and the hold cells are 11.5% of
 the top's cell area (9,650.7 um2, utilization 84.2%, SLVT 7.4%), over the 10%
 aimed at. Setup after repair ends on 224 endpoints and hold on 201.
+
+Tile run 42
+-----------
+
+Tile run 42 synthesized the RTL of fbb0b8b again and placed it on views
+written from the routed quarter run 19 (``make views-quarter``, one session
+a corner), then built its tree with the flow of 2f279de (``make cts-tile``,
+four threads, 41 minutes)::
+
+   [LBM] cts unbalanced: u_quarter0 core_clk slow pin 175.8 ps, registers 543.3 ps (-282.5 against the top's mean), ...
+   [LBM] balance at slow: register tree 893.3 ps, target 893.3 ps
+   [LBM] cts: core_clk slow insertion least 862.8 mean 893.3 most 988.7 ps, spread 125.9 ps over 7315 registers
+   [LBM] cts before repair: slow setup WNS -206.8 ps TNS -49372.6 ps, hold WNS -126.6 ps TNS -133465.4 ps
+   [LBM] cts: added 15915 hold cells, 1160.20 um2
+   [LBM] cts: slow setup WNS -59.8 ps TNS -5962.6 ps, hold WNS -96.7 ps TNS -6346.9 ps
+   [LBM] cts: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -59.1 ps TNS -7780.8 ps
+
+The hold repair left more than in tile run 41 (-96.7 against -27.5 ps at
+SS); the paths were not read. Tile run 41's global routing, on the earlier
+views, was stopped by the machine's memory in its 24th extra iteration after
+2 h 43 min, with overflow left, while the quarter's sign-off ran beside it.
+Tile run 42's global routing was running when this record was written.
