@@ -232,4 +232,6 @@ The hold repair left more than in tile run 41 (-96.7 against -27.5 ps at
 SS); the paths were not read. Tile run 41's global routing, on the earlier
 views, was stopped by the machine's memory in its 24th extra iteration after
 2 h 43 min, with overflow left, while the quarter's sign-off ran beside it.
-Tile run 42's global routing was running when this record was written.
+Tile run 42's global routing was stopped in its eighth extra iteration, after 37
+minutes and with overflow left, to give the test suite's mutation proofs the
+machine's memory.

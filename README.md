@@ -50,7 +50,7 @@ behind a branch meant for other sinks, so the quarters saw the clock up to
 off the port's tree, tile run 42 (the mended RTL placed on the routed
 quarter's views) built its tree with the top's registers spread over
 125.9 ps, and after repair misses setup by 59.8 ps and hold by 96.7 ps at
-SS; its global routing had not finished when this was written, and tile run
+SS; its global routing was stopped in its eighth extra iteration to free memory, and tile run
 41's on the earlier views was stopped by the machine's memory in its 24th
 extra iteration, not yet converged. The top's supply grid is
 reworked and reads 1% drop at peak on the routed top's database, not yet
