@@ -1,18 +1,19 @@
 name,figure,value
-lbm_quarter,bench_cells_per_kcycle,999.3
-lbm_quarter,bench_steady_end_ns,10164.5
+lbm_quarter,bench_cells_per_kcycle,1000
+lbm_quarter,bench_credit_cells_per_kcycle,1000
+lbm_quarter,bench_steady_end_ns,10160.5
 lbm_quarter,bench_steady_start_ns,3566.5
 lbm_quarter,cell_area_um2,15610.1
 lbm_quarter,core_area_um2,34862.9
 lbm_quarter,die_area_um2,35674.9
 lbm_quarter,excepted_endpoints,12
 lbm_quarter,exceptions,4
-lbm_quarter,hold_slack_ns,-0.008405
+lbm_quarter,hold_slack_ns,-0.007465
 lbm_quarter,max_delays_ns,14
 lbm_quarter,period_ns,1
 lbm_quarter,power_mw,50.849
-lbm_quarter,setup_slack_ns,-0.061607
-lbm_quarter,synth_cells,92133
+lbm_quarter,setup_slack_ns,-0.213209
+lbm_quarter,synth_cells,95740
 lbm_quarter,timed_endpoints,119568
 lbm_quarter,wire_length_um,905521
 lbm_tile,bench_cells_per_kcycle,999.3
