@@ -387,7 +387,13 @@ quad is full or held, or while an older beat waits, and a shared last beat
 stays after its first part has been unpacked, because the rest of it belongs
 to the next quad. In each cycle in which the arrival quad is open, the
 oldest waiting beat is unpacked, or the arriving beat when none waits. A beat
-leaves its register when its last part has been unpacked. The quarter raises
+leaves its register when its last part has been unpacked. In_valid arrives
+late in the cycle and enables none of the wide registers: the waiting beat
+register of the next position loads in_data in every cycle unless it holds
+the oldest of two waiting beats that stays, and the fields of the position
+being unpacked load in every cycle in which the quad is open. A value loaded
+without a beat is overwritten by that beat before it is read, because the
+positions advance only with beats. The quarter raises
 quad_available when the arrival quad is full and lowers it when the quad
 opens again, and ctl_ready follows it one cycle later as before. Quad_done,
 the go of a real frame, marks the quad as held. A sweep's start empties the
@@ -1189,14 +1195,17 @@ ctl_in_real, ctl_out_real, cfg_omega_*
 rst_n                                                       400 ps     600 ps
 out_valid, out_data, out_half, xb_out_*                     500 ps     500 ps
 in_ready, ctl_idle                                          600 ps     400 ps
-ctl_ready, ctl_go                                           see below  250 ps each
+ctl_ready                                                   see below  200 ps
+ctl_go                                                      see below  300 ps
 ==========================================================  =========  =============
 
 The frame handshake is one path through both levels. It leaves a quarter's
 ctl_ready register, crosses to the launch gate in the strip, and returns as
 ctl_go to all four quarters, whose frame registers take it at the next edge.
-Both quarter ends are short (one register behind ctl_ready, and eight flops
-and their enables behind ctl_go), so each gets 250 ps. The top keeps 500 ps,
+Both quarter ends are short: one register drives ctl_ready, which gets
+200 ps, and ctl_go reaches eight flops through their enables and the input's
+buffers, which gets 300 ps, since one of those flops may be clocked up to
+50 ps ahead of the mean arrival. The top keeps 500 ps,
 less 30 ps of clock uncertainty, for the gate and about 400 um of wire from a
 north quarter's south edge to the strip and back. In the test modes every
 budget moves by 3,750 ps, so both levels keep their shares of the 1,250 ps

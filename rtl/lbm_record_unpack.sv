@@ -111,19 +111,33 @@ module lbm_record_unpack
     end
   end
 
-  // Store each beat in the register of its position's parity
+  // Store the input in the register of the next position's parity
   // A segment has ten beats, so consecutive beats alternate registers across
-  // segments too. A beat unpacked at once is stored as well and never read.
+  // segments too. The register takes in_data in every cycle unless it holds
+  // the oldest of two waiting beats, which stays while the arrival quad is
+  // full or the beat is shared. In_valid, which arrives late, thus enables
+  // none of these registers. Only the positions from the unpacked beat up to
+  // the next beat are read, so a value taken without a beat is overwritten
+  // by the beat before it is read, and a beat unpacked at once is stored as
+  // well and never read.
+  logic store_next;
+
+  assign store_next = waiting_count != 4'(WAITING) || (!arrival_full && !shared);
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < WAITING; slot++) begin
-      if (take_beat && next_beat[0] == slot[0]) begin
+      if (store_next && next_beat[0] == slot[0]) begin
         waiting_data[slot] <= in_data;
       end
     end
   end
 
   // Place the 16-bit fields of the unpacked beat in the arrival quad
-  // The east half starts 32 bytes into its first beat.
+  // The east half starts 32 bytes into its first beat. The fields of the
+  // position being unpacked take unpack_data in every cycle while the quad
+  // is open, so that in_valid enables none of them either: without a beat
+  // they take in_data, and the beat overwrites it before the quad is full,
+  // since the position advances only when a beat is unpacked.
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < DIRECTIONS; direction++) begin
       for (int element = 0; element < 4; element++) begin
@@ -131,7 +145,7 @@ module lbm_record_unpack
           for (int quad = 0; quad < 4; quad++) begin
             automatic int position = 152 * quad + 38 * element + 2 * direction + 32 * half;
             automatic int offset = position % 64;
-            if (unpack && east == half[0] && fill_quad == 2'(quad) && unpack_beat == 4'(position / 64)) begin
+            if (!arrival_full && east == half[0] && fill_quad == 2'(quad) && unpack_beat == 4'(position / 64)) begin
               arrival_word[direction][16 * element +: 16] <= unpack_data[8 * offset +: 16];
             end
           end

@@ -56,12 +56,12 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["ctl_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["ctl_go"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.7]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -82,12 +82,12 @@ output_ns = [0.0, 4.35]
 [[timing.port]]
 name = ["ctl_ready"]
 modes = ["shift", "capture"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 4.55]
 
 [[timing.port]]
 name = ["ctl_go"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 4.45]
 
 [[timing.port]]
 name = ["*"]

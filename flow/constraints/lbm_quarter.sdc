@@ -87,10 +87,11 @@ set func_early_output 600
 
 # Split the frame handshake
 # ctl_ready leaves a quarter register, passes the launch gate at the top and
-# returns as ctl_go to all four quarters in one cycle. The quarter takes 250
-# ps at each end and leaves the top 500 ps for the two routes and the gate.
-set handshake_output_delay 750
-set handshake_input_delay 750
+# returns as ctl_go to all four quarters in one cycle. The quarter takes 200
+# ps for ctl_ready and 300 ps for ctl_go, and leaves the top 500 ps for the
+# two routes and the gate.
+set handshake_output_delay 800
+set handshake_input_delay 700
 
 # Set the scan budget
 # The tile gives its test ports 2000 ps of the 5000 ps scan cycle, and the
