@@ -122,23 +122,34 @@ module lbm_record_pack
   logic                 queue_half [DEPTH];
   logic [3:0]           queue_count;
   logic [3:0]           fill_index;
-  logic [3:0]           tail_index;
-  logic [3:0]           write_index;
   logic                 tail_free;
   logic                 push;
   logic                 pop;
   logic                 beat_half;
+  logic [3:0]           fill_after [2];
+  logic [3:0]           write_after [2];
+  logic                 free_after [2];
 
   assign push = form_first || form_second;
   assign pop = out_valid && out_ready;
   assign out_valid = queue_count != 4'd0;
   assign out_data = queue_data[0];
   assign out_half = queue_half[0];
-  assign fill_index = queue_count - 4'(pop);
-  assign tail_index = fill_index + 4'(push);
-  assign write_index = form_second ? fill_index : tail_index;
-  assign tail_free = write_index < 4'(DEPTH);
   assign beat_half = form_second || first_half;
+
+  // Find the write entry with and without a pop
+  // Out_ready arrives late from the top, so every select that depends on a
+  // pop is formed for both cases, and pop chooses between them last.
+  always_comb begin
+    for (int popped = 0; popped < 2; popped++) begin
+      fill_after[popped] = queue_count - 4'(popped);
+      write_after[popped] = form_second ? fill_after[popped] : fill_after[popped] + 4'(push);
+      free_after[popped] = write_after[popped] < 4'(DEPTH);
+    end
+  end
+
+  assign fill_index = pop ? fill_after[1] : fill_after[0];
+  assign tail_free = pop ? free_after[1] : free_after[0];
 
   // Keep room for the beats still to form
   // When the next frame is allowed to start, the quad fed in the current
@@ -195,6 +206,7 @@ module lbm_record_pack
   // lanes that they do not fill.
   logic [BEAT_BITS-1:0]  tail_data;
   logic [BEAT_BYTES-1:0] tail_lanes;
+  logic [BEAT_BYTES-1:0] lanes_after [2];
 
   always_comb begin
     tail_data = '0;
@@ -205,17 +217,24 @@ module lbm_record_pack
       if (record_valid && record_lanes[lane]) begin
         tail_data[8 * lane +: 8] = record_bytes[8 * lane +: 8];
       end
-      tail_lanes[lane] = tail_free && (spill_valid || record_valid && (record_lanes[lane] || segment_first));
+      tail_lanes[lane] = spill_valid || record_valid && (record_lanes[lane] || segment_first);
+      for (int popped = 0; popped < 2; popped++) begin
+        lanes_after[popped][lane] = free_after[popped] && tail_lanes[lane];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int lane = 0; lane < BEAT_BYTES; lane++) begin
-        if (tail_lanes[lane] && write_index == 4'(entry)) begin
+        if (pop) begin
+          if (lanes_after[1][lane] && write_after[1] == 4'(entry)) begin
+            queue_data[entry][8 * lane +: 8] <= tail_data[8 * lane +: 8];
+          end else if (entry < DEPTH - 1) begin
+            queue_data[entry][8 * lane +: 8] <= queue_data[entry + 1][8 * lane +: 8];
+          end
+        end else if (lanes_after[0][lane] && write_after[0] == 4'(entry)) begin
           queue_data[entry][8 * lane +: 8] <= tail_data[8 * lane +: 8];
-        end else if (pop && entry < DEPTH - 1) begin
-          queue_data[entry][8 * lane +: 8] <= queue_data[entry + 1][8 * lane +: 8];
         end
       end
       if (push && fill_index == 4'(entry)) begin
