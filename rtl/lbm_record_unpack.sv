@@ -65,7 +65,6 @@ module lbm_record_unpack
   // A shared last beat stays, because the rest of it belongs to the next quad.
   assign waiting_count = beats_between(unpack_beat, next_beat);
   assign take_beat = in_valid;
-  assign unpack_waiting = waiting_count != 4'd0;
   assign unpack = !arrival_full && (unpack_waiting || take_beat);
   assign unpack_data = unpack_waiting ? waiting_data[unpack_beat[0]] : in_data;
   assign last_part = unpack_beat == 4'(LAST_BEAT[east][fill_quad]);
@@ -93,6 +92,8 @@ module lbm_record_unpack
 
   // Register the state and the room it leaves
   // In_ready leaves a flop, because the top times it as a register output.
+  // Unpack_waiting is registered as well, so that the count's comparison
+  // stays off the select of the 512-bit unpack data.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       next_beat <= '0;
@@ -100,6 +101,7 @@ module lbm_record_unpack
       fill_quad <= '0;
       arrival_full <= 1'b0;
       hold_cycle <= '0;
+      unpack_waiting <= 1'b0;
       in_ready <= 1'b1;
     end else begin
       next_beat <= next_beat_d;
@@ -107,6 +109,7 @@ module lbm_record_unpack
       fill_quad <= fill_quad_d;
       arrival_full <= arrival_full_d;
       hold_cycle <= hold_cycle_d;
+      unpack_waiting <= beats_between(unpack_beat_d, next_beat_d) != 4'd0;
       in_ready <= room_ahead(unpack_beat_d, next_beat_d, fill_quad_d, arrival_full_d, hold_cycle_d, east);
     end
   end
@@ -137,18 +140,25 @@ module lbm_record_unpack
   // position being unpacked take unpack_data in every cycle while the quad
   // is open, so that in_valid enables none of them either: without a beat
   // they take in_data, and the beat overwrites it before the quad is full,
-  // since the position advances only when a beat is unpacked.
+  // since the position advances only when a beat is unpacked. Of a field's
+  // eight picks (half and quad) at most one matches, so they are ORed
+  // rather than chained by priority.
   always_ff @(posedge clk) begin
     for (int direction = 0; direction < DIRECTIONS; direction++) begin
       for (int element = 0; element < 4; element++) begin
+        automatic logic [15:0] field = '0;
+        automatic logic picked = 1'b0;
         for (int half = 0; half < 2; half++) begin
           for (int quad = 0; quad < 4; quad++) begin
             automatic int position = 152 * quad + 38 * element + 2 * direction + 32 * half;
             automatic int offset = position % 64;
-            if (!arrival_full && east == half[0] && fill_quad == 2'(quad) && unpack_beat == 4'(position / 64)) begin
-              arrival_word[direction][16 * element +: 16] <= unpack_data[8 * offset +: 16];
-            end
+            automatic logic pick = east == half[0] && fill_quad == 2'(quad) && unpack_beat == 4'(position / 64);
+            field = field | (unpack_data[8 * offset +: 16] & {16{pick}});
+            picked = picked || pick;
           end
+        end
+        if (!arrival_full && picked) begin
+          arrival_word[direction][16 * element +: 16] <= field;
         end
       end
     end
@@ -159,6 +169,7 @@ module lbm_record_unpack
     if (rst_n && !start) begin
       assert (!(take_beat && waiting_count >= 4'(WAITING) && (arrival_full || shared)));
       assert (!(quad_done && !arrival_full));
+      assert (unpack_waiting == (waiting_count != 4'd0));
     end
   end
 
