@@ -152,7 +152,13 @@ module lbm_ring_host (
     number = requests_posted;
     requests_posted++;
     requests.push_back('{header, data, number});
-    wait (requests_done > number);
+
+    // Wait on changes of the count
+    // A wait on the comparison itself becomes one more trigger at every call site, since the
+    // task is inlined, and the simulator evaluates every such trigger in every time step.
+    while (requests_done <= number) begin
+      @(requests_done);
+    end
     result = results.pop_front();
   endtask
 
