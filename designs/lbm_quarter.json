@@ -68,8 +68,9 @@
     "plusargs": [
       "+test=workload",
       "+test=solids",
+      "+test=wide",
       "+test=disabled",
-      "+test=axi_stalls",
+      "+test=axi_stalls +then=write_stall",
       "+test=halo_skew",
       "+test=halo_stall",
       "+test=ring",

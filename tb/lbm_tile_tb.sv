@@ -2077,7 +2077,7 @@ module lbm_tile_tb;
     dest_base[0] = 40'hA5_7FF0_0000;
     dest_base[1] = 40'h01_0000_8000;
     case (test_name)
-      "workload", "solids", "disabled": case_name = test_name;
+      "workload", "solids", "disabled", "wide": case_name = test_name;
       "credit_rate": case_name = "rate";
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
@@ -2119,6 +2119,7 @@ module lbm_tile_tb;
       end
       "credit_rate": run_credit_rate();
       "solids": run_single("solids sweep");
+      "wide": run_single("wide sweep");
       "disabled": run_disabled();
       "axi_stalls": run_axi_stalls();
       "halo_skew": run_halo_skew();
