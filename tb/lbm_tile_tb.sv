@@ -30,7 +30,8 @@ module lbm_tile_tb;
   localparam int WRITE_STALL_CYCLES = 300;
   localparam int WRITE_STALL_GAP = 100;
   localparam int WRITE_STALL_PERCENT = 90;
-  localparam int WRITE_STALL_SEED = 3;
+  localparam int WRITE_STALL_SWEEPS = 2;
+  localparam int WRITE_STALL_SEEDS [WRITE_STALL_SWEEPS] = '{3, 9};
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -1046,9 +1047,11 @@ module lbm_tile_tb;
   // Write queues filled by WREADY stalls
   // WREADY stalls in most cycles of a few windows, the first from the first write of
   // quarter 2 on. The frames then wait for room, and the write queues fill to their
-  // last entry while the next beat forms.
+  // last entry while the next beat forms. Each sweep draws its stalls from its own seed,
+  // since each fills the queues of other quarters in other places of a segment.
   task automatic run_write_stall();
     longint deadline;
+    string  what;
 
     // Return the memory to its defaults
     u_memory.latency_min = 150;
@@ -1061,33 +1064,37 @@ module lbm_tile_tb;
     u_memory.wready_stall = 0;
     u_memory.bvalid_stall = 0;
     u_memory.last_response_delay = 0;
-    void'($urandom(WRITE_STALL_SEED));
-    wait_links("write stall");
-    prepare_sweep(0);
-    configure(0);
-    note("write stall sweep: start");
-    write_register(CONTROL, 32'h1);
 
-    // Wait for quarter 2 to write
-    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
-    while (u_memory.quarter_writes[2] == 0 && core_cycle < deadline) begin
-      @(posedge clk);
-    end
-    if (u_memory.quarter_writes[2] == 0) begin
-      fail("write stall sweep: no write from quarter 2");
-    end
+    for (int sweep = 0; sweep < WRITE_STALL_SWEEPS; sweep++) begin
+      what = $sformatf("write stall sweep %0d", sweep + 1);
+      void'($urandom(WRITE_STALL_SEEDS[sweep]));
+      wait_links(what);
+      prepare_sweep(0);
+      configure(0);
+      note($sformatf("%s: start, seed %0d", what, WRITE_STALL_SEEDS[sweep]));
+      write_register(CONTROL, 32'h1);
 
-    // Stall the write channel
-    for (int window = 1; window <= WRITE_STALL_WINDOWS; window++) begin
-      note($sformatf("write stall sweep: WREADY low in %0d%% of %0d cycles, window %0d of %0d",
-                     WRITE_STALL_PERCENT, WRITE_STALL_CYCLES, window, WRITE_STALL_WINDOWS));
-      u_memory.wready_stall = WRITE_STALL_PERCENT;
-      wait_cycles(WRITE_STALL_CYCLES);
-      u_memory.wready_stall = 0;
-      wait_cycles(WRITE_STALL_GAP);
+      // Wait for quarter 2 to write
+      deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+      while (u_memory.quarter_writes[2] == 0 && core_cycle < deadline) begin
+        @(posedge clk);
+      end
+      if (u_memory.quarter_writes[2] == 0) begin
+        fail($sformatf("%s: no write from quarter 2", what));
+      end
+
+      // Stall the write channel
+      for (int window = 1; window <= WRITE_STALL_WINDOWS; window++) begin
+        note($sformatf("%s: WREADY low in %0d%% of %0d cycles, window %0d of %0d", what,
+                       WRITE_STALL_PERCENT, WRITE_STALL_CYCLES, window, WRITE_STALL_WINDOWS));
+        u_memory.wready_stall = WRITE_STALL_PERCENT;
+        wait_cycles(WRITE_STALL_CYCLES);
+        u_memory.wready_stall = 0;
+        wait_cycles(WRITE_STALL_GAP);
+      end
+      finish_sweep(0, what);
+      release_start(what);
     end
-    finish_sweep(0, "write stall sweep");
-    release_start("write stall sweep");
   endtask
 
   // Long column run
