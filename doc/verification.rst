@@ -514,11 +514,11 @@ the quarters' figures.
 Mutants that no run can catch
 -----------------------------
 
-The sign-off mutation draws on the tile leave the mutants below alive. They
-can never change an output that AXI or the halo protocol defines, so you
-need no new test for them when a later draw shows them again. One more
-survivor is caught by a project test outside the draw, as the end of this
-section explains.
+The sign-off mutation draws on the tile and on the quarter leave the
+mutants below alive. They can never change an output that AXI or the halo
+protocol defines, so you need no new test for them when a later draw shows
+them again. One more survivor is caught by a project test outside the draw,
+as the paragraph after the table explains.
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +566,38 @@ section explains.
        compares with. Quarter 1 registers its tied east position high at
        every clock edge, so only its first edge after power-up could take a
        value through the term, and that value is power-up data.
+   * - ``lbm_relax_unit.sv:118``, bit 9 of ``b_low_q`` cleared on the
+       hold path, the register's own value taken while ``symmetric_y_q`` is
+       high, in unit 2 of the lane (quarter draw, survivor 14)
+     - The register loads in every cycle with ``symmetric_y_q`` low and is
+       read only in cycles with it high, when ``plus_low_q``,
+       ``minus_low_q`` and the carry registers load. A cell raises
+       ``symmetric_y_q`` in two cycles with a low one between them, and
+       cells enter the lane at least four cycles apart, since a frame
+       places them at its cycles 0, 4, 8 and 12 and the next go comes at
+       its cycle 15 at the earliest. A start or a core reset empties the
+       lane, and the root gate closes only between frames. The high cycles
+       are therefore never adjacent, and the cleared bit is reloaded before
+       it is read.
+   * - ``lbm_record_pack.sv:208``, ``record_valid`` taken as 1 in
+       ``tail_lanes`` for byte lane 38 (quarter draw, survivor 96)
+     - With no record and no spill the lane writes 0 into the entry at
+       ``write_index`` when the selected record covers lane 38 or starts a
+       segment. That entry is free, or it is the forming beat, whose lane 38
+       the selected record fills before the beat can be counted, or it is
+       a west quarter's seam half beat in the cycle that ``form_second``
+       counts it. The half beat leaves with the strobes of lanes 32 to 63
+       low, so the zero reaches no defined byte.
+   * - ``lbm_record_pack.sv:187``, ``record_valid`` taken as 1 in the
+       spill's second branch for byte lane 43 (quarter draw, survivor 99)
+     - Spill lanes 36 to 55 are read only while a held beat is in the spill.
+       In a cycle with no record, the lane then takes a byte of the
+       selected record, and only if that record covers lane 43. Records
+       fill a beat in order and the selected record is always the next one,
+       so it writes lane 43 of the same beat itself, into the spill or into
+       the entry, before the beat is counted. A west segment's next first
+       record does not cover lane 43, and an east one follows record 15,
+       which leaves no spill.
 
 That survivor is ``lbm_clock_reset.sv:61``, with ``core_rst_n`` no
 longer inverted in ``gate_force_open``. The root gates of the quarters and
@@ -621,3 +653,103 @@ survivors for differences that no output uses did not finish in that run,
 because its Yosys was stopped by the machine's memory beside a detailed
 routing.
 
+The quarter's mutants check at 0c8f0c3 caught 26 of 30 and 17 of 20 and left
+seven survivors. Its bench reads the mutated netlist as the module
+``lbm_quarter``, so each mutant acts in all four quarter instances of the
+tile bench, and a run fails when the records of any quarter go wrong. Two
+runs were then added to the quarter's plusargs, ``wide`` and ``write_stall``
+after ``axi_stalls``. The quarter's mutants check at fb45a9e drew the same
+mutants and caught 29 of 30 and 18 of 20. Its survivors are survivors 14,
+96 and 99 of the table above. ``write_stall`` gained a second sweep at
+1756352, after that check, so the table gives replays of the check's run
+commands on a bench built from 1756352 with the check's mutated netlist.
+Without a mutant, both runs pass on that bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Mutant
+     - Caught by
+     - Replay of the run
+   * - ``lbm_relax_unit.sv:197``, bit 14 of ``first_sum`` set in its
+       ``second_carry`` term with ``b_carry``, plus side of unit 2
+       (survivor 1)
+     - ``wide``
+     - 108 of 5120 records differ, for example ``cell (3, 0, 1) d_15 is
+       8001, expected 822c``
+   * - ``lbm_relax_unit.sv:147``, bit 7 of ``a_low_sum & a_low_carry`` set
+       in ``plus_majority`` of unit 3 (survivor 25)
+     - ``wide``
+     - 24 of 5120 records differ, for example ``cell (14, 9, 1) d_17 is
+       fae3, expected fae4``
+   * - ``lbm_record_pack.sv:188``, bit 3 of byte lane 18 cleared where a
+       record is written into a held beat (survivor 22)
+     - ``write_stall``, both sweeps
+     - 1 record differs in the first sweep, ``cell (27, 6, 1) d_8 is fde4,
+       expected fdec``, and 2 in the second
+   * - ``lbm_record_pack.sv:188``, the condition of the spill's second
+       branch stuck at 1 for byte lane 8 (survivor 98)
+     - ``write_stall``, both sweeps
+     - 2 records differ in the first sweep, for example ``cell (27, 6, 1)
+       d_3 is ff00, expected ff2f``, and 3 in the second
+   * - ``lbm_relax_unit.sv:118`` (survivor 14)
+     - not caught
+     - Every run passes. No run can catch it, as the table above explains.
+   * - ``lbm_record_pack.sv:208`` (survivor 96)
+     - not caught
+     - Every run passes. No run can catch it, as the table above explains.
+   * - ``lbm_record_pack.sv:187`` (survivor 99)
+     - not caught
+     - Every run passes. No run can catch it, as the table above explains.
+
+Every case except ``wide`` uses a rate pair whose sum is a multiple of 2^15
+(1.6 and 0.4, 1.2 and 0.8, or 0xFFFF and 0x8001). The low 15 bits of
+``wp np + wm nm`` then equal those of ``wm (nm - np)``, and near equilibrium
+``nm - np`` is small, so those bits stay far from the rounding step. The
+offset of 2^8 that survivor 25 adds to the sum then never changes a result.
+Survivor 1 changes a carry into bit 34 of the sum, and the carry-save rows
+reach it only with both rates above about 2 and values near the fluid
+limit. A scratch build of the lane unit bench with either mutant written
+into the relaxation unit changed no record over the fluid cells of every
+case, and with both rates below 2, survivor 1 changed none of 3000 random
+cells either.
+
+The ``wide`` case has five planes with solid caps, every side enabled and
+the rates 2.8 and 3.04 (0xB333 and 0xC28F). Its fluid values are drawn at
+random with seed 1008, within 32767 of zero in the columns with x mod 16
+below 8, ring included, and within 8000 elsewhere. 2106 of its 3072 fluid
+cells have a saturated new value. The case was written by ``write_case`` of
+the case generator, but the generator's list of cases does not hold it, so
+the model tests neither rebuild nor compare it. The run ``+test=wide`` loads
+the case and checks one sweep in full.
+
+Survivors 22 and 98 change a record only while all seven queue entries hold
+counted beats and the forming beat waits in the spill. Survivor 98 then
+overwrites lane 8 of the waiting beat, and survivor 22 needs a record that
+arrives in that state and covers lane 18 with bit 3 set. ``axi_stalls``
+alone never changed a record through them, and the wrong records of the
+first ``write_stall`` sweep (seed 3) lie in quarter 1 (x 16 to 31, y 0 to
+15). A scratch build whose quarters 1 to 3 are the unmutated RTL of the
+check, with the mutant in quarter 0 alone, showed that this sweep misses
+both there. Quarter 0's queue waited only after record 11, whose eight
+spilled bytes stop short of lane 8, and no record arrived before the next
+frame. The second sweep (seed 9) holds quarter 0's beat after records 6 and
+7, and on that build it changes one record for each mutant, ``cell (7, 8,
+1) d_4 is 00d7, expected 00df`` for survivor 22 and ``cell (6, 8, 1) d_18
+is 0200, expected 02f6`` for survivor 98. In quarter 0, survivor 22 rests
+on a single record, since only one of the two records that arrived at a
+waiting beat had bit 3 set. Like the catch of ``lbm_record_pack.sv:215``
+above, these catches rest on the stall patterns of their seeds, and a
+change of the RTL's timing could lose them unnoticed, since the bench cannot
+see from the ports how full a queue became.
+
+The quarter's bench check read 51 s of simulation at 0c8f0c3, 28.6 s at
+fb45a9e with the two added runs, and 27.8 s at 1756352 with the second
+``write_stall`` sweep, against the 40 s that sign-off advises. These
+figures move by a second or two with the machine's load. The gain comes
+from the ring host, which now waits on changes of its request count. A wait
+on the comparison itself became a trigger of its own at every inlined call
+site, 768 of the bench's 785, and Verilator evaluated every one of them in
+every time step. Every run kept its core cycle count, apart from the longer
+``axi_stalls`` run.
