@@ -590,12 +590,13 @@ as the paragraph after the table explains.
        low, so the zero reaches no defined byte.
    * - ``lbm_record_pack.sv:187``, ``record_valid`` taken as 1 in the
        spill's second branch for byte lane 43 (quarter draw, survivor 99)
-     - Spill lanes 36 to 55 are read only while a held beat is in the spill.
-       In a cycle with no record, the lane then takes a byte of the
-       selected record, and only if that record covers lane 43. Records
-       fill a beat in order and the selected record is always the next one,
-       so it writes lane 43 of the same beat itself, into the spill or into
-       the entry, before the beat is counted. A west segment's next first
+     - In a cycle with no record the lane then takes a byte of the
+       selected record, and only if that record covers lane 43. The spill
+       passes that byte on only if it stays valid into the next cycle,
+       which happens only while a held beat waits in it. Records fill a
+       beat in order and the selected record is always the next one, so it
+       writes lane 43 of the same beat itself, into the spill or into the
+       entry, before the beat is counted. A west segment's next first
        record does not cover lane 43, and an east one follows record 15,
        which leaves no spill.
 
@@ -752,4 +753,6 @@ from the ring host, which now waits on changes of its request count. A wait
 on the comparison itself became a trigger of its own at every inlined call
 site, 768 of the bench's 785, and Verilator evaluated every one of them in
 every time step. Every run kept its core cycle count, apart from the longer
-``axi_stalls`` run.
+``axi_stalls`` run. The tile's bench check on the same bench passed all
+twelve of its runs, with the same counts and the same exception, and read
+40.3 s.
