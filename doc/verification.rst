@@ -720,10 +720,9 @@ The ``wide`` case has five planes with solid caps, every side enabled and
 the rates 2.8 and 3.04 (0xB333 and 0xC28F). Its fluid values are drawn at
 random with seed 1008, within 32767 of zero in the columns with x mod 16
 below 8, ring included, and within 8000 elsewhere. 2106 of its 3072 fluid
-cells have a saturated new value. The case was written by ``write_case`` of
-the case generator, but the generator's list of cases does not hold it, so
-the model tests neither rebuild nor compare it. The run ``+test=wide`` loads
-the case and checks one sweep in full.
+cells have a saturated new value. The case generator builds it with the
+other cases, and the model tests rebuild it and compare it with the model.
+The run ``+test=wide`` loads the case and checks one sweep in full.
 
 Survivors 22 and 98 change a record only while all seven queue entries hold
 counted beats and the forming beat waits in the spill. Survivor 98 then

@@ -391,8 +391,32 @@ def held_off_case():
     return case
 
 
+# Random values over the full range at rates above 2
+# Every other case has rates whose sum is a multiple of 2^15, which keeps the
+# low bits of the relaxation sums away from the rounding step. Half of the
+# columns reach the fluid limit, so most new values saturate.
+def wide_case():
+    rng = random.Random(1008)
+    planes = 5
+    lattice = {}
+    for (x, y, z) in all_positions(planes):
+        if is_cap(z, planes):
+            lattice[(x, y, z)] = model.solid_record()
+        else:
+            limit = model.FLUID_LIMIT if x % 16 < 8 else 8000
+            lattice[(x, y, z)] = [rng.randint(-limit, limit) for _ in range(model.DIRECTIONS)]
+    return {
+        "name": "wide",
+        "planes": planes,
+        "omega_plus": q14(2.8),
+        "omega_minus": q14(3.04),
+        "halo_enable": model.ALL_SIDES,
+        "lattice": lattice,
+    }
+
+
 CASE_BUILDERS = [workload_case, solids_case, disabled_case, small_case, columns_case, rows_case,
-                 enables_case, rate_case, held_case, held_off_case]
+                 enables_case, rate_case, held_case, held_off_case, wide_case]
 
 
 # Bounce-back coverage

@@ -16,7 +16,7 @@ import make_cases  # noqa: E402
 
 SOLID = collision.SOLID_CODE
 CASE_NAMES = ["workload", "solids", "disabled", "small", "columns", "rows", "enables", "rate", "held",
-              "held_off"]
+              "held_off", "wide"]
 
 
 # Lattice builders
