@@ -755,3 +755,49 @@ every time step. Every run kept its core cycle count, apart from the longer
 ``axi_stalls`` run. The tile's bench check on the same bench passed all
 twelve of its runs, with the same counts and the same exception, and read
 40.3 s.
+
+The tile's mutants check in a CI dry run at d05d336 left two survivors in
+the pack queue's write, which df982bc and d05d336 had rewritten to form its
+selects for a pop and for none. That bench had neither ``wide`` nor the
+second ``write_stall`` sweep. The RTL has not changed since, so the check's
+mutated netlist still fits it. The netlist names the byte lane of each
+mutant, which the check's description leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Mutant
+     - Caught by
+     - When it changes a beat
+   * - ``lbm_record_pack.sv:236``, bit 2 of the constant inverted in
+       ``write_after[0] == 4'(entry)`` for queue entry 6, byte lane 49, so
+       that it compares with 2, in quarter 3 (all draw, survivor 7)
+     - not known
+     - With no pop, lane 49 of the beat forming in entry 6 is never
+       written. The write it takes instead, at write entry 2, lands past
+       the queued beats, and every beat starts with a write of all its
+       lanes, so that write is harmless. A record that covers lane 49
+       (east records 0, 2, 3, 5, 7, 8, 10, 12, 13 and 15), a spill or a
+       segment's first record must be written in a cycle with no pop
+       while quarter 3 holds six counted beats, or five with one being
+       counted.
+   * - ``lbm_record_pack.sv:231``, ``write_after[1] == 4'(entry)`` stuck
+       at 1 for queue entry 3, byte lane 61, in quarter 2 (control draw,
+       survivor 109)
+     - not known
+     - In every cycle with a pop in which the tail writes lane 61, entry 3
+       takes the tail byte instead of lane 61 of entry 4. That changes a
+       queued beat only when the write entry after the pop is above 3, so
+       quarter 2 must hold five beats, or four with one being counted,
+       while a pop meets a write of lane 61 (west records 1, 3, 4, 6, 8,
+       10, 11, 13 and 15, a spill or a segment's first record). A spill
+       writes 0 into the lane, so the byte of entry 4 must differ from it.
+
+Neither mutant has been replayed on the current testbench. The replay bench
+(the check's mutated netlist with the testbench of c30e82d) was still
+compiling its 58 MB netlist model after 45 minutes, so no run of it, with or
+without a mutant, has a result, and no scenario was added. Both survivors
+therefore stay open. Each needs quarter 2 or 3 to hold a deeper queue
+than the other queue faults above while records still arrive, and the
+bench cannot see from the ports whether any run reaches that state.
