@@ -796,7 +796,7 @@ mutant, which the check's description leaves out.
 
 Neither mutant has been replayed on the current testbench. The replay bench
 (the check's mutated netlist with the testbench of c30e82d) was still
-compiling its 58 MB netlist model after 45 minutes, so no run of it, with or
+compiling its 58 MB netlist model after an hour, so no run of it, with or
 without a mutant, has a result, and no scenario was added. Both survivors
 therefore stay open. Each needs quarter 2 or 3 to hold a deeper queue
 than the other queue faults above while records still arrive, and the
