@@ -1284,3 +1284,11 @@ Changes after the freeze:
   ``status_word``, where a read at an error end returned busy, done and error
   together (0x07), and the bitwise synchronizers, which can split bits that
   change in one core cycle.
+- In_valid enables none of the unpack's wide registers, the pack forms its
+  queue selects for a pop and for none so that out_ready chooses last, the
+  arrival quad's field picks are ORed rather than chained, and the unpack's
+  waiting flag is a register. Reason: quarter run 19's sign-off missed
+  setup by 213.2 ps on 5,278 endpoints from in_valid, and quarter run 20
+  then showed out_ready, in_data and the unpack's beat registers behind
+  long paths into the same registers. The unpack and pack behave as
+  before in every cycle that a port or the line macros can see.

@@ -773,7 +773,7 @@ mutant, which the check's description leaves out.
    * - ``lbm_record_pack.sv:236``, bit 2 of the constant inverted in
        ``write_after[0] == 4'(entry)`` for queue entry 6, byte lane 49, so
        that it compares with 2, in quarter 3 (all draw, survivor 7)
-     - not known
+     - not caught
      - With no pop, lane 49 of the beat forming in entry 6 is never
        written. The write it takes instead, at write entry 2, lands past
        the queued beats, and every beat starts with a write of all its
@@ -785,7 +785,7 @@ mutant, which the check's description leaves out.
    * - ``lbm_record_pack.sv:231``, ``write_after[1] == 4'(entry)`` stuck
        at 1 for queue entry 3, byte lane 61, in quarter 2 (control draw,
        survivor 109)
-     - not known
+     - ``write_stall`` after ``axi_stalls``
      - In every cycle with a pop in which the tail writes lane 61, entry 3
        takes the tail byte instead of lane 61 of entry 4. That changes a
        queued beat only when the write entry after the pop is above 3, so
@@ -794,10 +794,14 @@ mutant, which the check's description leaves out.
        10, 11, 13 and 15, a spill or a segment's first record). A spill
        writes 0 into the lane, so the byte of entry 4 must differ from it.
 
-Neither mutant has been replayed on the current testbench. The replay bench
-(the check's mutated netlist with the testbench of c30e82d) was still
-compiling its 58 MB netlist model after an hour, so no run of it, with or
-without a mutant, has a result, and no scenario was added. Both survivors
-therefore stay open. Each needs quarter 2 or 3 to hold a deeper queue
-than the other queue faults above while records still arrive, and the
-bench cannot see from the ports whether any run reaches that state.
+The tile's mutants check in the CI dry run at c30e82d, whose bench has
+``wide`` and both ``write_stall`` sweeps, drew both mutants again. Survivor
+109 was caught by ``write_stall`` after ``axi_stalls``, and survivor 7
+survived, so no run of the bench brings quarter 3's queue to six counted
+beats while a record writes lane 49 without a pop. It stays a listed miss
+that owes a test. A replay bench of the check's mutated netlist was still
+compiling its 58 MB model after an hour and was stopped, so there is no
+trace of how close the runs come to that state. The same dry run caught
+the root gates' force term (survivor 29 of the earlier draws) as a hang in
+``resets``, and its only other survivor is the crossbar's ``source == r``
+constant bit of the first table.

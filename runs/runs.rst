@@ -10,7 +10,8 @@ detailed router's own (quarter run 13: in its eighth iteration; quarter run
 flow's final report on extracted parasitics, as is the ECO row; the
 sign-off rows of quarter run 17 and tile run 30 are sign-off's own timing
 (setup at SS, hold at FF; the tile's DRC is sign-off's deck). The hold figure of tile run 35 is at SS. Tile run 30's final-report
-row is the flow's final report on extracted parasitics (hold at FF).
+row is the flow's final report on extracted parasitics (hold at FF). From quarter run 19's routed row on, the hold figure is the worse of
+the two corners.
 
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================
 Run                      Stage        WNS (ps)   TNS (ns)     Hold    Overflow   DRC    Area (um2)  Record
@@ -105,4 +106,18 @@ quarter 19, detailed     DRT (open)   n/a        n/a          n/a     none      
 tile 39, split budgets   placement    -360.5     -123.7       n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 tile 40, port faults     placement    -144.3     -48.7        n/a     n/a        n/a    n/a         rebuild-port-budgets.rst
 tile 40, tree (failed)   CTS          -889.1     -239.0       -649.5  n/a        n/a    n/a         rebuild-port-budgets.rst
+quarter 19, routed       DRT, final   -212.4     -463.0       -10.8   none       4      n/a         rebuild-port-budgets.rst
+quarter 19, sign-off     sign-off     -213.2     n/a          -7.5    none       4      n/a         rebuild-port-budgets.rst
+tile 41, new tree        CTS          -91.7      n/a          -30.6   n/a        n/a    n/a         rebuild-port-budgets.rst
+tile 41, routing         GRT, killed  n/a        n/a          n/a     yes        n/a    n/a         rebuild-port-budgets.rst
+tile 42, mended RTL      CTS          -59.8      n/a          -96.7   n/a        n/a    n/a         rebuild-port-budgets.rst
+tile 42, routing         GRT, halted  n/a        n/a          n/a     yes        n/a    n/a         rebuild-port-budgets.rst
+quarter 20, unpack       placement    -92.3      -134.3       n/a     n/a        n/a    n/a         quarter-late-inputs.rst
+quarter 20, tree         CTS          -28.6      -7.33        -12.2   n/a        n/a    15,230      quarter-late-inputs.rst
+quarter 21, pack         placement    -47.7      -0.76        n/a     n/a        n/a    n/a         quarter-late-inputs.rst
+quarter 21, tree         CTS          -2.6       -0.004       7.8     n/a        n/a    15,106      quarter-late-inputs.rst
+quarter 21, routing      GRT          -0.7       -0.002       -11.6   none       n/a    15,150      quarter-late-inputs.rst
+quarter 22, OR picks     placement    -65.2      -0.20        n/a     n/a        n/a    n/a         quarter-late-inputs.rst
+quarter 22, tree         CTS          -17.5      -0.073       7.6     n/a        n/a    14,534      quarter-late-inputs.rst
+quarter 22, routing      GRT          -2.8       -0.011       -30.3   none       n/a    14,568      quarter-late-inputs.rst
 =======================  ===========  =========  ===========  ======  =========  =====  ==========  ==================================

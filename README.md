@@ -19,6 +19,8 @@ register ring and sweep controller.
 
 ![Quarter run 19 routed, the quarter rebuilt for the split frame handshake: line macros green, flops red, other cells blue (commit 27e021a, quarter RTL of e9b21c3, drawn by scripts/draw_layout.py from its 6_final.odb)](runs/lbm_quarter_run19_route.png)
 
+![Quarter run 21 at global routing, the late inputs taken off the wide registers: line macros green, flops red, other cells blue (quarter RTL of df982bc, flow of 0c8f0c3, drawn by scripts/draw_layout.py from its 5_1_grt.odb)](runs/lbm_quarter_run21_grt.png)
+
 The design is **not signed off**. Simulation at the tile's ports found five
 faults in the RTL, each now mended with a bench scenario that fails before
 the mend (runs/port-faults.rst): the halo receivers walked an earlier sweep's
@@ -33,8 +35,11 @@ runs/credit-rate.rst), and idle power is now taken against the workload's
 full load over both levels (1.9% by estimate, runs/idle-power.rst). The
 quarter's budgets for the frame handshake now leave the top 500 ps: the top
 meets that path at placement on views of the rebuilt quarter (tile runs 39
-and 40), while the quarter's own end of ctl_go misses by 60.7 ps at global
-routing (runs/rebuild-port-budgets.rst). The storage has come down by a
+and 40), while the quarter's own end of ctl_go missed by 60.7 ps at global
+routing of quarter run 19 (runs/rebuild-port-budgets.rst). The quarter now
+takes 200 ps for ctl_ready and 300 ps for ctl_go, and quarter run 21 meets
+both ends at global routing, with about 10 ps to spare on an estimate of
+the project's own (runs/quarter-late-inputs.rst). The storage has come down by a
 first step (the specification's storage budget section,
 runs/storage-budget-step1.rst): a quarter holds 14,289 flops and the top
 7,523, still over the 8,400 and 5,600 that their scan chains hold, and the
@@ -42,8 +47,18 @@ budget finds no design at N = 5 under them (floors of about 9,200 and
 7,000). The rebuilt quarter (quarter run 19) is routed, with the four
 router violations at the edge line macros that earlier runs kept, and its
 sign-off misses setup by 213.2 ps at SS on the input unpack, as quarter run
-18 did at placement, hold by 7.5 ps at FF and the slew limit on 29 pins;
-no mend of the unpack's timing is in hand (runs/rebuild-port-budgets.rst).
+18 did at placement, hold by 7.5 ps at FF and the slew limit on 29 pins
+(runs/rebuild-port-budgets.rst). Three late inputs drove wide registers
+through long paths: in_valid the unpack's enables, out_ready the write
+queue's selects, and in_data a chain of eight muxes into the arrival quad.
+With each taken off those paths and the frame handshake split 200/300 ps,
+quarter run 21 misses setup by 2.6 ps after its tree and by 0.7 ps at
+global routing, without overflow, and meets hold at both corners after its
+tree (runs/quarter-late-inputs.rst). Quarter run 22, which also ORs the
+arrival quad's field picks, has 4% less cell area and misses setup by
+2.8 ps at global routing. Neither is yet routed in detail or signed off,
+and their registers spread 118.2 and 108.5 ps at SS on global-route
+parasitics, over the 100 ps target.
 The top's tree is mended: the tree builder had put the quarters' clock muxes
 behind a branch meant for other sinks, so the quarters saw the clock up to
 1,355 ps late and the whole tree was delayed to match. With the muxes kept
@@ -96,23 +111,23 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | --- | --- | --- | --- | --- |
 | Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass (20 items of `signoff run --only lock,design,bench`), with six scenarios for the faults found at the tile's ports and the write queues' stall scenario run after existing tests (`+then`), each of the six failing on the RTL of e9b21c3 (runs/port-faults.rst); the quarter unit bench passes its 13 runs, eight of them at 90% and 95% write stall, the halo unit bench its 5 runs, and the halo spill search passes at four flits a side and fails at three; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22, quarter run 19's sign-off, and quarter runs 16 and 17 before the storage budget's first step) | bench at 359d7dc and fbb0b8b; quarter run 19's sign-off with the configuration of a952221; CI dry run at 74ace72; quarter sign-off of runs 16 and 17 | closed at RTL |
 | Throughput | at least 995 cells per 1000 cycles | 1000.0 over the workload's steady window, and 1000.0 over planes 2 to 14 of its second sweep, whose neighbors send as soon as credits allow (18 planes, reads after 200 cycles); before the column receivers freed cell flits and returned credits earlier, 995.7 and 994.2. Against a neighbor that counts credits two cycles later, as a neighbor tile of this design does, a local copy of the bench read 995.1, and four cycles later 995.2, so the margin there is about 0.1 (runs/credit-rate.rst) | `+test=workload`, both sweeps, at fbb0b8b (runs/credit-rate.rst; runs/storage-budget-step1.rst for the earlier steps) | met at RTL against the bench neighbor; thin against a neighbor tile of this design |
-| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
+| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the late inputs taken off the quarter's wide registers (runs/quarter-late-inputs.rst), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
+| Mutants | 85% of 30 and 70% of 20 caught | Tile: 28 of 30 and 20 of 20 in the CI dry run at c30e82d (with the runs wide and a second write_stall sweep in the bench); its survivors are 7, an entry compare of the rewritten write queue selects in quarter 3, which no run reaches and which owes a test, and the crossbar's `source == r` constant bit; at d05d336 28 of 30 (one more proved equivalent) and 19 of 20, with 109, the same selects in quarter 2, now caught by write_stall; 27 of 30 and 19 of 20 at 0c8f0c3. Quarter: 29 of 30 and 18 of 20 at fb45a9e, after the runs wide and write_stall were added to its bench (26 and 17 at 0c8f0c3); its survivors 14, 96 and 99 are argued unreachable in doc/verification.rst. Earlier: 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 chains of the routed quarter's final netlist pass; all 56 chains of the routed top's final netlist pass, the quarters' chains through the top's scan ports included (tile run 30, `scripts/scan_shift_sim.py` at 6ee0557); the chain and phase map of all 56 chains is in `handoff/lbm_tile_scan_map.csv` (`make scan-map`, tile run 25 on quarter run 16) | `scripts/scan_shift_sim.py` on quarter runs 16 and 17 (`make checks-quarter`) and on tile run 30 | met at both levels |
-| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 95,746 cells, 14,289 flops, 16,799 um2 at synthesis (quarter run 19), of which sign-off counts 86,312 against 78,000 on the routed quarter, buffers and ties aside; at quarter run 18 93,677 cells (79,254 neither buffers, inverters nor ties), 14,241 flops, 16,673 um2; die 195.48 x 179.28 um (35,045 um2, goal 35,700) at 52%; before the storage budget's first step 92,139 cells and 16,580 flops, and sign-off counted 85,491 cells against 78,000 | quarter run 19, RTL of e9b21c3 (runs/rebuild-port-budgets.rst); quarter run 18, 0603d47 (runs/storage-budget-step1.rst); quarter run 16, c8ab886 | open, listed |
+| Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 92,094 cells, 16,580 um2 at synthesis (quarter run 21) and 88,259 cells, 14,290 flops, 16,143 um2 (quarter run 22), not yet counted by sign-off; 95,746 cells, 14,289 flops, 16,799 um2 at synthesis (quarter run 19), of which sign-off counts 86,312 against 78,000 on the routed quarter, buffers and ties aside; at quarter run 18 93,677 cells (79,254 neither buffers, inverters nor ties), 14,241 flops, 16,673 um2; die 195.48 x 179.28 um (35,045 um2, goal 35,700) at 52%; before the storage budget's first step 92,139 cells and 16,580 flops, and sign-off counted 85,491 cells against 78,000 | quarter run 19, RTL of e9b21c3 (runs/rebuild-port-budgets.rst); quarter run 18, 0603d47 (runs/storage-budget-step1.rst); quarter run 16, c8ab886 | open, listed |
 | Quarter scan chains | 12 chains of at most 700 | 12 chains of up to 1,191 (14,289 scan cells); 1,187 at quarter run 18; 1,382 before the storage budget's first step | quarter run 19 at placement, RTL of e9b21c3; quarter run 18, 0603d47; quarter run 16, c8ab886 | open, listed; the specification's storage budget section finds no design at N = 5 under 8,400 (floor about 9,200) |
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 7,523 flops in 8 chains of up to 941 and 47,063 cells at synthesis; 7,115 at 49c2a8b, before the spill queues of four flits a side and the status word's handshake; 8,205 scan cells and chains of up to 1,026 before the storage budget's first step (48,820 cells) | tile run 40, fbb0b8b; top synthesis at 49c2a8b; tile runs 23 and 25, ffc01dc | open, listed; floor about 7,000 |
-| Quarter utilization | 52% | 52.0% at the floorplan; 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
+| Quarter utilization | 52% | 52.0% at the floorplan; 56.8% and 56.5% at global routing in quarter runs 21 and 22 (runs/quarter-late-inputs.rst); 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
 | Top channels | at most 12 um | 11.976 and 11.958 um; 11.976 and 11.964 um on the routed top's placement | tile run 15, ff7458d; tile run 30 (`scripts/check_floorplan.py` at 6ee0557) | met |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter run 19 routed: -212.4 ps (TNS -463.0 ns) in the flow's final report and -213.2 ps on 5,278 endpoints in sign-off, from in_valid through the input unpack into the arrival quad; tile run 42 (the mended RTL placed on the routed quarter's views, the quarters' clock muxes off the port's tree): -206.8 ps after the tree and -59.8 ps after its repair, and tile run 41 on tile run 40's placement -246.3 and -91.7 ps (runs/rebuild-port-budgets.rst); quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends), whose tree stage then stopped when detailed placement could not legalize 51 of 7,694 hold buffers, after the tree left the top's registers spread over 1,024 ps (setup -889.1 ps and hold -649.5 ps at SS before repair) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter run 19 at 27e021a, its sign-off with the configuration of a952221; tile runs 41 and 42 with the flow of 2f279de on the RTL of fbb0b8b; tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
-| SLVT share | at most 25% of cells | quarter 5.7% routed, tile 6.0% routed (4,335 of 72,659 cells) | quarter run 16, tile run 30 (`scripts/measure_slvt.tcl`) | met |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | Tile runs 41 and 42, with the quarters' clock muxes kept off the port's tree: the top's registers spread 117.4 and 125.9 ps at SS (64.5 and 77.5 ps at FF), the quarters' registers within 5 ps of the top's mean before repair; after repair hold -27.5 and -96.7 ps at SS, -30.6 and -59.1 ps at FF; hold cells 1,106 and 1,160 um2 (11.5% and 11.9% of the top's cell area); tile run 40's tree had spread them over 1,024 ps (runs/rebuild-port-budgets.rst). Quarter run 19 routed: registers spread 93.8 ps at SS in the flow's final report; sign-off: port skew passes, hold -7.5 ps at FF on 39 endpoints, one clock pin's slew 66.5 ps at TT against 60. Earlier runs: quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | tile runs 41 and 42 with the flow of 2f279de; quarter run 19 (final report, and sign-off with the configuration of a952221); quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst). Routed top, sign-off: hold -104.2 ps at FF (1,013 endpoints) in func and -639.4 ps at SS in shift, port skew 306.6 ps against 50 ps; hold cells 13.2% of the top's cell area; flat timing across both levels (OpenSTA, both final netlists and every copy's extraction): the registers of both levels spread 448.8 ps at SS and 345.1 ps at FF in func; scan_clk0 spreads 897.4 ps at SS over quarter 0, the top and the ring, and scan_clk1 to 3 109.5 ps at SS (75.3 ps at FF, within 100); setup misses by 1,998.4 ps (func), 651.8 ps (shift) and 2,572.3 ps (capture) at SS, hold by 132.4 ps at FF in func and by 638.1 to 704.1 ps at SS in shift and capture (tile run 30, `make flat-timing` at 6ee0557) | open |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter run 21 (the late inputs off the quarter's wide registers): -47.7 ps (TNS -0.76 ns) at placement, -2.6 ps (TNS -4.2 ps) after its tree and -0.7 ps (TNS -1.7 ps) at global routing; quarter run 22 (with the arrival quad's picks ORed): -65.2 ps at placement, -17.5 ps (TNS -73.1 ps) after its tree and -2.8 ps (TNS -10.6 ps) at global routing; quarter run 20 (in_valid alone): -92.3 ps at placement and -28.6 ps after its tree (runs/quarter-late-inputs.rst); quarter run 19 routed: -212.4 ps (TNS -463.0 ns) in the flow's final report and -213.2 ps on 5,278 endpoints in sign-off, from in_valid through the input unpack into the arrival quad; tile run 42 (the mended RTL placed on the routed quarter's views, the quarters' clock muxes off the port's tree): -206.8 ps after the tree and -59.8 ps after its repair, and tile run 41 on tile run 40's placement -246.3 and -91.7 ps (runs/rebuild-port-budgets.rst); quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends), whose tree stage then stopped when detailed placement could not legalize 51 of 7,694 hold buffers, after the tree left the top's registers spread over 1,024 ps (setup -889.1 ps and hold -649.5 ps at SS before repair) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter runs 20, 21 and 22 with the RTL of 0c8f0c3, df982bc and d05d336 and the flow of 0c8f0c3; quarter run 19 at 27e021a, its sign-off with the configuration of a952221; tile runs 41 and 42 with the flow of 2f279de on the RTL of fbb0b8b; tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | met for quarter run 21 at placement and nearly after its tree and at global routing; open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
+| SLVT share | at most 25% of cells | quarter runs 21 and 22 13.5% and 6.4% at global routing (runs/quarter-late-inputs.rst); quarter 5.7% routed, tile 6.0% routed (4,335 of 72,659 cells) | quarter run 16, tile run 30 (`scripts/measure_slvt.tcl`) | met |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | Quarter run 21: registers spread 103.0 ps at SS after its tree and 118.2 ps at global routing (59.9 and 71.3 ps at FF); 11,017 hold cells, 803.1 um2 (5.3% of cell area); hold met at both corners after its tree, -11.6 ps at FF at global routing, where the flow leaves hold to the routed block. Quarter run 22: spread 81.6 ps at SS after its tree and 108.5 ps at global routing (94.4 ps at FF), 9,979 hold cells (727.5 um2, 5.0%), hold met after its tree and -30.3 ps at FF at global routing (runs/quarter-late-inputs.rst). Tile runs 41 and 42, with the quarters' clock muxes kept off the port's tree: the top's registers spread 117.4 and 125.9 ps at SS (64.5 and 77.5 ps at FF), the quarters' registers within 5 ps of the top's mean before repair; after repair hold -27.5 and -96.7 ps at SS, -30.6 and -59.1 ps at FF; hold cells 1,106 and 1,160 um2 (11.5% and 11.9% of the top's cell area); tile run 40's tree had spread them over 1,024 ps (runs/rebuild-port-budgets.rst). Quarter run 19 routed: registers spread 93.8 ps at SS in the flow's final report; sign-off: port skew passes, hold -7.5 ps at FF on 39 endpoints, one clock pin's slew 66.5 ps at TT against 60. Earlier runs: quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | quarter runs 21 and 22 (RTL of df982bc and d05d336, flow of 0c8f0c3); tile runs 41 and 42 with the flow of 2f279de; quarter run 19 (final report, and sign-off with the configuration of a952221); quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst). Routed top, sign-off: hold -104.2 ps at FF (1,013 endpoints) in func and -639.4 ps at SS in shift, port skew 306.6 ps against 50 ps; hold cells 13.2% of the top's cell area; flat timing across both levels (OpenSTA, both final netlists and every copy's extraction): the registers of both levels spread 448.8 ps at SS and 345.1 ps at FF in func; scan_clk0 spreads 897.4 ps at SS over quarter 0, the top and the ring, and scan_clk1 to 3 109.5 ps at SS (75.3 ps at FF, within 100); setup misses by 1,998.4 ps (func), 651.8 ps (shift) and 2,572.3 ps (capture) at SS, hold by 132.4 ps at FF in func and by 638.1 to 704.1 ps at SS in shift and capture (tile run 30, `make flat-timing` at 6ee0557) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%. Routed top: sign-off's IR check fails (5.1% VDD, 7.5% VSS, each quarter at the 50.85 mW of its own run); peak is now one figure, sign-off's workload power, for sign-off and the own script, which on the routed top reads 4.76% (VDD) and 6.93% (VSS) at peak and 2.2% and 3.2% in shift; the reworked grid (M8 and M9 at the deck's widest, 72 bumps a rail, M7 pairs over the quarters' middles), built again on that database, reads 0.97% and 1.01% at peak and 0.37% and 0.31% in shift (runs/tile-grid.rst), and no routed top has it yet; idle power, now against the workload's full load and over both levels, is estimated at 1.9% for the RTL of e9b21c3 (before the mends of the port faults, whose status handshake toggles a few flops of the top while idle and whose spill queues add 388 flops): each quarter 0.198 mW at idle (its leakage behind the shut root gate) and 31.3 mW at full load (its database with the tree, wires from placement, gate-level workload activity), the top's cells 1.66 and 6.91 mW (synthesized netlist without tree or wires); with tile run 30's routed top instead (7.195 mW at idle, sign-off's 34.8 mW at full load, 20.7% alone) both levels come to 5.0% (runs/idle-power.rst) | quarter run 16; tile run 30 (own scripts at 6ee0557 and the grid's at adfaeb6, sign-off at 3fd0381); idle power: the quarter's flow at RTL e9b21c3 and the top's synthesis at 27e021a, own scripts at d6911eb | quarter IR met; top IR open until a routed top has the new grid; idle power met by estimate over both levels, not yet measured on routed levels |
 | Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter run 19 (the split frame handshake, after the storage budget's first step): routed on twelve threads with the same 4 router violations (888,033 um of wire, 1,332,563 vias, no antenna violations) and streamed to GDS; its full sign-off (configuration of a952221) ends SIGNOFF FAIL with 22 checks passing (among them equiv, LVS, DRC, bench 14 of 14, gatesim 22 of 22, coverage, crossings, mutants, power, IR, sdc and exceptions), size (86,312 cells), rtl (1,011 registers), routing (the 4 M4 spacings) and electrical (29 slew pins) open on the pending list, and slack (setup -213.2 ps at SS and -49.4 ps at TT, hold -7.5 ps at FF and -3.5 ps at TT), clocks (one pin's slew at TT) and record (runs/signoff.csv still held quarter run 16's figures) failing, because the pending list did not yet name those items; the list now does (runs/rebuild-port-budgets.rst). A later record run of the size, bench and slack checks on quarter run 19 renewed the quarter's bench, slack and synthesis figures in runs/signoff.csv; its area, power and wire-length figures are still quarter run 16's, because the record run of the remaining checks did not finish before the machine was replaced. Quarter runs 16 and 17: routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the committed flow's global routing (tile run 36, the clock trunk on the clock layers) converged in its 26th extra iteration and reads setup -1,694.7 ps on the same kind of net; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer slowed convergence (tile run 35, off by default). detailed routing of tile run 30 ended with no router violations and 0 antenna violations (2,097,633 um of wire, 1,043,024 vias), and its GDS holds the routed quarter in all four places; the flow's final report reads setup -1,998.4 ps at SS and hold -104.2 ps at FF. Its whole sign-off: 22 checks pass (lock, size, design, structure, placement, bench, grid, coverage, equiv, gatesim 24 of 24, parasitics, power, corners, mutants 28 of 30, exceptions, constrained, sdc, macros, LVS, routing, DRC, goals); slack (setup -1,998.4 ps at SS), electrical (test_mode's 7.4 ns slew), clocks (port skew), IR, rtl (960 registers) and crossings (the links' link_up) are open on the pending list | quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33, 35 and 36 (runs/tile-first-pass.rst); tile run 30's sign-off with the configuration of 3fd0381, crossings at fc5856f | open |
 | Hand-off views | GDS, abstract, netlists, SPEF, constraints by mode, Liberty at SS, TT and FF, each model checked against its routed block | `make handoff` writes them (doc/integration.rst); the quarter's, from quarter run 16's routed database and a sign-off extraction of it, are built: its models (the views the top was built on) agree with the routed quarter within 5 ps on 21 of 22 bus arcs at each corner, while ctl_go's setup reads 21.0 to 29.1 ps pessimistic, over the check's 10 ps; the top's views were not built, since its sign-off extraction was not at hand | `make handoff-quarter` at 2e428af on quarter run 16 | open: the ctl_go arc, the top's views, the manifest |
-| CI time | about 20 minutes | 29.6 minutes for all 15 steps on a clean checkout of 74ace72 with four jobs instead of eight, beside a tile placement and a quarter's detailed routing that the machine's memory stopped during the run (the halo spill search is the 15th step, and the bench's runs now take 61 seconds together, against the 40 that sign-off advises); 36 minutes for all 14 steps on a clean checkout of 5e15a82, beside other runs on the same cores (the storage budget's first step added a quarter synthesis of about 10 minutes and eight quarter unit runs; the quarter's early sign-off now runs beside its scan shift); before that 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 74ace72, 5e15a82, 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448, b7ac83a and 3fd0381 passed in 29.9, 30.6, 30.4 and 28.3 minutes (1,791, 1,834, 1,826 and 1,695 s); dry runs on clean checkouts of 55ad06e and fac1d0b passed all 14 steps in about 34 and 23 minutes, beside other runs | over the 20 aimed at; not timed alone; not met |
+| CI time | about 20 minutes | the landing CI of the previous stop passed in 1,349 s (22.5 minutes); CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d passed all 15 steps in 46.1, 46.7 and 41.2 minutes with four jobs on seven or eight cores beside quarter flow runs, and the tile bench's runs now take 42 s together (78 s at d05d336), against the 40 that sign-off advises; earlier, 29.6 minutes for all 15 steps on a clean checkout of 74ace72 with four jobs instead of eight, beside a tile placement and a quarter's detailed routing that the machine's memory stopped during the run (the halo spill search is the 15th step, and the bench's runs now take 61 seconds together, against the 40 that sign-off advises); 36 minutes for all 14 steps on a clean checkout of 5e15a82, beside other runs on the same cores (the storage budget's first step added a quarter synthesis of about 10 minutes and eight quarter unit runs; the quarter's early sign-off now runs beside its scan shift); before that 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d; CI of stop 26 (b04b0d5); CI dry runs on clean checkouts of 74ace72, 5e15a82, 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448, b7ac83a and 3fd0381 passed in 29.9, 30.6, 30.4 and 28.3 minutes (1,791, 1,834, 1,826 and 1,695 s); dry runs on clean checkouts of 55ad06e and fac1d0b passed all 14 steps in about 34 and 23 minutes, beside other runs | over the 20 aimed at; not timed alone; not met |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
