@@ -34,7 +34,7 @@ run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` and the name of the model that found it, and
 the run stops after 40 failures. Each run has a watchdog (100 000 core cycles,
 150 000 for ``ring`` and ``resets``), and a missing or short case file fails
-the run before the first clock. The twelve runs take about 60 seconds of simulation together (sign-off's bench check at 359d7dc read 60 s), against the 40 seconds that sign-off advises.
+the run before the first clock. The twelve runs take about 42 seconds of simulation together (sign-off's bench check in the CI dry run at c30e82d, after the ring host's wait was sped up), against the 40 seconds that sign-off advises.
 
 While a run goes, the memory model prints each plane of the destination that
 is complete, each neighbor prints when it has sent and received a whole sweep,
