@@ -107,7 +107,7 @@
       "+test=core_reset",
       "+test=link",
       "+test=resets +verilator+rand+reset+2",
-      "+test=axi_error +then=held_error",
+      "+test=axi_error +then=held_error,queued_error",
       "+test=long_column"
     ],
     "timescale": "1ns/1ps"

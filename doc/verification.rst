@@ -258,7 +258,9 @@ Runs
      - small
      - SLVERR on read 700 and, in a second sweep, on write 300: the sweep ends
        with error after every outstanding transaction, rx_ready drops on all
-       sides for at least 32 cycles, no request follows. A third sweep gets
+       sides for at least 32 cycles, no request follows. After each error
+       the host clears start and sets it again: that start must run nothing
+       and show done and error. A third sweep gets
        SLVERR 160 writes before its end, with no read outstanding, so that
        it ends with cells still in the lanes. A fourth sweep is exact and
        clears the error bit.
@@ -281,13 +283,26 @@ Runs
        A sweep with the case's links then clears it. Runs after
        ``axi_error``.
      - none
+   * - ``queued_error``
+     - small
+     - Links down and every side disabled. Four rounds: the host clears
+       start during sweep A, writes sweep B's configuration and sets start
+       again, while A gets SLVERR on a read, with the error response after
+       the clearing (round 1) or 40, 160 and 640 cycles before the clearing
+       is written (rounds 2 to 4). A STATUS read 30 cycles after the
+       clearing tells whether A ended before the core saw start fall, and
+       the run fails unless both orders occur. After start is set STATUS must
+       show done and error, B must not run, and error stays set after start
+       falls. Then, with the case's links, a sweep into B's window runs in
+       full and clears error. Runs after ``held_error``.
+     - none
    * - ``status_word``
      - small
      - STATUS read in back-to-back packets across the ends of two good sweeps
        and of 20 error sweeps with the links down, whose memory latency and
        error index move the end by one or two core cycles at a time. Every
-       word must be idle, busy or the end state, in that order. Runs after
-       ``ring``.
+       word must be idle, busy or the end state, in that order. The start
+       after each error runs nothing. Runs after ``ring``.
      - none
    * - ``long_column``
      - small
@@ -304,7 +319,8 @@ The entries of plusargs are the run names above, with
 ``+verilator+rand+reset+2`` added for ``resets``. Sign-off allows twelve runs,
 so ``+then=NAME,NAME`` runs further tests after the named one in the same
 simulation: ``ring_release``, ``status_word`` and ``planes_held`` after
-``ring``, ``held_error`` after ``axi_error``, ``planes_late`` after
+``ring``, ``held_error`` and ``queued_error`` after ``axi_error``,
+``planes_late`` after
 ``disabled``, ``halo_eager`` after ``halo_skew`` and ``write_stall`` after
 ``axi_stalls``. Each of them also runs
 alone as ``+test=NAME``, and ``+test=credit_rate`` runs the second sweep of

@@ -73,6 +73,8 @@ module lbm_sweep_controller (
   logic                  error_event;
   logic                  finish;
   logic                  error_end;
+  logic                  error_hold;
+  logic                  start_refused;
 
   logic [FRAME_BITS-1:0] frame_seen;
   logic                  frames_left;
@@ -116,10 +118,30 @@ module lbm_sweep_controller (
       pending <= 1'b0;
     end else if (accept || error_end) begin
       pending <= 1'b0;
-    end else if (start_rise) begin
+    end else if (start_rise && !error_hold) begin
       pending <= 1'b1;
     end else if (!start_sync) begin
       pending <= 1'b0;
+    end
+  end
+
+  // Refuse the first start after an error end
+  // Every error end costs the host one start rise that runs nothing: the
+  // request that the end withdraws, or else the first rise after the end,
+  // which sets done again. Whenever the host has set start after the end,
+  // whatever the order of the end and its writes, its reads show done and
+  // error before another sweep runs. The core cannot tell a start that falls
+  // after the host has read the error from one that the host cleared before
+  // the end, so it waits for a rise.
+  assign start_refused = start_rise & error_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_hold <= 1'b0;
+    end else if (error_end) begin
+      error_hold <= ~pending & ~start_rise;
+    end else if (start_rise) begin
+      error_hold <= 1'b0;
     end
   end
 
@@ -273,10 +295,10 @@ module lbm_sweep_controller (
 
   // Keep the status flags
   // Done is not set for a normal end that a newer request follows. An error
-  // end has withdrawn that request and sets done. Done clears when start
-  // falls or the next request is accepted, error only at that accept. Busy
-  // is taken from the flags themselves, so that it falls in the cycle in
-  // which done rises.
+  // end has withdrawn that request and sets done, and a refused start sets
+  // done again. Done clears when start falls or the next request is
+  // accepted, error only at that accept. Busy is taken from the flags
+  // themselves, so that it falls in the cycle in which done rises.
   assign status_busy = pending | sweep_active;
 
   always_ff @(posedge clk) begin
@@ -290,6 +312,8 @@ module lbm_sweep_controller (
       end else if (finish) begin
         status_done <= (error_end | ~pending) & ~start_fall;
         status_error <= error_end;
+      end else if (start_refused) begin
+        status_done <= 1'b1;
       end else if (start_fall) begin
         status_done <= 1'b0;
       end

@@ -88,6 +88,7 @@ module lbm_axi_memory (
   int     writes_addressed = 0;
   int     writes_data = 0;
   int     writes_responded = 0;
+  int     error_responses = 0;
   int     sweep_writes = 0;
   int     window_writes [2] = '{default: 0};
   int     quarter_writes [4] = '{default: 0};
@@ -507,6 +508,9 @@ module lbm_axi_memory (
       // Return read data in order
       if (rvalid && rready) begin
         reads_returned++;
+        if (rresp != 2'b00) begin
+          error_responses++;
+        end
         rvalid <= 1'b0;
       end
       if ((!rvalid || rready) && read_queue.size() > 0 && read_queue[0].due <= cycle &&
@@ -535,6 +539,9 @@ module lbm_axi_memory (
       // Return write responses in order
       if (bvalid && bready) begin
         writes_responded++;
+        if (bresp != 2'b00) begin
+          error_responses++;
+        end
         bvalid <= 1'b0;
       end
       if ((!bvalid || bready) && response_queue.size() > 0 && response_queue[0].due <= cycle &&

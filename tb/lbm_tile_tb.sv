@@ -632,6 +632,18 @@ module lbm_tile_tb;
     wait_status(DONE, 1'b0, 200, what);
   endtask
 
+  // Set start once after an error end
+  // The core takes no request from the first start rise after an error end: STATUS shows
+  // done and error with start set, and no sweep runs.
+  task automatic refused_start(input string what);
+    write_register(CONTROL, 32'h1);
+    wait_status(DONE, 1'b1, 200, {what, ", refused start"});
+    stay_quiet(200, {what, ", refused start"});
+    expect_status(32'h0000_0007, 32'h6, {what, ", refused start"});
+    release_start(what);
+    expect_status(32'h0000_0007, 32'h4, {what, ", after the refused start"});
+  endtask
+
   task automatic run_sweep(input int window, input string what);
     prepare_sweep(window);
     configure(window);
@@ -661,6 +673,7 @@ module lbm_tile_tb;
     end
     wait_links(what);
     release_start(what);
+    refused_start(what);
     u_memory.restart_sweep();
   endtask
 
@@ -1727,26 +1740,36 @@ module lbm_tile_tb;
     if (status[2:0] != 3'b110) begin
       fail($sformatf("%s: STATUS %h at the end, expected done and error", what, status));
     end
+    keep_error(what, ", start held");
+  endtask
+
+  // Check that sweep B has not run and that done and error stay while start is set
+  // Then clear start: error must stay.
+  task automatic keep_error(input string what, input string when);
     if (u_memory.window_writes[1] != 0) begin
-      fail($sformatf("%s: held sweep B ran after the error end (%0d writes)", what,
+      fail($sformatf("%s: sweep B ran after the error end (%0d writes)", what,
                      u_memory.window_writes[1]));
     end
-    stay_quiet(500, {what, ", start held"});
-    expect_status(32'h0000_0007, 32'h6, {what, ", start held"});
+    stay_quiet(500, {what, when});
+    expect_status(32'h0000_0007, 32'h6, {what, when});
 
     // Clear start and keep error
     release_start(what);
     expect_status(32'h0000_0007, 32'h4, {what, ", start cleared"});
   endtask
 
-  task automatic run_held_error();
-    // Take every link down and disable the sides
+  // Take every link down and disable the sides
+  task automatic links_down();
     halo_enable = 4'h0;
     u_west.present = 1'b0;
     u_south.present = 1'b0;
     u_east.present = 1'b0;
     u_north.present = 1'b0;
     wait_cycles(200);
+  endtask
+
+  task automatic run_held_error();
+    links_down();
     held_error_round(1'b0);
     held_error_round(1'b1);
 
@@ -1756,6 +1779,123 @@ module lbm_tile_tb;
     wait_links("after the held-request errors");
     run_sweep(0, "sweep after the held-request errors");
     expect_status(32'h0000_0007, 32'h0, "after the sweep that followed the errors");
+  endtask
+
+  // A sweep ends in error while the host queues the next
+  // The host clears start during sweep A, writes sweep B's configuration and sets start
+  // again. Sweep A ends in error at some point in that sequence: while start is cleared
+  // (trial 0), or before the clearing reaches the core, later in each trial. Whatever the
+  // order, the host's reads after setting start show done and error, and sweep B runs
+  // only from a later start.
+  localparam int QUEUED_ERROR_TRIALS = 4;
+  int queued_end_before = 0;
+  int queued_end_after = 0;
+
+  // Read whether sweep A ended before its clearing
+  // Called 30 cycles after the clearing, when the core has seen start fall and the status
+  // word has followed: busy, or done with error, means that A ended after the core saw start
+  // fall; error without done or busy means that A ended before and the fall cleared done.
+  task automatic classify_queued_end(input string what);
+    logic [31:0] status;
+    wait_cycles(30);
+    read_status(status);
+    case (status[2:0])
+      3'b001, 3'b110: begin
+        queued_end_after++;
+        note($sformatf("%s: STATUS %h after the clearing, A ends after it", what, status));
+      end
+      3'b100: begin
+        queued_end_before++;
+        note($sformatf("%s: STATUS %h after the clearing, A ended before it", what, status));
+      end
+      default: fail($sformatf("%s: STATUS %h after the clearing", what, status));
+    endcase
+  endtask
+
+  task automatic queued_error_trial(input int trial);
+    logic [31:0] status;
+    int          responses_before;
+    int          delay;
+    string       what;
+    what = $sformatf("queued error %0d", trial);
+    delay = trial == 0 ? 0 : 40 << (2 * (trial - 1));
+
+    // Start sweep A
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    note($sformatf("%s: sweep A starts", what));
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 200);
+
+    // Fail sweep A, with start cleared first in trial 0 and after the error in the others
+    if (trial == 0) begin
+      write_register(CONTROL, 32'h0);
+      classify_queued_end(what);
+    end
+    responses_before = u_memory.error_responses;
+    u_memory.read_error_at = u_memory.read_index + 2;
+    while (u_memory.error_responses == responses_before) begin
+      @(posedge clk);
+    end
+    u_memory.read_error_at = -1;
+    if (trial == 0) begin
+      while (u_memory.outstanding() != 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(100);
+    end else begin
+      wait_cycles(delay);
+      write_register(CONTROL, 32'h0);
+      classify_queued_end(what);
+    end
+    note($sformatf("%s: start cleared, error response %0d cycles before", what, delay));
+
+    // Queue sweep B
+    write_register(PLANES, 32'(planes));
+    write_register(SRC_LO, {source_base[31:6], 6'h15});
+    write_register(SRC_HI, {24'h0, source_base[39:32]});
+    write_register(DST_LO, {dest_base[1][31:6], 6'h0});
+    write_register(DST_HI, {24'h0, dest_base[1][39:32]});
+    write_register(OMEGA, {omega_minus, omega_plus});
+    write_register(HALO_ENABLE, {28'h0, halo_enable});
+    write_register(CONTROL, 32'h1);
+
+    // Expect done with error and no sweep B
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[2:0] != 3'b110) begin
+      fail($sformatf("%s: STATUS %h after setting start, expected done and error", what, status));
+    end
+    if (u_memory.outstanding() != 0) begin
+      fail($sformatf("%s: %0d AXI transactions outstanding at done", what, u_memory.outstanding()));
+    end
+    u_memory.restart_sweep();
+    keep_error(what, ", start set");
+  endtask
+
+  task automatic run_queued_error();
+    links_down();
+    for (int trial = 0; trial < QUEUED_ERROR_TRIALS; trial++) begin
+      queued_error_trial(trial);
+    end
+    if (queued_end_before == 0 || queued_end_after == 0) begin
+      fail($sformatf("queued error: %0d ends before the clearing and %0d after, both orders due",
+                     queued_end_before, queued_end_after));
+    end
+
+    // Run sweep B from a new start
+    // B runs with the case's links, whose results the memory holds, and the accept clears
+    // error.
+    switch_case("small");
+    wait_links("after the queued errors");
+    prepare_sweep(1);
+    configure(1);
+    note("queued error: sweep B starts");
+    write_register(CONTROL, 32'h1);
+    finish_sweep(1, "queued error, sweep B");
+    release_start("queued error, sweep B");
+    expect_status(32'h0000_0007, 32'h0, "after sweep B");
   endtask
 
   // STATUS word run
@@ -1815,12 +1955,7 @@ module lbm_tile_tb;
     // Read across error ends with the links down
     // An error end comes a fixed time after the error response, so each latency step
     // moves it by one or two core cycles, and the error index moves it further.
-    halo_enable = 4'h0;
-    u_west.present = 1'b0;
-    u_south.present = 1'b0;
-    u_east.present = 1'b0;
-    u_north.present = 1'b0;
-    wait_cycles(200);
+    links_down();
     configure(0);
     for (int trial = 0; trial < STATUS_ERROR_TRIALS; trial++) begin
       what = $sformatf("error sweep %0d", trial);
@@ -1833,6 +1968,7 @@ module lbm_tile_tb;
       check_status_words(values, trial > 0, 3'b110, what);
       write_register(CONTROL, 32'h0);
       wait_status(DONE, 1'b0, 200, what);
+      refused_start(what);
     end
     u_memory.read_error_at = -1;
     u_memory.latency_min = 150;
@@ -1858,6 +1994,7 @@ module lbm_tile_tb;
         case (name)
           "ring_release": run_ring_release();
           "held_error": run_held_error();
+          "queued_error": run_queued_error();
           "status_word": run_status_word();
           "planes_held": run_planes_held();
           "planes_late": run_planes_late();
@@ -2088,7 +2225,7 @@ module lbm_tile_tb;
       "credit_rate": case_name = "rate";
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
-      "ring_release", "held_error", "status_word", "planes_held", "planes_late",
+      "ring_release", "held_error", "queued_error", "status_word", "planes_held", "planes_late",
       "halo_eager", "write_stall": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2139,6 +2276,7 @@ module lbm_tile_tb;
       "long_column": run_long_column();
       "ring_release": run_ring_release();
       "held_error": run_held_error();
+      "queued_error": run_queued_error();
       "status_word": run_status_word();
       "planes_held": run_planes_held();
       "planes_late": run_planes_late();
