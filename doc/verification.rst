@@ -227,7 +227,8 @@ Runs
      - small
      - The east neighbor leaves reset after the tile. The north neighbor drops
        its rx_ready during a sweep: the sweep ends with error, all four
-       rx_ready stay low for at least 32 cycles, no request follows. A core
+       rx_ready stay low for at least 32 cycles, no request follows, and
+       the next start runs nothing and shows done and error. A core
        reset with the south neighbor released 500 cycles later, then a full
        sweep. Credits are checked at every link-up rise.
      - R1, S2, S3
