@@ -32,6 +32,13 @@ module lbm_tile_tb;
   localparam int WRITE_STALL_PERCENT = 90;
   localparam int WRITE_STALL_SWEEPS = 2;
   localparam int WRITE_STALL_SEEDS [WRITE_STALL_SWEEPS] = '{3, 9};
+  localparam int WRITE_STOP_SEED = 21;
+  localparam int WRITE_STOP_FIRST = 160;
+  localparam int WRITE_STOP_WINDOWS = 32;
+  localparam int WRITE_STOP_MIN = 40;
+  localparam int WRITE_STOP_MAX = 90;
+  localparam int WRITE_STOP_GAP_MIN = 30;
+  localparam int WRITE_STOP_GAP_MAX = 90;
 
   // Clocks, resets and test inputs
   real         period_ns = 1.0;
@@ -1061,10 +1068,14 @@ module lbm_tile_tb;
   // WREADY stalls in most cycles of a few windows, the first from the first write of
   // quarter 2 on. The frames then wait for room, and the write queues fill to their
   // last entry while the next beat forms. Each sweep draws its stalls from its own seed,
-  // since each fills the queues of other quarters in other places of a segment.
+  // since each fills the queues of other quarters in other places of a segment. A third
+  // sweep stops the channel outright for windows of drawn lengths from quarter 3's first
+  // beat of plane 1 on.
   task automatic run_write_stall();
     longint deadline;
     string  what;
+    int     stop;
+    int     gap;
 
     // Return the memory to its defaults
     u_memory.latency_min = 150;
@@ -1108,6 +1119,41 @@ module lbm_tile_tb;
       finish_sweep(0, what);
       release_start(what);
     end
+
+    // Wait for quarter 3 to reach its fluid planes
+    // Planes 0 and 3 of quarter 3 are solid, and a solid cell's high bytes are all 80, so
+    // a lane write that a fault loses there often leaves the right byte in place.
+    what = $sformatf("write stall sweep %0d", WRITE_STALL_SWEEPS + 1);
+    void'($urandom(WRITE_STOP_SEED));
+    wait_links(what);
+    prepare_sweep(0);
+    configure(0);
+    note($sformatf("%s: start, seed %0d", what, WRITE_STOP_SEED));
+    write_register(CONTROL, 32'h1);
+    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+    while (u_memory.quarter_writes[3] < WRITE_STOP_FIRST && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (u_memory.quarter_writes[3] < WRITE_STOP_FIRST) begin
+      fail($sformatf("%s: only %0d writes from quarter 3", what, u_memory.quarter_writes[3]));
+    end
+
+    // Stop the write channel
+    // A stop of drawn length ends the frames with each queue at its own fill. Where
+    // quarter 3 starts its last frame with two beats queued, its queue holds six counted
+    // beats while the fifth beat of the two reserved quads forms, with no pop.
+    for (int window = 1; window <= WRITE_STOP_WINDOWS; window++) begin
+      stop = int'($urandom_range(WRITE_STOP_MAX, WRITE_STOP_MIN));
+      gap = int'($urandom_range(WRITE_STOP_GAP_MAX, WRITE_STOP_GAP_MIN));
+      note($sformatf("%s: WREADY low for %0d cycles, then high for %0d, window %0d of %0d",
+                     what, stop, gap, window, WRITE_STOP_WINDOWS));
+      u_memory.wready_stall = 100;
+      wait_cycles(stop);
+      u_memory.wready_stall = 0;
+      wait_cycles(gap);
+    end
+    finish_sweep(0, what);
+    release_start(what);
   endtask
 
   // Long column run
