@@ -167,11 +167,15 @@ Runs
      - Random stalls on all five AXI channels and read latencies of 20 to 200
        cycles. Every request holds until its handshake and the result is
        exact. The sweep's last write response comes 1500 cycles late, and
-       done must wait for it. Then ``write_stall``: a sweep whose WREADY is
-       low in a random 90% of the cycles of six windows of 300 cycles,
-       100 cycles apart, the first from quarter 2's first write. The frames
-       wait for room, the quarters' write queues fill to their last entry
-       while the next beat forms, and the result must be exact.
+       done must wait for it. Then ``write_stall``, three sweeps. In the
+       first two (seeds 3 and 9), WREADY is low in a random 90% of the
+       cycles of six windows of 300 cycles, 100 cycles apart, the first from
+       quarter 2's first write. In the third (seed 21), WREADY is held low
+       through 32 windows of 40 to 90 cycles, 30 to 90 cycles apart, from
+       quarter 3's first write of plane 1, so that the stops fall in that
+       quarter's fluid planes. The frames wait for room, the quarters' write
+       queues fill to their last entry while the next beat forms, and every
+       sweep must be exact.
      - S1
    * - ``halo_skew``
      - small, held
@@ -790,15 +794,19 @@ mutant, which the check's description leaves out.
    * - ``lbm_record_pack.sv:236``, bit 2 of the constant inverted in
        ``write_after[0] == 4'(entry)`` for queue entry 6, byte lane 49, so
        that it compares with 2, in quarter 3 (all draw, survivor 7)
-     - not caught
+     - ``write_stall`` after ``axi_stalls``, third sweep, on a stand-in
+       for the mutated netlist (see below)
      - With no pop, lane 49 of the beat forming in entry 6 is never
        written. The write it takes instead, at write entry 2, lands past
        the queued beats, and every beat starts with a write of all its
-       lanes, so that write is harmless. A record that covers lane 49
-       (east records 0, 2, 3, 5, 7, 8, 10, 12, 13 and 15), a spill or a
-       segment's first record must be written in a cycle with no pop
-       while quarter 3 holds six counted beats, or five with one being
-       counted.
+       lanes, so that write is harmless. A beat goes wrong only when the
+       record that fills its lane 49 (east records 0, 2, 3, 5, 7, 8, 10,
+       12, 13 and 15) is written in a cycle with no pop while quarter 3
+       holds six counted beats, or five with one being counted, and only
+       if that byte differs from the one that lane 49 of entry 6 still
+       holds. A spill alone is not enough. Its zero in lane 49 is
+       overwritten by the record that fills the lane, and a beat held in
+       the spill reaches its entry only in a cycle with a pop.
    * - ``lbm_record_pack.sv:231``, ``write_after[1] == 4'(entry)`` stuck
        at 1 for queue entry 3, byte lane 61, in quarter 2 (control draw,
        survivor 109)
@@ -812,13 +820,66 @@ mutant, which the check's description leaves out.
        writes 0 into the lane, so the byte of entry 4 must differ from it.
 
 The tile's mutants check in the CI dry run at c30e82d, whose bench has
-``wide`` and both ``write_stall`` sweeps, drew both mutants again. Survivor
-109 was caught by ``write_stall`` after ``axi_stalls``, and survivor 7
-survived, so no run of the bench brings quarter 3's queue to six counted
-beats while a record writes lane 49 without a pop. It stays a listed miss
-that owes a test. A replay bench of the check's mutated netlist was still
-compiling its 58 MB model after an hour and was stopped, so there is no
-trace of how close the runs come to that state. The same dry run caught
-the root gates' force term (survivor 29 of the earlier draws) as a hang in
-``resets``, and its only other survivor is the crossbar's ``source == r``
-constant bit of the first table.
+``wide`` and both random ``write_stall`` sweeps, drew both mutants again.
+Survivor 109 was caught by ``write_stall`` after ``axi_stalls``, and
+survivor 7 survived. A replay bench of the check's mutated netlist was still
+compiling its 58 MB model after an hour and was stopped. The same dry run
+caught the root gates' force term (survivor 29 of the earlier draws) as a
+hang in ``resets``, and its only other survivor is the crossbar's
+``source == r`` constant bit of the first table.
+
+Survivor 7 was then tried on a stand-in for the mutated netlist, a copy
+of the RTL at 40f4029 with the one constant changed in quarter 3 alone.
+The copy gives ``lbm_record_pack`` and ``lbm_quarter`` a parameter that
+``lbm_tile`` sets on ``u_quarter3`` only, and sign-off's bench check built
+it from a copy of the tree. It makes the same change as the check's
+mutant, but it is not the check's netlist. A scratch copy of the bench with
+a monitor on quarter 3's pack queue showed that the bench before the third
+sweep does reach the state of the table. ``axi_stalls`` writes lane 49 at
+write entry 6 with no pop once, and the first ``write_stall`` sweep twice.
+All three fall in quarter 3's plane 0, whose cells are solid, and each
+record wrote 80 into a lane that already held 80, so no beat changed. The
+earlier reading that no run reaches the state was therefore wrong, and the
+byte condition of the table is what the runs missed.
+
+The third ``write_stall`` sweep holds WREADY low outright for windows of
+drawn lengths in quarter 3's fluid planes 1 and 2. A stop that starts where
+quarter 3 launches its last frame with two beats queued brings its queue to
+six counted beats while the last beat of the two reserved quads forms. A
+last frame launched with one beat queued, whose reserved quads are the last
+of one segment and the first of the next, does the same for record 3 of the
+next segment. The run ``+test=axi_stalls +then=write_stall`` at 40f4029
+gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - Unmutated
+     - ``write stall sweep 3: all 4096 records match``, and every sweep
+       before it matches, ``axi_stalls: 39157 core cycles, 0 failed
+       checks``
+   * - Stand-in for survivor 7
+     - The ``axi_stalls`` sweep and the first two ``write_stall`` sweeps
+       match. In the third, ``window 0: 6 of 4096 records differ``, all
+       in quarter 3, for example ``cell (26, 27, 1) d_10 is fc07, expected
+       0207`` and ``cell (23, 21, 2) d_3 is fc88, expected 0388``. The
+       other eleven runs pass.
+
+The catch rests on the stop lengths that seed 21 draws. With the monitor's
+bench on the stand-in, the third sweep alone with seeds 1 to 24 changed 3 to
+11 records each, and 2 of the 24 seeds changed 3. A change of the RTL's
+timing acts like another draw, so it is likely to keep the catch, but the
+bench cannot see from the ports how full a queue became. The tile's mutants
+check has not been run again, because its proof runs do not fit in the
+machine's memory beside a detailed routing of the quarter, so survivor 7
+stays listed as a survivor of the c30e82d draw until that check runs on
+this bench.
+
+The tile's bench check at 40f4029 passed all twelve runs and read 43 s,
+against 46 s for the same check at 537760f, which shared the machine with a
+bench build. The third sweep adds 9990 core cycles to ``axi_stalls``
+(29167 to 39157) and took 0.76 s more processor time in that run (3.76 s
+against 3.00 s).
