@@ -820,7 +820,7 @@ mutant, which the check's description leaves out.
        writes 0 into the lane, so the byte of entry 4 must differ from it.
 
 The tile's mutants check in the CI dry run at c30e82d, whose bench has
-``wide`` and both random ``write_stall`` sweeps, drew both mutants again.
+both random ``write_stall`` sweeps, drew both mutants again.
 Survivor 109 was caught by ``write_stall`` after ``axi_stalls``, and
 survivor 7 survived. A replay bench of the check's mutated netlist was still
 compiling its 58 MB model after an hour and was stopped. The same dry run
@@ -878,8 +878,9 @@ machine's memory beside a detailed routing of the quarter, so survivor 7
 stays listed as a survivor of the c30e82d draw until that check runs on
 this bench.
 
-The tile's bench check at 40f4029 passed all twelve runs and read 43 s,
-against 46 s for the same check at 537760f, which shared the machine with a
-bench build. The third sweep adds 9990 core cycles to ``axi_stalls``
+The tile's bench check passed all twelve runs at 40f4029 and at ebf9559,
+whose runs read 43 and 45 s together, over the 40 s that sign-off advises
+(46 s for the same check at 537760f, which shared the machine with a bench
+build). The third sweep adds 9990 core cycles to ``axi_stalls``
 (29167 to 39157) and took 0.76 s more processor time in that run (3.76 s
 against 3.00 s).
