@@ -67,3 +67,39 @@ lock,design,bench`` at fbb0b8b, passes 20 of 20 items, and its runs took 68
 seconds together on a loaded machine, over the 40 seconds that sign-off
 advises, so gate-level simulation and the mutation check take longer. The
 halo unit bench passes its 5 runs.
+
+Error end around a queued start
+-------------------------------
+
+The mend of f27f323 covered a request that was already pending when the
+sweep ended. A host that queues sweep B clears start during sweep A, writes
+B's configuration and sets start again, and A can end in error anywhere in
+that sequence. When A ended while start was low, done and error were set,
+the start that followed was accepted in the next cycle, and the accept
+cleared both, so B ran on A's incomplete output and no STATUS read showed
+the error. When A ended just before the clearing reached the core, the
+fall cleared done and the next rise was taken in the same way.
+
+The sweep controller now refuses the first start rise after an error end
+and sets done again, unless the end withdrew a pending request (5ebd8f5,
+one flop). The core cannot tell a clearing that the host made after reading
+the error from one made before the end, so a host that read the error
+first also sees one refused start (the specification's Sweep sequencing
+section).
+
+==============  ===========  ==============================================================  ======
+Scenario        Run          On the RTL of c684f9f                                           After
+==============  ===========  ==============================================================  ======
+queued_error    axi_error    round 1 (error response after the clearing): sweep B starts     pass
+                             and the read order fails, 41 failed checks
+==============  ===========  ==============================================================  ======
+
+The scenario's four rounds put the error response after the clearing or
+40, 160 and 640 cycles before it, and a STATUS read after the clearing
+records the order. Rounds 1 and 2 ended after the core saw start fall
+(0x01 after the clearing) and rounds 3 and 4 before it (0x04), and the run
+fails unless both orders occur. The error tests that start again after an
+error (axi_error, link, status_word) now expect the refused start. The whole
+bench (``signoff run signoff/lbm_tile.toml --only bench``) passes 20 of 20
+items at 5ebd8f5, and the four-state reset simulation passes on it. The top
+has not been laid out with this change.

@@ -28,7 +28,11 @@ flits with the next sweep's plane count, the row receivers' spill queues lost
 a flit when several sides received at full rate (now four flits a side, with
 a derivation and an exhaustive search of the port schedule), the register
 ring framed a data word as a header at a ring reset, a sweep's error end was
-hidden by a held request, and STATUS could mix two core cycles. Under
+hidden by a held request, and STATUS could mix two core cycles. A sweep's
+error end was also lost when the host queued the next sweep by clearing and
+setting start around it: the first start after an error end now runs nothing
+and shows done and error, whatever the order (bench test queued_error, which
+fails on the earlier RTL). Under
 neighbors that send as soon as credits allow the workload reads 1000.0 cells
 per 1000 cycles (994.2 before earlier credits in the column receivers,
 runs/credit-rate.rst), and idle power is now taken against the workload's
@@ -109,11 +113,11 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 
 | Target | Specification | Result | Run, commit | Status |
 | --- | --- | --- | --- | --- |
-| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass (20 items of `signoff run --only lock,design,bench`), with six scenarios for the faults found at the tile's ports and the write queues' stall scenario run after existing tests (`+then`), each of the six failing on the RTL of e9b21c3 (runs/port-faults.rst); the quarter unit bench passes its 13 runs, eight of them at 90% and 95% write stall, the halo unit bench its 5 runs, and the halo spill search passes at four flits a side and fails at three; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22, quarter run 19's sign-off, and quarter runs 16 and 17 before the storage budget's first step) | bench at 359d7dc and fbb0b8b; quarter run 19's sign-off with the configuration of a952221; CI dry run at 74ace72; quarter sign-off of runs 16 and 17 | closed at RTL |
+| Function, bit-exact against the model | every bench run passes | 12 of 12 runs pass (20 items of `signoff run --only bench` at 5ebd8f5 and ebf9559), with queued_error for the error end that a queued start hid and a third write_stall sweep that stops WREADY in quarter 3's fluid planes; earlier, six scenarios for the faults found at the tile's ports and the write queues' stall scenario run after existing tests (`+then`), each of the six failing on the RTL of e9b21c3 (runs/port-faults.rst); the quarter unit bench passes its 13 runs, eight of them at 90% and 95% write stall, the halo unit bench its 5 runs, and the halo spill search passes at four flits a side and fails at three; the bench also passes on the routed quarter's netlist (gatesim, 22 of 22, quarter run 19's sign-off, and quarter runs 16 and 17 before the storage budget's first step) | bench at 359d7dc and fbb0b8b; quarter run 19's sign-off with the configuration of a952221; CI dry run at 74ace72; quarter sign-off of runs 16 and 17 | closed at RTL |
 | Throughput | at least 995 cells per 1000 cycles | 1000.0 over the workload's steady window, and 1000.0 over planes 2 to 14 of its second sweep, whose neighbors send as soon as credits allow (18 planes, reads after 200 cycles); before the column receivers freed cell flits and returned credits earlier, 995.7 and 994.2. Against a neighbor that counts credits two cycles later, as a neighbor tile of this design does, a local copy of the bench read 995.1, and four cycles later 995.2, so the margin there is about 0.1 (runs/credit-rate.rst) | `+test=workload`, both sweeps, at fbb0b8b (runs/credit-rate.rst; runs/storage-budget-step1.rst for the earlier steps) | met at RTL against the bench neighbor; thin against a neighbor tile of this design |
-| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the late inputs taken off the quarter's wide registers (runs/quarter-late-inputs.rst), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
+| RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the late inputs taken off the quarter's wide registers (runs/quarter-late-inputs.rst), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word), and the refused first start after an error end (5ebd8f5); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | Tile: 28 of 30 and 20 of 20 in the CI dry run at c30e82d (with the runs wide and a second write_stall sweep in the bench); its survivors are 7, an entry compare of the rewritten write queue selects in quarter 3, which no run reaches and which owes a test, and the crossbar's `source == r` constant bit; at d05d336 28 of 30 (one more proved equivalent) and 19 of 20, with 109, the same selects in quarter 2, now caught by write_stall; 27 of 30 and 19 of 20 at 0c8f0c3. Quarter: 29 of 30 and 18 of 20 at fb45a9e, after the runs wide and write_stall were added to its bench (26 and 17 at 0c8f0c3); its survivors 14, 96 and 99 are argued unreachable in doc/verification.rst. Earlier: 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
+| Mutants | 85% of 30 and 70% of 20 caught | Tile: 28 of 30 and 20 of 20 in the CI dry run at c30e82d (with a second write_stall sweep in the bench); its survivors are 7, an entry compare of the rewritten write queue selects in quarter 3, and the crossbar's `source == r` constant bit. Survivor 7's state was reached by the runs, but only where the byte written equalled the one in place; a third write_stall sweep (ebf9559) catches it on an RTL copy with the same change in quarter 3 (6 of 4,096 records differ), a stand-in for the check's netlist, and the tile's mutants check has not run on that bench yet; at d05d336 28 of 30 (one more proved equivalent) and 19 of 20, with 109, the same selects in quarter 2, now caught by write_stall; 27 of 30 and 19 of 20 at 0c8f0c3. Quarter: 29 of 30 and 18 of 20 at fb45a9e, after the runs wide and write_stall were added to its bench (26 and 17 at 0c8f0c3); its survivors 14, 96 and 99 are argued unreachable in doc/verification.rst. Earlier: 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 chains of the routed quarter's final netlist pass; all 56 chains of the routed top's final netlist pass, the quarters' chains through the top's scan ports included (tile run 30, `scripts/scan_shift_sim.py` at 6ee0557); the chain and phase map of all 56 chains is in `handoff/lbm_tile_scan_map.csv` (`make scan-map`, tile run 25 on quarter run 16) | `scripts/scan_shift_sim.py` on quarter runs 16 and 17 (`make checks-quarter`) and on tile run 30 | met at both levels |
 | Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 92,094 cells, 16,580 um2 at synthesis (quarter run 21) and 88,259 cells, 14,290 flops, 16,143 um2 (quarter run 22), not yet counted by sign-off; 95,746 cells, 14,289 flops, 16,799 um2 at synthesis (quarter run 19), of which sign-off counts 86,312 against 78,000 on the routed quarter, buffers and ties aside; at quarter run 18 93,677 cells (79,254 neither buffers, inverters nor ties), 14,241 flops, 16,673 um2; die 195.48 x 179.28 um (35,045 um2, goal 35,700) at 52%; before the storage budget's first step 92,139 cells and 16,580 flops, and sign-off counted 85,491 cells against 78,000 | quarter run 19, RTL of e9b21c3 (runs/rebuild-port-budgets.rst); quarter run 18, 0603d47 (runs/storage-budget-step1.rst); quarter run 16, c8ab886 | open, listed |
