@@ -114,11 +114,50 @@ other cells blue.
 
 .. image:: lbm_quarter_run21_grt.png
 
+Quarter run 22, detailed routing
+--------------------------------
+
+Quarter run 22's detailed routing started from its saved global routing
+(the flow's detailed route step alone, twelve threads, the committed flow of
+d05d336, whose later commits change no flow file). Pin access took 6
+minutes. The router's violations fell less than in earlier quarters after
+the first pass::
+
+   [INFO DRT-0199]   Number of violations = 55035.     (pass 0, 56 min)
+   [INFO DRT-0199]   Number of violations = 14418.     (pass 1, 80 min)
+   [INFO DRT-0199]   Number of violations = 13110.     (pass 2, 66 min)
+
+==============  ======  ======  ======  ======  ======  ======
+After pass 2    M1      M2      M3      M4      M5      Vias
+==============  ======  ======  ======  ======  ======  ======
+eolKeepOut      0       4,032   944     1,204   63      0
+Metal spacing   58      323     1,525   407     32      0
+EOL             0       956     287     250     15      0
+Short           0       873     467     516     11      42
+Cut spacing     0       0       0       0       0       477
+Recheck         10      331     249     37      1       0
+==============  ======  ======  ======  ======  ======  ======
+
+The run was stopped 8 minutes into pass 3 (13,110 violations at 20%),
+after 3 h 39 min, because at about an hour a pass it could not reach its
+24th pass before the work had to land. The router saves nothing between
+passes, so no routed database or violation map exists. Its wire then
+measured 860,482 um with 1,264,195 vias, at a peak of 36.5 GB. A count of
+cell area and pins in 5 um bins of the global-routing databases of runs 21
+and 22 (a scratch OpenROAD script, not committed) shows the same mean cell
+density (0.53 and 0.53 of the free area), the same pin density (13.4 and
+13.1 pins per um2) and the same peaks (0.91 and 0.89), so it names no
+crowded region that run 22 has and run 21 lacks. The router's own report
+of where the violations lie is needed: the next routing of the quarter
+should write it every few passes (detailed_route's DRC report per
+iteration step).
+
 Not done
 --------
 
 None of the three runs was routed in detail or signed off, so their setup
-and hold figures are the flow's estimates. The register spread of runs 21 and 22 at
+and hold figures are the flow's estimates. Quarter run 22's detailed
+routing was stopped in its fourth pass with 13,110 violations left. The register spread of runs 21 and 22 at
 global routing is over the 100 ps target. The hold misses of the
 routed quarter at FF (quarter run 19) were not addressed, and the plane
 buffer's cycle count into the line macros stays within a few picoseconds
