@@ -795,7 +795,8 @@ mutant, which the check's description leaves out.
        ``write_after[0] == 4'(entry)`` for queue entry 6, byte lane 49, so
        that it compares with 2, in quarter 3 (all draw, survivor 7)
      - ``write_stall`` after ``axi_stalls``, third sweep, on a stand-in
-       for the mutated netlist (see below)
+       for the mutated netlist and on the check's netlist at 860cf43 (see
+       below)
      - With no pop, lane 49 of the beat forming in entry 6 is never
        written. The write it takes instead, at write entry 2, lands past
        the queued beats, and every beat starts with a write of all its
@@ -872,11 +873,19 @@ The catch rests on the stop lengths that seed 21 draws. With the monitor's
 bench on the stand-in, the third sweep alone with seeds 1 to 24 changed 3 to
 11 records each, and 2 of the 24 seeds changed 3. A change of the RTL's
 timing acts like another draw, so it is likely to keep the catch, but the
-bench cannot see from the ports how full a queue became. The tile's mutants
-check has not been run again, because its proof runs do not fit in the
-machine's memory beside a detailed routing of the quarter, so survivor 7
-stays listed as a survivor of the c30e82d draw until that check runs on
-this bench.
+bench cannot see from the ports how full a queue became.
+
+The tile's mutants check in the CI dry run at 860cf43, on this bench, drew
+the same thirty and twenty and caught 29 of 30 and 20 of 20. Survivor 7 was
+caught on the check's own mutated netlist by ``write_stall`` after
+``axi_stalls``, so the stand-in's catch holds for the netlist too. The
+crossbar's ``source == r`` constant bit was marked equivalent, and the one
+survivor is the root gates' force term (survivor 29), which the four-state
+reset simulation catches, as above. The two control-draw mutants in the
+sweep controller's new error hold (its flop inverted, and the start rise
+inverted in its update) were caught by ``solids`` and ``link``. The check's
+search of survivors for differences that no output uses was again stopped
+by the machine's memory (Yosys exited with -9).
 
 The tile's bench check passed all twelve runs at 40f4029 and at ebf9559,
 whose runs read 43 and 45 s together, over the 40 s that sign-off advises

@@ -117,7 +117,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Throughput | at least 995 cells per 1000 cycles | 1000.0 over the workload's steady window, and 1000.0 over planes 2 to 14 of its second sweep, whose neighbors send as soon as credits allow (18 planes, reads after 200 cycles); before the column receivers freed cell flits and returned credits earlier, 995.7 and 994.2. Against a neighbor that counts credits two cycles later, as a neighbor tile of this design does, a local copy of the bench read 995.1, and four cycles later 995.2, so the margin there is about 0.1 (runs/credit-rate.rst) | `+test=workload`, both sweeps, at fbb0b8b (runs/credit-rate.rst; runs/storage-budget-step1.rst for the earlier steps) | met at RTL against the bench neighbor; thin against a neighbor tile of this design |
 | RTL freeze | 90% of lines and branches, mutants passing | frozen at ffc01dc; lines and branches 100% at the freeze (1,936 and 898); changes since, each with its reason in the specification's RTL freeze section: the link-up status taken from a register, the core and ring clock muxes kept apart, the storage budget's first step (the scan chains), the room rule's fix for a beat lost under write back-pressure, the column receivers' earlier credits (the rate with eager neighbors), and the late inputs taken off the quarter's wide registers (runs/quarter-late-inputs.rst), and the five mends of the faults found at the tile's ports (plane counts of the halo walks, spill queues of four flits, ring framing at a ring reset, the error end of a held request, STATUS as one word), and the refused first start after an error end (5ebd8f5); coverage passes on the changed RTL (3 of 3) | `signoff --only coverage` on the tile at fbb0b8b and in the CI dry run at 74ace72 | closed; CI measures coverage from the freeze on |
 | Mass conservation of the collision | model property | at most 9 units per fluid cell and sweep | tests/model, bda0e0b | closed |
-| Mutants | 85% of 30 and 70% of 20 caught | Tile: 28 of 30 and 20 of 20 in the CI dry run at c30e82d (with a second write_stall sweep in the bench); its survivors are 7, an entry compare of the rewritten write queue selects in quarter 3, and the crossbar's `source == r` constant bit. Survivor 7's state was reached by the runs, but only where the byte written equalled the one in place; a third write_stall sweep (ebf9559) catches it on an RTL copy with the same change in quarter 3 (6 of 4,096 records differ), a stand-in for the check's netlist, and the tile's mutants check has not run on that bench yet; at d05d336 28 of 30 (one more proved equivalent) and 19 of 20, with 109, the same selects in quarter 2, now caught by write_stall; 27 of 30 and 19 of 20 at 0c8f0c3. Quarter: 29 of 30 and 18 of 20 at fb45a9e, after the runs wide and write_stall were added to its bench (26 and 17 at 0c8f0c3); its survivors 14, 96 and 99 are argued unreachable in doc/verification.rst. Earlier: 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
+| Mutants | 85% of 30 and 70% of 20 caught | Tile: 28 of 30 and 20 of 20 in the CI dry run at c30e82d (with a second write_stall sweep in the bench); its survivors are 7, an entry compare of the rewritten write queue selects in quarter 3, and the crossbar's `source == r` constant bit. Survivor 7's state was reached by the runs, but only where the byte written equalled the one in place; a third write_stall sweep (ebf9559) catches it, on an RTL copy with the same change in quarter 3 (6 of 4,096 records differ) and on the check's own netlist: the CI dry run at 860cf43 caught 29 of 30 (one more marked equivalent) and 20 of 20, and its one survivor is the root gates' force term (29), which the four-state reset simulation catches; at d05d336 28 of 30 (one more proved equivalent) and 19 of 20, with 109, the same selects in quarter 2, now caught by write_stall; 27 of 30 and 19 of 20 at 0c8f0c3. Quarter: 29 of 30 and 18 of 20 at fb45a9e, after the runs wide and write_stall were added to its bench (26 and 17 at 0c8f0c3); its survivors 14, 96 and 99 are argued unreachable in doc/verification.rst. Earlier: 27 of 30 and 18 of 20 in the CI dry run at 74ace72 (survivors 7, 8 and 29 in the 30, 100 and 109 in the 20, all listed in doc/verification.rst); sign-off's search of survivors for differences that no output uses was stopped by the machine's memory in that run (its Yosys was killed beside a detailed routing); in the CI dry run at 5e15a82 one survivor in the 30 and two in the 20; at the freeze 26 of 30 (87%), control draw 19 of 20 (95%) | `signoff --only mutants` in the CI dry runs at 860cf43, c30e82d, 74ace72 and 5e15a82; the routed top's whole sign-off drew 28 of 30 (93.3%, 2 more proved equivalent) and 20 of 20 (tile run 30, configuration of 3fd0381) | met. Of the three survivors after the storage budget's first step, pack:215 is now caught by the bench scenario write_stall (after axi_stalls), and pack:80 and unpack:134 are west-half terms of east quarters that no run can reach, with the argument in doc/verification.rst; no mutation run has drawn on the bench with write_stall yet; the crossbar's `source == r` constant bit cannot change a defined output, and the root gates' force term is caught by the four-state reset simulation |
 | Reset from an unknown state | no control output unknown after reset | every control output known at both levels, and at the tile also the quarters' control outputs inside it | `scripts/reset_x_sim.py`, CI dry run on ffc01dc | met (word-level netlist, see the script) |
 | Scan shift | every chain shifts | 12 chains of the routed quarter's final netlist pass; all 56 chains of the routed top's final netlist pass, the quarters' chains through the top's scan ports included (tile run 30, `scripts/scan_shift_sim.py` at 6ee0557); the chain and phase map of all 56 chains is in `handoff/lbm_tile_scan_map.csv` (`make scan-map`, tile run 25 on quarter run 16) | `scripts/scan_shift_sim.py` on quarter runs 16 and 17 (`make checks-quarter`) and on tile run 30 | met at both levels |
 | Quarter size | about 26,000 instances; the limit's 52,000 may grow 1.5 times at synthesis | 92,094 cells, 16,580 um2 at synthesis (quarter run 21) and 88,259 cells, 14,290 flops, 16,143 um2 (quarter run 22), not yet counted by sign-off; 95,746 cells, 14,289 flops, 16,799 um2 at synthesis (quarter run 19), of which sign-off counts 86,312 against 78,000 on the routed quarter, buffers and ties aside; at quarter run 18 93,677 cells (79,254 neither buffers, inverters nor ties), 14,241 flops, 16,673 um2; die 195.48 x 179.28 um (35,045 um2, goal 35,700) at 52%; before the storage budget's first step 92,139 cells and 16,580 flops, and sign-off counted 85,491 cells against 78,000 | quarter run 19, RTL of e9b21c3 (runs/rebuild-port-budgets.rst); quarter run 18, 0603d47 (runs/storage-budget-step1.rst); quarter run 16, c8ab886 | open, listed |
@@ -131,7 +131,7 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%. Routed top: sign-off's IR check fails (5.1% VDD, 7.5% VSS, each quarter at the 50.85 mW of its own run); peak is now one figure, sign-off's workload power, for sign-off and the own script, which on the routed top reads 4.76% (VDD) and 6.93% (VSS) at peak and 2.2% and 3.2% in shift; the reworked grid (M8 and M9 at the deck's widest, 72 bumps a rail, M7 pairs over the quarters' middles), built again on that database, reads 0.97% and 1.01% at peak and 0.37% and 0.31% in shift (runs/tile-grid.rst), and no routed top has it yet; idle power, now against the workload's full load and over both levels, is estimated at 1.9% for the RTL of e9b21c3 (before the mends of the port faults, whose status handshake toggles a few flops of the top while idle and whose spill queues add 388 flops): each quarter 0.198 mW at idle (its leakage behind the shut root gate) and 31.3 mW at full load (its database with the tree, wires from placement, gate-level workload activity), the top's cells 1.66 and 6.91 mW (synthesized netlist without tree or wires); with tile run 30's routed top instead (7.195 mW at idle, sign-off's 34.8 mW at full load, 20.7% alone) both levels come to 5.0% (runs/idle-power.rst) | quarter run 16; tile run 30 (own scripts at 6ee0557 and the grid's at adfaeb6, sign-off at 3fd0381); idle power: the quarter's flow at RTL e9b21c3 and the top's synthesis at 27e021a, own scripts at d6911eb | quarter IR met; top IR open until a routed top has the new grid; idle power met by estimate over both levels, not yet measured on routed levels |
 | Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter run 19 (the split frame handshake, after the storage budget's first step): routed on twelve threads with the same 4 router violations (888,033 um of wire, 1,332,563 vias, no antenna violations) and streamed to GDS; its full sign-off (configuration of a952221) ends SIGNOFF FAIL with 22 checks passing (among them equiv, LVS, DRC, bench 14 of 14, gatesim 22 of 22, coverage, crossings, mutants, power, IR, sdc and exceptions), size (86,312 cells), rtl (1,011 registers), routing (the 4 M4 spacings) and electrical (29 slew pins) open on the pending list, and slack (setup -213.2 ps at SS and -49.4 ps at TT, hold -7.5 ps at FF and -3.5 ps at TT), clocks (one pin's slew at TT) and record (runs/signoff.csv still held quarter run 16's figures) failing, because the pending list did not yet name those items; the list now does (runs/rebuild-port-budgets.rst). A later record run of the size, bench and slack checks on quarter run 19 renewed the quarter's bench, slack and synthesis figures in runs/signoff.csv; its area, power and wire-length figures are still quarter run 16's, because the record run of the remaining checks did not finish before the machine was replaced. Quarter runs 16 and 17: routed with 4 router violations (M4 spacing at four line macros' topmost pins, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the committed flow's global routing (tile run 36, the clock trunk on the clock layers) converged in its 26th extra iteration and reads setup -1,694.7 ps on the same kind of net; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer slowed convergence (tile run 35, off by default). detailed routing of tile run 30 ended with no router violations and 0 antenna violations (2,097,633 um of wire, 1,043,024 vias), and its GDS holds the routed quarter in all four places; the flow's final report reads setup -1,998.4 ps at SS and hold -104.2 ps at FF. Its whole sign-off: 22 checks pass (lock, size, design, structure, placement, bench, grid, coverage, equiv, gatesim 24 of 24, parasitics, power, corners, mutants 28 of 30, exceptions, constrained, sdc, macros, LVS, routing, DRC, goals); slack (setup -1,998.4 ps at SS), electrical (test_mode's 7.4 ns slew), clocks (port skew), IR, rtl (960 registers) and crossings (the links' link_up) are open on the pending list | quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33, 35 and 36 (runs/tile-first-pass.rst); tile run 30's sign-off with the configuration of 3fd0381, crossings at fc5856f | open |
 | Hand-off views | GDS, abstract, netlists, SPEF, constraints by mode, Liberty at SS, TT and FF, each model checked against its routed block | `make handoff` writes them (doc/integration.rst); the quarter's, from quarter run 16's routed database and a sign-off extraction of it, are built: its models (the views the top was built on) agree with the routed quarter within 5 ps on 21 of 22 bus arcs at each corner, while ctl_go's setup reads 21.0 to 29.1 ps pessimistic, over the check's 10 ps; the top's views were not built, since its sign-off extraction was not at hand | `make handoff-quarter` at 2e428af on quarter run 16 | open: the ctl_go arc, the top's views, the manifest |
-| CI time | about 20 minutes | the landing CI of the previous stop passed in 1,349 s (22.5 minutes); CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d passed all 15 steps in 46.1, 46.7 and 41.2 minutes with four jobs on seven or eight cores beside quarter flow runs, and the tile bench's runs now take 42 s together (78 s at d05d336), against the 40 that sign-off advises; earlier, 29.6 minutes for all 15 steps on a clean checkout of 74ace72 with four jobs instead of eight, beside a tile placement and a quarter's detailed routing that the machine's memory stopped during the run (the halo spill search is the 15th step, and the bench's runs now take 61 seconds together, against the 40 that sign-off advises); 36 minutes for all 14 steps on a clean checkout of 5e15a82, beside other runs on the same cores (the storage budget's first step added a quarter synthesis of about 10 minutes and eight quarter unit runs; the quarter's early sign-off now runs beside its scan shift); before that 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d; CI of stop 26 (b04b0d5); CI dry runs on clean checkouts of 74ace72, 5e15a82, 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448, b7ac83a and 3fd0381 passed in 29.9, 30.6, 30.4 and 28.3 minutes (1,791, 1,834, 1,826 and 1,695 s); dry runs on clean checkouts of 55ad06e and fac1d0b passed all 14 steps in about 34 and 23 minutes, beside other runs | over the 20 aimed at; not timed alone; not met |
+| CI time | about 20 minutes | a CI dry run on a clean checkout of 860cf43 passed all 15 steps in 34.1 minutes (`.ci/run`, eight jobs on ten cores, beside a tile tree stage on the other five), and the tile bench's runs now take 43 to 45 s together, over the 40 that sign-off advises; the landing CI of stop 27 passed in 2,035 s and that of stop 26 in 1,349 s; CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d passed all 15 steps in 46.1, 46.7 and 41.2 minutes with four jobs on seven or eight cores beside quarter flow runs, and the tile bench's runs now take 42 s together (78 s at d05d336), against the 40 that sign-off advises; earlier, 29.6 minutes for all 15 steps on a clean checkout of 74ace72 with four jobs instead of eight, beside a tile placement and a quarter's detailed routing that the machine's memory stopped during the run (the halo spill search is the 15th step, and the bench's runs now take 61 seconds together, against the 40 that sign-off advises); 36 minutes for all 14 steps on a clean checkout of 5e15a82, beside other runs on the same cores (the storage budget's first step added a quarter synthesis of about 10 minutes and eight quarter unit runs; the quarter's early sign-off now runs beside its scan shift); before that 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry run on a clean checkout of 860cf43; CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d; CI of stop 26 (b04b0d5); CI dry runs on clean checkouts of 74ace72, 5e15a82, 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448, b7ac83a and 3fd0381 passed in 29.9, 30.6, 30.4 and 28.3 minutes (1,791, 1,834, 1,826 and 1,695 s); dry runs on clean checkouts of 55ad06e and fac1d0b passed all 14 steps in about 34 and 23 minutes, beside other runs | over the 20 aimed at; not timed alone; not met |
 
 A side that was disabled in one sweep while its link was up used to stall
 the next sweep that enabled it (F1 in the design review). Every linked side
