@@ -235,3 +235,25 @@ views, was stopped by the machine's memory in its 24th extra iteration after
 Tile run 42's global routing was stopped in its eighth extra iteration, after 37
 minutes and with overflow left, to give the test suite's mutation proofs the
 machine's memory.
+
+Tile run 43
+-----------
+
+Tile run 43 synthesized the RTL of 860cf43 (with the refused first start
+after an error end) and placed it on views written from quarter run 22's
+global-routing database, one session a corner, with the committed flow on
+four threads. Synthesis, floorplan and placement took about 35 minutes.
+The placement read 47,276 instances and 7,524 scan cells in eight chains of
+up to 941, and with ideal clocks setup -211.9 ps (TNS -28.8 ns) on 413
+endpoints: the worst from the sweep controller's abort register into the
+halo transmitters' block counters (-205.3 ps), then registers into the
+north pin stage's transmit data (-197.1 ps).
+
+The tree balanced the quarters' registers to within about 9 ps of the
+top's mean and spread the registers over 151.0 ps at SS and 118.0 ps at FF
+(7,316 registers), with 1,677 clock buffers (391 um2). Before repair, setup
+read -312.0 ps and hold -159.5 ps at SS and -128.3 ps at FF on 4,097
+endpoints. The hold repair's first round inserted 2,743 buffers, against
+15,915 in tile run 42's whole repair. The machine was replaced during the
+repair, so the tree stage's final figures were not seen, and the run was
+not routed.

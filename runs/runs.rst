@@ -121,4 +121,5 @@ quarter 22, OR picks     placement    -65.2      -0.20        n/a     n/a       
 quarter 22, tree         CTS          -17.5      -0.073       7.6     n/a        n/a     14,534      quarter-late-inputs.rst
 quarter 22, routing      GRT          -2.8       -0.011       -30.3   none       n/a     14,568      quarter-late-inputs.rst
 quarter 22, detailed     DRT, halted  n/a        n/a          n/a     none       13,110  n/a         quarter-late-inputs.rst
+tile 43, refused start   placement    -211.9     -28.8        n/a     n/a        n/a     n/a         rebuild-port-budgets.rst
 =======================  ===========  =========  ===========  ======  =========  ======  ==========  ==================================
