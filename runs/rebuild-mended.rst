@@ -1,0 +1,80 @@
+Rebuild on the mended RTL
+=========================
+
+Quarter run 23 and tile run 44 rebuild both levels from an empty build
+folder on a replaced machine, with the committed flow and the RTL of
+92ce964: every mend of the faults found at the tile's ports and the refused
+first start after an error end (5ebd8f5). The quarter's RTL is unchanged
+since d05d336, so quarter run 23 repeats quarter run 22 on the flow of
+92ce964, whose flow files are those of d05d336.
+
+Quarter run 23
+--------------
+
+``make synth-quarter floorplan-quarter place-quarter cts-quarter
+grt-quarter`` ran on twelve threads pinned to twelve cores, on a copy of the
+RTL (``make rtl-snapshot``). The stages took 8.9 minutes (synthesis), 4.5
+(floorplan), 30.2 (placement), 16.7 (the tree and its repair) and 28.0
+(global routing and its repair, beside the tile's view writing), 1 h 28 min
+from start to global routing, against about 2 h 40 min on four threads.
+
+Every figure that the flow printed up to global routing equals quarter run
+22's (runs/quarter-late-inputs.rst): 88,259 cells and 16,142.6 um2 at
+synthesis, 14,290 scan cells in 12 chains of at most 1,191, the macros in
+the same places, setup -65.2 ps (TNS -204.1 ps) at placement, registers
+spread 81.6 ps at SS after the tree, 103,169 instances and 14,534.3 um2
+(SLVT 6.0%) after its repair, and at global routing setup -2.8 ps
+(TNS -10.6 ps), hold -30.3 ps at FF on 108 endpoints and 1,041,134 um of
+wire. The flow repeats exactly at a fixed thread count.
+
+Detailed routing started from that global routing on the same twelve
+threads (the flow's detailed route step alone), with the tile's flow on
+the other three cores::
+
+   [INFO DRT-0199]   Number of violations = 55035.     (pass 0, 52 min)
+   [INFO DRT-0199]   Number of violations = 14418.     (pass 1, 77 min)
+
+Pin access took 6.5 minutes. Both counts equal quarter run 22's, whose
+passes took 56 and 80 minutes beside a tile run that shared two of its
+cores, so that sharing did not cause run 22's slow passes: a pass of this
+quarter takes about an hour on twelve threads, at up to 36.9 GB.
+
+Tile run 44
+-----------
+
+Tile run 44 took the top's RTL of 92ce964 on views written from quarter run
+23's tree database (``make views-quarter LBM_VIEW_SOURCE=4_cts``, one
+session a corner, on the tree with placement estimates), with the committed
+flow on three threads pinned to the three cores that the quarter left free
+(``make synth-tile floorplan-tile place-tile cts-tile grt-tile``).
+Synthesis took 3.3 minutes, floorplan and placement 29 minutes and the
+tree 53 minutes.
+
+Synthesis gave 47,271 cells (81,531 um2 with the quarters). The floorplan
+made a die of 409.104 x 450.090 um with the quarters at x 5.616 and 210.480
+um and y 80.064 and 268.368 um, and channels of 11.976 and 11.994 um, and the scan stitch made eight chains of at most
+941 of the 7,524 scan cells, with one lockup latch. Placement ended at
+setup -240.6 ps (TNS -24.5 ns) with ideal clocks.
+
+The tree, with the quarters' clock muxes off the port's tree::
+
+   cts: core_clk slow insertion least 874.0 mean 901.5 most 1010.8 ps, spread 136.9 ps over 7316 registers
+   cts: core_clk fast insertion least 550.3 mean 574.4 most 628.5 ps, spread 78.2 ps over 7316 registers
+   cts: clock buffers 1504, 350.97 um2
+   cts before repair: slow setup WNS -234.0 ps TNS -20696.7 ps, hold WNS -129.7 ps TNS -121500.4 ps
+   cts before repair: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -76.2 ps TNS -109196.2 ps
+   cts: added 15911 hold cells, 1159.91 um2
+   cts: slow setup WNS -73.5 ps TNS -3861.1 ps, hold WNS -51.1 ps TNS -1639.1 ps
+   cts: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -38.6 ps TNS -3807.0 ps
+   cts: 78213 instances, cell area 9622.7 um2, utilization 84.1%, SLVT 6.2%
+
+After repair the quarters' registers sit within 11.0 ps of the top's mean
+at SS; at FF quarter 0's sit 17.6 ps before it and the others within
+4.4 ps. Quarter 0 takes 17 delay buffers ahead of its root gate, and the
+others 7 or none, so the delay that balances it at SS is short at FF. The
+hold repair needed 15,911 cells for 4,220 failing endpoints (12.1% of the
+top's cell area, over the 10% aimed at), as tile run 42 did (15,915), while
+the register spread (136.9 ps at SS) is 11 ps over tile run 42's and still
+over the 100 ps aimed at. Tile run 43's first repair round had inserted
+2,743, so the count grows over the rounds; which paths take the cells was
+not read.
