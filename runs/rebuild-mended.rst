@@ -78,3 +78,46 @@ the register spread (136.9 ps at SS) is 11 ps over tile run 42's and still
 over the 100 ps aimed at. Tile run 43's first repair round had inserted
 2,743, so the count grows over the rounds; which paths take the cells was
 not read.
+
+Where the hold cells go
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A count of the hold cells in tile run 44's tree database by the pin that
+each chain of them ends on (a scratch odb script, not committed): 15,911
+cells in 8,254 chains, of one cell (4,004), two (1,617), three (2,223) or
+more; 5,245 of the pins they end on are scan inputs (SI), 3,309 of them in
+the halo unit, 1,137 in the stream unit and 589 in the crossbar, and 1,209
+are data inputs. The flow times shift paths in its one SDC with scan_en
+free, and a scan path from one register's output to the next one's scan
+input has little hold slack with ideal clocks, so a margin of 20 ps gave
+most scan paths a cell, as it did in the quarter before its margin became
+8 ps.
+
+Tile run 45 ran tile run 44's tree stage again on its placement with
+HOLD_SLACK_MARGIN = 8 (two threads, the tree stage alone, 52 minutes). The
+tree came out the same (the same insertion, spread and figures before
+repair), and the repair::
+
+   cts: added 10793 hold cells, 786.81 um2
+   cts: slow setup WNS -72.9 ps TNS -804.9 ps, hold WNS -51.1 ps TNS -1640.9 ps
+   cts: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -38.6 ps TNS -4113.6 ps
+   cts: 73095 instances, cell area 9249.6 um2, utilization 83.9%, SLVT 6.7%
+
+That is 5,118 cells fewer, 8.5% of the top's cell area against 12.1%, with
+the same worst hold misses (-51.1 ps at SS, -38.6 ps at FF) on 335
+endpoints against 283, and a setup TNS of -0.80 ns against -3.86 ns. The
+committed flow now takes 8 ps at the top too.
+
+The misses left are read from tile run 45's database (OpenSTA in a scratch
+script, propagated clocks on placement estimates, 400 worst paths a
+corner). At FF, 64 are halo_n_rx_data into the north pin stage's input
+registers, and nearly all others are scan paths between registers on
+different branches of the tree: the worst, from a halo transmitter's
+register to a relay queue's entry, launches at 534.1 ps on a branch behind
+a root delay line and the register tree, and captures at 654.9 ps behind a
+clock gate with five group delay buffers ahead of it, 121 ps later, after
+which three hold cells leave it 38.6 ps short. The scan stitch orders each
+chain by place before the tree is built, so neighbors in a chain often sit
+on branches that the tree balances only coarsely against each other.
+Keeping each chain's neighbors on one clock gate's branch where the order
+allows is a change to the stitch that no run has tried.

@@ -129,4 +129,5 @@ quarter 23, detailed     DRT, halted  n/a        n/a          n/a     none      
 tile 44, rebuild         placement    -240.6     -24.5        n/a     n/a        n/a     n/a         rebuild-mended.rst
 tile 44, tree            CTS          -73.5      -3.86        -51.1   n/a        n/a     9,623       rebuild-mended.rst
 tile 44, routing         GRT, halted  n/a        n/a          n/a     yes        n/a     n/a         rebuild-mended.rst
+tile 45, hold margin 8   CTS          -72.9      -0.80        -51.1   n/a        n/a     9,250       rebuild-mended.rst
 =======================  ===========  =========  ===========  ======  =========  ======  ==========  ==================================

@@ -46,7 +46,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(wildcard $(LBM_QUA
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(wildcard $(LBM_QUARTER_VIEWS)/lbm_quarter_fast.lib)
 # The typical list serves the own power and drop measurements, not repair.
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(wildcard $(LBM_QUARTER_VIEWS)/lbm_quarter_typ.lib)
-export HOLD_SLACK_MARGIN = 20
+# Overfix hold by 8 ps, as in the quarter
+# At 20 ps the tree's repair put 15,911 hold cells (12.1% of the top's cell
+# area) on tile run 44, most of them on scan inputs; at 8 ps it put 10,793
+# (8.5%) on the same tree and left the same worst misses (tile run 45).
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Floorplan
