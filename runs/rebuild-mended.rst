@@ -121,3 +121,21 @@ chain by place before the tree is built, so neighbors in a chain often sit
 on branches that the tree balances only coarsely against each other.
 Keeping each chain's neighbors on one clock gate's branch where the order
 allows is a change to the stitch that no run has tried.
+
+Global routing of tile run 44
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing (one thread busy of three, 15 minutes of pin access first)
+ran its extra iterations without clearing the overflow. The router's
+congestion reports, written every fifth extra iteration, count::
+
+   after extra iteration  5: 638 gcells over capacity, 712 units of overflow
+   after extra iteration 10: 207 gcells, 227 units
+   after extra iteration 15: 201 gcells, 212 units (197 horizontal, 4 vertical)
+
+Of the 201 gcells, 128 lie between x 150 and 250 um and y 25 and 125 um:
+in the strip below the south quarters, around the foot of the vertical
+channel (x 198.5 to 210.5 um), and along the south quarters' bottom edges
+next to it (y 80.064 um). The rest are spread over the strip and the
+horizontal channel. The run was stopped in its 19th extra iteration to
+land, after about 2 h 40 min of global routing.
