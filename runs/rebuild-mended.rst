@@ -33,11 +33,35 @@ the other three cores::
 
    [INFO DRT-0199]   Number of violations = 55035.     (pass 0, 52 min)
    [INFO DRT-0199]   Number of violations = 14418.     (pass 1, 77 min)
+   [INFO DRT-0199]   Number of violations = 13110.     (pass 2, 61 min)
+   [INFO DRT-0199]   Number of violations = 1071.      (pass 3, 38 min)
+   [INFO DRT-0199]   Number of violations = 152.       (pass 4, 9 min)
+   [INFO DRT-0199]   Number of violations = 14.        (pass 5)
+   [INFO DRT-0199]   Number of violations = 8.         (passes 6 and 7)
 
-Pin access took 6.5 minutes. Both counts equal quarter run 22's, whose
-passes took 56 and 80 minutes beside a tile run that shared two of its
-cores, so that sharing did not cause run 22's slow passes: a pass of this
-quarter takes about an hour on twelve threads, at up to 36.9 GB.
+Pin access took 6.5 minutes. The first three counts equal quarter run
+22's, whose passes took 56, 80 and 66 minutes beside a tile run that shared
+two of its cores, so that sharing did not cause run 22's slow passes: an
+early pass of this quarter takes about an hour on twelve threads, at up to
+36.9 GB. Run 22 was stopped in its fourth pass; there the router's count
+falls to about a thousand, as quarter run 19's did in its fourth (887), and
+the router then needs minutes a pass.
+
+The router's report after its fifth pass (written every fifth pass) lists
+14 violations: the four M4 spacings that every quarter run since run 13 has
+kept, and ten between signal wires and the supply rails on M2 and M3 in
+the logic. Each of the four lies at the foot of a line macro that stands
+on another (rows 0 and 1 of each column, at y 133.2 and 91.2 um), between
+the lower macro's M4 obstruction, which reaches its top edge, and the wire
+to the upper macro's lowest pin, 0.048 um above that edge::
+
+   violation type: Metal Spacing
+   	srcs: inst:u_buffer.g_ram\[2\].u_line_ram.u_ram net:u_buffer.aligned_word\[464\]
+   	bbox = (17.7760, 91.2000) - (17.8000, 91.2480) on Layer M4
+
+The macro placement stacks the three macros of a column with no gap, so a
+gap of a few M4 pitches between stacked macros is the change that these
+four call for; no run has tried it.
 
 Tile run 44
 -----------
