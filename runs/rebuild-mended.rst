@@ -38,6 +38,7 @@ the other three cores::
    [INFO DRT-0199]   Number of violations = 152.       (pass 4, 9 min)
    [INFO DRT-0199]   Number of violations = 14.        (pass 5)
    [INFO DRT-0199]   Number of violations = 8.         (passes 6 and 7)
+   [INFO DRT-0199]   Number of violations = 4.         (pass 8, 9 min)
 
 Pin access took 6.5 minutes. The first three counts equal quarter run
 22's, whose passes took 56, 80 and 66 minutes beside a tile run that shared
@@ -61,7 +62,13 @@ to the upper macro's lowest pin, 0.048 um above that edge::
 
 The macro placement stacks the three macros of a column with no gap, so a
 gap of a few M4 pitches between stacked macros is the change that these
-four call for; no run has tried it.
+four call for; no run has tried it. After pass 8 only those four were
+left, as in quarter run 19 from its ninth pass on.
+
+The run was stopped in its tenth pass (of 24 allowed), 4 h 26 min after
+detailed routing began, so that the work could land. The router saves no
+database before its last pass, so the routed quarter's wire, extracted
+timing and GDS were not reached, and nothing of it was signed off.
 
 Tile run 44
 -----------
@@ -156,10 +163,12 @@ congestion reports, written every fifth extra iteration, count::
    after extra iteration  5: 638 gcells over capacity, 712 units of overflow
    after extra iteration 10: 207 gcells, 227 units
    after extra iteration 15: 201 gcells, 212 units (197 horizontal, 4 vertical)
+   after extra iteration 20: 361 gcells, 409 units (356 horizontal, 5 vertical)
 
-Of the 201 gcells, 128 lie between x 150 and 250 um and y 25 and 125 um:
+Of the 201 gcells after the 15th, 128 lie between x 150 and 250 um and y 25 and 125 um:
 in the strip below the south quarters, around the foot of the vertical
 channel (x 198.5 to 210.5 um), and along the south quarters' bottom edges
 next to it (y 80.064 um). The rest are spread over the strip and the
-horizontal channel. The run was stopped in its 19th extra iteration to
-land, after about 2 h 40 min of global routing.
+horizontal channel. After the 20th, 203 of the 361 lie in that area. The
+run was stopped in its 24th extra iteration (of 30) to land, after 3 h 20
+min of global routing, not converging.

@@ -125,7 +125,7 @@ tile 43, refused start   placement    -211.9     -28.8        n/a     n/a       
 quarter 23, rebuild      placement    -65.2      -0.20        n/a     n/a        n/a     n/a         rebuild-mended.rst
 quarter 23, tree         CTS          -17.5      -0.073       7.6     n/a        n/a     14,534      rebuild-mended.rst
 quarter 23, routing      GRT          -2.8       -0.011       -30.3   none       n/a     14,568      rebuild-mended.rst
-quarter 23, detailed     DRT, halted  n/a        n/a          n/a     none       14,418  n/a         rebuild-mended.rst
+quarter 23, detailed     DRT, halted  n/a        n/a          n/a     none       4       n/a         rebuild-mended.rst
 tile 44, rebuild         placement    -240.6     -24.5        n/a     n/a        n/a     n/a         rebuild-mended.rst
 tile 44, tree            CTS          -73.5      -3.86        -51.1   n/a        n/a     9,623       rebuild-mended.rst
 tile 44, routing         GRT, halted  n/a        n/a          n/a     yes        n/a     n/a         rebuild-mended.rst
