@@ -31,7 +31,7 @@ Detailed routing started from that global routing on the same twelve
 threads (the flow's detailed route step alone), with the tile's flow on
 the other three cores::
 
-   [INFO DRT-0199]   Number of violations = 55035.     (pass 0, 52 min)
+   [INFO DRT-0199]   Number of violations = 55035.     (pass 0, 53 min)
    [INFO DRT-0199]   Number of violations = 14418.     (pass 1, 77 min)
    [INFO DRT-0199]   Number of violations = 13110.     (pass 2, 61 min)
    [INFO DRT-0199]   Number of violations = 1071.      (pass 3, 38 min)
@@ -48,10 +48,10 @@ early pass of this quarter takes about an hour on twelve threads, at up to
 falls to about a thousand, as quarter run 19's did in its fourth (887), and
 the router then needs minutes a pass.
 
-The router's report after its fifth pass (written every fifth pass) lists
-14 violations: the four M4 spacings that every quarter run since run 13 has
-kept, and ten between signal wires and the supply rails on M2 and M3 in
-the logic. Each of the four lies at the foot of a line macro that stands
+The router's report after pass 5 (written every fifth pass) lists 14
+violations: the four M4 spacings that every quarter run since run 13 has
+kept, four spacings between signal wires and the VSS rails on M3, and six
+between signal wires on M2, all in the logic. Each of the four lies at the foot of a line macro that stands
 on another (rows 0 and 1 of each column, at y 133.2 and 91.2 um), between
 the lower macro's M4 obstruction, which reaches its top edge, and the wire
 to the upper macro's lowest pin, 0.048 um above that edge::
@@ -63,9 +63,9 @@ to the upper macro's lowest pin, 0.048 um above that edge::
 The macro placement stacks the three macros of a column with no gap, so a
 gap of a few M4 pitches between stacked macros is the change that these
 four call for; no run has tried it. After pass 8 only those four were
-left, as in quarter run 19 from its ninth pass on.
+left, as in quarter run 19 from its pass 9 on.
 
-The run was stopped in its tenth pass (of 24 allowed), 4 h 26 min after
+The run was stopped in pass 9 (of 24 allowed), 4 h 26 min after
 detailed routing began, so that the work could land. The router saves no
 database before its last pass, so the routed quarter's wire, extracted
 timing and GDS were not reached, and nothing of it was signed off.
