@@ -21,6 +21,7 @@ QUARTER = {
     "utilization_tolerance": 1.0,
     "macros": 6,
     "macro_master": "fakeram_256x64",
+    "macro_gap_um": 0.24,
     "chains": 12,
     "first_chain": 0,
     "max_chain": 700,
@@ -730,10 +731,11 @@ def check_quarter(report, build, floorplan_db, placed_db):
     report.check(bool(tops) and near(tops[-1], core[3], 0.1) and
                  sum(near(top, core[3], 0.1) for top in tops) == 2,
                  "one macro of each column is flush with the core's north edge")
+    gap = spec["macro_gap_um"]
     stacked = all(near(m["box"][3], core[3], 0.1) or
-                  any(near(m["box"][3], other["box"][1], 0.1) for other in macros if other is not m)
+                  any(near(m["box"][3] + gap, other["box"][1], 0.005) for other in macros if other is not m)
                   for m in macros)
-    report.check(stacked, "each column's macros stack without gaps from the north edge")
+    report.check(stacked, f"each column's macros stack from the north edge, {gap} um apart")
     check_macro_faces(report, macros, placed["core"], 5.0)
     check_keepout(report, placed)
     placed_used = placed["cells"]["area_um2"] + sum(area(m["box"]) for m in macros)

@@ -64,6 +64,9 @@ export PRE_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LBM_FLOW_SCRIPTS)/post_floorplan.tcl
 export LBM_SLVT_TARGET = 0.22
 export MACRO_PLACEMENT_TCL = $(LBM_FLOW_SCRIPTS)/quarter_macros.tcl
+# Five M4 pitches between stacked macros, clear of the M4 spacing to the
+# lower macro's obstruction
+export LBM_MACRO_STACK_GAP = 0.24
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -103,6 +106,11 @@ export LBM_MACRO_CLOCK_LEVELS = 1
 # The hooks count the repair cells and log the figures of each stage in
 # lbm_figures.rpt.
 export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/quarter_pre_global_route.tcl
+# Global-route capacity kept back per layer (the platform keeps 0.25 on all)
+export LBM_GRT_ADJUST_M2 = 0.45
+export LBM_GRT_ADJUST_M3 = 0.35
+export LBM_GRT_ADJUST_M4 = 0.2
+export LBM_GRT_ADJUST_M5 = 0.1
 export LBM_ROUTE_HOLD_MARGIN = -30
 export LBM_SCAN_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 

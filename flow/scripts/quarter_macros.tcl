@@ -32,8 +32,18 @@ set west_x [lbm::snap_up $core_left 0.054]
 set east_x [lbm::snap_down [expr {$core_right - $macro_width}] 0.054]
 set top_y [lbm::snap_down [expr {$core_top - $macro_height}] 0.048]
 
+# Leave a gap between stacked macros
+# Abutting, the lower macro's M4 obstruction reaches its top edge, and the
+# wire to the upper macro's lowest pin, 0.048 um above that edge, breaks the
+# M4 spacing (four such violations in every quarter route from run 13 to 23).
+# The gap stays a whole number of M4 pitches, so every pin keeps its track.
+set gap $::env(LBM_MACRO_STACK_GAP)
+if {abs($gap / 0.048 - round($gap / 0.048)) > 1e-6} {
+  error "LBM_MACRO_STACK_GAP $gap um is not a whole number of M4 pitches (0.048 um)"
+}
+
 for {set row 0} {$row < 3} {incr row} {
-  set y [expr {$top_y - $row * $macro_height}]
+  set y [expr {$top_y - $row * ($macro_height + $gap)}]
   set west [lindex $macros $row]
   set east [lindex $macros [expr {$row + 3}]]
   place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation MY
