@@ -105,7 +105,7 @@
       "+test=halo_stall",
       "+test=ring +then=ring_release,status_word,planes_held",
       "+test=core_reset",
-      "+test=link",
+      "+test=link +then=withdrawn_error",
       "+test=resets +verilator+rand+reset+2",
       "+test=axi_error +then=held_error,queued_error",
       "+test=long_column"

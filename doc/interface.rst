@@ -182,15 +182,16 @@ Ring read during a sweep                       Returns the register. STATUS show
 Start set while a sweep runs                   Held as a pending request, accepted when the sweep ends,
                                                with the configuration at that moment. Done stays low for
                                                the old sweep. If the old sweep ends in error, the request
-                                               is withdrawn and STATUS shows done and error until start
-                                               falls.
-Sweep ends in error                            STATUS.error is set with done. The first start that the
-                                               host sets after the end runs nothing: a request pending
-                                               at the end is withdrawn, or else the first rise after the
-                                               end is refused and sets done again, whatever the order of
-                                               the end and the host's writes of start. Error stays set
-                                               after start falls, until the next request is accepted. A
-                                               core reset clears it, a ring reset does not.
+                                               is withdrawn, STATUS shows done and error until start
+                                               falls, and the next start rise is refused as after any
+                                               error end.
+Sweep ends in error                            STATUS.error is set with done. A request pending at the
+                                               end is withdrawn, and the first start rise in the end's
+                                               cycle or later runs nothing and sets done again, whatever
+                                               the order of the end and the host's writes of start.
+                                               Error stays set after start falls, until the next request
+                                               is accepted. A core reset clears it, a ring reset does
+                                               not.
 Start cleared before a request is accepted     The request is withdrawn.
 Start set during a core reset                  Starts no sweep. Clear start and set it again after the
                                                reset. A start that rises less than two core cycles before

@@ -920,20 +920,21 @@ request is pending or a sweep runs.
 
 At the normal end of a sweep the core sets its done flag, unless a newer
 request is pending. When a sweep ends in error (an error response or a link
-drop), the core sets done together with its error flag, and takes no request
-from the first start that the host sets after the error: a request pending at
-the end is withdrawn, and otherwise the first start rise after the end is
-refused and sets done again. So whenever the host has set start after a sweep
-that ended in error, its reads show done and error before another sweep runs,
-whatever the order of the end and the host's clearing and setting of start.
-The core cannot tell a start that the host cleared after reading the error
-from one that it cleared before the end, so it waits for the next rise. Done
-clears when start falls or a new request is accepted. The host waits for
-STATUS.done, then clears start, and waits for STATUS.done to fall before the
-next start. After it has read done with error, the host clears start and sets
-it again; if that start was the refused one, STATUS shows done and error again
-without ever showing busy, and the host clears start and sets it once more to
-run a sweep.
+drop), the core sets done together with its error flag and withdraws a request
+that is pending at the end. It also takes no request from the first start rise
+that reaches it in the end's cycle or later. That rise starts nothing and sets
+done again. So whenever the host has set start after a sweep that ended in
+error, its reads show done and error before another sweep runs, whatever the
+order of the end and the host's clearing and setting of start. The core cannot
+tell whether the host read the error between clearing and setting start, so
+after every error end, also one that withdrew a held request, it waits for the
+next rise. Done clears when start falls or a new request is accepted. An error
+end in the cycle in which start falls therefore leaves done low until the
+refused rise sets it. The host waits for STATUS.done, then clears start, and
+waits for STATUS.done to fall before the next start. After it has read done
+with error, the host clears start and sets it again. If STATUS then shows done
+and error again without ever showing busy, that start was the refused one, and
+the host clears start and sets it once more to run a sweep.
 
 STATUS.error reports whether the last sweep ended in error. It stays set after
 start falls and clears only when the next request is accepted. A core reset
@@ -1300,9 +1301,13 @@ Changes after the freeze:
   then showed out_ready, in_data and the unpack's beat registers behind
   long paths into the same registers. The unpack and pack behave as
   before in every cycle that a port or the line macros can see.
-- The first start after an error end runs nothing: a request pending at the
-  end is withdrawn, or else the first rise after the end is refused and sets
-  done again. Reason: the bench test ``queued_error``, where sweep A ended in
+- Every error end withdraws a pending request and refuses the first start
+  rise that reaches the core in the end's cycle or later, which sets done
+  again. Reason: the bench test ``queued_error``, where sweep A ended in
   error while the host had start cleared to queue sweep B, and the start
   that followed was accepted at once, cleared done and error, and ran B on
-  A's incomplete output with no STATUS read showing the error.
+  A's incomplete output with no STATUS read showing the error; and the bench
+  test ``withdrawn_error``, where the end withdrew a held sweep B, the host
+  cleared start and set it again to rewrite B, and that start ran B with no
+  read showing the error, because only an end with no request pending
+  refused the next rise.

@@ -285,8 +285,8 @@ Runs
        then A gets SLVERR on a read and, in a second round, on a write. A
        must end with STATUS done and error, B must never run, no request
        follows while start stays set, and error stays set after start falls.
-       A sweep with the case's links then clears it. Runs after
-       ``axi_error``.
+       The next start is refused and sets done again. A sweep with the case's
+       links then clears error. Runs after ``axi_error``.
      - none
    * - ``queued_error``
      - small
@@ -300,6 +300,20 @@ Runs
        show done and error, B must not run, and error stays set after start
        falls. Then, with the case's links, a sweep into B's window runs in
        full and clears error. Runs after ``held_error``.
+     - none
+   * - ``withdrawn_error``
+     - small
+     - Links down and every side disabled, sweep A of three planes. Eight
+       trials: sweep B is held during A, A ends in error and withdraws B,
+       and the host clears start, writes B's configuration again and sets
+       start before any STATUS read. In trials 0 to 5, A's last write gets
+       SLVERR one cycle later in each trial, so the clearing reaches the core
+       from 3 cycles after the end to 2 cycles before it, once in the end's
+       own cycle. Trials 6 and 7 answer reads after 276 cycles and put the
+       error on a write and then on a read in mid-sweep. After start is set
+       STATUS must read done and error (0x6), B must not run, and clearing
+       start must leave error alone (0x4). A sweep with the case's links
+       then runs in full and clears error. Runs after ``link``.
      - none
    * - ``status_word``
      - small
@@ -325,6 +339,7 @@ The entries of plusargs are the run names above, with
 so ``+then=NAME,NAME`` runs further tests after the named one in the same
 simulation: ``ring_release``, ``status_word`` and ``planes_held`` after
 ``ring``, ``held_error`` and ``queued_error`` after ``axi_error``,
+``withdrawn_error`` after ``link``,
 ``planes_late`` after
 ``disabled``, ``halo_eager`` after ``halo_skew`` and ``write_stall`` after
 ``axi_stalls``. Each of them also runs

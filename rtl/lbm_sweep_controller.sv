@@ -126,20 +126,18 @@ module lbm_sweep_controller (
   end
 
   // Refuse the first start after an error end
-  // Every error end costs the host one start rise that runs nothing: the
-  // request that the end withdraws, or else the first rise after the end,
-  // which sets done again. Whenever the host has set start after the end,
-  // whatever the order of the end and its writes, its reads show done and
-  // error before another sweep runs. The core cannot tell a start that falls
-  // after the host has read the error from one that the host cleared before
-  // the end, so it waits for a rise.
+  // Every error end arms the refusal, also one that has withdrawn a pending
+  // request, because the host may clear start and set it again around the
+  // end without a read in between. The refused rise sets done again, so the
+  // host's reads show done and error before another sweep runs. A rise in
+  // the end's own cycle is withdrawn by the end and takes the refusal's place.
   assign start_refused = start_rise & error_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_hold <= 1'b0;
     end else if (error_end) begin
-      error_hold <= ~pending & ~start_rise;
+      error_hold <= ~start_rise;
     end else if (start_rise) begin
       error_hold <= 1'b0;
     end
@@ -297,8 +295,10 @@ module lbm_sweep_controller (
   // Done is not set for a normal end that a newer request follows. An error
   // end has withdrawn that request and sets done, and a refused start sets
   // done again. Done clears when start falls or the next request is
-  // accepted, error only at that accept. Busy is taken from the flags
-  // themselves, so that it falls in the cycle in which done rises.
+  // accepted, error only at that accept. An error end in the cycle in which
+  // start falls leaves done low, and the refused rise that follows sets it.
+  // Busy is taken from the flags themselves, so that it falls in the cycle
+  // in which done rises.
   assign status_busy = pending | sweep_active;
 
   always_ff @(posedge clk) begin

@@ -291,6 +291,7 @@ module lbm_tile_tb;
   bit          quiet_reported = 1'b0;
   int          all_low_run = 0;
   int          longest_all_low = 0;
+  longint      all_low_cycle = 0;
   bit          scan_reported = 1'b0;
   bit          finished = 1'b0;
   int          early_flits = 0;
@@ -363,6 +364,9 @@ module lbm_tile_tb;
     end
     if (!halo_n_rx_ready && !halo_e_rx_ready && !halo_s_rx_ready && !halo_w_rx_ready) begin
       all_low_run++;
+      if (all_low_run == 1) begin
+        all_low_cycle = core_cycle;
+      end
       if (all_low_run > longest_all_low) begin
         longest_all_low = all_low_run;
       end
@@ -1736,8 +1740,9 @@ module lbm_tile_tb;
   endtask
 
   // Held request run
-  // A sweep that a held request follows ends in error. The core must withdraw the request
-  // and show done with error until start falls, and keep error until the next sweep.
+  // A sweep that a held request follows ends in error. The core must withdraw the request,
+  // show done with error until start falls, refuse the next start and keep error until the
+  // next sweep.
   task automatic held_error_round(input bit write_error);
     logic [31:0] status;
     int          error_index;
@@ -1787,6 +1792,7 @@ module lbm_tile_tb;
       fail($sformatf("%s: STATUS %h at the end, expected done and error", what, status));
     end
     keep_error(what, ", start held");
+    refused_start(what);
   endtask
 
   // Check that sweep B has not run and that done and error stay while start is set
@@ -1944,6 +1950,165 @@ module lbm_tile_tb;
     expect_status(32'h0000_0007, 32'h0, "after sweep B");
   endtask
 
+  // A held request withdrawn around an error end
+  // Sweep B is held while sweep A of three planes runs with writes answered after 2 cycles.
+  // A ends in error, and the host clears start to withdraw B, writes B's configuration again
+  // and sets start, reading STATUS only after that. In the stepped trials A's last write gets
+  // SLVERR, and its response comes one cycle later in each trial while the clearing is
+  // written as that write arrives, so that the clearing reaches the core from three cycles
+  // after the end to two before it, through the end's own cycle. In the last two trials
+  // reads are answered after 276 cycles and an error in mid-sweep, on a write and then on a
+  // read, ends A, and the clearing is written once rx_ready has fallen on every side.
+  // Whatever the order, the host's reads must show done and error, and B must not run.
+  // WITHDRAWN_DELAY places the window from the latencies of the ring and of the start
+  // synchronizer, so a change to either moves it away from the end's cycle.
+  localparam int WITHDRAWN_STEPS = 6;
+  localparam int WITHDRAWN_DELAY = 25;
+  localparam int WITHDRAWN_LATENCY = 276;
+  localparam int WITHDRAWN_PLANES = 3;
+  longint withdrawn_lead [WITHDRAWN_STEPS];
+
+  // Write a sweep's configuration with start cleared, then set start
+  task automatic restart_request(input int window);
+    write_register(CONTROL, 32'h0);
+    configure(window);
+    write_register(CONTROL, 32'h1);
+  endtask
+
+  task automatic wait_drained();
+    while (u_memory.outstanding() != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Wait for the rx_ready drop that follows an error end
+  task automatic wait_all_low(input string what);
+    longint deadline;
+    deadline = core_cycle + longint'(SWEEP_TIMEOUT);
+    while (all_low_run == 0 && core_cycle < deadline) begin
+      @(posedge clk);
+    end
+    if (all_low_run == 0) begin
+      fail($sformatf("%s: no rx_ready drop after the error", what));
+    end
+  endtask
+
+  task automatic withdrawn_error_trial(input int trial);
+    logic [31:0] status;
+    longint      clear_cycle;
+    int          last_write;
+    int          responses_before;
+    bit          stepped;
+    string       what;
+    what = $sformatf("withdrawn error %0d", trial);
+    stepped = trial < WITHDRAWN_STEPS;
+    last_write = 640 * planes - 1;
+
+    // Start sweep A
+    prepare_sweep(0);
+    u_memory.clear_window(1, dest_base[1]);
+    configure(0);
+    u_memory.latency_min = stepped ? 150 : WITHDRAWN_LATENCY;
+    u_memory.latency_max = u_memory.latency_min;
+    if (stepped) begin
+      u_memory.write_error_at = last_write;
+      u_memory.last_response_delay = WITHDRAWN_DELAY + trial;
+    end
+    note($sformatf("%s: sweep A starts", what));
+    write_register(CONTROL, 32'h1);
+    wait_writes(0, 200);
+
+    // Hold sweep B
+    restart_request(1);
+    if (u_memory.sweep_writes > last_write) begin
+      fail($sformatf("%s: sweep A wrote its last beat before sweep B was held", what));
+    end
+
+    // Fail sweep A in mid-sweep and wait for the end
+    if (!stepped) begin
+      responses_before = u_memory.error_responses;
+      if (trial == WITHDRAWN_STEPS) begin
+        u_memory.write_error_at = u_memory.sweep_writes + 8;
+      end else begin
+        u_memory.read_error_at = u_memory.read_index + 8;
+      end
+      while (u_memory.error_responses == responses_before) begin
+        @(posedge clk);
+      end
+      wait_all_low(what);
+      wait_drained();
+      u_memory.restart_sweep();
+      note($sformatf("%s: error end, rx_ready low since cycle %0d", what, all_low_cycle));
+    end
+
+    // Withdraw B and set it up again
+    // In the stepped trials, restart the read order once A has drained, so that a sweep B
+    // that runs anyway reads in order.
+    if (stepped) begin
+      wait (u_memory.sweep_writes > last_write);
+      clear_cycle = core_cycle;
+      fork
+        restart_request(1);
+        begin
+          wait_drained();
+          u_memory.restart_sweep();
+          wait_all_low(what);
+          withdrawn_lead[trial] = all_low_cycle - clear_cycle;
+          note($sformatf("%s: clearing written %0d cycles before rx_ready fell", what,
+                         withdrawn_lead[trial]));
+        end
+      join
+    end else begin
+      restart_request(1);
+    end
+    u_memory.write_error_at = -1;
+    u_memory.read_error_at = -1;
+    u_memory.last_response_delay = 0;
+
+    // Expect done with error and no sweep B
+    wait_status(DONE, 1'b1, SWEEP_TIMEOUT, what);
+    read_status(status);
+    if (status[2:0] != 3'b110) begin
+      fail($sformatf("%s: STATUS %h after setting start, expected done and error", what, status));
+    end
+    keep_error(what, ", start set again");
+  endtask
+
+  task automatic run_withdrawn_error();
+    links_down();
+    memory_sweep("small", WITHDRAWN_PLANES);
+    u_memory.response_min = 2;
+    u_memory.response_max = 2;
+    for (int trial = 0; trial < WITHDRAWN_STEPS + 2; trial++) begin
+      withdrawn_error_trial(trial);
+    end
+
+    // Check that each stepped trial moved the end by one cycle against the clearing
+    for (int trial = 1; trial < WITHDRAWN_STEPS; trial++) begin
+      if (withdrawn_lead[trial] != withdrawn_lead[0] + longint'(trial)) begin
+        fail($sformatf("withdrawn error %0d: clearing %0d cycles before the drop, expected %0d",
+                       trial, withdrawn_lead[trial], withdrawn_lead[0] + longint'(trial)));
+      end
+    end
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 150;
+    u_memory.response_min = 4;
+    u_memory.response_max = 4;
+
+    // Run sweep B from a new start
+    // B runs with the case's links, whose results the memory holds, and the accept clears
+    // error.
+    switch_case("small");
+    wait_links("after the withdrawn requests");
+    prepare_sweep(1);
+    configure(1);
+    note("withdrawn error: sweep B starts");
+    write_register(CONTROL, 32'h1);
+    finish_sweep(1, "withdrawn error, sweep B");
+    release_start("withdrawn error, sweep B");
+    expect_status(32'h0000_0007, 32'h0, "after sweep B");
+  endtask
+
   // STATUS word run
   // Read STATUS in back-to-back packets across sweep ends, and check that every word is a
   // state of the core, in the order in which the core passes through them: idle, a
@@ -2041,6 +2206,7 @@ module lbm_tile_tb;
           "ring_release": run_ring_release();
           "held_error": run_held_error();
           "queued_error": run_queued_error();
+          "withdrawn_error": run_withdrawn_error();
           "status_word": run_status_word();
           "planes_held": run_planes_held();
           "planes_late": run_planes_late();
@@ -2271,8 +2437,8 @@ module lbm_tile_tb;
       "credit_rate": case_name = "rate";
       "axi_stalls", "halo_skew", "halo_stall", "ring", "core_reset", "link", "resets",
       "axi_error", "long_column": case_name = "small";
-      "ring_release", "held_error", "queued_error", "status_word", "planes_held", "planes_late",
-      "halo_eager", "write_stall": case_name = "small";
+      "ring_release", "held_error", "queued_error", "withdrawn_error", "status_word",
+      "planes_held", "planes_late", "halo_eager", "write_stall": case_name = "small";
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2323,6 +2489,7 @@ module lbm_tile_tb;
       "ring_release": run_ring_release();
       "held_error": run_held_error();
       "queued_error": run_queued_error();
+      "withdrawn_error": run_withdrawn_error();
       "status_word": run_status_word();
       "planes_held": run_planes_held();
       "planes_late": run_planes_late();

@@ -30,9 +30,10 @@ a derivation and an exhaustive search of the port schedule), the register
 ring framed a data word as a header at a ring reset, a sweep's error end was
 hidden by a held request, and STATUS could mix two core cycles. A sweep's
 error end was also lost when the host queued the next sweep by clearing and
-setting start around it: the first start after an error end now runs nothing
-and shows done and error, whatever the order (bench test queued_error, which
-fails on the earlier RTL). Under
+setting start around it, or withdrew a held sweep and set start again: every
+error end now withdraws a pending request and refuses the next start rise,
+which shows done and error, whatever the order (bench tests queued_error and
+withdrawn_error, each failing on the RTL before its mend). Under
 neighbors that send as soon as credits allow the workload reads 1000.0 cells
 per 1000 cycles (994.2 before earlier credits in the column receivers,
 runs/credit-rate.rst), and idle power is now taken against the workload's
