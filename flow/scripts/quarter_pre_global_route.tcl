@@ -7,7 +7,7 @@ set ::lbm_cells_before_route [lbm::instance_names]
 
 # Shift the global routes off M2
 # At the platform's 25% on every layer, global routing used M2 to 54% and M5
-# to 26%, and the detailed router's first pass left 55,035 violations, 29,306
+# to 26%, and the detailed router's first pass left 55,035 violations, 32,556
 # of them on M2 (16,107 end-of-line keep-outs), in quarter run 23; its first
 # three passes took 3 h 11 min. Keeping more of M2 and M3 back for pin access
 # sends the longer routes up to M4 and M5. Set here, where the placer no
