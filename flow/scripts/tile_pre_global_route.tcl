@@ -16,6 +16,15 @@ set ::lbm_cells_before_route [lbm::instance_names]
 set_global_routing_layer_adjustment M7 0.05
 set_global_routing_layer_adjustment M5 0.15
 
+# Open the horizontal layers
+# At the platform's 25%, global routing of tile runs 44 and 46 still
+# overflowed after 20 and 15 extra iterations, almost only horizontally,
+# over the quarters beside the vertical channel, where M6 alone runs
+# horizontally, and in the strip below them. With 15% on M4 and 10% on M6
+# it converged in 16 extra iterations (tile run 47).
+set_global_routing_layer_adjustment M4 $::env(LBM_GRT_ADJUST_M4)
+set_global_routing_layer_adjustment M6 $::env(LBM_GRT_ADJUST_M6)
+
 # Keep the clock trunk on the clock layers
 set trunk [lbm::mark_clock_trunk {clk ring_clk scan_clk*}]
 lbm::log [format "clock trunk: %d nets given the clock type" $trunk]

@@ -185,6 +185,9 @@ export LBM_QUARTER_GATES = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
 # The hooks count the repair cells and log the figures of each stage in
 # lbm_figures.rpt.
 export PRE_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_pre_global_route.tcl
+# Global-route capacity kept back on the horizontal layers
+export LBM_GRT_ADJUST_M4 = 0.15
+export LBM_GRT_ADJUST_M6 = 0.1
 export POST_GLOBAL_ROUTE_TCL = $(LBM_FLOW_SCRIPTS)/tile_post_global_route.tcl
 # Leave repair after global routing to the routed ECO
 # The flow's repair there buffered long wires over the quarters, and its
