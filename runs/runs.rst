@@ -130,4 +130,12 @@ tile 44, rebuild         placement    -240.6     -24.5        n/a     n/a       
 tile 44, tree            CTS          -73.5      -3.86        -51.1   n/a        n/a     9,623       rebuild-mended.rst
 tile 44, routing         GRT, halted  n/a        n/a          n/a     yes        n/a     n/a         rebuild-mended.rst
 tile 45, hold margin 8   CTS          -72.9      -0.80        -51.1   n/a        n/a     9,250       rebuild-mended.rst
+quarter 24, stack gap    placement    -99.6      -0.269       n/a     n/a        n/a     n/a         rebuild-routing.rst
+quarter 24, tree         CTS          -11.8      -0.064       7.6     n/a        n/a     14,635      rebuild-routing.rst
+quarter 24, routing      GRT          -28.0      -0.054       -30.0   none       n/a     14,677      rebuild-routing.rst
+quarter 24, detailed     DRT, halted  n/a        n/a          n/a     none       43      n/a         rebuild-routing.rst
+tile 46, run 45 routed   GRT, halted  n/a        n/a          n/a     yes        n/a     n/a         rebuild-routing.rst
+tile 47, M4 and M6 open  GRT          -1,081.7   -280.3       -140.2  none       n/a     9,250       rebuild-routing.rst
+tile 48, e875fe3         placement    -197.6     -18.7        n/a     n/a        n/a     n/a         rebuild-routing.rst
+tile 48, tree            CTS          -90.7      -1.00        -71.3   n/a        n/a     9,306       rebuild-routing.rst
 =======================  ===========  =========  ===========  ======  =========  ======  ==========  ==================================

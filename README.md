@@ -144,11 +144,11 @@ figures rest on the fakeram's typical-only Liberty and are estimates.
 | Top size and chains | 16,000 instances (limit 32,000); 8 chains of at most 700 | 7,523 flops in 8 chains of up to 941 and 47,063 cells at synthesis; 7,115 at 49c2a8b, before the spill queues of four flits a side and the status word's handshake; 8,205 scan cells and chains of up to 1,026 before the storage budget's first step (48,820 cells) | tile run 40, fbb0b8b; top synthesis at 49c2a8b; tile runs 23 and 25, ffc01dc | open, listed; floor about 7,000 |
 | Quarter utilization | 52% | 52.0% at the floorplan; 56.8% and 56.5% at global routing in quarter runs 21 and 22 (runs/quarter-late-inputs.rst); 57.1% of the rows after the tree and global routing | quarter run 16 (runs/quarter-route.rst) | met at floorplan |
 | Top channels | at most 12 um | 11.976 and 11.958 um; 11.976 and 11.964 um on the routed top's placement | tile run 15, ff7458d; tile run 30 (`scripts/check_floorplan.py` at 6ee0557) | met |
-| Setup at SS after placement | within about 5% of the period (-50 ps) | tile run 44 (the mended top on quarter run 23's tree views): -240.6 ps (TNS -24.5 ns) at placement and -73.5 ps after its tree, -72.9 ps (TNS -0.80 ns) with the hold margin at 8 ps (tile run 45, runs/rebuild-mended.rst); quarter run 23 equals quarter run 22; quarter run 21 (the late inputs off the quarter's wide registers): -47.7 ps (TNS -0.76 ns) at placement, -2.6 ps (TNS -4.2 ps) after its tree and -0.7 ps (TNS -1.7 ps) at global routing; quarter run 22 (with the arrival quad's picks ORed): -65.2 ps at placement, -17.5 ps (TNS -73.1 ps) after its tree and -2.8 ps (TNS -10.6 ps) at global routing; quarter run 20 (in_valid alone): -92.3 ps at placement and -28.6 ps after its tree (runs/quarter-late-inputs.rst); quarter run 19 routed: -212.4 ps (TNS -463.0 ns) in the flow's final report and -213.2 ps on 5,278 endpoints in sign-off, from in_valid through the input unpack into the arrival quad; tile run 42 (the mended RTL placed on the routed quarter's views, the quarters' clock muxes off the port's tree): -206.8 ps after the tree and -59.8 ps after its repair, and tile run 41 on tile run 40's placement -246.3 and -91.7 ps (runs/rebuild-port-budgets.rst); quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends), whose tree stage then stopped when detailed placement could not legalize 51 of 7,694 hold buffers, after the tree left the top's registers spread over 1,024 ps (setup -889.1 ps and hold -649.5 ps at SS before repair) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | tile runs 44 and 45 and quarter run 23 on the RTL of 92ce964; quarter runs 20, 21 and 22 with the RTL of 0c8f0c3, df982bc and d05d336 and the flow of 0c8f0c3; quarter run 19 at 27e021a, its sign-off with the configuration of a952221; tile runs 41 and 42 with the flow of 2f279de on the RTL of fbb0b8b; tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | met for quarter run 21 at placement and nearly after its tree and at global routing; open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
+| Setup at SS after placement | within about 5% of the period (-50 ps) | quarter run 24 (macros 0.24 um apart, M2 and M3 kept back in global routing): -99.6 ps (TNS -0.27 ns) at placement, -11.8 ps after its tree and -28.0 ps (TNS -54.4 ps) at global routing; tile run 48 (the RTL of e875fe3 on quarter run 24's tree views): -197.6 ps (TNS -18.7 ns) at placement; tile run 47 (tile run 45's tree, routed globally with M4 and M6 opened): -1,081.7 ps (TNS -280.3 ns) at SS on global-route parasitics, on the band's cross nets (runs/rebuild-routing.rst); tile run 44 (the mended top on quarter run 23's tree views): -240.6 ps (TNS -24.5 ns) at placement and -73.5 ps after its tree, -72.9 ps (TNS -0.80 ns) with the hold margin at 8 ps (tile run 45, runs/rebuild-mended.rst); quarter run 23 equals quarter run 22; quarter run 21 (the late inputs off the quarter's wide registers): -47.7 ps (TNS -0.76 ns) at placement, -2.6 ps (TNS -4.2 ps) after its tree and -0.7 ps (TNS -1.7 ps) at global routing; quarter run 22 (with the arrival quad's picks ORed): -65.2 ps at placement, -17.5 ps (TNS -73.1 ps) after its tree and -2.8 ps (TNS -10.6 ps) at global routing; quarter run 20 (in_valid alone): -92.3 ps at placement and -28.6 ps after its tree (runs/quarter-late-inputs.rst); quarter run 19 routed: -212.4 ps (TNS -463.0 ns) in the flow's final report and -213.2 ps on 5,278 endpoints in sign-off, from in_valid through the input unpack into the arrival quad; tile run 42 (the mended RTL placed on the routed quarter's views, the quarters' clock muxes off the port's tree): -206.8 ps after the tree and -59.8 ps after its repair, and tile run 41 on tile run 40's placement -246.3 and -91.7 ps (runs/rebuild-port-budgets.rst); quarter run 19, on the frame handshake split: WNS -225.5 ps, TNS -345.0 ns at placement, -180.4 ps after the tree and -186.6 ps at global routing, on the same unpack paths as quarter run 18, and ctl_go's end misses by 60.7 ps at global routing; the top meets the handshake at placement on that quarter's tree views (worst +47.7 and +121.5 ps) and places at -360.5 ps on the write data copy (tile run 39) and -144.3 ps on the in_data bus (tile run 40, with the mends), whose tree stage then stopped when detailed placement could not legalize 51 of 7,694 hold buffers, after the tree left the top's registers spread over 1,024 ps (setup -889.1 ps and hold -649.5 ps at SS before repair) (runs/rebuild-port-budgets.rst); quarter run 18, after the storage budget's first step: WNS -215.6 ps, TNS -497.2 ns, from the in_valid port through the unpack into the arrival quad (runs/storage-budget-step1.rst); before it, quarter WNS -52.6 ps, TNS -0.10 ns (run 16; run 13 before the F2 fix: -18.2 ps); tile WNS -5.0 ps on 2 endpoints on the routed quarter's views, with the nets across the south quarters buffered at the band's edges (tile run 25 before that: -70.1 ps on 78); with the halo macros' row-read registers, since taken back, -29.4 ps on 71 (tile run 28); on views from the quarter's global-routing database global placement diverged, and with its routability rounds ended at a congestion metric of 1.45 it placed at -375.8 ps on the frame handshake (tile run 29, runs/rebuild.rst); with the committed settings on the routed quarter's views it diverged too, ended on the placer's snapshot at overflow 0.195, and placed at -305.7 ps on the same handshake (tile run 34, runs/tile-first-pass.rst) | quarter run 24 with the flow of a9ba6fe; tile run 47 with the flow of 8c6196e; tile run 48 at 8c6196e on the RTL of e875fe3; tile runs 44 and 45 and quarter run 23 on the RTL of 92ce964; quarter runs 20, 21 and 22 with the RTL of 0c8f0c3, df982bc and d05d336 and the flow of 0c8f0c3; quarter run 19 at 27e021a, its sign-off with the configuration of a952221; tile runs 41 and 42 with the flow of 2f279de on the RTL of fbb0b8b; tile runs 39 (029a994) and 40 (fbb0b8b); quarter run 16, c8ab886 (runs/quarter-route.rst); tile run 27, RTL of ffc01dc at b23e04a (runs/tile-band.rst); tile run 34, flow of 1a612f8 | met for quarter run 21 at placement and nearly after its tree and at global routing; open for quarter runs 18 and 19 and for tile runs 39 and 40; met for quarter run 16 after its tree (+2.1 ps) and for the tile at placement |
 | SLVT share | at most 25% of cells | quarter runs 21 and 22 13.5% and 6.4% at global routing (runs/quarter-late-inputs.rst); quarter 5.7% routed, tile 6.0% routed (4,335 of 72,659 cells) | quarter run 16, tile run 30 (`scripts/measure_slvt.tcl`) | met |
-| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | Tile runs 44 and 45 (the mended top on quarter run 23's tree views): the top's registers spread 136.9 ps at SS and 78.2 ps at FF after the tree; after repair hold -51.1 ps at SS and -38.6 ps at FF; 15,911 hold cells (1,159.9 um2, 12.1% of the top's cell area) at a hold margin of 20 ps, most on scan inputs, and 10,793 (786.8 um2, 8.5%) at 8 ps, now committed (runs/rebuild-mended.rst). Quarter run 23 equals quarter run 22. Quarter run 21: registers spread 103.0 ps at SS after its tree and 118.2 ps at global routing (59.9 and 71.3 ps at FF); 11,017 hold cells, 803.1 um2 (5.3% of cell area); hold met at both corners after its tree, -11.6 ps at FF at global routing, where the flow leaves hold to the routed block. Quarter run 22: spread 81.6 ps at SS after its tree and 108.5 ps at global routing (94.4 ps at FF), 9,979 hold cells (727.5 um2, 5.0%), hold met after its tree and -30.3 ps at FF at global routing (runs/quarter-late-inputs.rst). Tile runs 41 and 42, with the quarters' clock muxes kept off the port's tree: the top's registers spread 117.4 and 125.9 ps at SS (64.5 and 77.5 ps at FF), the quarters' registers within 5 ps of the top's mean before repair; after repair hold -27.5 and -96.7 ps at SS, -30.6 and -59.1 ps at FF; hold cells 1,106 and 1,160 um2 (11.5% and 11.9% of the top's cell area); tile run 40's tree had spread them over 1,024 ps (runs/rebuild-port-budgets.rst). Quarter run 19 routed: registers spread 93.8 ps at SS in the flow's final report; sign-off: port skew passes, hold -7.5 ps at FF on 39 endpoints, one clock pin's slew 66.5 ps at TT against 60. Earlier runs: quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | tile runs 44 (flow of 92ce964) and 45 (its placement, with the hold margin that 13b85f2 commits) on the RTL of 92ce964; quarter runs 21 and 22 (RTL of df982bc and d05d336, flow of 0c8f0c3); tile runs 41 and 42 with the flow of 2f279de; quarter run 19 (final report, and sign-off with the configuration of a952221); quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst). Routed top, sign-off: hold -104.2 ps at FF (1,013 endpoints) in func and -639.4 ps at SS in shift, port skew 306.6 ps against 50 ps; hold cells 13.2% of the top's cell area; flat timing across both levels (OpenSTA, both final netlists and every copy's extraction): the registers of both levels spread 448.8 ps at SS and 345.1 ps at FF in func; scan_clk0 spreads 897.4 ps at SS over quarter 0, the top and the ring, and scan_clk1 to 3 109.5 ps at SS (75.3 ps at FF, within 100); setup misses by 1,998.4 ps (func), 651.8 ps (shift) and 2,572.3 ps (capture) at SS, hold by 132.4 ps at FF in func and by 638.1 to 704.1 ps at SS in shift and capture (tile run 30, `make flat-timing` at 6ee0557) | open |
+| Skew, hold buffers, hold | within 100 ps; under 10% of cell area; no hold miss | Quarter run 24: registers spread 103.8 ps at SS after its tree and 98.5 ps at global routing (56.6 and 71.5 ps at FF), 10,236 hold cells (746.2 um2), hold met after its tree and -30.0 ps at FF at global routing, where the flow leaves hold to the routed block (runs/rebuild-routing.rst). Tile runs 44 and 45 (the mended top on quarter run 23's tree views): the top's registers spread 136.9 ps at SS and 78.2 ps at FF after the tree; after repair hold -51.1 ps at SS and -38.6 ps at FF; 15,911 hold cells (1,159.9 um2, 12.1% of the top's cell area) at a hold margin of 20 ps, most on scan inputs, and 10,793 (786.8 um2, 8.5%) at 8 ps, now committed (runs/rebuild-mended.rst). Quarter run 23 equals quarter run 22. Quarter run 21: registers spread 103.0 ps at SS after its tree and 118.2 ps at global routing (59.9 and 71.3 ps at FF); 11,017 hold cells, 803.1 um2 (5.3% of cell area); hold met at both corners after its tree, -11.6 ps at FF at global routing, where the flow leaves hold to the routed block. Quarter run 22: spread 81.6 ps at SS after its tree and 108.5 ps at global routing (94.4 ps at FF), 9,979 hold cells (727.5 um2, 5.0%), hold met after its tree and -30.3 ps at FF at global routing (runs/quarter-late-inputs.rst). Tile runs 41 and 42, with the quarters' clock muxes kept off the port's tree: the top's registers spread 117.4 and 125.9 ps at SS (64.5 and 77.5 ps at FF), the quarters' registers within 5 ps of the top's mean before repair; after repair hold -27.5 and -96.7 ps at SS, -30.6 and -59.1 ps at FF; hold cells 1,106 and 1,160 um2 (11.5% and 11.9% of the top's cell area); tile run 40's tree had spread them over 1,024 ps (runs/rebuild-port-budgets.rst). Quarter run 19 routed: registers spread 93.8 ps at SS in the flow's final report; sign-off: port skew passes, hold -7.5 ps at FF on 39 endpoints, one clock pin's slew 66.5 ps at TT against 60. Earlier runs: quarter: register arrivals spread 80.4 ps at SS after the tree and 109.5 ps in the final report; hold cells 790 um2 after the tree (5.0% of cell area) and 706 scan-input buffers at global routing; sign-off: hold -8.4 ps at FF on 117 endpoints, port skew 54.9 ps against 50 ps. Tile after its tree, with the clock-gate groups balanced: register arrivals spread 242.4 ps at SS and 149.2 ps at FF (269.0 and 189.3 ps without the balancing, tile run 30); after repair setup -96.4 ps (TNS -1.28 ns), hold -15.2 ps at SS and -42.7 ps at FF on 932 endpoints, hold cells 1,182 um2 (12.3% of cell area); the quarters' registers within 13 ps of the top's mean at SS before repair; on the committed placement over the routed quarter's views the spread is 267.0 ps at SS, setup after repair -125.4 ps, FF hold -64.3 ps and hold cells 14.3% (tile run 34) | quarter run 24 (flow of a9ba6fe); tile runs 44 (flow of 92ce964) and 45 (its placement, with the hold margin that 13b85f2 commits) on the RTL of 92ce964; quarter runs 21 and 22 (RTL of df982bc and d05d336, flow of 0c8f0c3); tile runs 41 and 42 with the flow of 2f279de; quarter run 19 (final report, and sign-off with the configuration of a952221); quarter run 16 (runs/quarter-route.rst, sign-off); tile run 32 on the RTL of ffc01dc with the flow of 9c82cb2 (its overshoot log added after the run), on views from quarter run 17's global routing (runs/tile-first-pass.rst); tile run 34 with the flow of 1a612f8 on quarter run 17's routed views; on the routed top's extracted parasitics the top's registers spread 448.8 ps at SS and 345.1 ps at FF, hold -104.2 ps at FF, in the flow's final report (tile run 30, runs/tile-first-pass.rst). Routed top, sign-off: hold -104.2 ps at FF (1,013 endpoints) in func and -639.4 ps at SS in shift, port skew 306.6 ps against 50 ps; hold cells 13.2% of the top's cell area; flat timing across both levels (OpenSTA, both final netlists and every copy's extraction): the registers of both levels spread 448.8 ps at SS and 345.1 ps at FF in func; scan_clk0 spreads 897.4 ps at SS over quarter 0, the top and the ring, and scan_clk1 to 3 109.5 ps at SS (75.3 ps at FF, within 100); setup misses by 1,998.4 ps (func), 651.8 ps (shift) and 2,572.3 ps (capture) at SS, hold by 132.4 ps at FF in func and by 638.1 to 704.1 ps at SS in shift and capture (tile run 30, `make flat-timing` at 6ee0557) | open |
 | Idle power, IR | at most 15% of full load; 0.6% quarter and 1.8% top | sign-off's power and IR checks pass on the routed quarter; the project's own IR script gives 0.57% (VDD) and 0.58% (VSS) at 1.25 times peak and 0.09% in shift, against 0.6%. Routed top: sign-off's IR check fails (5.1% VDD, 7.5% VSS, each quarter at the 50.85 mW of its own run); peak is now one figure, sign-off's workload power, for sign-off and the own script, which on the routed top reads 4.76% (VDD) and 6.93% (VSS) at peak and 2.2% and 3.2% in shift; the reworked grid (M8 and M9 at the deck's widest, 72 bumps a rail, M7 pairs over the quarters' middles), built again on that database, reads 0.97% and 1.01% at peak and 0.37% and 0.31% in shift (runs/tile-grid.rst), and no routed top has it yet; idle power, now against the workload's full load and over both levels, is estimated at 1.9% for the RTL of e9b21c3 (before the mends of the port faults, whose status handshake toggles a few flops of the top while idle and whose spill queues add 388 flops): each quarter 0.198 mW at idle (its leakage behind the shut root gate) and 31.3 mW at full load (its database with the tree, wires from placement, gate-level workload activity), the top's cells 1.66 and 6.91 mW (synthesized netlist without tree or wires); with tile run 30's routed top instead (7.195 mW at idle, sign-off's 34.8 mW at full load, 20.7% alone) both levels come to 5.0% (runs/idle-power.rst) | quarter run 16; tile run 30 (own scripts at 6ee0557 and the grid's at adfaeb6, sign-off at 3fd0381); idle power: the quarter's flow at RTL e9b21c3 and the top's synthesis at 27e021a, own scripts at d6911eb | quarter IR met; top IR open until a routed top has the new grid; idle power met by estimate over both levels, not yet measured on routed levels |
-| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter run 23 (every mend; equal to quarter run 22 through global routing): its detailed routing left 55,035, 14,418 and 13,110 violations after its first three passes, as run 22's did, then 1,071, 152, 14, 8, 8 and after its ninth pass the 4 M4 spacings where a line macro stands on another, and was stopped in its tenth pass to land, before any database was written; tile run 44's global routing had 212 units of overflow after its 15th extra iteration and 409 after its 20th, and was stopped in its 24th to land (runs/rebuild-mended.rst). Quarter run 19 (the split frame handshake, after the storage budget's first step): routed on twelve threads with the same 4 router violations (888,033 um of wire, 1,332,563 vias, no antenna violations) and streamed to GDS; its full sign-off (configuration of a952221) ends SIGNOFF FAIL with 22 checks passing (among them equiv, LVS, DRC, bench 14 of 14, gatesim 22 of 22, coverage, crossings, mutants, power, IR, sdc and exceptions), size (86,312 cells), rtl (1,011 registers), routing (the 4 M4 spacings) and electrical (29 slew pins) open on the pending list, and slack (setup -213.2 ps at SS and -49.4 ps at TT, hold -7.5 ps at FF and -3.5 ps at TT), clocks (one pin's slew at TT) and record (runs/signoff.csv still held quarter run 16's figures) failing, because the pending list did not yet name those items; the list now does (runs/rebuild-port-budgets.rst). A later record run of the size, bench and slack checks on quarter run 19 renewed the quarter's bench, slack and synthesis figures in runs/signoff.csv; its area, power and wire-length figures are still quarter run 16's, because the record run of the remaining checks did not finish before the machine was replaced. Quarter runs 16 and 17: routed with 4 router violations (M4 spacing where a line macro stands on another, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the committed flow's global routing (tile run 36, the clock trunk on the clock layers) converged in its 26th extra iteration and reads setup -1,694.7 ps on the same kind of net; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer slowed convergence (tile run 35, off by default). detailed routing of tile run 30 ended with no router violations and 0 antenna violations (2,097,633 um of wire, 1,043,024 vias), and its GDS holds the routed quarter in all four places; the flow's final report reads setup -1,998.4 ps at SS and hold -104.2 ps at FF. Its whole sign-off: 22 checks pass (lock, size, design, structure, placement, bench, grid, coverage, equiv, gatesim 24 of 24, parasitics, power, corners, mutants 28 of 30, exceptions, constrained, sdc, macros, LVS, routing, DRC, goals); slack (setup -1,998.4 ps at SS), electrical (test_mode's 7.4 ns slew), clocks (port skew), IR, rtl (960 registers) and crossings (the links' link_up) are open on the pending list | quarter run 23 and tile run 44 at 92ce964; quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33, 35 and 36 (runs/tile-first-pass.rst); tile run 30's sign-off with the configuration of 3fd0381, crossings at fc5856f | open |
+| Routing, DRC, LVS, full sign-off | clean, SIGNOFF PASS | Quarter run 24 (macros 0.24 um apart, M2 and M3 kept back in global routing): global routing converged with no overflow; its detailed routing left 42,452, 9,281, 7,160, 392 and 74 violations after its first five passes (against 55,035, 14,418, 13,110, 1,071 and 152 in run 23), and 43 after its sixth, none of them at a macro's foot, in the logic beside the supply rails; it was still routing when the work was landed, so it has no routed database; tile run 47 (M4 and M6 opened at the top): global routing converged with no overflow after 16 extra iterations, where tile runs 44 and 46 did not (runs/rebuild-routing.rst). Quarter run 23 (every mend; equal to quarter run 22 through global routing): its detailed routing left 55,035, 14,418 and 13,110 violations after its first three passes, as run 22's did, then 1,071, 152, 14, 8, 8 and after its ninth pass the 4 M4 spacings where a line macro stands on another, and was stopped in its tenth pass to land, before any database was written; tile run 44's global routing had 212 units of overflow after its 15th extra iteration and 409 after its 20th, and was stopped in its 24th to land (runs/rebuild-mended.rst). Quarter run 19 (the split frame handshake, after the storage budget's first step): routed on twelve threads with the same 4 router violations (888,033 um of wire, 1,332,563 vias, no antenna violations) and streamed to GDS; its full sign-off (configuration of a952221) ends SIGNOFF FAIL with 22 checks passing (among them equiv, LVS, DRC, bench 14 of 14, gatesim 22 of 22, coverage, crossings, mutants, power, IR, sdc and exceptions), size (86,312 cells), rtl (1,011 registers), routing (the 4 M4 spacings) and electrical (29 slew pins) open on the pending list, and slack (setup -213.2 ps at SS and -49.4 ps at TT, hold -7.5 ps at FF and -3.5 ps at TT), clocks (one pin's slew at TT) and record (runs/signoff.csv still held quarter run 16's figures) failing, because the pending list did not yet name those items; the list now does (runs/rebuild-port-budgets.rst). A later record run of the size, bench and slack checks on quarter run 19 renewed the quarter's bench, slack and synthesis figures in runs/signoff.csv; its area, power and wire-length figures are still quarter run 16's, because the record run of the remaining checks did not finish before the machine was replaced. Quarter runs 16 and 17: routed with 4 router violations (M4 spacing where a line macro stands on another, which the DRC deck does not see) and streamed to GDS, twice (run 17 from the committed files equals run 16: 905,520 um of wire, 1,307,310 vias); its full sign-off ends SIGNOFF OPEN with 22 checks passing (among them equiv, gatesim 22 of 22, coverage, LVS, DRC, power, IR, structure, crossings, macros, grid, sdc, mutants) and size, rtl, routing, slack (setup -61.6 ps, hold -8.4 ps), clocks (port skew 54.9 ps) and electrical (slew) open, each on the pending list. Two scripted repair rounds on the routed quarter (`make eco-quarter`) met hold but lost setup or slew and are not taken. Top: global routing of tile run 30 converged without overflow after 20 extra iterations but read setup -1,961 ps on its parasitics, from band-buffer nets that repair may not touch routed on M2 and M3; the committed flow's global routing (tile run 36, the clock trunk on the clock layers) converged in its 26th extra iteration and reads setup -1,694.7 ps on the same kind of net; the resistance-aware mode did not finish its 22nd extra iteration (tile run 33) and is not used; pinning each moved crossing with a second buffer slowed convergence (tile run 35, off by default). detailed routing of tile run 30 ended with no router violations and 0 antenna violations (2,097,633 um of wire, 1,043,024 vias), and its GDS holds the routed quarter in all four places; the flow's final report reads setup -1,998.4 ps at SS and hold -104.2 ps at FF. Its whole sign-off: 22 checks pass (lock, size, design, structure, placement, bench, grid, coverage, equiv, gatesim 24 of 24, parasitics, power, corners, mutants 28 of 30, exceptions, constrained, sdc, macros, LVS, routing, DRC, goals); slack (setup -1,998.4 ps at SS), electrical (test_mode's 7.4 ns slew), clocks (port skew), IR, rtl (960 registers) and crossings (the links' link_up) are open on the pending list | quarter run 24 (flow of a9ba6fe); tile runs 46 and 47 (flow of 8c6196e); quarter run 23 and tile run 44 at 92ce964; quarter runs 16 (c8ab886) and 17 (7c3196e, sign-off and own checks at 271c448) (runs/quarter-route.rst, runs/quarter-eco.rst, runs/rebuild.rst); tile runs 30, 33, 35 and 36 (runs/tile-first-pass.rst); tile run 30's sign-off with the configuration of 3fd0381, crossings at fc5856f | open |
 | Hand-off views | GDS, abstract, netlists, SPEF, constraints by mode, Liberty at SS, TT and FF, each model checked against its routed block | `make handoff` writes them (doc/integration.rst); the quarter's, from quarter run 16's routed database and a sign-off extraction of it, are built: its models (the views the top was built on) agree with the routed quarter within 5 ps on 21 of 22 bus arcs at each corner, while ctl_go's setup reads 21.0 to 29.1 ps pessimistic, over the check's 10 ps; the top's views were not built, since its sign-off extraction was not at hand | `make handoff-quarter` at 2e428af on quarter run 16 | open: the ctl_go arc, the top's views, the manifest |
 | CI time | about 20 minutes | a CI dry run on a clean checkout of 860cf43 passed all 15 steps in 34.1 minutes (`.ci/run`, eight jobs on ten cores, beside a tile tree stage on the other five), and the tile bench's runs now take 43 to 45 s together, over the 40 that sign-off advises; the landing CI of stop 27 passed in 2,035 s and that of stop 26 in 1,349 s; CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d passed all 15 steps in 46.1, 46.7 and 41.2 minutes with four jobs on seven or eight cores beside quarter flow runs, and the tile bench's runs now take 42 s together (78 s at d05d336), against the 40 that sign-off advises; earlier, 29.6 minutes for all 15 steps on a clean checkout of 74ace72 with four jobs instead of eight, beside a tile placement and a quarter's detailed routing that the machine's memory stopped during the run (the halo spill search is the 15th step, and the bench's runs now take 61 seconds together, against the 40 that sign-off advises); 36 minutes for all 14 steps on a clean checkout of 5e15a82, beside other runs on the same cores (the storage budget's first step added a quarter synthesis of about 10 minutes and eight quarter unit runs; the quarter's early sign-off now runs beside its scan shift); before that 13.7 minutes alone, all 14 steps passing, before coverage joined the suite (7c3196e); with coverage, 42.8 minutes on seven cores beside the quarter's tree and global routing on the other eight (a7c3279), against 30.8 minutes without it beside the quarter's synthesis and placement (a428b57); coverage took 4.3 minutes of the former | CI dry run on a clean checkout of 860cf43; CI dry runs on clean checkouts of 0c8f0c3, d05d336 and c30e82d; CI of stop 26 (b04b0d5); CI dry runs on clean checkouts of 74ace72, 5e15a82, 7c3196e, a428b57 and a7c3279; e9e3114 passed all 14 steps in 54.5 minutes beside the quarter's detailed routing; CI's runs on clean checkouts of eda1979, 271c448, b7ac83a and 3fd0381 passed in 29.9, 30.6, 30.4 and 28.3 minutes (1,791, 1,834, 1,826 and 1,695 s); dry runs on clean checkouts of 55ad06e and fac1d0b passed all 14 steps in about 34 and 23 minutes, beside other runs | over the 20 aimed at; not timed alone; not met |
 
@@ -203,11 +203,15 @@ round), runs/quarter-eco.rst.
 
 ## Status
 
-No layout of the RTL with every mend is routed or signed off yet: quarter
-run 23 and tile run 44 rebuild both levels on it, and were stopped in
-detailed routing (with the 4 known violations left) and in global routing
-(runs/rebuild-mended.rst). The routed layouts named
-below (quarter runs 16, 17 and 19, tile run 30) predate the mends.
+No layout of the RTL with every mend is signed off yet. Quarter run 24
+lays out the quarter's mended RTL with its line macros 0.24 um apart, the
+change that the four M4 spacings of every earlier routed quarter called
+for. The router's report after its sixth pass lists none of those, and 43 other violations in the logic; it was still routing when the work was landed. At the top, global routing now converges with M4
+and M6 opened (tile run 47), but reads setup -1.08 ns on the band's cross
+nets, and tile run 48, the top with the latest RTL (e875fe3) on quarter run
+24's tree views, has reached its tree (runs/rebuild-routing.rst). The routed
+layouts named below (quarter runs 16, 17 and 19, tile run 30) predate the
+mends.
 
 Closed: the specification, the interface, the design review table, the
 reference model with mass-conserving arithmetic, the RTL of both levels at
