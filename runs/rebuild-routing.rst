@@ -176,3 +176,149 @@ against tile run 44's -240.6 ps. The tree::
 The hold cells take 9.2% of the top's cell area. The register spread and
 the hold left after repair are worse than tile run 45's (-51.1 ps at SS,
 -38.6 ps at FF), and were not traced.
+
+Quarter run 25 and tile runs 49 and 50
+--------------------------------------
+
+The build folder of the runs above did not survive into the next session,
+so both levels were built again from main at 93e96b3 on an empty build
+folder. Quarter run 25 is the committed quarter flow (``make rtl-snapshot``,
+then the flow's synth, floorplan, place, cts, grt and route targets with
+LBM_RTL at the snapshot, twelve threads on twelve cores up to global
+routing and fifteen on all fifteen cores for detailed routing). Tile run 49
+is the committed top flow on three threads on the other three cores: its
+floorplan and placement on views written from quarter run 25's placed
+database, its tree on views written from quarter run 25's tree database
+(``write_views.tcl``, one corner a session). Tile run 50 is tile run 49's
+tree routed globally with the crossings pinned (below).
+
+Quarter run 25 repeats quarter run 24 exactly: every figure that both logs
+give is equal, from the tree (spread 103.8 ps at SS over 14,290 registers,
+10,236 hold cells, 104,144 instances and 14,635.0 um2) to global routing
+(setup -28.0 ps, TNS -54.4 ps at SS, hold -30.0 ps at FF) and the detailed
+router's first three passes (42,452, 9,281 and 7,160 violations). The
+stages took 8.6 minutes (synthesis), 1.9 (floorplan), 21.0 (placement),
+15.9 (the tree and its repair) and 26.8 (global routing). On fifteen
+threads the router's passes took:
+
+======  ===============  ==========================
+Pass    Run 24 (12)      Run 25 (15)
+======  ===============  ==========================
+0       42,452 (51 min)  42,452 (40 min 29 s)
+1       9,281 (74 min)   9,281 (57 min 55 s)
+2       7,160 (62 min)   7,160 (56 min 45 s)
+======  ===============  ==========================
+
+Passes 1 and 2 of run 25 shared three of the fifteen cores with tile run
+50's global routing (threads pinned to cores 12 to 14 in both).
+
+The router's fourth to sixth passes left 392 (30 min 27 s), 74 (6 min
+30 s) and 43 (15 min 4 s) violations, as in run 24. The sixth pass used
+about 1.4 threads on average (21 min of processor time in 15 min), so a
+few workers around the remaining violations set the pace of each later
+pass.
+
+Tile run 49
+-----------
+
+Tile run 49 synthesized in 3 minutes; placement's hook took out 3,548
+band buffers and gave 1,462 nets from the north a buffer and 1,510 columns
+from the strip one (368 with a second buffer), and placement's repair put
+1,774 buffers on 852 nets. The tree (53.8 minutes on three threads)::
+
+   cts: core_clk slow insertion least 859.8 mean 892.3 most 1001.3 ps, spread 141.5 ps over 7316 registers
+   cts: core_clk fast insertion least 549.3 mean 570.1 most 628.7 ps, spread 79.4 ps over 7316 registers
+   cts before repair: slow setup WNS -253.5 ps TNS -15687.2 ps, hold WNS -137.5 ps TNS -128406.7 ps
+   cts: added 10998 hold cells, 801.75 um2
+   cts: slow setup WNS -68.2 ps TNS -459.7 ps, hold WNS -49.4 ps TNS -3418.7 ps
+   cts: fast setup WNS 0.0 ps TNS 0.0 ps, hold WNS -49.7 ps TNS -5205.5 ps
+   cts: 73202 instances, cell area 9272.2 um2, utilization 84.0%, SLVT 7.3%
+
+The hold cells take 8.6% of the top's cell area. Against tile run 48
+(tree views throughout) the spread is 15 ps wider and the hold left after
+repair 22 ps smaller at SS; the placement differs, since the views under
+it were the placed quarter's.
+
+The kept wires across the band
+------------------------------
+
+Placement's hook keeps each net from a cross buffer to its loads from
+repair (``lbm_cross_net_*``, dont_touch), because a buffer on it would
+land in the vertical channel again. A net from the north has its buffer
+in the horizontal channel below its driver, so the kept net runs across
+the band and then on along the strip to every load. Read on tile run 49's
+placed database (OpenROAD, a scratch script, the Manhattan distance from
+the buffer's output to its farthest load):
+
+==================  =========
+Reach (um)          Kept nets
+==================  =========
+under 100           1
+100 to 200          1,932
+200 to 300          1,019
+300 to 400          377
+400 to 500          11
+==================  =========
+
+1,407 of the 3,340 kept nets reach more than 200 um with no repeater. On
+M2 (46 ohm and 0.18 fF a um in the platform's layer values) 400 um of
+wire alone takes about 680 ps at SS by the Elmore estimate, on M7 about
+150 ps: tile run 47's worst wire (102.9 fF, 1,280 ps) is of this kind.
+
+The hook ahead of global routing now takes ``LBM_CROSS_PIN=all``: every
+crossing with a single buffer whose farthest load lies more than
+``LBM_CROSS_PIN_REACH`` (40) um from the point straight across the band
+gets a second buffer there, at the band's other edge. The kept wire then
+spans only the band, and the wire on to the loads is repaired on placement
+estimates before detailed placement. The committed default stays 0.
+
+Run on tile run 49's tree database in a scratch session (the hook, then
+OpenSTA at SS on placement estimates with propagated clocks):
+
+=============================  ==============  ==============
+Figure                         Pin off         Pin all
+=============================  ==============  ==============
+Crossings pinned               0               1,254
+Repair buffers                 0               792 on 539 nets
+Detours over 100 / 200 um      562 / 524       0 / 0
+Kept cross nets                2,972           n/a
+Setup WNS (ps)                 -427.3          -240.1
+Setup TNS (ns)                 -23.85          -10.54
+=============================  ==============  ==============
+
+Legalization after the repair moved no cell more than 85.2 um. The worst
+path left crosses the band twice, from the crossbar's beyond_north
+register through two crossings, an AO32 on the band's other side and two
+more crossings into merged[215]; a quarter's crossbar output into
+merged[269] misses by 92.2 ps, with 680.7 ps from the quarter's clock pin
+to its output in the quarter's view.
+
+Tile run 50 (LBM_CROSS_PIN=all at global routing, three threads) pinned
+the same 1,254 crossings and converged in its 26th extra iteration (323,
+75, 17 and 4 units of overflow after 5, 10, 15 and 20; 2 h 20 min of
+routing after 23.5 minutes of pin access), with 2,608,948 um of wire. On
+its parasitics::
+
+   grt: slow setup WNS -806.2 ps TNS -316389.6 ps, hold WNS -138.4 ps TNS -18183.1 ps
+   grt: fast setup WNS -376.1 ps TNS -10702.3 ps, hold WNS -130.6 ps TNS -47819.9 ps
+   grt: core_clk slow insertion least 912.8 mean 1004.7 most 1162.3 ps, spread 249.5 ps over 7316 registers
+
+The worst setup is 275 ps better than tile run 47's and the total worse.
+The worst path (OpenSTA on global-route parasitics, SS) now loses its time
+on the kept wire across the band itself: 59.6 fF after
+lbm_cross_buffer_825 and 420.8 ps to the pinned buffer at the other edge,
+where a straight span over a south quarter on M7 would carry about 27 fF.
+So the router did not take the short way across; which layers it took was
+not read. The next step is to give the pinned spans the clock type, as
+the planned crossings had (``lbm::hold_cross_spans``), so that they keep
+to M4 to M7; it has not been run.
+
+Quarter run 25: detailed routing
+--------------------------------
+
+The router went on from its sixth pass to 29, 29, 2, 2, 1, 1 and 0
+violations in passes 6 to 12, and ended with none after 4 h 30 min
+(peak 38.7 GB), with 909,018 um of wire and 1,243,670 vias. The stacked
+macros' M4 spacings, which every earlier routed quarter kept, are gone.
+Fill cells followed (5_route.odb). The final report, the GDS and sign-off
+did not run in the session.

@@ -134,6 +134,10 @@ quarter 24, stack gap    placement    -99.6      -0.269       n/a     n/a       
 quarter 24, tree         CTS          -11.8      -0.064       7.6     n/a        n/a     14,635      rebuild-routing.rst
 quarter 24, routing      GRT          -28.0      -0.054       -30.0   none       n/a     14,677      rebuild-routing.rst
 quarter 24, detailed     DRT, halted  n/a        n/a          n/a     none       43      n/a         rebuild-routing.rst
+quarter 25, rebuild      GRT          -28.0      -0.054       -30.0   none       n/a     14,677      rebuild-routing.rst
+quarter 25, detailed     DRT          n/a        n/a          n/a     none       0       n/a         rebuild-routing.rst
+tile 49, rebuild         CTS          -68.2      -0.46        -49.7   n/a        n/a     9,272       rebuild-routing.rst
+tile 50, pinned all      GRT          -806.2     -316.4       -138.4  none       n/a     n/a         rebuild-routing.rst
 tile 46, run 45 routed   GRT, halted  n/a        n/a          n/a     yes        n/a     n/a         rebuild-routing.rst
 tile 47, M4 and M6 open  GRT          -1,081.7   -280.3       -140.2  none       n/a     9,250       rebuild-routing.rst
 tile 48, e875fe3         placement    -197.6     -18.7        n/a     n/a        n/a     n/a         rebuild-routing.rst

@@ -567,6 +567,17 @@ proc lbm::is_cross_buffer {inst} {
   return [string match lbm_cross_buffer_* [$inst getName]]
 }
 
+# List the cross buffers, by name
+proc lbm::cross_buffers {} {
+  set found {}
+  foreach inst [[lbm::block] getInsts] {
+    if {[lbm::is_cross_buffer $inst]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
 # Pin each moved crossing to its column
 # A net that has one buffer at one edge of the band has loads, or a driver,
 # back in the vertical channel at the other edge. Once the buffer stands in
@@ -575,8 +586,10 @@ proc lbm::is_cross_buffer {inst} {
 # channel on M2 and M3 (570 um in one net). A second buffer in the same
 # column at the other edge makes the wire across the band straight, over
 # the south quarter on M7, and leaves the wire from it to the loads open to
-# repair. Nets with a buffer at each edge are in one column already.
-proc lbm::pin_band_crossings {buffers bottom top} {
+# repair. Nets with a buffer at each edge are in one column already. With
+# a reach, a crossing is pinned only where its farthest load lies more than
+# that many um from the point straight across the band.
+proc lbm::pin_band_crossings {buffers bottom top {reach -1}} {
   variable cross_index
   set gap $::env(LBM_CROSS_GAP)
   set cross_index 0
@@ -607,7 +620,11 @@ proc lbm::pin_band_crossings {buffers bottom top} {
     set x [lbm::to_microns [lindex [$buffer getLocation] 0]]
     set y [lbm::to_microns $y]
     set other_y [expr {$y < ($bottom + $top) / 2 ? $top + $gap : $bottom - $gap}]
-    set master [lbm::cross_master [lbm::farthest $x $other_y $loads]]
+    set beyond [lbm::farthest $x $other_y $loads]
+    if {$reach >= 0 && $beyond <= $reach} {
+      continue
+    }
+    set master [lbm::cross_master $beyond]
     $out setDoNotTouch 0
     lassign [lbm::split_loads $out $loads $master $x $other_y] pin pin_out
     $out setDoNotTouch 1

@@ -38,15 +38,30 @@ if {[lbm::env_or LBM_CROSS_PLAN 0]} {
   lbm::log [format "cross nets: the buffers of %d nets moved west and of %d east of the vertical channel" \
     [dict get $moved west] [dict get $moved east]]
 
-  # Pin the moved crossings and repair the wires that the move lengthened
+  # Pin the crossings and repair the wires beyond the band
   # The move comes after the last repair, so the nets from the buffers' old
   # places to their columns, and from the columns back to the channel's
-  # loads, have no repeaters (tile run 30). With LBM_CROSS_PIN set, each
-  # moved crossing gets a buffer at the band's other edge and the lengthened
-  # nets are repaired on placement estimates (tile run 35).
-  if {[lbm::env_or LBM_CROSS_PIN 0]} {
+  # loads, have no repeaters (tile run 30). With LBM_CROSS_PIN at 1, each
+  # moved crossing gets a buffer at the band's other edge (tile run 35).
+  # With LBM_CROSS_PIN at all, so does every crossing with a single buffer
+  # whose farthest load lies more than LBM_CROSS_PIN_REACH um from the point
+  # straight across the band: the kept wire then only spans the band, and
+  # the wire on to the loads is open to repair. Without it, tile run 47's
+  # global routing gave one kept wire of 102.9 fF 1,280 ps at SS, and on
+  # tile run 49's placement 1,407 of 3,340 kept nets reach over 200 um from
+  # their buffer. The pinned and lengthened nets are repaired on placement
+  # estimates.
+  set pin_mode [lbm::env_or LBM_CROSS_PIN 0]
+  if {$pin_mode ni {0 1 all}} {
+    error "LBM_CROSS_PIN is '$pin_mode', not 0, 1 or all"
+  }
+  if {$pin_mode ne "0"} {
     lassign [lbm::south_band] band_bottom band_top band_middle
-    set pinned [lbm::pin_band_crossings [expr {[dict exists $moved insts] ? [dict get $moved insts] : {}}] $band_bottom $band_top]
+    if {$pin_mode eq "all"} {
+      set pinned [lbm::pin_band_crossings [lbm::cross_buffers] $band_bottom $band_top $::env(LBM_CROSS_PIN_REACH)]
+    } else {
+      set pinned [lbm::pin_band_crossings [expr {[dict exists $moved insts] ? [dict get $moved insts] : {}}] $band_bottom $band_top]
+    }
     lbm::log [format "cross nets: %d crossings pinned by a buffer at the band's other edge" $pinned]
     set_dont_use $::env(DONT_USE_CELLS)
     estimate_parasitics -placement

@@ -114,13 +114,17 @@ export LBM_CROSS_VT = L
 # Spread the buffers of the nets from the vertical channel over the outer
 # 64 um of each side before global routing
 export LBM_CROSS_SPREAD = 64
-# Pin each moved crossing with a buffer at the band's other edge and
-# repair the lengthened nets before global routing (1 on), off by default:
-# in tile run 35 global routing converged more slowly than without it
-# (85 congested places after 20 extra iterations against 2, converged in
-# the 26th), and the clock arrivals on its parasitics rose to a mean of
-# 1,858 ps with a spread of 1,120 ps, for a cause not yet traced.
+# Pin crossings with a buffer at the band's other edge and repair the
+# wires beyond it before global routing: 1 pins the crossings that the
+# spread moved, all every crossing with a single buffer whose farthest load
+# lies more than LBM_CROSS_PIN_REACH um from the point straight across the
+# band. Off by default: in tile run 35 (1) global routing converged more
+# slowly than without it (85 congested places after 20 extra iterations
+# against 2, converged in the 26th), and its clock arrivals rose with a
+# trunk net routed on M2 and M3, which the trunk's clock type now prevents.
+# all has not been routed globally.
 export LBM_CROSS_PIN ?= 0
+export LBM_CROSS_PIN_REACH = 40
 # Plan each crossing instead (1 on)
 # Each net across the band gets a fixed buffer at both edges of one
 # LBM_CROSS_COLUMN um column over a south quarter, placed in the rows within

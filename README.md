@@ -203,10 +203,11 @@ round), runs/quarter-eco.rst.
 
 ## Status
 
-No layout of the RTL with every mend is signed off yet. Quarter run 24
-lays out the quarter's mended RTL with its line macros 0.24 um apart, the
-change that the four M4 spacings of every earlier routed quarter called
-for. The router's report after its sixth pass lists none of those, and 43 other violations in the logic; it was still routing when the work was landed. At the top, global routing now converges with M4
+No layout of the RTL with every mend is signed off yet. Quarter run 25
+(the committed flow at 93e96b3, which repeats quarter run 24 figure for
+figure) lays out the quarter's mended RTL with its line macros 0.24 um
+apart and ends detailed routing with no violations; its final report, GDS
+and sign-off have not run (runs/rebuild-routing.rst). At the top, global routing now converges with M4
 and M6 opened (tile run 47), but reads setup -1.08 ns on the band's cross
 nets, and tile run 48, the top with the latest RTL (e875fe3) on quarter run
 24's tree views, has reached its tree (runs/rebuild-routing.rst). The routed
